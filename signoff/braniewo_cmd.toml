@@ -1,0 +1,52 @@
+# ============================================================================
+# braniewo_cmd.toml  Sign-off configuration of the slice
+# ============================================================================
+
+include = "signoff/braniewo_cmd.limits.toml"
+name    = "braniewo_cmd-$revision"
+design  = "design.json"
+patience = 4
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/$revision/results/asap7/braniewo_cmd/base/1_2_yosys.v"
+odb   = "build/$revision/results/asap7/braniewo_cmd/base/6_final.odb"
+gds   = "build/$revision/results/asap7/braniewo_cmd/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/braniewo_cmd.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/braniewo_cmd.sdc"]
+vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"
