@@ -16,7 +16,9 @@
     "rtl/line_buffer.sv",
     "rtl/slot_sequencer.sv",
     "rtl/decode_core.sv",
+    "rtl/skid_buffer.sv",
     "rtl/bs_frontend.sv",
+    "rtl/hp_queue.sv",
     "rtl/skew_buffer.sv",
     "rtl/out_reorder.sv",
     "rtl/reg_port.sv",
@@ -24,16 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "braniewo_cmd_tb",
-    "files": ["tb/braniewo_cmd_tb.sv"],
+    "files": [
+      "tb/braniewo_cmd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -51,9 +75,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/ref.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/braniewo_cmd.sdc"]},
-  "goal": {"figure": "bench_cycles_per_position", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/braniewo_cmd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_position",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

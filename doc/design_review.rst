@@ -1,0 +1,211 @@
+==================================================
+Braniewo-CMD Context-Model Latent Decoder Slice
+==================================================
+
+Design Review
+=============
+
+.. sectnum::
+
+Findings
+========
+
+The architecture plan was reviewed against the requirements before design
+work. Rows R1 to R12 come from the first review and rows S1 to S6 from a second
+review of the fixed plan. Each case was worked through the plan's own figures,
+and the plan was then changed. No requirement was eased. The "Covered by"
+column names the testbench run (``+test=NAME``), the cycle model test or the
+flow run that shows the case. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 36 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Final drop. The chain from the last symbol of group g-1 to the first
+       symbol of group g took at least 7 cycles (product 1, quantizer 2, CDF
+       read 2, compare 2), so a row needed 7 x (3 + 7) + 4 + 36 = 110 of its 96
+       cycles.
+     - High
+     - Scale corrections are in CDF-row units and are added after the
+       quantizer, in front of the CDF address. Mean corrections only move the
+       latent. The comparators work in the read cycle, so the chain takes 3
+       cycles. Its dependency chain is 80 of 96 cycles, and with layer 2 spread
+       the last symbol still reaches the next period at cycle 94. The base is
+       built with the same split CDF path.
+     - Cycle model, drop row time at 40 and 48 lanes. Bench runs of the
+       ``COND = 1`` build (not built yet)
+   * - R2
+     - The loop budget left out the requantization of layer 2, so the loop was
+       36 cycles and not 33, with 4 cycles of margin.
+     - Medium
+     - Layer-2 sums go straight to the parameter quantizer. Same-row work and
+       layer-1 work of groups 0 to 6 issue as those groups decode, so only
+       group 7's work follows the last symbol. The chain is 34 cycles with the
+       row alternation counted. Layer 2 of a position is spread over slots 10
+       to 40, because the measured loop is the row period less the decode
+       span, which gives 36 cycles.
+     - Cycle model loop test. ``workload`` (``FIGURE loop_cycles``)
+   * - R3
+     - The last three positions of a row, held back for the in-place line
+       buffer write, were to be written when the row reached x+3, which never
+       happens. The next pair read stale context and lost sync, and the last
+       row of an image never completed.
+     - High
+     - The context window keeps five columns of each row above and loads every
+       column once before it is overwritten, so the write delay is gone and a
+       position is written as soon as it completes.
+     - ``shapes``, ``narrow``
+   * - R4
+     - The requantization parameters had no read cycle. The array reads W0 and
+       W1 in every cycle, and three slots carried 384 spare bits against 592
+       needed at 48 lanes.
+     - High
+     - The bias of an output rides in the slot of its first chunk and its
+       multiplier in the slot of its last chunk, with the per-layer shifts in
+       registers. The plan's 6 x 32 bits a word did not fit, because 48 lanes
+       leave 16 spare bytes and not 24. One 16-bit field per cluster (12 bytes)
+       fits, because no chunk is both first and last.
+     - ``requant``. Weight-map test of the cycle model
+   * - R5
+     - At 56 lanes, 288 cluster-cycles need 42 slots and not the stated 41,
+       the spare bytes can not carry requantization, and the final drop has no
+       margin in an 84-cycle row.
+     - Medium
+     - ``LANES`` is 40 or 48. Throughput is ceil(288 / clusters), 58 or 48
+       cycles per position. Only the last partial slot at 40 lanes may idle.
+     - Cycle model at 40 and 48 lanes. ``workload``
+   * - R6
+     - The 52% outline, measured on the synthesized netlist, left the final
+       drop at 56.1% to 59.0% after scan and repair growth, because macros are
+       74% of the used area.
+     - High
+     - Utilization is cells, taps and macros over the core, measured by one
+       script on the base's placed, scanned and repaired database and by the
+       same script on the drop.
+     - ``scripts/utilization.py`` on the placed base, run record at RTL freeze
+   * - R7
+     - The 2,940 macro inputs each need up to five buffers for 50 ps of hold,
+       up to 14,700 cells that neither the cell estimate nor the channels held,
+       and the lane rule compared a synthesized count with a placed target.
+     - Medium
+     - Macro clock pins leave the macro tree before clock tree synthesis and
+       join the register tree after it. Channels leave room for about one
+       buffer an input. ``LANES`` is chosen from the synthesized count plus the
+       growth that the first placement and tree show.
+     - Run record of the first clock tree with the hold buffer count
+   * - R8
+     - Sign-off adds a set macro power to the Liberty's 2.55 mW a macro, so the
+       planned settings judged 52.5 mW of macro power against 14 mW, and gave
+       the weight and skew macros the CDF figure.
+     - Medium
+     - No extra macro power is set. Each macro is judged at its Liberty
+       figure, which is above both 1.5 and 0.8 mW.
+     - Sign-off IR check
+   * - R9
+     - With one input for both rows, a stream sent row by row fills the upper
+       FIFO while the lower row waits for its initial states, and the slice
+       hangs or decodes one row at a time.
+     - High
+     - Words are sent position by position in decoding order (upper x+3, then
+       lower x). Every dependency between the rows then points to an earlier
+       position, so a legal stream can not deadlock at 16 words a FIFO.
+     - ``worst``, ``workload``
+   * - R10
+     - A register write to the weights or a CDF table during decoding either
+       waits for an idle cycle that never comes or silently corrupts a slot.
+     - High
+     - The tables are reached only while idle. During decoding an access is
+       acknowledged at once without effect, a read returns 0, and err_access
+       is set.
+     - ``regaccess``
+   * - R11
+     - A truncated row or a core reset alone in mid-image shifted every later
+       row of the same parity by a word, with nothing to resynchronize or
+       report it.
+     - Medium
+     - ``bs_last`` and ``bs_first`` are added. A row must end at a ``bs_last``
+       word with all states at 0x10000, else a sync error is set, and after a
+       core reset the front end drops words up to ``bs_first``. The hyperprior
+       and latent streams got markers of their own (S2).
+     - ``truncated``, ``resets``
+   * - R12
+     - Registered handshake outputs stayed high until the next clock edge, so
+       a transfer could complete in the first cycle of a reset.
+     - Medium
+     - The plan gated the outputs asynchronously. That gate is replaced by
+       synchronous assertion (S4): the port flops are cleared by the
+       synchronized reset at the same edge as the logic behind them.
+     - ``resets``
+   * - S1
+     - A circular skew buffer with hyperprior in raster order frees space only
+       behind the upper row's read pointer. At W = 256 and one beat per 48
+       cycles, the lower row waits for about 250 beats at every pair start,
+       and a pair takes about 36,600 cycles, 71 per position.
+     - High
+     - The hyperprior is sent in decoding order with an ``hp_row`` tag, into
+       one queue per row (SK0, SK1), each read in arrival order.
+     - ``hpslow``
+   * - S2
+     - After a core reset alone in mid-image, the rest of image A's
+       hyperprior is stored as the start of image B, and the offset stays for
+       every later image. The latent receiver can not tell B's first beat from
+       A's continuation either.
+     - High
+     - ``hp_row``, ``hp_first`` and ``lat_first`` are in the base pin list.
+       After a core reset, beats are dropped up to ``hp_first``, and the
+       receiver restarts its image at ``lat_first``.
+     - ``resets``, ``truncated``
+   * - S3
+     - A flipped bit makes a decoder take more words per position than were
+       sent. Its next words lie behind the other row's words, whose FIFO fills
+       while that row waits for the starved row's latents. Lost sync is seen
+       only at a row end, so the slice hangs without an error.
+     - High
+     - A stall detector sets err_stall after 64 cycles of one row's full FIFO
+       blocking the input while the other decoder is starved, and abandons the
+       image with zero units. The count is held off while the latent port
+       refuses a beat, so output backpressure on a legal stream does not trip
+       it.
+     - ``damaged``, ``worst``
+   * - S4
+     - An asynchronous reset assertion gated ``bs_ready``, ``hp_ready`` and
+       ``lat_valid`` at any time relative to ``core_clk``, inside the setup
+       window of the neighbours' flops, which could leave a parser in an
+       illegal state. Neither timing analysis nor RTL simulation shows it.
+     - High
+     - Assertion and release are both synchronized by ``reset_sync``, the
+       port flops are cleared by the synchronized reset, and no output is
+       gated asynchronously. The minimum low times grow to 20 ns for the core
+       reset and 60 ns for the register-port reset.
+     - ``resets``
+   * - S5
+     - With two beats gathered per skew buffer word, the last beat of an image
+       with an odd number of positions (15 x 15) stays in the gather register,
+       and the slice hangs without the last latents.
+     - High
+     - Each row queue reads the half-filled gather word through a bypass, so
+       a lone last beat is used without a second one.
+     - ``odd``
+   * - S6
+     - With the three-position write delay, the next pair's upper row at
+       width 6 reads lower columns that are not written yet. At width 4 up to
+       10 + 8 = 18 upper words precede a lower word that the upper row waits
+       for, against 17 places, and a legal stream deadlocks.
+     - High
+     - The five-column window removes the write delay (R3). For W < 10 the
+       pairs are taken one after the other, in the stream order and in the
+       engines.
+     - ``narrow`` (widths 1 to 10)
+
+Open Points
+===========
+
+No case is open against the plan. Every case is settled in the
+specification and the reference model. A case counts as covered once its run
+passes on the RTL, and no run has been made on the RTL yet.

@@ -1,0 +1,793 @@
+==================================================
+Braniewo-CMD Context-Model Latent Decoder Slice
+==================================================
+
+Specification
+=============
+
+.. sectnum::
+   :depth: 2
+
+.. contents::
+   :depth: 1
+   :local:
+
+
+Design
+======
+
+Braniewo-CMD is one slice of the latent decoder in a learned-image decoder
+accelerator. It reads the rANS bitstream of one image and its hyperprior
+features, decodes INT8 latents of 32 channels per position, and drives them in
+raster order to the synthesis network. The entropy parameters of each position
+come from a context model that runs on the slice, so every decoded position
+feeds the parameters of the next one. The chip carries 16 identical slices.
+
+Two rows are decoded together as a wavefront. The upper row (even row number)
+runs three positions ahead of the lower row (odd row number), and both rows
+share one MAC array in alternate cycles. Rows are taken in pairs, and the next
+pair's upper row starts while the lower row of the current pair finishes.
+The block is flat, named ``braniewo_cmd``, in ASAP7 at 900 MHz. Two revisions
+build from the same RTL through the top parameter ``COND``: the base revision
+(``COND = 0``) and the final drop (``COND = 1``), which adds channel-group
+conditioning.
+
+The main figures of the base revision are listed below.
+
+=========================== ========================= ==========================
+Figure                      Target                    Status
+=========================== ========================= ==========================
+Core clock                  1.111 ns (900 MHz)        to be measured at sign-off
+Register-port clock         10 ns, asynchronous       to be measured at sign-off
+MAC lanes (``LANES``)       48                        48, to be confirmed by the
+                                                      first synthesis count
+Throughput                  48 cycles per position    to be measured by the
+                                                      workload run
+Symbol-to-context loop      at most 40 cycles         to be measured by the
+                                                      workload run
+Image size                  up to 256 x 1024          by design
+Standard cells              about 50,000 placed       to be measured at the
+                                                      first placement
+SRAM macros                 14                        by design
+Utilization, base           52%                       to be measured at the
+                                                      first placement
+Utilization, final drop     at most 56%               not built yet
+=========================== ========================= ==========================
+
+``LANES`` is the sizing parameter and takes 48 or 40 (6 or 5 clusters of
+8 lanes). The count that is compared with the planned 50,000 cells is the
+synthesized count plus the growth that the first placement and clock tree show
+(hold buffers at the macros, tree and repair). ``LANES`` moves to 40 only if
+that count comes nearer to the plan at 40. A lane count of 56 is excluded,
+because 288 cluster-cycles need 42 slots of 7 clusters, the spare weight bytes
+can not carry the requantization fields, and the 84-cycle row period leaves the
+final drop no margin.
+
+
+Entropy Model
+=============
+
+The network, the quantizer and the rANS format below are bit-exact. The
+reference model (``model/ref.py``) implements them, and the testbench compares
+every latent with it.
+
+Network
+-------
+
+Latents are y[r][x][c], INT8, with rows r = 0 to H-1, positions x = 0 to W-1
+and channels c = 0 to 31. A tap outside the image (r < 0, x < 0 or x >= W)
+reads 0. The network of one position has the three layers below.
+
+================================ ============================= ======== ======== ======
+Layer                            Inputs                        Outputs  Terms    MACs
+================================ ============================= ======== ======== ======
+Context, masked 5x5, 8 groups    4 channels of the group at    16       48       768
+                                 12 causal taps
+Entropy parameters 1, 1x1        16 features, 16 hyperprior    16       32       512
+Entropy parameters 2, 1x1        16 hidden                     64       16       1,024
+Total                                                                            2,304
+================================ ============================= ======== ======== ======
+
+Every term count is a multiple of 8, and the work of a position is cut into
+chunks of 8 terms of one output: 96 context chunks, 64 layer-1 chunks and 128
+layer-2 chunks, which is 288 chunks.
+
+The twelve taps of position (r, x) are numbered k = 0 to 11:
+
+- k = 0 to 4: row r-2 at x-2 to x+2,
+- k = 5 to 9: row r-1 at x-2 to x+2,
+- k = 10: row r at x-2, and k = 11: row r at x-1.
+
+Context output j (0 to 15) belongs to group g = j >> 1, which covers channels
+4g to 4g+3. Its 48 terms form chunks n = 0 to 5. Term t (0 to 7) of chunk n
+uses tap k = 2n + (t >> 2) and channel 4g + (t & 3). Chunks 0 to 4 read the
+rows above and chunk 5 reads the same row. ::
+
+   ctx_sum[j] = bias_ctx[j] + sum(n, t) wc[j][n][t] * y[tap][channel]
+   feat[j]    = requant(ctx_sum[j], mult_ctx[j], ctx_shift)
+
+Layer 1 takes the vector v = [feat0 .. feat15, hp0 .. hp15], where hp are the
+INT8 hyperprior features of the position. Output o (0 to 15) has chunks 0 to 3,
+and term t of chunk n uses v[8n + t]. ::
+
+   l1_sum[o] = bias_l1[o] + sum(n, t) wl1[o][n][t] * v[8n + t]
+   hid[o]    = requant(l1_sum[o], mult_l1[o], l1_shift)
+
+Layer 2 output o (0 to 63) is the mean of channel o >> 1 when o is even and
+its scale when o is odd. It has chunks 0 and 1, term t of chunk n uses
+hid[8n + t], and it has no bias and no requantization. ::
+
+   l2_sum[o] = sum(n, t) wl2[o][n][t] * hid[8n + t]
+
+Weights are signed INT8. Biases are signed 16-bit values, sign-extended.
+Sums are INT32 and wrap modulo 2^32.
+
+Requantization
+--------------
+
+The requantization of layers 0 and 1 multiplies the signed 32-bit sum s by the
+unsigned 16-bit multiplier m to an exact 48-bit product, rounds it by the
+layer's shift and clamps it to 0 to 127, which includes the ReLU. ::
+
+   p = s * m
+   q = (p + 2^(sh-1)) >>> sh     when sh > 0
+   q = p                         when sh = 0
+   requant(s, m, sh) = clamp(q, 0, 127)
+
+Parameter Quantizer
+-------------------
+
+Channel c takes its mean from l2_sum[2c] and its scale from l2_sum[2c+1]. The
+offset uses the product with MEAN_MULT and the rounding of requantization.
+The CDF row is the number of scale thresholds that the clamped scale reaches. ::
+
+   offset[c]  = clamp((l2_sum[2c] * MEAN_MULT + rnd) >>> mean_shift, -128, 127)
+                with rnd = 2^(mean_shift-1) when mean_shift > 0, else 0
+   v          = clamp(l2_sum[2c+1] >>> scale_shift, -32768, 32767)
+   cdf_row[c] = number of t in 0..62 with v >= THR[t]          (0 to 63)
+
+rANS Format
+-----------
+
+Each row has its own substream of four interleaved 32-bit states. Channel c
+of every position uses state c & 3, so each group of four channels uses each
+state once. CDF row R holds the cumulative frequencies C[0] to C[31] as
+unsigned 16-bit values, and C[32] is 65536. The upper rows use CDF table 0 and
+the lower rows CDF table 1. A symbol is decoded from state x as follows. ::
+
+   slot   = x & 0xFFFF
+   s      = number of i in 1..31 with C[i] <= slot
+   freq   = C[s+1] - C[s]                               (17 bits)
+   x'     = (freq * (x >> 16) + slot - C[s]) mod 2^32
+   if x' < 0x10000:  x' = (x' << 16) | next_unit()       (at most once)
+   latent = clamp(s - 16 + offset[c], -128, 127)
+
+Units are 16 bits, taken from the row's 64-bit words in order, low unit first
+(bits 15:0, 31:16, 47:32, 63:48). The first 8 units of a row are its initial
+states, with state j = unit(2j) | unit(2j+1) << 16. A row is decoded in the
+order x = 0 to W-1 and, within a position, c = 0 to 31.
+
+After the last symbol of a row the rest of the current word is discarded.
+That word must carry ``bs_last`` and all four states must equal 0x10000, else
+the row's sync error is set. A row that needs a unit after its ``bs_last``
+word sets the sync error and takes zero units for the rest of the row. A row
+that ends on a word without ``bs_last`` drops the following words of that row
+up to and including its next ``bs_last`` word.
+
+Every symbol must have a frequency of at least 1 in the CDF rows that the
+encoder uses. The decoder does not check the tables.
+
+Reference Encoder
+-----------------
+
+The encoder in the reference model processes the symbols of a row in reverse
+decoding order, with every state starting at 0x10000. For a symbol s on state
+j it emits the unit x & 0xFFFF and shifts x right by 16 when x >= freq << 16,
+and then sets x = ((x // freq) << 16) + (x % freq) + C[s]. The final states
+are the initial states of the row. The emitted units, reversed, follow the 8
+state units. The last word is padded with zero units and carries ``bs_last``.
+
+
+Micro-Architecture
+==================
+
+Units
+-----
+
+The slice is built from the units below. Cell counts are estimates at 48
+lanes, with an allowance for hold buffers, clock tree and repair. They will be
+replaced by the counts of the first synthesis and placement.
+
+=================== ============================================== ================ ===========
+Unit                Function                                       Macros           Est. cells
+=================== ============================================== ================ ===========
+``bs_frontend``     Input register, row steering, stall detector   none             1,000
+``substream_fifo``  16 words of 64 bits per row, 16-bit reads      none             4,500
+``skew_buffer``     Hyperprior queue per row                       SK0, SK1         1,000
+``line_buffer``     Two row slots of 256 positions x 256 bits      LB0 to LB3       1,500
+``context_window``  Five-column tap window per row engine          none             8,500
+``mac_array``       6 clusters of 8 INT8 multipliers, adder trees  W0, W1           12,000
+``requant``         Requantization, feature and hidden registers   none             3,500
+``slot_sequencer``  Static slot program, row alternation           none             1,500
+``param_quant``     Mean offset and scale-to-row mapping           none             1,500
+``rans_decoder``    CDF compare, select, state update (2)          C0A to C1B       9,000
+``out_reorder``     Raster-order output, 64-bit beats              RO0, RO1         1,500
+``reg_port``        Register port, crossing, configuration         none             2,000
+Wrappers            SRAM, clock gate and synchronizer wrappers                      500
+Allowance           Hold buffers at macros, clock tree, repair                      3,000
+Total                                                                               51,000
+=================== ============================================== ================ ===========
+
+MAC Array and Slots
+-------------------
+
+The array has 6 clusters of 8 INT8 multipliers, each with an adder tree and
+INT32 accumulators (one bank per row). It is shared by the two row engines in
+strict alternation: even cycles serve the upper row and odd cycles the lower
+row, from a free-running phase bit. In its cycle a row issues one slot of its
+static 48-slot program, or a bubble when the next slot is not ready.
+
+Slot s reads weight word s (W0 and W1 together, 512 bits). Cluster k takes
+bytes 8k to 8k+7 as its weights, with term t in byte 8k+t, and bytes 48+2k and
+49+2k (little endian) as a 16-bit field. The field holds the bias of the
+cluster's output when the entry is flagged first and the multiplier when it is
+flagged last. No entry is flagged both, because every context and layer-1
+output has more than one chunk, and layer 2 uses neither.
+
+Slot Program
+------------
+
+The program has 48 slots of 6 entries. Each entry is empty or a chunk
+(layer, output, chunk) with its flags, and it works either on the position
+being decoded in the current period (P) or on the next one (P+1). The program
+is generated by ``model/schedule.py``, which also writes the ROM
+``rtl/slot_program.sv``. Within a row's period P:
+
+- slot 0 carries the same-row chunks of context outputs 14 and 15 of P,
+- slots 4 to 6 carry layer-1 chunk 1 (features 8 to 15) of P,
+- from slot 10 on, the program carries layer 2 of P, the same-row chunks of
+  P+1 for groups 0 to 6 (each after the group has decoded in P), and layer-1
+  chunk 0 of P+1,
+- every other entry is above-row context work or hyperprior layer-1 work of
+  P+1.
+
+Each slot has a wait condition, so a stall is always safe and the program
+decides only throughput. The position stream continues across rows: the P+1
+work of a row's last position is the next row's position 0 for that engine,
+so no period is lost at a row start.
+
+The table below gives the program at 48 lanes. An entry ``ctx 14/5`` is chunk
+5 of context output 14, ``l1`` and ``l2`` are layers 1 and 2, a ``b`` marks a
+first chunk (the field holds the bias), an ``m`` marks a last chunk (the field
+holds the multiplier), ``+1`` marks work on P+1, and a dot is an empty entry.
+
+.. include:: slot_program.rst
+
+At 40 lanes the program has ceil(288 / 5) = 58 slots of 5 entries, with two
+entries empty, and the row period is 116 cycles. Slot 0 and layer-1 chunk 1
+keep their places, layer 2 moves to slots 12 to 50, and weight words 0 to 57
+hold the slots. The 40-lane program is a what-if and is not tabled here.
+
+Row Engines and Line Buffer
+---------------------------
+
+Each row engine keeps a context window of five columns of 256 bits for each of
+the two rows above, at x-2 to x+2 of the position whose P+1 work is running,
+and the same-row latents of the two previous positions. At each period start
+the window shifts by one column and loads the new column from the line buffer,
+or zeros outside the image. An engine that decodes position x therefore loads
+column x+3 of the row above.
+
+Line buffer slot A (LB0 for channels 0 to 15, LB1 for 16 to 31) holds the even
+rows and slot B (LB2, LB3) the odd rows. Each engine writes its finished
+position into its slot at column x, and the lower engine also writes it into
+the reorder store (RO0, RO1). Every column is read once into a window before
+it is overwritten, so no write delay is needed and a row's last positions are
+written as soon as they complete. The lower engine's load of upper column x+3
+waits until the upper engine has written it. The next pair's upper engine
+waits for the lower row's column, and for W < 10 for the whole lower row.
+
+Decoders
+--------
+
+Each row has a ``rans_decoder`` with its ``substream_fifo`` (16 words of 64
+bits, read in 16-bit units) and its CDF macro pair (C0A and C0B for the upper
+row, C1A and C1B for the lower row). A decoder takes channels in order as
+their offset and CDF row arrive, at most one symbol a cycle, and each state
+updates at most once in 4 cycles. The CDF macro address comes straight from
+the parameter quantizer's registered row index, and the 32 comparators work on
+the macro output in the read cycle. The final drop uses the same split path
+with a late adder in front of the address (see `Final Drop`_).
+
+The stall detector guards against a damaged substream. A decoder that loses
+sync may take more words per position than were sent, so its next words lie
+behind words of the other row, whose FIFO fills while that row waits for the
+starved row's latents. The detector sets ``err_stall`` when one row's full
+FIFO has blocked the input for 64 cycles while the other decoder is starved,
+and abandons the image (Braniewo-CMD Interface, Abandoned Image).
+
+The count is held off while the latent port refuses a beat, because output
+backpressure stalls the lower engine while the upper engine runs on. The
+lower FIFO then fills with words that precede the upper row's next words,
+which looks like a damaged stream but clears once the output moves. A decoder
+counts as starved only within a position that has started, so a decoder that
+waits for the initial states of a row whose first position can not start yet
+does not trip the detector.
+
+Output Reorder
+--------------
+
+``out_reorder`` reads the upper row from line buffer slot A and the lower row
+from the reorder store, in raster order, with 4 beats per position. A
+position is written into a line buffer slot or the reorder store only after the
+position it replaces has left the output port, and the engine stalls
+otherwise. Output backpressure therefore stalls decoding and loses no data.
+
+
+Schedule and Budgets
+====================
+
+Row Period and Throughput
+-------------------------
+
+A position needs 288 cluster-cycles, which is 48 slots at 6 clusters. Each row
+issues a slot every second cycle, so a row completes a position in 48 x 2 = 96
+cycles, and the two rows together complete one position every 48 cycles. The
+array then performs 48 lanes x 48 cycles = 2,304 MACs per position, which is
+the whole network, so no slot may idle in steady state. The figures for both
+lane counts are given below.
+
+================================ ============ ============
+Figure                           48 lanes     40 lanes
+================================ ============ ============
+Clusters                         6            5
+Slots per position               48           58
+Idle entries per position        0            2
+Row period (cycles)              96           116
+Cycles per position              48           58
+Loop limit (cycles)              40           40
+Layer-2 slots                    10 to 40     12 to 50
+Steady-state loop (cycles)       36           40
+================================ ============ ============
+
+Symbol-to-Context Loop
+----------------------
+
+The loop runs from the last symbol of position P to the first symbol of
+position P+1 in the same row. Its dependency chain is given below, from the
+slot positions of the program and the pipeline depths of the RTL. Slot n of a
+period issues 2n cycles after slot 0.
+
+======================================================= ======== ==========
+Step                                                    Cycles   Running
+======================================================= ======== ==========
+Symbol of channel 31 to the issue of slot 0             2        2
+Slot 0, context outputs 14 and 15, issue to sum         5        7
+Requantize features 14 and 15                           3        10
+Slots 4 to 6, layer-1 chunk 1, slot 6 issue to sum      9        19
+Requantize hidden                                       3        22
+Slot 10, layer 2 of channel 0, issue to sum             5        27
+Parameter quantizer                                     3        30
+CDF read, comparators and select to the symbol          4        34
+======================================================= ======== ==========
+
+The chain takes 34 cycles against the limit of 40. The loop that the slice
+measures (LOOP_MAX) is elapsed time, however. Slot 0 of P+1 can not issue
+earlier than one row period after slot 0 of P, so in steady state the loop is
+the row period less the decode span of a position, the time from its first
+symbol to its last. The symbol of channel c comes 2 x s(c) + 12 cycles after
+slot 0, where s(c) is the slot that completes the channel's layer-2 outputs.
+With S slots in the program, the measured loop is therefore
+2 x (S + s(0) - s(31)). A position whose layer 2 was packed into 22 slots
+after slot 10 would decode in 42 cycles and measure a loop of 54, so the
+program spreads layer 2 over the period. The row period bounds the spread
+from the other side, because the last symbol must reach slot 0 of the next
+period in time, which needs 2 x s(31) + 14 <= 2 x S.
+
+At 48 lanes layer 2 runs from slot 10 to slot 40, about one channel a slot.
+The symbols then come every 2 cycles from cycle 32 to cycle 92, the measured
+loop is 2 x (48 + 10 - 40) = 36 cycles, and the last symbol reaches slot 0 of
+the next period at cycle 94 of 96. At 40 lanes the spread runs from slot 12 to
+slot 50 of 58, which gives a loop of 2 x (58 + 12 - 50) = 40 cycles and cycle
+114 of 116. Stalls at the ports add to the measured loop, so the loop figure is
+taken from a run with every port free. The cycle model (``model/cycle_model.py``)
+checks these figures with the latencies of the RTL.
+
+Row Time of the Final Drop
+--------------------------
+
+In the final drop the first symbol of group g (1 to 7) comes no earlier than 3
+cycles after the last symbol of group g-1. With all parameters ready, a
+position would decode in 7 x (3 + 3) + 4 = 46 cycles, and the dependency chain
+of a row would be 34 + 46 = 80 of its 96 cycles. With the spread of layer 2,
+the symbols come every 2 cycles, so the chain delays the first symbol of a
+group by one cycle and the next symbol catches up. The last symbol stays at
+cycle 92, slot 0 of the next period is reached at cycle 94 of 96, and the loop
+stays at 36 cycles.
+
+Bitstream Order and FIFO Depth
+------------------------------
+
+The words of each row are sent position by position in the decoding order of
+the interface (Braniewo-CMD Interface, Decoding Order). In that order every
+dependency between the rows points to an earlier position. Within a pair the
+lower row at x depends on upper position x+3, whose order key 2x+6 precedes
+its own key 2x+7. Across pairs the upper row at next-pair position x depends
+on lower position x+3, whose key is smaller by 2W - 13, which is positive for
+W >= 7. A decoder that waits for a word therefore finds ahead of it only words
+that the other decoder can use without it, and a legal stream can not
+deadlock.
+
+A position consumes at most 32 units for its symbols, which start at most 8
+words, and position 0 of a row adds the 2 words of initial states, so it
+starts at most 10 words. Below 7 positions a dependency would point forward in
+the order, and the upper words ahead of the lower word that the upper row
+waits for can exceed the 17 words that a FIFO and the input register hold. At
+W = 4 they are the next pair's positions 0 and 1, up to 10 + 8 = 18 words.
+Pairs are therefore taken one after the other for W < 10, in the stream order
+and in the engines. The threshold leaves
+three positions of margin above the order argument and costs throughput only
+on rows of 7 to 9 positions.
+
+Above the narrow-row threshold the FIFO depth sets throughput, not
+correctness. A FIFO of 16 words holds two positions of 8, so one row can take
+the words of its next position while the other row still decodes.
+
+Hyperprior Queues
+-----------------
+
+The hyperprior arrives in the same decoding order as the bitstream, one beat
+per position, and ``skew_buffer`` keeps one queue per row (SK0 for the upper
+row, SK1 for the lower row). Each queue holds 128 entries, two per 256-bit
+macro word, with a bypass for the half-filled gather word so that a lone last
+beat is read without waiting for a second one. Because each row consumes its
+queue in arrival order, a source at the average rate of one beat per 48 cycles
+keeps both rows supplied. The dependency argument of the bitstream holds for
+the queues as well.
+
+
+Weight Word Map
+===============
+
+The weight store is 64 words of 512 bits (W0 holds bits 255:0 of a word and W1
+bits 511:256). Its use at 48 lanes is shown below.
+
+=============== =============== ===============================================
+Words           Bytes           Contents
+=============== =============== ===============================================
+0 to 47         8k to 8k+7      Weights of cluster k in slot s, term t in byte
+                                8k+t
+0 to 47         48+2k, 49+2k    16-bit field of cluster k, little endian: bias
+                                (first chunk) or multiplier (last chunk)
+0 to 47         60 to 63        Unused
+48 to 51        0 to 63         224 conditioning weights of the final drop
+                                (word 51 uses 32 bytes)
+52 to 63        0 to 63         Unused
+=============== =============== ===============================================
+
+At 40 lanes words 0 to 57 hold the slots, with weights in bytes 0 to 39 and
+the five fields in bytes 40 to 49, and the conditioning weights move to words
+58 to 61. The per-layer shifts, the mean multiplier and the thresholds are
+configuration registers. The byte order of the conditioning weights is fixed
+with the final drop's RTL.
+
+
+Memories
+========
+
+All 14 macros are the ASAP7 platform's fakeram views. Their Liberty is
+typical-only and their LEF and Liberty are abstract views, so every macro
+figure below is an estimate, and every macro path is timed with a 10% derate.
+The macros are listed below.
+
+===== =============== ======================= ==================================== ==========
+Name  Master          Instance                Role                                 Read width
+===== =============== ======================= ==================================== ==========
+LB0   fakeram_256x128 ``u_lb0``               Line buffer slot A, channels 0-15    128
+LB1   fakeram_256x128 ``u_lb1``               Line buffer slot A, channels 16-31   128
+LB2   fakeram_256x128 ``u_lb2``               Line buffer slot B, channels 0-15    128
+LB3   fakeram_256x128 ``u_lb3``               Line buffer slot B, channels 16-31   128
+RO0   fakeram_256x128 ``u_ro0``               Reorder store, channels 0-15         128
+RO1   fakeram_256x128 ``u_ro1``               Reorder store, channels 16-31        128
+SK0   fakeram7_64x256 ``u_sk0``               Hyperprior queue, upper row          256
+SK1   fakeram7_64x256 ``u_sk1``               Hyperprior queue, lower row          256
+W0    fakeram7_64x256 ``u_w0``                Weight words, bits 255:0             256
+W1    fakeram7_64x256 ``u_w1``                Weight words, bits 511:256           256
+C0A   fakeram7_64x256 ``u_dec0/u_cda``        CDF table 0, entries 0-15            256
+C0B   fakeram7_64x256 ``u_dec0/u_cdb``        CDF table 0, entries 16-31           256
+C1A   fakeram7_64x256 ``u_dec1/u_cda``        CDF table 1, entries 0-15            256
+C1B   fakeram7_64x256 ``u_dec1/u_cdb``        CDF table 1, entries 16-31           256
+===== =============== ======================= ==================================== ==========
+
+The instance names are the last components of each macro's path, and the
+macro inside each wrapper is ``u_mem``. The macros have no write mask, so every
+write is a whole word. Read data (``rd_out``) is valid in the cycle after a
+read with ``ce_in`` high and is unknown otherwise. Every macro input is driven
+straight from a flop. The clock-to-output is 0.218 ns in the Liberty and
+0.24 ns with the derate.
+
+The weight store and the CDF tables are read in every cycle while an image is
+decoded, so the register port reaches them only while the slice is idle.
+Macro contents are kept through either reset.
+
+The macro sizes and loads below come from the LEF and Liberty views.
+
+=================== ============== ========== ======= ========== =================
+Master              Size (um)      Area (um2) Count   Total      Power (estimate)
+=================== ============== ========== ======= ========== =================
+fakeram7_64x256     33.25 x 46.80  1,556.1    8       12,448.8   2.55 mW each
+fakeram_256x128     16.72 x 84.00  1,404.5    6       8,426.9    2.55 mW each
+Total                                                 20,875.7   35.7 mW
+=================== ============== ========== ======= ========== =================
+
+The power figure is the Liberty's 1.345 pJ on each clock edge at 900 MHz
+plus 129 uW of leakage, for a macro clocked in every cycle. It is above the
+requirement's 1.5 mW for a CDF macro and 0.8 mW for any other macro, so an IR
+check at the Liberty figure covers the requirement and no extra macro power is
+set.
+
+
+Clocks, Resets and Modes
+========================
+
+Clocks
+------
+
+The slice has two clocks, listed below.
+
+============= ======================== ============ ============
+Clock         Domain                   ``func``     ``shift``
+============= ======================== ============ ============
+``core_clk``  Everything but the       1.111 ns     10 ns
+              register port
+``reg_clk``   Register port, chain 15  10 ns        10 ns
+============= ======================== ============ ============
+
+The clocks are asynchronous to each other. Setup uncertainty is 33 ps and hold
+uncertainty 8 ps for both clocks in both modes. The register port crosses into
+the core by a four-phase handshake. The request passes a two-flop
+synchronizer (``sync_2ff``), and address and data stay stable until the
+acknowledge returns, so they cross as qualified data.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by ``reset_sync``, three flops
+without an asynchronous clear, because ASAP7 scan flops have none. Assertion
+and release are therefore both synchronous, and all logic uses the
+synchronized reset as a synchronous reset. The handshake output flops
+(``bs_ready``, ``hp_ready``, ``lat_valid``, ``reg_ack``) are cleared by the
+same synchronized reset as the logic behind them, and no output is gated
+asynchronously. A port never completes a transfer while the logic behind it is
+in reset. The effect of each reset asserted alone is given below.
+
+================ ==============================================================
+Reset            Effect
+================ ==============================================================
+``core_rst_n``   All core state returns to idle, including the sticky error
+                 bits, LOOP_MAX, POSITIONS and the configuration registers,
+                 which take their reset values. Macro contents are kept. The
+                 front end then drops bitstream words up to one with
+                 ``bs_first`` and hyperprior beats up to one with ``hp_first``.
+                 A register request pending at assertion completes after the
+                 reset ends.
+``reg_rst_n``    The register-port side returns to idle and ``reg_ack`` falls.
+                 A request that the reset cuts may or may not take effect in
+                 the core, and the core side completes its half and returns to
+                 idle. The next request is taken once the core's acknowledge
+                 of the earlier one has fallen. Decoding continues.
+================ ==============================================================
+
+The minimum low time of each reset covers the sampling of the asynchronous
+input, the synchronizer, the reset tree and one cycle of the clock on the
+other side of the register handshake. The derivation is given below.
+
+======================================= ================== ==================
+Term                                    ``core_rst_n``     ``reg_rst_n``
+======================================= ================== ==================
+First sampling edge after assertion     1 x 1.111 ns       1 x 10 ns
+Synchronizer stages                     3 x 1.111 ns       3 x 10 ns
+Reset-tree register stages              2 x 1.111 ns       1 x 10 ns
+One cycle of the other side             1 x 10 ns          1 x 10 ns
+Sum                                     16.7 ns            60 ns
+Minimum low time                        20 ns              60 ns
+======================================= ================== ==================
+
+The last term gives the other side of the register handshake one cycle to
+sample the cleared acknowledge or request. The core reset is rounded up to
+20 ns.
+
+Modes
+-----
+
+The slice has two modes, listed below.
+
+========= ==================================================================
+Mode      Use
+========= ==================================================================
+``func``  Normal operation, ``scan_en`` low, clocks as above
+``shift`` Scan shift at 100 MHz on both clocks, ``scan_en`` high, resets
+          held inactive
+========= ==================================================================
+
+``scan_en`` is also the test enable of every clock gate, so all gated
+registers shift. There are 16 chains, with chain 15 in the ``reg_clk`` domain.
+They are stitched by location after placement, and every functional flop
+except the synchronizer stages is on a chain.
+
+
+Floorplan and Clocking
+======================
+
+Core Size
+---------
+
+The outline is a rectangle of 1.6 : 1, wider than tall, so that data runs
+from west to east. It is fixed at RTL freeze from the base netlist at 52%
+utilization, counted as standard cells, taps and macros over the core area
+without fill or decap, on the placed, scanned and repaired database. The
+planned figures are derived below.
+
+================================= ============== ==============================
+Item                              Value          Derivation
+================================= ============== ==============================
+Macro area                        20,876 um2     8 x 1,556.1 + 6 x 1,404.5
+Standard cells and taps           7,500 um2      estimate, about 50,000 cells
+Used area                         28,376 um2
+Core area at 52%                  54,569 um2     28,376 / 0.52
+Core height                       185 um         sqrt(54,569 / 1.6)
+Core width                        296 um         1.6 x 185
+Macro share of the core           38.3%
+Cell area of the final drop       8,100 um2      7,500 x 1.08
+Utilization of the final drop     53.1%          (20,876 + 8,100) / 54,569
+Cell area allowed at 56%          9,683 um2      0.56 x 54,569 - 20,876
+Margin of the final drop          1,583 um2      about 2.9 points
+================================= ============== ==============================
+
+The cell area is an estimate and is to be measured at the first placement.
+The outline is set from that measurement, and the margin of the final drop is
+then derived again. Growth that the first run shows (hold buffers, scan, repair)
+lands in the base figure before the outline is fixed.
+
+Macro Placement
+---------------
+
+Every macro is flush with the north or south core edge. The macro pins are all
+on one edge (M4), the west edge in the R0 orientation, and the macros stand in
+facing pairs with one of each pair mirrored, so that the pin edges face the
+logic that uses them across a channel. The regions are given below.
+
+========= ================================ =============================== ===============================
+Region    North band                       Central band                    South band
+========= ================================ =============================== ===============================
+West      LB0 and LB1, LB2 and LB3 as two  Bitstream input registers,      SK0 and SK1 facing the skew
+          facing pairs around the context  FIFOs of the front end, context logic
+          window                           window
+Centre    C1A and C1B around decoder 1     MAC array, requantizer,         W0 and W1 facing the array
+                                           sequencer
+East      RO0 and RO1 around the reorder   Parameter quantizer between     C0A and C0B around decoder 0
+          logic                            the decoders, output registers
+========= ================================ =============================== ===============================
+
+The CDF read path stays inside each decoder's pair, and the operand broadcast
+stays between W0 and W1, so the two wide buses do not share a channel. The
+parameter quantizer sits between the array and both decoders. The substream
+FIFOs sit beside their decoders, and only the registered 64-bit word crosses
+from the west edge. With the core at 185 um, the west and east columns keep a
+central band of 185 - 84 - 46.8 = 54 um between the 84 um tall line buffer or
+reorder macros and the 46.8 um tall south macros, and the centre keeps 91 um.
+The floorplan script places the macros by query from this table, and the pairs
+may move once trial placement shows the congestion map.
+
+The macro inputs (8 x 264 + 6 x 138 = 2,940) need 50 ps of hold at every
+corner. The channels leave room for about one hold buffer per input, and the
+hold buffer count is to be measured at the first clock tree.
+
+Pins
+----
+
+Pins are placed by interface, as listed below. Ports and budgets are given in
+the interface document (Braniewo-CMD Interface, Ports).
+
+======== ================================================ =======
+Edge     Groups                                           Pins
+======== ================================================ =======
+West     ``bs_`` (69), ``hp_`` (132)                      201
+East     ``lat_``                                         67
+North    ``reg_`` (79), ``scan_`` (33), clocks and resets 116
+         (4)
+South    none                                             0
+======== ================================================ =======
+
+The west edge carries 201 pins on 185 um, about one pin per 0.92 um.
+
+Power Grid
+----------
+
+The grid has M1 rails, M5 and M6 straps over the core, macro connections at M5
+over the macros' M4 supply pins, and M8 and M9 straps that are the block's
+supply pins (``VDD``, ``VSS``). Signals route on M1 to M7. The static IR drop
+is at most 3% per rail, judged with each macro at its Liberty power.
+
+Clock Tree
+----------
+
+``core_clk`` and ``reg_clk`` enter on the north edge. The macro clock pins are
+taken off the macro tree before clock tree synthesis and hung on the register
+tree after it, so that macros and the flops around them are clocked together
+and hold repair stays small. Clock gates are ICG cells behind ``clock_gate``,
+used on register banks that load rarely (configuration, thresholds,
+context-window columns, gather registers). Clock latency and skew are to be
+measured at the first clock tree.
+
+Threshold Voltage
+-----------------
+
+LVT is the main flavour (flops and clock tree). SLVT is used on critical paths
+up to 28% of the cells, and RVT is allowed.
+
+
+Final Drop
+==========
+
+The final drop is not built in this revision. It is the ``COND = 1`` build of
+the same RTL and keeps the outline, pins and macro placement of the base.
+
+The drop adds channel-group conditioning after the parameter quantizer. The
+four symbols of group g-1 at a position feed 8 corrections of group g through
+32 MACs, for g = 1 to 7, which is 224 INT8 weights. The 4 mean corrections are
+in latent units and only move the output latent, so they stay off the decoding
+chain. The 4 scale corrections are in CDF-row units and are added to the
+quantized row index. The terms of the first three symbols of group g-1 are
+summed while those symbols decode, so the last symbol adds one product. The
+chain from the last symbol of group g-1 to the first symbol of group g then
+takes 3 cycles:
+
+1. the product of the last symbol,
+2. the add and clamp, which drive the CDF address pins directly,
+3. the read, with the 32 comparators in the same cycle, and the select.
+
+The weights are kept in weight words 48 to 51 and copied into a register bank
+when decoding starts. COND_CTRL bit 0 enables the conditioning. The drop adds
+about 8% of logic (about 54,000 cells) and no pins or macros. Its row time is
+derived in `Row Time of the Final Drop`_.
+
+
+Verification
+============
+
+The testbench is written from this specification and the interface, and it
+checks every latent beat against the reference model. Its runs are listed
+below.
+
+=============== ===================================================================
+Run             Contents
+=============== ===================================================================
+``workload``    W = 256, H = 4 with every port free, prints
+                ``FIGURE cycles_per_position`` and ``FIGURE loop_cycles``
+``shapes``      Back-to-back images of 256 x 3, 17 x 4 and 12 x 5
+``narrow``      Widths 1 to 10 at H = 3, back to back
+``worst``       Every symbol renormalizes, long and random backpressure on every
+                port
+``requant``     Large and negative biases, large multipliers, shifts at both ends
+``regaccess``   Every register region read and written during decoding
+``truncated``   A row substream cut early, then a core reset in mid-image and a
+                clean image
+``damaged``     A flipped bit that starves the upper decoder, then a clean image
+``odd``         15 x 15, an odd number of hyperprior beats
+``resets``      Each reset alone and both together at minimum length, in
+                mid-traffic and at every cycle of a register transfer
+``hpslow``      Hyperprior at one beat per 48 cycles
+=============== ===================================================================
+
+``cycles_per_position`` is taken at the output port, as the cycles from the
+first beat of a position early in the image to the last beat of a position
+late in the image, divided by the positions in between. ``loop_cycles`` is
+LOOP_MAX read after the workload. The targets are at most 48.0 cycles per
+position and at most 40 loop cycles. The cycle model checks, for 48 and 40
+lanes, that no slot idles in steady state except the last partial slot at 40
+lanes, the throughput, the loop and the final drop's row time, and that the
+weight map fits 64 words.
+
+No run has been made on the RTL yet. Figures marked as estimates or as to be
+measured will be filled from the first synthesis, placement and sign-off runs.

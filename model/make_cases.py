@@ -1,0 +1,453 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py  Writes the testbench cases under tests/cases
+# ============================================================================
+
+import shutil
+import sys
+from pathlib import Path
+
+import numpy as np
+
+import encoder
+import pack
+import ref
+import schedule
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+OP_END   = 0
+OP_WRITE = 1
+OP_READ  = 2
+OP_IMAGE = 3
+
+
+# ============================================================================
+# CDF rows
+# ============================================================================
+
+def row_from_weights(weights):
+    """CDF entries from symbol weights, with every frequency at least 1."""
+    weights = np.asarray(weights, dtype=np.float64)
+    freq = np.maximum(1, np.floor(weights / weights.sum() * (ref.PROB_TOTAL - ref.SYMBOLS))).astype(np.int64)
+    freq[int(np.argmax(freq))] += ref.PROB_TOTAL - int(freq.sum())
+    return [int(v) for v in np.concatenate([[0], np.cumsum(freq)[:-1]])]
+
+
+def laplace_row(left, right, center=16.0):
+    symbols = np.arange(ref.SYMBOLS)
+    distance = symbols - center
+    width = np.where(distance < 0, left, right)
+    return row_from_weights(np.exp(-np.abs(distance) / width))
+
+
+def spike_row(peak, small=1, second=None, second_freq=0):
+    freq = [small] * ref.SYMBOLS
+    if second is not None:
+        freq[second] = second_freq
+    freq[peak] = 0
+    freq[peak] = ref.PROB_TOTAL - sum(freq)
+    return [int(v) for v in np.concatenate([[0], np.cumsum(freq)[:-1]])]
+
+
+def frequencies(entries):
+    return [ref.cdf_bounds(entries, symbol)[1] for symbol in range(ref.SYMBOLS)]
+
+
+def smooth_tables(params):
+    for row in range(ref.CDF_ROWS):
+        width = 0.25 * 1.07 ** row
+        params.cdf[0][row] = laplace_row(width, width)
+        params.cdf[1][row] = laplace_row(0.3 * 1.06 ** row, 0.5 * 1.06 ** row)
+
+
+# ============================================================================
+# Parameter sets
+# ============================================================================
+
+def stepped_thresholds(steps):
+    """Equal thresholds in runs, so the quantizer reaches len(steps) + 1 rows."""
+    run = ref.THRESHOLDS // len(steps)
+    thresholds = np.zeros(ref.THRESHOLDS, dtype=np.int64)
+    for index, value in enumerate(steps):
+        end = run * (index + 1) if index < len(steps) - 1 else ref.THRESHOLDS
+        thresholds[run * index:end] = value
+    return thresholds
+
+
+def group_thresholds(values, rows):
+    quantiles = np.quantile(np.asarray(values), np.arange(1, rows) / float(rows))
+    steps = np.clip(np.round(quantiles), -32768, 32767).astype(np.int64)
+    return stepped_thresholds(np.maximum.accumulate(steps))
+
+
+def collect(result, name):
+    return np.array([getattr(position, name) for position in result.positions.values()])
+
+
+def calibrate(params, rng, rows, hp_spread=100, feature_target=100.0, offset_target=6.0, rounds=3):
+    """Set multipliers and thresholds from pilot images so every stage stays in range."""
+    for _ in range(rounds):
+        hyperprior = encoder.random_hyperprior(rng, 16, 4, hp_spread)
+        result = encoder.sample_image(params, 16, 4, hyperprior, rng)
+
+        ctx_level = np.percentile(np.abs(collect(result, "ctx_sum")), 90, axis=0)
+        params.ctx_mult = np.clip(np.round(feature_target * 2.0 ** params.ctx_shift / np.maximum(ctx_level, 1)),
+                                  1, 0xFFFF).astype(np.int64)
+        l1_level = np.percentile(np.abs(collect(result, "l1_sum")), 90, axis=0)
+        params.l1_mult = np.clip(np.round(feature_target * 2.0 ** params.l1_shift / np.maximum(l1_level, 1)),
+                                 1, 0xFFFF).astype(np.int64)
+
+        l2 = collect(result, "l2_sum")
+        mean_level = np.percentile(np.abs(l2[:, 0::2]), 90)
+        params.mean_mult = int(np.clip(round(offset_target * 2.0 ** params.mean_shift / max(mean_level, 1)),
+                                       0, 0xFFFF))
+        scale_values = np.clip(l2[:, 1::2] >> params.scale_shift, -32768, 32767)
+        params.thresholds = group_thresholds(scale_values, rows)
+    return params
+
+
+def typical_params(rng, rows=16):
+    params = ref.Params()
+    params.ctx_weight = rng.integers(-128, 128, size=(ref.FEATURES, 6, 8))
+    params.ctx_bias = rng.integers(-6000, 6000, size=ref.FEATURES)
+    params.l1_weight = rng.integers(-128, 128, size=(ref.HIDDEN, 4, 8))
+    params.l1_bias = rng.integers(-6000, 6000, size=ref.HIDDEN)
+    params.l2_weight = rng.integers(-128, 128, size=(ref.L2_OUTPUTS, 2, 8))
+    params.ctx_shift = 16
+    params.l1_shift = 17
+    params.mean_shift = 20
+    params.scale_shift = 4
+    smooth_tables(params)
+    return calibrate(params, rng, rows)
+
+
+def small_params(rng):
+    return typical_params(rng, 8)
+
+
+def requant_params(rng, rows=8):
+    """Extreme biases, full-scale multipliers and shifts at both ends of their range."""
+    params = ref.Params()
+    signs = np.where(np.arange(ref.FEATURES) % 3 == 2, -1, 1)
+    magnitude = rng.integers(96, 128, size=(ref.FEATURES, 6, 8))
+    flips = np.where(rng.random((ref.FEATURES, 6, 8)) < 0.15, -1, 1)
+    params.ctx_weight = np.clip(signs[:, None, None] * magnitude * flips, -128, 127)
+    params.ctx_bias = rng.choice([-32768, -32000, -20000, 20000, 32000, 32767], size=ref.FEATURES)
+    params.ctx_mult = rng.integers(0xC000, 0x10000, size=ref.FEATURES)
+    params.ctx_mult[0] = 0xFFFF
+    params.ctx_shift = 31
+
+    params.l1_weight = rng.integers(-3, 4, size=(ref.HIDDEN, 4, 8))
+    params.l1_bias = rng.integers(-200, 260, size=ref.HIDDEN)
+    params.l1_bias[0] = -32768
+    params.l1_bias[1] = 32767
+    params.l1_mult = np.ones(ref.HIDDEN, dtype=np.int64)
+    params.l1_mult[2] = 0
+    params.l1_shift = 0
+
+    params.l2_weight = rng.integers(-128, 128, size=(ref.L2_OUTPUTS, 2, 8))
+    params.mean_mult = 0xFFFF
+    params.mean_shift = 25
+    params.scale_shift = 0
+    inner = sorted(rng.integers(-32000, 32000, size=rows - 3))
+    params.thresholds = stepped_thresholds([-32768] + inner + [32767])
+    smooth_tables(params)
+    return params
+
+
+def worst_params(rng):
+    params = typical_params(rng, 8)
+    for row in range(ref.CDF_ROWS):
+        params.cdf[0][row] = spike_row((5 * row + 3) % ref.SYMBOLS)
+        params.cdf[1][row] = spike_row((11 * row + 7) % ref.SYMBOLS)
+    return params
+
+
+def choose_rare(rng, row, column, channel, entries):
+    """Symbols of frequency 1 only, so every symbol renormalizes."""
+    rare = [symbol for symbol, freq in enumerate(frequencies(entries)) if freq == 1]
+    return int(rng.choice(rare))
+
+
+# ============================================================================
+# Images and cases
+# ============================================================================
+
+class Case:
+    """Register operations, images and expected status of one case folder."""
+
+    def __init__(self, name, params):
+        self.name = name
+        self.params = params
+        self.registers = pack.RegisterImage()
+        self.ops = []
+        self.images = []
+        self.status = 0
+
+    def write(self, address, data):
+        self.registers.write(address, data)
+        self.ops.append((OP_WRITE, address, data))
+
+    def read(self, address):
+        self.ops.append((OP_READ, address, self.registers.read(address)))
+
+    def configure(self, width, height):
+        """Full load of configuration, weights and the reachable CDF rows."""
+        words = pack.weight_words(self.params, schedule.load_program())
+        for address, data in pack.config_writes(self.params, width, height):
+            self.write(address, data)
+        for address, data in pack.weight_writes(words):
+            self.write(address, data)
+        for address, data in pack.table_writes(self.params):
+            self.write(address, data)
+
+        rows = self.params.reachable_rows()
+        for address in (pack.ADDR_ID, pack.ADDR_STATUS, pack.ADDR_IMAGE, pack.ADDR_SHIFTS,
+                        pack.ADDR_MEAN_MULT, pack.ADDR_COND_CTRL, pack.ADDR_THR, pack.ADDR_THR + 62,
+                        pack.ADDR_WEIGHT, pack.ADDR_WEIGHT | (47 << 4) | 15,
+                        pack.ADDR_CDF0 | (rows[-1] << 4) | 3, pack.ADDR_CDF1 | (rows[0] << 4) | 12,
+                        0x006, 0x3FF):
+            self.read(address)
+
+    def next_shape(self, width, height):
+        """Wait for the images so far, then set the shape of the next one."""
+        self.ops.append((OP_IMAGE, 0, 0))
+        self.write(pack.ADDR_IMAGE, pack.image_value(width, height))
+        self.read(pack.ADDR_IMAGE)
+
+    def add(self, streams):
+        self.images.append(streams)
+        self.status |= streams.status
+
+
+def clean_image(params, width, height, rng, choose=None, hp_spread=100):
+    hyperprior = encoder.random_hyperprior(rng, width, height, hp_spread)
+    result = encoder.sample_image(params, width, height, hyperprior, rng, choose)
+    streams = encoder.encode_image(params, result, hyperprior)
+
+    check = ref.decode_image(params, width, height, streams.words, streams.beats)
+    assert np.array_equal(check.latents, result.latents), "round trip failed"
+    assert check.status == 0
+    streams.result = result
+    return streams
+
+
+def single_case(name, seed, width, height, params_maker=typical_params, choose=None):
+    rng = np.random.default_rng(seed)
+    case = Case(name, params_maker(rng))
+    case.configure(width, height)
+    case.add(clean_image(case.params, width, height, rng, choose))
+    return case
+
+
+def shapes_case(name, seed, shapes, params_maker=typical_params):
+    rng = np.random.default_rng(seed)
+    case = Case(name, params_maker(rng))
+    for index, (width, height) in enumerate(shapes):
+        if index == 0:
+            case.configure(width, height)
+        else:
+            case.next_shape(width, height)
+        case.add(clean_image(case.params, width, height, rng))
+    return case
+
+
+# ============================================================================
+# Truncated row
+# ============================================================================
+
+def truncated_case(seed):
+    """Image A loses the tail of its row 1 substream, and image B is clean."""
+    rng = np.random.default_rng(seed)
+    case = Case("truncated", small_params(rng))
+    width, height = 16, 2
+    case.configure(width, height)
+
+    streams = clean_image(case.params, width, height, rng)
+    row_words = [list(words) for words in streams.row_words]
+    row_columns = [list(columns) for columns in streams.row_columns]
+    keep = len(row_words[1]) // 2
+    assert keep >= 2
+    row_words[1] = row_words[1][:keep]
+    row_columns[1] = row_columns[1][:keep]
+    streams.words = encoder.stream_words(width, height, row_words, row_columns)
+
+    result = ref.decode_image(case.params, width, height, streams.words, streams.beats)
+    assert result.substreams[1].ran_out
+    assert result.status == ref.STATUS_SYNC_LOWER
+    streams.outputs = ref.output_beats(result.latents)
+    streams.status = result.status
+    case.add(streams)
+
+    case.add(clean_image(case.params, width, height, rng))
+    return case
+
+
+# ============================================================================
+# Damaged stream
+# ============================================================================
+
+DAMAGED_WIDTH    = 16
+DAMAGED_QUIET    = 8
+DAMAGED_RARE     = 64
+LOWER_DELIVERIES = range(0, ref.INFLIGHT_WORDS + ref.STALL_MARGIN + 1)
+
+
+def damaged_params():
+    """A nonzero same-row context moves the upper row from a peaked to a flat CDF row.
+
+    The clean upper row stays at zero for its first positions and carries no
+    words there, while a damaged decoder leaves the peaked row early and then
+    needs about 2.5 words per position.
+    """
+    params = ref.Params()
+    params.ctx_weight[0::2, 5, :] = 1
+    params.ctx_weight[1::2, 5, :] = -1
+    params.ctx_mult[:] = 1
+    params.l1_weight[:, 0:2, :] = 1
+    params.l1_mult[:] = 1
+    params.l2_weight[1::2, :, :] = 1
+    params.thresholds[:] = 1
+
+    params.cdf[0][0] = spike_row(16, DAMAGED_RARE)
+    params.cdf[0][63] = row_from_weights(np.ones(ref.SYMBOLS))
+    # Symbol 0 is common and its frequency is no power of two, so a lower state
+    # fed with zero units cannot cycle back to 0x10000
+    params.cdf[1][0] = spike_row(0)
+    params.cdf[1][63] = spike_row(31, second=0, second_freq=30001)
+    return params
+
+
+def choose_damaged(rng, row, column, channel, entries):
+    if row == 1:
+        return choose_rare(rng, row, column, channel, entries)
+    if column < DAMAGED_QUIET:
+        return 16
+    if column == DAMAGED_QUIET and channel == 0:
+        return 17
+    return None
+
+
+def flip_bit(words, stream_index, bit):
+    row, last, first, data = words[stream_index]
+    damaged = list(words)
+    damaged[stream_index] = (row, last, first, data ^ (1 << bit))
+    return damaged
+
+
+def damaged_image(params, rng):
+    """Search for a bit flip whose stall is predictable. Returns the streams or None."""
+    width, height = DAMAGED_WIDTH, 2
+    streams = clean_image(params, width, height, rng, choose_damaged)
+    upper_indices = [index for index, word in enumerate(streams.words) if word[0] == 0]
+
+    for word in (0, 1):
+        for bit in range(64):
+            words = flip_bit(streams.words, upper_indices[word], bit)
+            limit = ref.abandon_limit(params, width, height, words, streams.beats)
+            if limit is None:
+                continue
+
+            outcomes = [ref.decode_image(params, width, height, words, streams.beats, (limit, lower))
+                        for lower in LOWER_DELIVERIES]
+            if len(set(result.status for result in outcomes)) != 1:
+                continue
+            result = outcomes[0]
+            if not result.status & ref.STATUS_SYNC_UPPER:
+                continue
+
+            streams.words = words
+            streams.outputs = ref.output_beats(result.latents)
+            streams.mask = [0 if index >= 4 * width else 1 for index in range(len(streams.outputs))]
+            streams.status = result.status
+            streams.damage = (word, bit, limit)
+            return streams
+    return None
+
+
+def damaged_case(seed):
+    rng = np.random.default_rng(seed)
+    case = Case("damaged", damaged_params())
+    case.configure(DAMAGED_WIDTH, 2)
+    for _ in range(64):
+        streams = damaged_image(case.params, rng)
+        if streams is not None:
+            break
+    assert streams is not None, "no predictable damage found"
+    case.add(streams)
+    case.add(clean_image(case.params, DAMAGED_WIDTH, 2, rng))
+    return case
+
+
+# ============================================================================
+# Case files
+# ============================================================================
+
+def hex_lines(case):
+    regs = ["%X%03X%08X" % op for op in case.ops] + ["%X%03X%08X" % (OP_END, 0, 0)]
+
+    bs = []
+    hp = []
+    lat = []
+    mask = []
+    for streams in case.images:
+        for row, last, first, data in streams.words:
+            bs.append("%X%016X" % ((int(first) << 2) | (int(last) << 1) | row, data))
+        for row, first, features in streams.beats:
+            value = 0
+            for index, feature in enumerate(features):
+                value |= (feature & 0xFF) << (8 * index)
+            hp.append("%X%032X" % ((int(first) << 1) | row, value))
+        for index, beat in enumerate(streams.outputs):
+            lat.append("%X%016X" % (int(index == 0), beat))
+        mask += ["%X" % check for check in streams.mask]
+    bs.append("8" + "0" * 16)
+    hp.append("8" + "0" * 32)
+    lat.append("8" + "0" * 16)
+
+    files = {"regs.hex": regs, "bs.hex": bs, "hp.hex": hp, "lat.hex": lat, "status.hex": ["%08X" % case.status]}
+    if "0" in mask:
+        files["lat_mask.hex"] = mask
+    return files
+
+
+def write_case(case):
+    folder = CASES / case.name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    for name, lines in hex_lines(case).items():
+        (folder / name).write_text("\n".join(lines) + "\n")
+
+
+def build_cases():
+    return [
+        single_case("workload", 101, 256, 4),
+        shapes_case("shapes", 102, [(256, 3), (17, 4), (12, 5)]),
+        shapes_case("narrow", 103, [(width, 3) for width in range(1, 11)], small_params),
+        single_case("worst", 104, 24, 4, worst_params, choose_rare),
+        single_case("requant", 105, 16, 4, requant_params),
+        single_case("regaccess", 106, 16, 4, small_params),
+        single_case("resets", 107, 16, 4, small_params),
+        single_case("hpslow", 108, 16, 4, small_params),
+        truncated_case(109),
+        damaged_case(110),
+        single_case("odd", 111, 15, 15),
+    ]
+
+
+def main():
+    for case in build_cases():
+        write_case(case)
+        words = sum(len(streams.words) for streams in case.images)
+        positions = sum(streams.width * streams.height for streams in case.images)
+        writes = sum(1 for op in case.ops if op[0] == OP_WRITE)
+        print("%-10s images %2d  positions %5d  words %5d  writes %4d  status %08X"
+              % (case.name, len(case.images), positions, words, writes, case.status))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,483 @@
+# ============================================================================
+# ref.py  Bit-exact reference model of the latent decoder slice
+# ============================================================================
+
+import numpy as np
+
+CHANNELS       = 32
+FEATURES       = 16
+HIDDEN         = 16
+L2_OUTPUTS     = 64
+THRESHOLDS     = 63
+CDF_ROWS       = 64
+SYMBOLS        = 32
+PROB_TOTAL     = 1 << 16
+STATE_INIT     = 0x10000
+UNITS_PER_WORD = 4
+MASK32         = 0xFFFFFFFF
+
+STATUS_BUSY       = 1 << 0
+STATUS_SYNC_UPPER = 1 << 8
+STATUS_SYNC_LOWER = 1 << 9
+STATUS_ACCESS     = 1 << 10
+STATUS_STALL      = 1 << 11
+
+# Tap k of position (r, x) as (row step, column step)
+TAP_OFFSETS = [(-2, -2), (-2, -1), (-2, 0), (-2, 1), (-2, 2),
+               (-1, -2), (-1, -1), (-1, 0), (-1, 1), (-1, 2),
+               (0, -2), (0, -1)]
+
+# Context chunk n, term t reads tap 2n + (t >> 2), channel 4g + (t & 3)
+_CHUNK_TAP     = np.array([[2 * n + (t >> 2) for t in range(8)] for n in range(6)])
+_CHUNK_CHANNEL = np.array([[t & 3 for t in range(8)] for n in range(6)])
+
+
+# ============================================================================
+# Arithmetic
+# ============================================================================
+
+def wrap32(value):
+    return ((np.asarray(value, dtype=np.int64) + (1 << 31)) & MASK32) - (1 << 31)
+
+
+def round_shift(product, shift):
+    product = np.asarray(product, dtype=np.int64)
+    if shift > 0:
+        return (product + (1 << (shift - 1))) >> shift
+    return product
+
+
+def requant(total, multiplier, shift):
+    product = np.asarray(total, dtype=np.int64) * np.asarray(multiplier, dtype=np.int64)
+    return np.clip(round_shift(product, shift), 0, 127)
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+# ============================================================================
+# Parameter set
+# ============================================================================
+
+class Params:
+    """Network weights, configuration and CDF tables of one image."""
+
+    def __init__(self):
+        self.ctx_weight  = np.zeros((FEATURES, 6, 8), dtype=np.int64)
+        self.ctx_bias    = np.zeros(FEATURES, dtype=np.int64)
+        self.ctx_mult    = np.zeros(FEATURES, dtype=np.int64)
+        self.l1_weight   = np.zeros((HIDDEN, 4, 8), dtype=np.int64)
+        self.l1_bias     = np.zeros(HIDDEN, dtype=np.int64)
+        self.l1_mult     = np.zeros(HIDDEN, dtype=np.int64)
+        self.l2_weight   = np.zeros((L2_OUTPUTS, 2, 8), dtype=np.int64)
+        self.ctx_shift   = 0
+        self.l1_shift    = 0
+        self.mean_shift  = 0
+        self.scale_shift = 0
+        self.mean_mult   = 0
+        self.thresholds  = np.zeros(THRESHOLDS, dtype=np.int64)
+        self.cdf         = [{}, {}]
+
+    def copy(self):
+        other = Params()
+        for name, value in vars(self).items():
+            if isinstance(value, np.ndarray):
+                setattr(other, name, value.copy())
+            elif name == "cdf":
+                other.cdf = [{row: list(entries) for row, entries in table.items()} for table in value]
+            else:
+                setattr(other, name, value)
+        return other
+
+    def check(self):
+        for name in ("ctx_weight", "l1_weight", "l2_weight"):
+            weight = getattr(self, name)
+            assert weight.min() >= -128 and weight.max() <= 127, name
+        for name in ("ctx_bias", "l1_bias", "thresholds"):
+            value = getattr(self, name)
+            assert value.min() >= -32768 and value.max() <= 32767, name
+        for name in ("ctx_mult", "l1_mult"):
+            value = getattr(self, name)
+            assert value.min() >= 0 and value.max() <= 0xFFFF, name
+        for shift in (self.ctx_shift, self.l1_shift, self.mean_shift, self.scale_shift):
+            assert 0 <= shift <= 31
+        assert 0 <= self.mean_mult <= 0xFFFF
+        for table in self.cdf:
+            for entries in table.values():
+                assert len(entries) == SYMBOLS
+                assert all(0 <= entry <= 0xFFFF for entry in entries)
+
+    def reachable_rows(self):
+        """CDF rows that the quantizer can select for any scale value."""
+        points = sorted(set(int(t) for t in self.thresholds))
+        values = [-32768] + points
+        return sorted(set(int(np.sum(value >= self.thresholds)) for value in values))
+
+
+# ============================================================================
+# Entropy model
+# ============================================================================
+
+class PositionParams:
+    """Layer sums and quantized parameters of one position."""
+
+    def __init__(self, ctx_sum, features, l1_sum, hidden, l2_sum, offsets, rows):
+        self.ctx_sum  = ctx_sum
+        self.features = features
+        self.l1_sum   = l1_sum
+        self.hidden   = hidden
+        self.l2_sum   = l2_sum
+        self.offsets  = offsets
+        self.rows     = rows
+
+
+def context_taps(latents, row, column):
+    width = latents.shape[1]
+    taps = np.zeros((len(TAP_OFFSETS), CHANNELS), dtype=np.int64)
+    for index, (row_step, column_step) in enumerate(TAP_OFFSETS):
+        tap_row = row + row_step
+        tap_column = column + column_step
+        if tap_row >= 0 and 0 <= tap_column < width:
+            taps[index] = latents[tap_row, tap_column]
+    return taps
+
+
+def position_params(params, taps, hyperprior):
+    groups = np.arange(FEATURES) >> 1
+
+    # Context layer
+    context_inputs = taps[_CHUNK_TAP[None, :, :], 4 * groups[:, None, None] + _CHUNK_CHANNEL[None, :, :]]
+    ctx_sum = wrap32(params.ctx_bias + np.sum(params.ctx_weight * context_inputs, axis=(1, 2)))
+    features = requant(ctx_sum, params.ctx_mult, params.ctx_shift)
+
+    # Entropy parameter layers
+    layer1_inputs = np.concatenate([features, np.asarray(hyperprior, dtype=np.int64)])
+    l1_sum = wrap32(params.l1_bias + params.l1_weight.reshape(HIDDEN, 32) @ layer1_inputs)
+    hidden = requant(l1_sum, params.l1_mult, params.l1_shift)
+    l2_sum = wrap32(params.l2_weight.reshape(L2_OUTPUTS, 16) @ hidden)
+
+    offsets, rows = quantize(params, l2_sum)
+    return PositionParams(ctx_sum, features, l1_sum, hidden, l2_sum, offsets, rows)
+
+
+def quantize(params, l2_sum):
+    """Mean offsets and CDF rows of the 32 channels."""
+    l2_sum = np.asarray(l2_sum, dtype=np.int64)
+    means = l2_sum[0::2]
+    scales = l2_sum[1::2]
+    offsets = np.clip(round_shift(means * params.mean_mult, params.mean_shift), -128, 127)
+    scale_values = np.clip(scales >> params.scale_shift, -32768, 32767)
+    rows = np.sum(scale_values[:, None] >= params.thresholds[None, :], axis=1)
+    return offsets, rows
+
+
+def latent_of(symbol, offset):
+    return max(-128, min(127, symbol - 16 + int(offset)))
+
+
+# ============================================================================
+# Decoding order
+# ============================================================================
+
+def decoding_order(width, height):
+    """Positions (row, column) in the order of the bitstream and hyperprior."""
+    pairs = (height + 1) // 2
+    keyed = []
+    for pair in range(pairs):
+        for column in range(width):
+            index = pair * width + column
+            keyed.append((2 * index, pair, 2 * pair, column))
+            if 2 * pair + 1 < height:
+                keyed.append((2 * (index + 3) + 1, pair, 2 * pair + 1, column))
+
+    # Short rows keep each pair apart, so the next pair waits for the whole lower row
+    if width >= 10:
+        keyed.sort(key=lambda item: item[0])
+    else:
+        keyed.sort(key=lambda item: (item[1], item[0]))
+    return [(row, column) for _, _, row, column in keyed]
+
+
+def raster_order(width, height):
+    return [(row, column) for row in range(height) for column in range(width)]
+
+
+# ============================================================================
+# rANS decoding
+# ============================================================================
+
+class StreamStarved(Exception):
+    """A row needs a word that the stream never delivers."""
+
+
+class Substream:
+    """Words of one row parity (bs_row) as the decoder takes them."""
+
+    def __init__(self, words, limit=None):
+        self.words = list(words)
+        self.limit = len(self.words) if limit is None else limit
+        self.word = 0
+        self.unit = 0
+        self.current = None
+        self.past_last = False
+        self.ran_out = False
+        self.abandoned = False
+        self.taken = []
+
+    def start_row(self):
+        self.current = None
+        self.past_last = False
+        self.ran_out = False
+
+    def take(self, position):
+        if self.abandoned or self.ran_out:
+            return 0
+        if self.past_last:
+            self.ran_out = True
+            return 0
+        if self.word >= self.limit:
+            if self.limit < len(self.words):
+                self.abandoned = True
+                return 0
+            raise StreamStarved("no word left for row parity")
+
+        data, last = self.words[self.word]
+        value = (data >> (16 * self.unit)) & 0xFFFF
+        if self.unit == 0:
+            self.taken.append((self.word, position))
+        self.current = self.word
+        self.unit += 1
+        if self.unit == UNITS_PER_WORD:
+            self.word += 1
+            self.unit = 0
+            self.past_last = last
+        return value
+
+    def end_row(self):
+        """Discard the rest of the row's last word. Returns True when the row ended out of step."""
+        if self.abandoned or self.ran_out:
+            return self.ran_out
+        if self.unit != 0:
+            self.word += 1
+            self.unit = 0
+        if self.words[self.current][1]:
+            return False
+
+        # Drop the rest of this row's substream
+        while self.word < len(self.words):
+            last = self.words[self.word][1]
+            self.word += 1
+            if last:
+                break
+        return True
+
+
+def cdf_symbol(entries, slot):
+    return sum(1 for index in range(1, SYMBOLS) if entries[index] <= slot)
+
+
+def cdf_bounds(entries, symbol):
+    start = entries[symbol]
+    end = PROB_TOTAL if symbol == SYMBOLS - 1 else entries[symbol + 1]
+    return start, (end - start) & 0x1FFFF
+
+
+class RowDecoder:
+    """Four interleaved rANS states of the row being decoded."""
+
+    def __init__(self, substream):
+        self.substream = substream
+        self.states = [0] * 4
+
+    def start_row(self, position):
+        self.substream.start_row()
+        units = [self.substream.take(position) for _ in range(8)]
+        self.states = [units[2 * j] | (units[2 * j + 1] << 16) for j in range(4)]
+
+    def decode(self, channel, entries, position):
+        state = self.states[channel & 3]
+        slot = state & 0xFFFF
+        symbol = cdf_symbol(entries, slot)
+        start, freq = cdf_bounds(entries, symbol)
+        state = (freq * (state >> 16) + slot - start) & MASK32
+        if state < 0x10000:
+            state = ((state << 16) | self.substream.take(position)) & MASK32
+        self.states[channel & 3] = state
+        return symbol
+
+    def end_row(self):
+        word_error = self.substream.end_row()
+        state_error = any(state != STATE_INIT for state in self.states)
+        return word_error, state_error
+
+
+# ============================================================================
+# Image walk
+# ============================================================================
+
+class ImageResult:
+    """Latents, symbols, parameters and status bits of one image."""
+
+    def __init__(self, width, height):
+        self.width = width
+        self.height = height
+        self.latents = np.zeros((height, width, CHANNELS), dtype=np.int64)
+        self.symbols = np.zeros((height, width, CHANNELS), dtype=np.int64)
+        self.rows = np.zeros((height, width, CHANNELS), dtype=np.int64)
+        self.offsets = np.zeros((height, width, CHANNELS), dtype=np.int64)
+        self.positions = {}
+        self.row_errors = {}
+        self.status = 0
+
+
+def walk_image(params, width, height, hyperprior, source):
+    """Run the entropy model in decoding order, taking every symbol from source."""
+    result = ImageResult(width, height)
+    for row, column in decoding_order(width, height):
+        if column == 0:
+            source.start_row(row)
+
+        taps = context_taps(result.latents, row, column)
+        position = position_params(params, taps, hyperprior[row, column])
+        result.positions[row, column] = position
+        table = params.cdf[row & 1]
+        for channel in range(CHANNELS):
+            cdf_row = int(position.rows[channel])
+            entries = table[cdf_row]
+            symbol = source.symbol(row, column, channel, entries)
+            result.symbols[row, column, channel] = symbol
+            result.rows[row, column, channel] = cdf_row
+            result.offsets[row, column, channel] = position.offsets[channel]
+            result.latents[row, column, channel] = latent_of(symbol, position.offsets[channel])
+
+        if column == width - 1:
+            error = source.end_row(row)
+            result.row_errors[row] = error
+            if error:
+                result.status |= STATUS_SYNC_LOWER if row & 1 else STATUS_SYNC_UPPER
+    return result
+
+
+class StreamSource:
+    """Symbol source that decodes the two row substreams."""
+
+    def __init__(self, substreams):
+        self.decoders = [RowDecoder(substream) for substream in substreams]
+
+    def start_row(self, row):
+        self.decoders[row & 1].start_row((row, 0))
+
+    def symbol(self, row, column, channel, entries):
+        return self.decoders[row & 1].decode(channel, entries, (row, column))
+
+    def end_row(self, row):
+        word_error, state_error = self.decoders[row & 1].end_row()
+        return word_error or state_error
+
+
+def split_words(words):
+    """Per-parity (data, last) lists from stream words (row, last, first, data)."""
+    parts = [[], []]
+    for row, last, _, data in words:
+        parts[row].append((data, last))
+    return parts
+
+
+def hyperprior_grid(width, height, beats):
+    """Map hyperprior beats (row flag, first, features) onto positions."""
+    order = decoding_order(width, height)
+    assert len(beats) == len(order), "one hyperprior beat per position"
+    grid = np.zeros((height, width, FEATURES), dtype=np.int64)
+    for (row, column), (row_flag, _, features) in zip(order, beats):
+        assert row_flag == row & 1, "hyperprior beat on the wrong row"
+        grid[row, column] = features
+    return grid
+
+
+def decode_image(params, width, height, words, beats, limits=(None, None)):
+    """Decode one image from its stream words and hyperprior beats.
+
+    limits gives, per parity, the number of words delivered before the image is
+    abandoned. The decoder then takes zero units.
+    """
+    parts = split_words(words)
+    substreams = [Substream(parts[parity], limits[parity]) for parity in range(2)]
+    source = StreamSource(substreams)
+    result = walk_image(params, width, height, hyperprior_grid(width, height, beats), source)
+    if any(substream.abandoned for substream in substreams):
+        result.status |= STATUS_STALL
+    result.substreams = substreams
+    return result
+
+
+def output_beats(latents):
+    """Latent beats in raster order, 4 per position, with channel 8b+i in byte i of beat b."""
+    height, width, _ = latents.shape
+    beats = []
+    for row, column in raster_order(width, height):
+        for beat in range(4):
+            value = 0
+            for index in range(8):
+                value |= (int(latents[row, column, 8 * beat + index]) & 0xFF) << (8 * index)
+            beats.append(value)
+    return beats
+
+
+# ============================================================================
+# Abandoned image
+# ============================================================================
+
+FIFO_WORDS     = 16
+INFLIGHT_WORDS = 21
+STALL_MARGIN   = 4
+
+
+def abandon_limit(params, width, height, words, beats):
+    """Upper-row words delivered before the stall detector abandons the image.
+
+    Only the case that the interface settles is predicted: the upper decoder
+    starves within positions 0 to 2 of row 0, so the lower row cannot start,
+    and the word it waits for sits behind more lower words than the lower
+    FIFO, the taken initial states and the input registers can hold. Returns
+    None when the stream does not fall in that case.
+    """
+    lower_before = []
+    lower_seen = 0
+    for row, _, _, _ in words:
+        if row == 0:
+            lower_before.append(lower_seen)
+        else:
+            lower_seen += 1
+
+    # First upper word that is not surely delivered
+    waiting = next((index for index, count in enumerate(lower_before) if count > FIFO_WORDS), None)
+    if waiting is None or lower_before[waiting] < INFLIGHT_WORDS + STALL_MARGIN:
+        return None
+
+    where = starve_position(params, width, height, words, beats, waiting)
+    if where is None or where[0] != 0 or where[1] > 2:
+        return None
+    return waiting
+
+
+class _Probe(Substream):
+    """Upper substream that notes where the decoder first runs past its limit."""
+
+    where = None
+
+    def take(self, position):
+        if self.where is None and not (self.abandoned or self.ran_out or self.past_last):
+            if self.word >= self.limit:
+                self.where = position
+        return Substream.take(self, position)
+
+
+def starve_position(params, width, height, words, beats, limit):
+    parts = split_words(words)
+    upper = _Probe(parts[0], limit)
+    lower = Substream([], 0)
+    lower.abandoned = True
+    walk_image(params, width, height, hyperprior_grid(width, height, beats), StreamSource([upper, lower]))
+    return upper.where

@@ -1,0 +1,190 @@
+# ============================================================================
+# test_cases.py  Checks the case folders against the reference model
+# ============================================================================
+
+import re
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+import make_cases
+import pack
+import ref
+import schedule
+
+CASE_NAMES = ["workload", "shapes", "narrow", "worst", "requant", "regaccess", "resets", "hpslow",
+              "truncated", "damaged", "odd"]
+DIGITS = {"regs.hex": 12, "bs.hex": 17, "hp.hex": 33, "lat.hex": 17, "status.hex": 8, "lat_mask.hex": 1}
+
+
+# ============================================================================
+# Case reader
+# ============================================================================
+
+def read_lines(folder, name):
+    lines = (folder / name).read_text().split("\n")
+    assert lines[-1] == "", "%s must end with a newline" % name
+    lines = lines[:-1]
+    for line in lines:
+        assert re.fullmatch("[0-9A-Fa-f]{%d}" % DIGITS[name], line), "%s: bad line %r" % (name, line)
+    return lines
+
+
+def split_images(entries, is_first):
+    images = []
+    for entry in entries:
+        if is_first(entry):
+            images.append([])
+        assert images, "stream does not start with a first flag"
+        images[-1].append(entry)
+    return images
+
+
+class CaseFiles:
+    """A case folder parsed into register operations and per-image streams."""
+
+    def __init__(self, folder):
+        self.folder = folder
+        self.ops = []
+        for line in read_lines(folder, "regs.hex"):
+            self.ops.append((int(line[0], 16), int(line[1:4], 16), int(line[4:], 16)))
+        assert self.ops[-1][0] == make_cases.OP_END
+        assert all(op[0] != make_cases.OP_END for op in self.ops[:-1])
+
+        words = [self.word(line) for line in read_lines(folder, "bs.hex")]
+        beats = [self.beat(line) for line in read_lines(folder, "hp.hex")]
+        outputs = [self.output(line) for line in read_lines(folder, "lat.hex")]
+        for stream in (words, beats, outputs):
+            assert stream[-1] == "end" and "end" not in stream[:-1]
+        self.words = split_images(words[:-1], lambda word: word[2])
+        self.beats = split_images(beats[:-1], lambda beat: beat[1])
+        self.outputs = split_images(outputs[:-1], lambda output: output[0])
+
+        self.mask = None
+        if (folder / "lat_mask.hex").exists():
+            self.mask = [int(line) for line in read_lines(folder, "lat_mask.hex")]
+            assert len(self.mask) == len(outputs) - 1
+        status = read_lines(folder, "status.hex")
+        assert len(status) == 1
+        self.status = int(status[0], 16)
+
+    @staticmethod
+    def word(line):
+        flags = int(line[0], 16)
+        if flags & 8:
+            return "end"
+        assert flags < 8
+        return (flags & 1, bool(flags & 2), bool(flags & 4), int(line[1:], 16))
+
+    @staticmethod
+    def beat(line):
+        flags = int(line[0], 16)
+        if flags & 8:
+            return "end"
+        assert flags & 4 == 0
+        value = int(line[1:], 16)
+        features = [((value >> (8 * index)) & 0xFF) for index in range(ref.FEATURES)]
+        features = [feature - 256 if feature & 0x80 else feature for feature in features]
+        return (flags & 1, bool(flags & 2), features)
+
+    @staticmethod
+    def output(line):
+        flags = int(line[0], 16)
+        if flags & 8:
+            return "end"
+        assert flags < 2
+        return (bool(flags & 1), int(line[1:], 16))
+
+
+def expected_images(files):
+    """Replay the register operations and decode every image with the model."""
+    program = schedule.load_program()
+    registers = pack.RegisterImage()
+    shapes = []
+    for op, address, data in files.ops:
+        if op == make_cases.OP_WRITE:
+            registers.write(address, data)
+        elif op == make_cases.OP_READ:
+            assert registers.read(address) == data, "read of %03X" % address
+        else:
+            shapes.append((registers.image_shape(), registers.params(program)))
+
+    # Images after the last boundary share its configuration
+    while len(shapes) < len(files.words):
+        shapes.append(shapes[-1])
+    assert len(shapes) == len(files.words) == len(files.beats) == len(files.outputs)
+
+    results = []
+    for ((width, height), params), words, beats in zip(shapes, files.words, files.beats):
+        # An abandoned image is checked with the lower decoder taking zero units from the start
+        limit = ref.abandon_limit(params, width, height, words, beats)
+        limits = (None, None) if limit is None else (limit, 0)
+        results.append(ref.decode_image(params, width, height, words, beats, limits))
+    return results
+
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+@pytest.fixture(scope="module")
+def generated():
+    return {case.name: make_cases.hex_lines(case) for case in make_cases.build_cases()}
+
+
+def test_every_case_folder_exists():
+    present = sorted(path.name for path in make_cases.CASES.iterdir() if path.is_dir())
+    assert present == sorted(CASE_NAMES)
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_files_match_generator(name, generated):
+    folder = make_cases.CASES / name
+    assert sorted(path.name for path in folder.iterdir()) == sorted(generated[name])
+    for file_name, lines in generated[name].items():
+        assert (folder / file_name).read_text() == "\n".join(lines) + "\n", file_name
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_decodes_to_expected_output(name):
+    files = CaseFiles(make_cases.CASES / name)
+    results = expected_images(files)
+    status = 0
+    position = 0
+    for result, outputs in zip(results, files.outputs):
+        beats = ref.output_beats(result.latents)
+        assert len(beats) == len(outputs)
+        for index, (beat, (_, value)) in enumerate(zip(beats, outputs)):
+            if files.mask is None or files.mask[position + index]:
+                assert beat == value, "%s beat %d" % (name, position + index)
+        position += len(outputs)
+        status |= result.status
+    assert status == files.status
+
+
+def test_damaged_case_masks_only_the_lower_row():
+    files = CaseFiles(make_cases.CASES / "damaged")
+    assert files.mask[:64] == [1] * 64
+    assert files.mask[64:128] == [0] * 64
+    assert files.mask[128:] == [1] * 128
+    assert files.status == ref.STATUS_STALL | ref.STATUS_SYNC_UPPER | ref.STATUS_SYNC_LOWER
+
+
+def test_worst_case_renormalizes_every_symbol():
+    files = CaseFiles(make_cases.CASES / "worst")
+    width, height = 24, 4
+    assert sum(len(image) for image in files.words) == height * (2 + 8 * width)
+
+
+def test_shapes_and_boundaries():
+    expected = {"shapes": [(256, 3), (17, 4), (12, 5)], "narrow": [(width, 3) for width in range(1, 11)],
+                "odd": [(15, 15)], "workload": [(256, 4)]}
+    for name, shapes in expected.items():
+        files = CaseFiles(make_cases.CASES / name)
+        assert [len(image) for image in files.beats] == [width * height for width, height in shapes]
+        assert [len(image) for image in files.outputs] == [4 * width * height for width, height in shapes]
+        boundaries = sum(1 for op in files.ops if op[0] == make_cases.OP_IMAGE)
+        assert boundaries == len(shapes) - 1

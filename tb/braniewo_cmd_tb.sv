@@ -1,0 +1,1353 @@
+// ============================================================================
+// braniewo_cmd_tb.sv  Self-checking top-level testbench of the slice
+// ============================================================================
+
+module braniewo_cmd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int REG_DEPTH    = 16384;
+  localparam int BS_DEPTH     = 65536;
+  localparam int HP_DEPTH     = 32768;
+  localparam int LAT_DEPTH    = 131072;
+  localparam int STATUS_DEPTH = 64;
+  localparam int IMAGE_MAX    = 64;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_STATUS    = 12'h001;
+  localparam logic [11:0] ADDR_IMAGE     = 12'h002;
+  localparam logic [11:0] ADDR_SHIFTS    = 12'h003;
+  localparam logic [11:0] ADDR_MEAN_MULT = 12'h004;
+  localparam logic [11:0] ADDR_COND_CTRL = 12'h005;
+  localparam logic [11:0] ADDR_LOOP_MAX  = 12'h008;
+  localparam logic [11:0] ADDR_POSITIONS = 12'h009;
+  localparam logic [11:0] ADDR_THR       = 12'h040;
+  localparam logic [11:0] ADDR_WEIGHT    = 12'h400;
+  localparam logic [11:0] ADDR_CDF0      = 12'h800;
+  localparam logic [11:0] ADDR_CDF1      = 12'hC00;
+
+  // Register values
+  localparam logic [31:0] ID_VALUE     = 32'h4243_4D44;
+  localparam logic [31:0] IMAGE_RESET  = 32'h0002_0100;
+  localparam logic [31:0] BUSY         = 32'h0000_0001;
+  localparam logic [31:0] STICKY       = 32'h0000_0F00;
+  localparam logic [31:0] ERR_ACCESS   = 32'h0000_0400;
+  localparam logic [31:0] IMAGE_MASK   = 32'h07FF_01FF;
+  localparam logic [31:0] SHIFTS_MASK  = 32'h1F1F_1F1F;
+  localparam logic [31:0] HALF_MASK    = 32'h0000_FFFF;
+
+  // Minimum reset lengths, and the edges the slice may take to act on a reset
+  localparam real CORE_RESET_NS    = 20.0;
+  localparam real REG_RESET_NS     = 60.0;
+  localparam int  CORE_RESET_EDGES = 8;
+  localparam int  REG_RESET_EDGES  = 6;
+
+  // Traffic profiles
+  localparam int FREE  = 0;
+  localparam int LIGHT = 1;
+  localparam int WORST = 2;
+  localparam int SLOW  = 3;
+
+  localparam int HP_SLOW_CYCLES = 48;
+
+  // Host output delay after the register clock edge
+  localparam real HOST_DELAY_NS = 1.0;
+
+  // Reset kinds
+  localparam int CORE_ONLY = 0;
+  localparam int REG_ONLY  = 1;
+  localparam int BOTH      = 2;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic core_clk   = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_clk    = 1'b0;
+  logic reg_rst_n  = 1'b0;
+
+  logic [63:0] bs_data  = '0;
+  logic        bs_row   = 1'b0;
+  logic        bs_last  = 1'b0;
+  logic        bs_first = 1'b0;
+  logic        bs_valid = 1'b0;
+  logic        bs_ready;
+
+  logic [127:0] hp_data  = '0;
+  logic         hp_row   = 1'b0;
+  logic         hp_first = 1'b0;
+  logic         hp_valid = 1'b0;
+  logic         hp_ready;
+
+  logic [63:0] lat_data;
+  logic        lat_first;
+  logic        lat_valid;
+  logic        lat_ready = 1'b0;
+
+  logic        reg_req   = 1'b0;
+  logic        reg_we    = 1'b0;
+  logic [11:0] reg_addr  = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic        scan_en  = 1'b0;
+  logic [15:0] scan_in  = '0;
+  logic [15:0] scan_out;
+
+  braniewo_cmd dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .bs_data    (bs_data),
+    .bs_row     (bs_row),
+    .bs_last    (bs_last),
+    .bs_first   (bs_first),
+    .bs_valid   (bs_valid),
+    .bs_ready   (bs_ready),
+    .hp_data    (hp_data),
+    .hp_row     (hp_row),
+    .hp_first   (hp_first),
+    .hp_valid   (hp_valid),
+    .hp_ready   (hp_ready),
+    .lat_data   (lat_data),
+    .lat_first  (lat_first),
+    .lat_valid  (lat_valid),
+    .lat_ready  (lat_ready),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run selection and verdict
+  // ==========================================================================
+
+  string  test_name;
+  int     seed           = 0;
+  bit     checking       = 0;
+  bit     failed         = 0;
+  longint core_cycle     = 0;
+  longint deadline       = 200000;
+  int     core_low_edges = 0;
+  int     reg_low_edges  = 0;
+  string  phase          = "power-on reset";
+
+  function automatic int name_hash(string text);
+    int value;
+    value = 17;
+    for (int index = 0; index < text.len(); index++)
+      value = value * 31 + int'(text[index]);
+    return value & 32'h7FFF_FFFF;
+  endfunction
+
+  task automatic fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s", reason);
+    end
+    $finish;
+  endtask
+
+  // Cycle budget of the current phase
+  task automatic budget(string name, longint cycles);
+    phase = name;
+    deadline = core_cycle + cycles;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The register clock starts at an odd phase so that its edges drift across
+  // the core clock instead of locking to every ninth core edge.
+  initial begin : core_clock_generator
+    real period_ns;
+    int  period_ps;
+    int  high_ps;
+
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      core_clk = 1'b1;
+      #(high_ps / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : reg_clock_generator
+    string name;
+    int    phase_ps;
+
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    phase_ps = 2137 + name_hash(name) % 5000;
+    #(phase_ps / 1000.0);
+
+    forever begin
+      reg_clk = 1'b1;
+      #5.0;
+      reg_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  always @(posedge core_clk) begin : watchdog
+    core_cycle <= core_cycle + 1;
+    if (core_cycle > deadline)
+      fail($sformatf("watchdog: %s did not finish within its cycle budget (cycle %0d)", phase, core_cycle));
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [47:0]  reg_lines    [REG_DEPTH];
+  logic [67:0]  bs_lines     [BS_DEPTH];
+  logic [131:0] hp_lines     [HP_DEPTH];
+  logic [67:0]  lat_lines    [LAT_DEPTH];
+  logic [67:0]  mask_lines   [LAT_DEPTH];
+  logic [31:0]  status_lines [STATUS_DEPTH];
+
+  int image_count;
+  int section_count;
+  int status_count;
+  int section_begin [IMAGE_MAX];
+  int section_end   [IMAGE_MAX];
+  int bs_head       [IMAGE_MAX + 1];
+  int hp_head       [IMAGE_MAX + 1];
+  int lat_head      [IMAGE_MAX + 1];
+
+  function automatic string case_file(string name);
+    return {"tests/cases/", test_name, "/", name};
+  endfunction
+
+  task automatic need_file(string name);
+    int handle;
+    handle = $fopen(case_file(name), "r");
+    if (handle == 0)
+      fail($sformatf("missing case file %s", case_file(name)));
+    $fclose(handle);
+  endtask
+
+  task automatic load_case();
+    int handle;
+    int line;
+    int count;
+
+    // Unread lines keep an all-ones pattern, which every file treats as its end.
+    // A beat whose lat_mask.hex line is 0 is not compared.
+    for (line = 0; line < REG_DEPTH; line++)
+      reg_lines[line] = '1;
+    for (line = 0; line < BS_DEPTH; line++)
+      bs_lines[line] = '1;
+    for (line = 0; line < HP_DEPTH; line++)
+      hp_lines[line] = '1;
+    for (line = 0; line < LAT_DEPTH; line++) begin
+      lat_lines[line] = '1;
+      mask_lines[line] = '1;
+    end
+    for (line = 0; line < STATUS_DEPTH; line++)
+      status_lines[line] = '1;
+    for (line = 0; line < 1024; line++)
+      config_written[line] = 1'b0;
+    for (line = 0; line < 3072; line++)
+      table_valid[line] = 1'b0;
+    for (line = 0; line < 8; line++)
+      gather[line] = '0;
+
+    need_file("regs.hex");
+    need_file("bs.hex");
+    need_file("hp.hex");
+    need_file("lat.hex");
+    need_file("status.hex");
+    $readmemh(case_file("regs.hex"), reg_lines);
+    $readmemh(case_file("bs.hex"), bs_lines);
+    $readmemh(case_file("hp.hex"), hp_lines);
+    $readmemh(case_file("lat.hex"), lat_lines);
+    $readmemh(case_file("status.hex"), status_lines);
+    handle = $fopen(case_file("lat_mask.hex"), "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh(case_file("lat_mask.hex"), mask_lines);
+    end
+
+    // Register sections: an op 3 line waits for the images so far, op 0 ends
+    section_count = 0;
+    section_begin[0] = 0;
+    for (line = 0; line < REG_DEPTH; line++) begin
+      if (reg_lines[line][47:44] == 4'h0 || reg_lines[line][47:44] == 4'h3) begin
+        if (section_count == IMAGE_MAX)
+          fail("regs.hex has too many sections");
+        section_end[section_count] = line;
+        section_count++;
+        if (section_count < IMAGE_MAX)
+          section_begin[section_count] = line + 1;
+        if (reg_lines[line][47:44] == 4'h0)
+          break;
+      end
+    end
+    if (line == REG_DEPTH)
+      fail("regs.hex has no end line");
+
+    // Images start at first-flagged lines of each stream
+    count = 0;
+    bs_head[0] = 0;
+    for (line = 0; line < BS_DEPTH && !bs_lines[line][67]; line++) begin
+      if (bs_lines[line][66]) begin
+        if (count == IMAGE_MAX)
+          fail("bs.hex has too many images");
+        bs_head[count] = line;
+        count++;
+      end
+    end
+    if (line == BS_DEPTH)
+      fail("bs.hex has no end line or is too long");
+    image_count = count;
+    bs_head[count] = line;
+    if (image_count == 0)
+      fail("bs.hex holds no image");
+
+    count = 0;
+    hp_head[0] = 0;
+    for (line = 0; line < HP_DEPTH && !hp_lines[line][131]; line++) begin
+      if (hp_lines[line][129]) begin
+        if (count == IMAGE_MAX)
+          fail("hp.hex has too many images");
+        hp_head[count] = line;
+        count++;
+      end
+    end
+    if (line == HP_DEPTH)
+      fail("hp.hex has no end line or is too long");
+    if (count != image_count)
+      fail($sformatf("hp.hex holds %0d images, bs.hex %0d", count, image_count));
+    hp_head[count] = line;
+
+    count = 0;
+    for (line = 0; line < LAT_DEPTH && !lat_lines[line][67]; line++) begin
+      if (lat_lines[line][64]) begin
+        if (count == IMAGE_MAX)
+          fail("lat.hex has too many images");
+        lat_head[count] = line;
+        count++;
+      end
+    end
+    if (line == LAT_DEPTH)
+      fail("lat.hex has no end line or is too long");
+    if (count != image_count || lat_head[0] != 0)
+      fail($sformatf("lat.hex holds %0d images, bs.hex %0d", count, image_count));
+    lat_head[count] = line;
+
+    status_count = 0;
+    while (status_count < STATUS_DEPTH && status_lines[status_count] != '1)
+      status_count++;
+    if (status_count != 1 && status_count != image_count)
+      fail($sformatf("status.hex has %0d lines for %0d images", status_count, image_count));
+  endtask
+
+  // Expected STATUS after an image, or all ones when the case gives none
+  function automatic logic [31:0] status_for(int image);
+    if (status_count == image_count)
+      return status_lines[image];
+    if (image == image_count - 1)
+      return status_lines[0];
+    return '1;
+  endfunction
+
+  // ==========================================================================
+  // Traffic profiles
+  // ==========================================================================
+
+  // Returns 1 while the port holds off. Long pauses of the worst profile run
+  // for hundreds of cycles.
+  function automatic bit hold_off(input int profile, inout int pause);
+    int draw;
+
+    if (pause > 0) begin
+      pause--;
+      return 1'b1;
+    end
+
+    draw = $urandom_range(0, 999);
+    case (profile)
+      LIGHT: begin
+        if (draw < 100) begin
+          pause = $urandom_range(0, 3);
+          return 1'b1;
+        end
+      end
+      WORST: begin
+        if (draw < 4) begin
+          pause = $urandom_range(100, 600);
+          return 1'b1;
+        end
+        if (draw < 350) begin
+          pause = $urandom_range(0, 4);
+          return 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Bitstream source
+  // ==========================================================================
+
+  int bs_profile     = 0;
+  int bs_pause       = 0;
+  int bs_index       = 0;
+  int bs_limit       = 0;
+  int bs_wrap        = -1;
+  int bs_jump_to     = 0;
+  int bs_jump_count  = 0;
+  int bs_jump_done   = 0;
+  bit bs_junk        = 0;
+  bit bs_offer_junk  = 0;
+  int bs_first_taken = 0;
+
+  // A word may be withdrawn only while the core reset is asserted
+  always @(posedge core_clk) begin : bs_source
+    bit accepted;
+    bit free;
+    int next;
+
+    accepted = bs_valid && bs_ready;
+    free = !bs_valid || accepted || !core_rst_n;
+    next = bs_index;
+
+    if (accepted) begin
+      if (bs_first)
+        bs_first_taken <= bs_first_taken + 1;
+      if (!bs_offer_junk)
+        next = next + 1;
+    end
+
+    if (free) begin
+      if (bs_jump_done != bs_jump_count && !bs_junk) begin
+        next = bs_jump_to;
+        bs_jump_done <= bs_jump_count;
+      end
+      if (bs_wrap >= 0 && next >= bs_limit)
+        next = bs_wrap;
+
+      if (bs_junk) begin
+        bs_valid <= 1'b1;
+        bs_data <= {$urandom, $urandom};
+        bs_first <= 1'b0;
+        bs_last <= 1'($urandom_range(0, 1));
+        bs_row <= 1'($urandom_range(0, 1));
+        bs_offer_junk <= 1'b1;
+      end
+      else if (next < bs_limit && !hold_off(bs_profile, bs_pause)) begin
+        bs_valid <= 1'b1;
+        bs_data <= bs_lines[next][63:0];
+        bs_first <= bs_lines[next][66];
+        bs_last <= bs_lines[next][65];
+        bs_row <= bs_lines[next][64];
+        bs_offer_junk <= 1'b0;
+      end
+      else begin
+        bs_valid <= 1'b0;
+        bs_offer_junk <= 1'b0;
+      end
+    end
+
+    bs_index <= next;
+  end
+
+  // ==========================================================================
+  // Hyperprior source
+  // ==========================================================================
+
+  int     hp_profile    = 0;
+  int     hp_pause      = 0;
+  int     hp_index      = 0;
+  int     hp_limit      = 0;
+  int     hp_wrap       = -1;
+  int     hp_jump_to    = 0;
+  int     hp_jump_count = 0;
+  int     hp_jump_done  = 0;
+  bit     hp_junk       = 0;
+  bit     hp_offer_junk = 0;
+  longint hp_last_cycle = -1000;
+
+  always @(posedge core_clk) begin : hp_source
+    bit accepted;
+    bit free;
+    bit wait_slow;
+    int next;
+
+    accepted = hp_valid && hp_ready;
+    free = !hp_valid || accepted || !core_rst_n;
+    next = hp_index;
+
+    if (accepted) begin
+      hp_last_cycle <= core_cycle;
+      if (!hp_offer_junk)
+        next = next + 1;
+    end
+
+    // One beat per 48 cycles at most in the slow profile
+    wait_slow = hp_profile == SLOW && (accepted || core_cycle + 1 - hp_last_cycle < 64'(HP_SLOW_CYCLES));
+
+    if (free) begin
+      if (hp_jump_done != hp_jump_count && !hp_junk) begin
+        next = hp_jump_to;
+        hp_jump_done <= hp_jump_count;
+      end
+      if (hp_wrap >= 0 && next >= hp_limit)
+        next = hp_wrap;
+
+      if (hp_junk) begin
+        hp_valid <= 1'b1;
+        hp_data <= {$urandom, $urandom, $urandom, $urandom};
+        hp_first <= 1'b0;
+        hp_row <= 1'($urandom_range(0, 1));
+        hp_offer_junk <= 1'b1;
+      end
+      else if (next < hp_limit && !wait_slow && !hold_off(hp_profile, hp_pause)) begin
+        hp_valid <= 1'b1;
+        hp_data <= hp_lines[next][127:0];
+        hp_first <= hp_lines[next][129];
+        hp_row <= hp_lines[next][128];
+        hp_offer_junk <= 1'b0;
+      end
+      else begin
+        hp_valid <= 1'b0;
+        hp_offer_junk <= 1'b0;
+      end
+    end
+
+    hp_index <= next;
+  end
+
+  // ==========================================================================
+  // Latent sink and checker
+  // ==========================================================================
+
+  int          lat_profile       = 0;
+  int          lat_pause         = 0;
+  int          lat_index         = 0;
+  int          lat_limit         = 0;
+  int          lat_wrap          = -1;
+  int          lat_jump_to       = 0;
+  int          lat_jump_count    = 0;
+  int          lat_jump_done     = 0;
+  bit          lat_allowed       = 1'b1;
+  int          lat_hold_at       = -1;
+  bit          lat_waiting       = 0;
+  logic [63:0] lat_waiting_data  = '0;
+  logic        lat_waiting_first = '0;
+
+  int     figure_begin_beat  = -1;
+  int     figure_end_beat    = -1;
+  longint figure_begin_cycle = -1;
+  longint figure_end_cycle   = -1;
+
+  function automatic int image_of_beat(int beat);
+    int image;
+    image = 0;
+    while (image + 1 < image_count && lat_head[image + 1] <= beat)
+      image++;
+    return image;
+  endfunction
+
+  task automatic report_beat(int beat, logic [67:0] expected, logic [63:0] mask);
+    int image;
+    int offset;
+    image = image_of_beat(beat);
+    offset = beat - lat_head[image];
+    fail($sformatf("lat beat %0d (image %0d, position %0d, beat %0d): expected first %0d data %016h mask %016h, got first %0d data %016h",
+                   beat, image, offset / 4, offset % 4, expected[64], expected[63:0], mask, lat_first, lat_data));
+  endtask
+
+  always @(posedge core_clk) begin : lat_sink
+    int          next;
+    logic [67:0] expected;
+    logic [63:0] mask;
+
+    // An offered beat stays until it is taken
+    if (checking && lat_waiting && core_rst_n && core_low_edges == 0) begin
+      if (!lat_valid || lat_data != lat_waiting_data || lat_first != lat_waiting_first)
+        fail($sformatf("lat beat %0d withdrawn or changed while lat_ready was low: %016h became %0d/%016h",
+                       lat_index, lat_waiting_data, lat_valid, lat_data));
+    end
+
+    next = lat_index;
+    if (lat_jump_done != lat_jump_count) begin
+      next = lat_jump_to;
+      lat_jump_done <= lat_jump_count;
+    end
+
+    // Beats inside a reset window are reported by the reset monitor
+    if (checking && lat_valid && lat_ready && core_low_edges < CORE_RESET_EDGES) begin
+      if (!lat_allowed)
+        fail($sformatf("lat beat accepted after a core reset and before a new image (cycle %0d)", core_cycle));
+      if (lat_wrap >= 0 && next >= lat_limit)
+        next = lat_wrap;
+      if (next >= lat_limit)
+        fail($sformatf("lat beat %0d accepted beyond the %0d beats released so far: data %016h", next, lat_limit, lat_data));
+      expected = lat_lines[next];
+      mask = mask_lines[next] == '0 ? 64'd0 : '1;
+      if (((lat_data ^ expected[63:0]) & mask) != 64'd0 || lat_first != expected[64])
+        report_beat(next, expected, mask);
+      if (next == figure_begin_beat && figure_begin_cycle < 0)
+        figure_begin_cycle <= core_cycle;
+      if (next == figure_end_beat && figure_end_cycle < 0)
+        figure_end_cycle <= core_cycle;
+      next = next + 1;
+    end
+    lat_index <= next;
+
+    lat_waiting <= lat_valid && !lat_ready;
+    lat_waiting_data <= lat_data;
+    lat_waiting_first <= lat_first;
+
+    if (lat_hold_at >= 0 && next == lat_hold_at)
+      lat_ready <= 1'b0;
+    else
+      lat_ready <= !hold_off(lat_profile, lat_pause);
+  end
+
+  // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+
+  // Once a reset has been low for the synchronizer and tree stages, no port of
+  // its domain may complete a transfer until it is released.
+  always @(posedge core_clk) begin : core_reset_monitor
+    if (checking && core_low_edges >= CORE_RESET_EDGES) begin
+      if (bs_valid && bs_ready)
+        fail($sformatf("bitstream word accepted with core_rst_n low for %0d cycles", core_low_edges));
+      if (hp_valid && hp_ready)
+        fail($sformatf("hyperprior beat accepted with core_rst_n low for %0d cycles", core_low_edges));
+      if (lat_valid && lat_ready)
+        fail($sformatf("lat beat accepted with core_rst_n low for %0d cycles", core_low_edges));
+    end
+    core_low_edges <= core_rst_n ? 0 : core_low_edges + 1;
+  end
+
+  logic        reg_ack_before   = '0;
+  logic [31:0] reg_rdata_before = '0;
+
+  always @(posedge reg_clk) begin : reg_monitor
+    if (checking) begin
+      if (reg_low_edges >= REG_RESET_EDGES && reg_ack)
+        fail($sformatf("reg_ack high with reg_rst_n low for %0d cycles", reg_low_edges));
+      if (reg_ack && !reg_ack_before && !reg_req && reg_rst_n)
+        fail($sformatf("reg_ack rose with no request at %t", $realtime));
+      if (!reg_ack && reg_ack_before && reg_req && reg_rst_n)
+        fail("reg_ack fell while reg_req was high");
+      if (reg_ack && reg_ack_before && reg_rdata != reg_rdata_before && reg_rst_n)
+        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", reg_rdata_before, reg_rdata));
+    end
+    reg_ack_before <= reg_ack;
+    reg_rdata_before <= reg_rdata;
+    reg_low_edges <= reg_rst_n ? 0 : reg_low_edges + 1;
+  end
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  int          reg_edges_max         = 0;
+  bit          host_acked            = 0;
+  logic [31:0] config_shadow  [1024];
+  bit          config_written [1024];
+  logic [31:0] table_shadow   [3072];
+  bit          table_valid    [3072];
+  logic [31:0] gather         [8];
+
+  // Four-phase transfer. The host samples at the edge and drives a little
+  // after it, so that no simulator orders its writes before the slice's flops.
+  // A register reset cuts the transfer, and the host drops its request as a
+  // host in the same domain would.
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] value, output bit cut);
+    int edges;
+
+    cut = 1'b0;
+    value = '0;
+    edges = 0;
+
+    @(posedge reg_clk);
+    while (!reg_rst_n || reg_ack)
+      @(posedge reg_clk);
+    #(HOST_DELAY_NS);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'($urandom);
+    reg_req = 1'b1;
+    host_acked = 1'b0;
+
+    forever begin
+      @(posedge reg_clk);
+      edges++;
+      if (!reg_rst_n) begin
+        cut = 1'b1;
+        break;
+      end
+      if (reg_ack) begin
+        value = reg_rdata;
+        host_acked = 1'b1;
+        break;
+      end
+    end
+
+    // Now and then the host keeps its request up for an extra cycle
+    if (!cut && $urandom_range(0, 3) == 0) begin
+      @(posedge reg_clk);
+      edges++;
+      if (!reg_rst_n)
+        cut = 1'b1;
+    end
+    #(HOST_DELAY_NS);
+    reg_req = 1'b0;
+
+    while (!cut) begin
+      @(posedge reg_clk);
+      edges++;
+      if (!reg_rst_n)
+        cut = 1'b1;
+      else if (!reg_ack)
+        break;
+    end
+
+    if (!cut && edges > reg_edges_max)
+      reg_edges_max = edges;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] value;
+    bit          cut;
+    reg_access(1'b1, address, data, value, cut);
+    if (cut)
+      fail($sformatf("write of 0x%03h cut by a register reset", address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit cut;
+    reg_access(1'b0, address, '0, value, cut);
+    if (cut)
+      fail($sformatf("read of 0x%03h cut by a register reset", address));
+  endtask
+
+  task automatic reg_check(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: read of 0x%03h returned %08h, expected %08h (mask %08h)", what, address, value, expected, mask));
+  endtask
+
+  // Shadow of what the host has written while idle, with the gather register
+  // of the table port
+  function automatic void note_write(logic [11:0] address, logic [31:0] data);
+    int base;
+    if (address < ADDR_WEIGHT) begin
+      config_shadow[address[9:0]] = data;
+      config_written[address[9:0]] = 1'b1;
+    end
+    else begin
+      gather[address[2:0]] = data;
+      if (address[2:0] == 3'd7) begin
+        base = int'(address[11:0]) - int'(ADDR_WEIGHT) - 7;
+        for (int lane = 0; lane < 8; lane++) begin
+          table_shadow[base + lane] = gather[lane];
+          table_valid[base + lane] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] config_value(logic [11:0] address);
+    if (config_written[address[9:0]])
+      return config_shadow[address[9:0]];
+    if (address == ADDR_IMAGE)
+      return IMAGE_RESET;
+    return '0;
+  endfunction
+
+  // Table writes are left out after a core reset, whose macros keep them
+  task automatic play_registers(int section, bit config_only);
+    logic [3:0]  op;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    for (int line = section_begin[section]; line < section_end[section]; line++) begin
+      op = reg_lines[line][47:44];
+      address = reg_lines[line][43:32];
+      data = reg_lines[line][31:0];
+      if (config_only && address >= ADDR_WEIGHT)
+        continue;
+      case (op)
+        4'h1: begin
+          reg_write(address, data);
+          note_write(address, data);
+        end
+        4'h2: begin
+          reg_read(address, value);
+          if (value != data)
+            fail($sformatf("regs.hex line %0d: read of 0x%03h returned %08h, expected %08h", line + 1, address, value, data));
+        end
+        default:
+          fail($sformatf("regs.hex line %0d: unknown operation %0h", line + 1, op));
+      endcase
+    end
+  endtask
+
+  function automatic longint section_budget(int section);
+    int lines;
+    lines = section_end[section] - section_begin[section];
+    return 64'(20000 + 200 * lines);
+  endfunction
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_cycles(20);
+    checking = 1'b1;
+    #(180.123);
+    core_rst_n = 1'b1;
+    #(7.77);
+    reg_rst_n = 1'b1;
+    core_cycles(10);
+  endtask
+
+  // Let images up to (not including) last flow on from where the streams are
+  task automatic release_images(int last);
+    bs_limit = bs_head[last];
+    hp_limit = hp_head[last];
+    lat_limit = lat_head[last];
+  endtask
+
+  // Start an image over from its first words, optionally repeating it
+  task automatic restart_image(int image, bit repeat_image);
+    bs_limit = bs_head[image + 1];
+    bs_wrap = repeat_image ? bs_head[image] : -1;
+    bs_jump_to = bs_head[image];
+    bs_jump_count = bs_jump_count + 1;
+    bs_junk = 1'b0;
+    hp_limit = hp_head[image + 1];
+    hp_wrap = repeat_image ? hp_head[image] : -1;
+    hp_jump_to = hp_head[image];
+    hp_jump_count = hp_jump_count + 1;
+    hp_junk = 1'b0;
+    lat_limit = lat_head[image + 1];
+    lat_wrap = repeat_image ? lat_head[image] : -1;
+    lat_jump_to = lat_head[image];
+    lat_jump_count = lat_jump_count + 1;
+    lat_allowed = 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  task automatic wait_beats(int target);
+    while (lat_index < target)
+      @(posedge core_clk);
+  endtask
+
+  function automatic longint image_budget(int first, int last);
+    int beats;
+    int words;
+    beats = lat_head[last] - lat_head[first];
+    words = bs_head[last] - bs_head[first];
+    return 64'(30000 + 200 * beats + 100 * words);
+  endfunction
+
+  // Sticky bits and busy against the case, then write-one-to-clear
+  task automatic check_status(logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    if (value[0])
+      fail($sformatf("%s: STATUS %08h still busy after the last beat", what, value));
+    if ((value & ~BUSY) != (expected & ~BUSY))
+      fail($sformatf("%s: STATUS %08h, expected %08h", what, value, expected));
+    reg_write(ADDR_STATUS, STICKY);
+    reg_check(ADDR_STATUS, 32'd0, STICKY, {what, ", sticky bits after clearing"});
+  endtask
+
+  // Core reset of the given length. Sources offer stray words from assertion
+  // on, so that a word is waiting in the first cycle after release.
+  task automatic pulse_core_reset(real length_ns);
+    core_rst_n = 1'b0;
+    bs_junk = 1'b1;
+    hp_junk = 1'b1;
+    #(length_ns);
+    core_rst_n = 1'b1;
+    lat_allowed = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Image runs
+  // ==========================================================================
+
+  // Images without their own register section or status line go back to
+  // back, so a first word waits at the input while the slice is busy.
+  task automatic run_images(bit access_regions);
+    bit per_image;
+    int first;
+    int last;
+
+    per_image = status_count == image_count && image_count > 1;
+    first = 0;
+    while (first < image_count) begin
+      if (first < section_count) begin
+        budget($sformatf("register section %0d", first), section_budget(first));
+        play_registers(first, 1'b0);
+      end
+
+      last = first + 1;
+      if (!per_image)
+        while (last < image_count && last >= section_count)
+          last++;
+
+      budget($sformatf("images %0d to %0d", first, last - 1), image_budget(first, last));
+      if (access_regions && first == 0)
+        lat_hold_at = lat_head[1] - 1;
+      release_images(last);
+      if (access_regions && first == 0) begin
+        while (bs_first_taken == 0)
+          @(posedge core_clk);
+        access_every_region();
+        lat_hold_at = -1;
+      end
+      wait_beats(lat_head[last]);
+
+      if (per_image)
+        check_status(status_for(first) | (access_regions && first == 0 ? ERR_ACCESS : 32'd0),
+                     $sformatf("image %0d", first));
+      first = last;
+    end
+
+    if (!per_image)
+      check_status(status_for(image_count - 1) | (access_regions ? ERR_ACCESS : 32'd0), "last image");
+  endtask
+
+  // Throughput of image 0, from the first beat of row 1 to the first beat of
+  // a later odd row. Odd rows leave in a burst once the row above has been
+  // decoded, so both ends sit at the same point of the row-pair pattern and
+  // the start-up and drain fall outside. Images of fewer than four rows use
+  // their middle half.
+  task automatic plan_figure();
+    logic [31:0] image;
+    int          width;
+    int          height;
+    int          positions;
+    int          first;
+    int          last;
+
+    image = IMAGE_RESET;
+    for (int line = section_begin[0]; line < section_end[0]; line++)
+      if (reg_lines[line][47:44] == 4'h1 && reg_lines[line][43:32] == ADDR_IMAGE)
+        image = reg_lines[line][31:0];
+    width = int'(image[8:0]);
+    height = int'(image[26:16]);
+    if (width == 0 || width > 256)
+      width = 256;
+    if (height == 0)
+      height = 1024;
+    positions = (lat_head[1] - lat_head[0]) / 4;
+    if (positions != width * height)
+      fail($sformatf("image 0 has %0d positions in lat.hex, %0d x %0d in IMAGE", positions, width, height));
+
+    if (height >= 4) begin
+      first = width;
+      last = width + 2 * width * ((height - 2) / 2);
+    end
+    else begin
+      first = positions / 4;
+      last = positions - positions / 4;
+    end
+    figure_begin_beat = 4 * first;
+    figure_end_beat = 4 * last;
+  endtask
+
+  function automatic real cycles_per_position();
+    int positions;
+    positions = (figure_end_beat - figure_begin_beat) / 4;
+    if (figure_begin_cycle < 0 || figure_end_cycle < 0 || positions <= 0)
+      return -1.0;
+    return real'(figure_end_cycle - figure_begin_cycle) / real'(positions);
+  endfunction
+
+  // ==========================================================================
+  // Register access while busy
+  // ==========================================================================
+
+  logic [11:0] tried [$];
+
+  task automatic probe(logic [11:0] address, bit effect_free);
+    reg_check(address, 32'd0, '1, "access while busy");
+    reg_write(address, 32'($urandom));
+    reg_check(address, 32'd0, '1, "access while busy");
+    if (effect_free)
+      tried.push_back(address);
+  endtask
+
+  task automatic access_every_region();
+    logic [11:0] address;
+
+    // Unmapped addresses read 0 and never raise err_access
+    probe(12'h006, 1'b0);
+    probe(12'h007, 1'b0);
+    probe(12'h00A, 1'b0);
+    probe(12'h03F, 1'b0);
+    probe(12'h07F, 1'b0);
+    probe(12'h080, 1'b0);
+    probe(12'h3FF, 1'b0);
+    probe(12'(12'h081 + $urandom_range(0, 32'h37D)), 1'b0);
+    reg_check(ADDR_STATUS, BUSY, BUSY | ERR_ACCESS, "after unmapped accesses while busy");
+
+    // Configuration registers
+    probe(ADDR_IMAGE, 1'b1);
+    probe(ADDR_SHIFTS, 1'b1);
+    probe(ADDR_MEAN_MULT, 1'b1);
+    probe(ADDR_COND_CTRL, 1'b1);
+    probe(ADDR_THR, 1'b1);
+    probe(12'h07E, 1'b1);
+    probe(12'(ADDR_THR + $urandom_range(1, 61)), 1'b1);
+    reg_check(ADDR_STATUS, BUSY | ERR_ACCESS, BUSY | ERR_ACCESS, "after configuration accesses while busy");
+
+    // Tables, with a whole half written so that the gather register would commit
+    for (int region = 0; region < 3; region++) begin
+      address = region == 0 ? ADDR_WEIGHT : (region == 1 ? ADDR_CDF0 : ADDR_CDF1);
+      probe(address, 1'b1);
+      probe(address | 12'h3FF, 1'b1);
+      probe(address | 12'($urandom_range(0, 32'h3FF)), 1'b1);
+      for (int dword = 0; dword < 8; dword++)
+        probe(address | 12'h010 | 12'(dword), 1'b1);
+    end
+    reg_check(ADDR_STATUS, BUSY | ERR_ACCESS, BUSY | ERR_ACCESS, "after table accesses while busy");
+  endtask
+
+  // Registers and tables hold what the host wrote while idle
+  task automatic check_untouched();
+    logic [31:0] mask;
+    int          index;
+
+    foreach (tried[entry]) begin
+      if (tried[entry] < ADDR_WEIGHT) begin
+        case (tried[entry])
+          ADDR_IMAGE:     mask = IMAGE_MASK;
+          ADDR_SHIFTS:    mask = SHIFTS_MASK;
+          ADDR_COND_CTRL: mask = '1;
+          default:        mask = HALF_MASK;
+        endcase
+        reg_check(tried[entry], tried[entry] == ADDR_COND_CTRL ? 32'd0 : config_value(tried[entry]), mask,
+                  "register after busy writes");
+      end
+      else begin
+        index = int'(tried[entry]) - int'(ADDR_WEIGHT);
+        if (table_valid[index])
+          reg_check(tried[entry], table_shadow[index], '1, "table after busy writes");
+      end
+    end
+
+    // An idle write of an unused weight word does take effect
+    for (int dword = 0; dword < 8; dword++) begin
+      gather[dword] = 32'($urandom);
+      reg_write(12'h7F0 | 12'(dword), gather[dword]);
+    end
+    for (int dword = 0; dword < 8; dword++)
+      reg_check(12'h7F0 | 12'(dword), gather[dword], '1, "idle write of weight word 63");
+  endtask
+
+  // ==========================================================================
+  // Truncated stream and core reset in mid-image
+  // ==========================================================================
+
+  task automatic run_truncated();
+    int clean;
+    int middle;
+
+    if (image_count < 2)
+      fail("the truncated case needs two images or more");
+
+    budget("register section 0", section_budget(0));
+    play_registers(0, 1'b0);
+
+    // A single status line holds image A's bits, as the clean images add none
+    budget("image 0", image_budget(0, 1));
+    release_images(1);
+    wait_beats(lat_head[1]);
+    check_status(status_lines[0], "image 0");
+
+    // Core reset alone for exactly its minimum length, half way into image 1
+    budget("image 1 up to the core reset", image_budget(1, 2));
+    release_images(2);
+    middle = lat_head[1] + (lat_head[2] - lat_head[1]) / 2;
+    wait_beats(middle);
+    core_cycles($urandom_range(0, 3));
+    #(0.05 + 0.001 * $urandom_range(0, 1000));
+    pulse_core_reset(CORE_RESET_NS);
+
+    // Sticky bits and configuration are back at reset values
+    budget("checks after the core reset", 20000);
+    reg_check(ADDR_STATUS, 32'd0, '1, "STATUS after the core reset");
+    reg_check(ADDR_IMAGE, IMAGE_RESET, IMAGE_MASK, "IMAGE after the core reset");
+    reg_check(ADDR_SHIFTS, 32'd0, SHIFTS_MASK, "SHIFTS after the core reset");
+    reg_check(ADDR_POSITIONS, 32'd0, '1, "POSITIONS after the core reset");
+
+    budget("register section 0 again", section_budget(0));
+    play_registers(0, 1'b0);
+
+    clean = image_count - 1;
+    budget($sformatf("clean image %0d", clean), image_budget(clean, clean + 1));
+    restart_image(clean, 1'b0);
+    wait_beats(lat_head[clean + 1]);
+    check_status(status_count == image_count ? status_lines[clean] : 32'd0, "clean image");
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+
+  int          traffic_cycles = 0;
+  logic [31:0] traffic_status = '0;
+
+  // Accesses that a decoding image leaves alone and that never set err_access
+  task automatic random_register_traffic(int count);
+    logic [31:0] value;
+    logic [11:0] address;
+
+    repeat (count) begin
+      case ($urandom_range(0, 5))
+        0: reg_check(ADDR_ID, ID_VALUE, '1, "ID during traffic");
+        1: reg_read(ADDR_STATUS, value);
+        2: reg_read(ADDR_POSITIONS, value);
+        3: reg_read(ADDR_LOOP_MAX, value);
+        4: begin
+          address = 12'(12'h080 + $urandom_range(0, 32'h37F));
+          reg_check(address, 32'd0, '1, "unmapped read during traffic");
+        end
+        default: reg_write(12'(12'h080 + $urandom_range(0, 32'h37F)), 32'($urandom));
+      endcase
+    end
+  endtask
+
+  task automatic reset_trial(int kind, int offset, bit last_trial);
+    bit          marked_write;
+    logic [31:0] marked_value;
+    logic [31:0] value;
+    logic [31:0] follow_value;
+    bit          marked_cut;
+    bit          follow_cut;
+    bit          acked_before;
+    string       name;
+
+    case (kind)
+      CORE_ONLY: name = "core";
+      REG_ONLY:  name = "register";
+      default:   name = "core and register";
+    endcase
+    name = $sformatf("%s reset at register cycle %0d of a transfer", name, offset);
+    budget(name, 60000 + section_budget(0) + image_budget(0, 1));
+
+    // Traffic before the reset
+    core_cycles($urandom_range(50, traffic_cycles));
+    random_register_traffic($urandom_range(0, 2));
+
+    // A write to SHIFTS is only offered where the core is reset as well
+    marked_write = kind != REG_ONLY && offset % 2 == 1;
+    marked_value = 32'($urandom) & SHIFTS_MASK;
+    acked_before = 1'b0;
+
+    fork
+      reg_access(marked_write, marked_write ? ADDR_SHIFTS : ADDR_ID, marked_value, value, marked_cut);
+      begin
+        wait (reg_req);
+        repeat (offset)
+          @(posedge reg_clk);
+        #(0.2 + 0.001 * $urandom_range(0, 9500));
+        acked_before = host_acked;
+        case (kind)
+          CORE_ONLY: pulse_core_reset(CORE_RESET_NS);
+          REG_ONLY: begin
+            reg_rst_n = 1'b0;
+            #(REG_RESET_NS);
+            reg_rst_n = 1'b1;
+          end
+          default: begin
+            reg_rst_n = 1'b0;
+            pulse_core_reset(CORE_RESET_NS);
+            #(REG_RESET_NS - CORE_RESET_NS);
+            reg_rst_n = 1'b1;
+          end
+        endcase
+      end
+    join
+
+    // Access in the first register cycle the host may use after the reset
+    reg_access(1'b0, ADDR_ID, '0, follow_value, follow_cut);
+    if (follow_cut || follow_value != ID_VALUE)
+      fail($sformatf("%s: first read of ID after the reset returned %08h", name, follow_value));
+    if (!marked_write && !marked_cut && value != ID_VALUE)
+      fail($sformatf("%s: read of ID across the reset returned %08h", name, value));
+    if (kind != CORE_ONLY && !marked_cut && !acked_before)
+      fail($sformatf("%s: a request in flight was not cut by the register reset", name));
+
+    if (kind == REG_ONLY) begin
+      reg_check(ADDR_STATUS, 32'd0, ~traffic_status & ~BUSY, $sformatf("%s: STATUS", name));
+      return;
+    end
+
+    // After a core reset: idle, sticky bits and configuration at reset values.
+    // The cut or pending SHIFTS write may land after the reset, unless it was
+    // acknowledged before the reset was asserted.
+    reg_check(ADDR_STATUS, 32'd0, '1, $sformatf("%s: STATUS", name));
+    reg_check(ADDR_IMAGE, IMAGE_RESET, IMAGE_MASK, $sformatf("%s: IMAGE", name));
+    reg_check(ADDR_MEAN_MULT, 32'd0, HALF_MASK, $sformatf("%s: MEAN_MULT", name));
+    reg_check(12'(ADDR_THR + $urandom_range(0, 62)), 32'd0, HALF_MASK, $sformatf("%s: THR", name));
+    reg_check(ADDR_LOOP_MAX, 32'd0, '1, $sformatf("%s: LOOP_MAX", name));
+    reg_check(ADDR_POSITIONS, 32'd0, '1, $sformatf("%s: POSITIONS", name));
+    reg_read(ADDR_SHIFTS, value);
+    value = value & SHIFTS_MASK;
+    if (value != 32'd0 && !(marked_write && !acked_before && value == marked_value)) begin
+      if (!marked_write)
+        fail($sformatf("%s: SHIFTS %08h after the reset, not written since", name, value));
+      else if (acked_before)
+        fail($sformatf("%s: SHIFTS %08h after the reset, from a write acknowledged before it", name, value));
+      else
+        fail($sformatf("%s: SHIFTS %08h after the reset, pending write was %08h", name, value, marked_value));
+    end
+
+    play_registers(0, 1'b1);
+    restart_image(0, !last_trial);
+  endtask
+
+  task automatic run_resets();
+    int offsets;
+
+    budget("register section 0", section_budget(0));
+    play_registers(0, 1'b0);
+    traffic_status = status_for(0) == '1 ? 32'd0 : status_for(0);
+    traffic_cycles = 50 + 12 * (lat_head[1] - lat_head[0]);
+    if (traffic_cycles > 20000)
+      traffic_cycles = 20000;
+
+    // Random start state
+    budget("random traffic", 60000 + image_budget(0, 1));
+    restart_image(0, 1'b1);
+    random_register_traffic(12);
+    core_cycles($urandom_range(0, traffic_cycles));
+
+    // One trial per register clock offset of a transfer, for each kind
+    offsets = reg_edges_max + 1;
+    if (offsets > 24)
+      offsets = 24;
+    for (int kind = CORE_ONLY; kind <= BOTH; kind++)
+      for (int offset = 0; offset < offsets; offset++)
+        reset_trial(kind, offset, kind == BOTH && offset == offsets - 1);
+    $display("reset trials: 3 kinds at %0d register cycle offsets", offsets);
+
+    // The last trial restarted a single clean image
+    budget("clean image", image_budget(0, 1));
+    wait_beats(lat_head[1]);
+    check_status(traffic_status, "clean image");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin : main
+    logic [31:0] value;
+    real         figure;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = name_hash(test_name);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    bs_profile = LIGHT;
+    hp_profile = LIGHT;
+    lat_profile = LIGHT;
+    case (test_name)
+      "workload", "damaged": begin
+        bs_profile = FREE;
+        hp_profile = FREE;
+        lat_profile = FREE;
+      end
+      "hpslow": begin
+        bs_profile = FREE;
+        hp_profile = SLOW;
+        lat_profile = FREE;
+      end
+      "worst": begin
+        bs_profile = WORST;
+        hp_profile = WORST;
+        lat_profile = WORST;
+      end
+      "resets": bs_profile = FREE;
+      "shapes", "narrow", "requant", "regaccess", "truncated", "odd": ;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    load_case();
+    power_on_reset();
+    budget("identity read", 20000);
+    reg_check(ADDR_ID, ID_VALUE, '1, "ID after reset");
+
+    case (test_name)
+      "truncated": run_truncated();
+      "resets": run_resets();
+      "regaccess": begin
+        run_images(1'b1);
+        check_untouched();
+      end
+      "workload", "hpslow": begin
+        plan_figure();
+        run_images(1'b0);
+        figure = cycles_per_position();
+        if (figure < 0.0)
+          fail("throughput window not seen at the output");
+        $display("throughput: %0d cycles over %0d positions", figure_end_cycle - figure_begin_cycle,
+                 (figure_end_beat - figure_begin_beat) / 4);
+        if (test_name == "workload") begin
+          reg_read(ADDR_LOOP_MAX, value);
+          $display("FIGURE cycles_per_position %0.1f", figure);
+          $display("FIGURE loop_cycles %0d", value);
+        end
+        else
+          $display("FIGURE hpslow_cycles_per_position %0.1f", figure);
+      end
+      default: run_images(1'b0);
+    endcase
+
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
