@@ -156,7 +156,7 @@ module mac_array #(
   // Slot program and operand select
   // --------------------------------------------------------------------------
 
-  logic [64*VECTORS-1:0] vectors;
+  logic [64*VECTORS-1:0]  vectors;
   logic [64*CLUSTERS-1:0] operands;
   logic [CLUSTERS-1:0]    program_valid;
   logic [2*CLUSTERS-1:0]  program_kind;
@@ -390,9 +390,9 @@ module mac_array #(
 
   assign l2_index0 = pair_index[0];
   assign l2_index1 = pair_index[1];
-  assign l2_index2 = pair_index[PAIRS - 1];
+  assign l2_index2 = pair_index[2];
   assign l2_sum0   = pair_sum[0];
   assign l2_sum1   = pair_sum[1];
-  assign l2_sum2   = pair_sum[PAIRS - 1];
+  assign l2_sum2   = pair_sum[2];
 
 endmodule

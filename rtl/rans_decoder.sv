@@ -556,7 +556,9 @@ module rans_decoder #(
 
   assign word_ends_row = word_open ? unit_word_last : word_was_last;
   assign row_check     = (phase == ROW_END) & (abandon | ~word_open | unit_valid);
-  assign row_failed    = ~abandon & (row_error | ~states_final | ~word_ends_row);
+  // An abandoned image still reports a row whose states did not return to
+  // the start value, so the stall is not the only trace of a lost row.
+  assign row_failed    = abandon ? ~states_final : (row_error | ~states_final | ~word_ends_row);
   assign next_row      = (row_check & (abandon | word_ends_row))
                        | ((phase == DRAIN) & (abandon | (unit_valid & unit_word_last)));
 
