@@ -255,24 +255,32 @@ module out_reorder (
     end
   end
 
-  // Positions that have left the output
+  // Positions that have left the output. The counts follow one cycle after
+  // the beat is taken, to keep lat_ready off the counter carry chains.
+  logic sent_upper;
+  logic sent_lower;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sent_upper     <= 1'b0;
+      sent_lower     <= 1'b0;
       out_upper_sent <= 19'd0;
       out_lower_sent <= 19'd0;
       image_done     <= 1'b0;
     end
     else begin
+      sent_upper <= out_accept & out_position_end & out_upper;
+      sent_lower <= out_accept & out_position_end & ~out_upper;
       image_done <= out_accept & out_image_end;
 
       if (image_start) begin
         out_upper_sent <= 19'd0;
         out_lower_sent <= 19'd0;
       end
-      else if (out_accept & out_position_end) begin
-        if (out_upper)
+      else begin
+        if (sent_upper)
           out_upper_sent <= out_upper_sent + 19'd1;
-        else
+        if (sent_lower)
           out_lower_sent <= out_lower_sent + 19'd1;
       end
     end
