@@ -290,6 +290,10 @@ def check_program(program, clusters):
         assert slot0 == slot1 and cluster0 % 2 == 0 and cluster1 == cluster0 + 1
         assert not (seen[("l2", o, 0)]["first"] or seen[("l2", o, 1)]["last"])
         assert seen[("l2", o, 0)]["pos"] == "P"
+    # the quantizer has two mean lanes and two scale lanes
+    for row in program:
+        kinds = [entry["out"] & 1 for entry in row if entry and entry["layer"] == "l2" and entry["chunk"] == 0]
+        assert kinds.count(0) <= 2 and kinds.count(1) <= 2, "three layer-2 results of one kind in a slot"
 
     # slot 0 and the positions each entry works on
     assert location[("ctx", 14, 5)][0] == 0 and location[("ctx", 15, 5)][0] == 0
@@ -414,17 +418,49 @@ def _fields(values, width):
     return "{" + ", ".join("%d'd%d" % (width, value) for value in reversed(values)) + "}"
 
 
-ACCUMULATORS_PER_CLUSTER = 6
+ACCUMULATORS_PER_CLUSTER = 5
+
+
+def accumulator_slots(program):
+    """Slots, modulo the period, in which each output holds its accumulator."""
+    slots = len(program)
+    entries = {}
+    for slot, row in enumerate(program):
+        for cluster, entry in enumerate(row):
+            if entry is None or entry["layer"] == "l2":
+                continue
+            key = (entry["layer"], entry["out"])
+            late = slot + (slots if entry["pos"] == "P" else 0)
+            entries.setdefault(key, (cluster, []))[1].append((late, entry))
+    busy = {}
+    for key, (cluster, items) in entries.items():
+        start = min(late for late, entry in items if entry["first"])
+        end = max(late for late, entry in items if entry["last"])
+        busy[key] = (cluster, start, {t % slots for t in range(start, end + 1)})
+    return busy
 
 
 def local_accumulators(clusters=6):
-    """Accumulator of each context and layer-1 output inside its cluster."""
-    layout = LAYOUTS[clusters]
+    """Accumulator of each context and layer-1 output inside its cluster.
+
+    Outputs whose lifetimes do not overlap share an accumulator. A last entry
+    only reads and a first entry only writes, so one output may end in the slot
+    before another starts."""
+    busy = accumulator_slots(load_program(clusters))
     local = {}
     for cluster in range(clusters):
-        owned = [("ctx", j) for j in layout["ctx"][cluster]] + [("l1", o) for o in layout["l1"][cluster]]
-        for index, key in enumerate(owned):
-            local[key] = index
+        owned = sorted((start, key) for key, (home, start, _) in busy.items() if home == cluster)
+        taken = []
+        for _, key in owned:
+            slots = busy[key][2]
+            for index, used in enumerate(taken):
+                if not used & slots:
+                    used |= slots
+                    local[key] = index
+                    break
+            else:
+                local[key] = len(taken)
+                taken.append(set(slots))
     return local
 
 

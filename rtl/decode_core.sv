@@ -290,6 +290,7 @@ module decode_core #(
   ) u_array (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .issue            (|issue),
     .issue_row        (phase),
     .issue_slot       (phase ? slot[1] : slot[0]),

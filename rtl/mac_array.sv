@@ -5,10 +5,11 @@
 module mac_array #(
   parameter int CLUSTERS     = 6,
   parameter int VECTORS      = 54,
-  parameter int ACCUMULATORS = 6
+  parameter int ACCUMULATORS = 5
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       issue,
   input  logic                       issue_row,
@@ -346,10 +347,29 @@ module mac_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CLUSTERS; k++) begin
-      if (accumulate[k] && !sum_last[k]) begin
-        accumulator[sum_row][k][sum_local[k]] <= total[k];
+  // Each accumulator loads at most every other cycle, so it gets its own clock
+  // gate instead of a load multiplexer on 32 flops.
+  for (genvar row = 0; row < 2; row++) begin : g_bank
+    for (genvar k = 0; k < CLUSTERS; k++) begin : g_cluster
+      for (genvar entry = 0; entry < ACCUMULATORS; entry++) begin : g_entry
+        logic        entry_load;
+        logic        entry_clk;
+        logic [31:0] entry_value;
+
+        assign entry_load = accumulate[k] & ~sum_last[k] & (sum_row == 1'(row)) & (sum_local[k] == 3'(entry));
+
+        clock_gate u_gate (
+          .clk         (clk),
+          .enable      (entry_load),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry_value <= total[k];
+        end
+
+        assign accumulator[row][k][entry] = entry_value;
       end
     end
   end
@@ -358,20 +378,53 @@ module mac_array #(
   // Finished sums
   // --------------------------------------------------------------------------
 
+  // Lane 0 takes the first mean of a slot, lane 1 the first scale and lane 2
+  // the one left over, so the quantizer builds a multiplier on lanes 0 and 2
+  // and threshold compares on lanes 1 and 2 only. No slot carries three means
+  // or three scales.
+  logic [31:0]      pair_total [PAIRS];
+  logic [PAIRS-1:0] pair_layer2;
+  logic [PAIRS-1:0] pair_scale;
+  logic [PAIRS-1:0] mean_pick;
+  logic [PAIRS-1:0] scale_pick;
+  logic [PAIRS-1:0] rest_pick;
+  logic [31:0]      lane_total [3];
+  logic [5:0]       lane_index [3];
+  logic [31:0]      pair_sum   [3];
+  logic [5:0]       pair_index [3];
+
+  always_comb begin
+    for (int m = 0; m < PAIRS; m++) begin
+      pair_total[m]  = {{13{sum[2 * m][18]}}, sum[2 * m]} + {{13{sum[2 * m + 1][18]}}, sum[2 * m + 1]};
+      pair_layer2[m] = sum_valid[2 * m] & (sum_kind[2 * m] == KIND_L2);
+      pair_scale[m]  = sum_index[2 * m][0];
+    end
+    mean_pick  = first_set(pair_layer2 & ~pair_scale);
+    scale_pick = first_set(pair_layer2 & pair_scale);
+    rest_pick  = pair_layer2 & ~mean_pick & ~scale_pick;
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_total[lane] = '0;
+      lane_index[lane] = '0;
+    end
+    for (int m = 0; m < PAIRS; m++) begin
+      lane_total[0] = lane_total[0] | (pair_total[m] & {32{mean_pick[m]}});
+      lane_total[1] = lane_total[1] | (pair_total[m] & {32{scale_pick[m]}});
+      lane_total[2] = lane_total[2] | (pair_total[m] & {32{rest_pick[m]}});
+      lane_index[0] = lane_index[0] | (sum_index[2 * m] & {6{mean_pick[m]}});
+      lane_index[1] = lane_index[1] | (sum_index[2 * m] & {6{scale_pick[m]}});
+      lane_index[2] = lane_index[2] | (sum_index[2 * m] & {6{rest_pick[m]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid <= '0;
       l2_valid   <= '0;
     end else begin
       last_valid <= accumulate & sum_last;
-      for (int m = 0; m < PAIRS; m++) begin
-        l2_valid[m] <= sum_valid[2 * m] & (sum_kind[2 * m] == KIND_L2);
-      end
+      l2_valid   <= {|rest_pick, |scale_pick, |mean_pick};
     end
   end
-
-  logic [31:0] pair_sum   [PAIRS];
-  logic [5:0]  pair_index [PAIRS];
 
   always_ff @(posedge clk) begin
     last_row <= sum_row;
@@ -382,9 +435,9 @@ module mac_array #(
       last_sum[32 * k +: 32]    <= total[k];
       last_mult[16 * k +: 16]   <= sum_field[k];
     end
-    for (int m = 0; m < PAIRS; m++) begin
-      pair_sum[m]   <= {{13{sum[2 * m][18]}}, sum[2 * m]} + {{13{sum[2 * m + 1][18]}}, sum[2 * m + 1]};
-      pair_index[m] <= sum_index[2 * m];
+    for (int lane = 0; lane < 3; lane++) begin
+      pair_sum[lane]   <= lane_total[lane];
+      pair_index[lane] <= lane_index[lane];
     end
   end
 
@@ -394,5 +447,15 @@ module mac_array #(
   assign l2_sum0   = pair_sum[0];
   assign l2_sum1   = pair_sum[1];
   assign l2_sum2   = pair_sum[2];
+
+  function automatic logic [PAIRS-1:0] first_set(input logic [PAIRS-1:0] bits);
+    logic [PAIRS-1:0] seen;
+    first_set = '0;
+    seen      = '0;
+    for (int m = 0; m < PAIRS; m++) begin
+      first_set[m] = bits[m] & ~|seen;
+      seen[m]      = bits[m];
+    end
+  endfunction
 
 endmodule

@@ -97,74 +97,108 @@ module param_quant (
 
   logic [7:0] lane_value [LANES];
 
+  // Lane 0 carries only means and lane 1 only scales, so each builds one half.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam bit MEANS  = lane != 1;
+    localparam bit SCALES = lane != 0;
 
-    // Stage 1: mean product as carry-save rows with the rounding term, scale shift
-    logic [47:0] mean_sum_next;
-    logic [47:0] mean_carry_next;
-    logic [31:0] scale_shifted;
-    logic        scale_in_range;
-    logic [15:0] scale_clamped;
-
-    assign {mean_carry_next, mean_sum_next} = multiply_rows(l2_sum[lane], cfg_mean_mult, rounding_row);
-
-    assign scale_shifted  = $signed(l2_sum[lane]) >>> cfg_scale_shift;
-    assign scale_in_range = (scale_shifted[31:15] == '0) | (scale_shifted[31:15] == '1);
-    assign scale_clamped  = scale_in_range ? scale_shifted[15:0] : {scale_shifted[31], {15{~scale_shifted[31]}}};
-
-    logic [47:0] mean_sum;
-    logic [47:0] mean_carry;
-    logic [15:0] scale_value;
-
-    always_ff @(posedge clk) begin
-      mean_sum    <= mean_sum_next;
-      mean_carry  <= mean_carry_next;
-      scale_value <= scale_clamped;
-    end
-
-    // Stage 2: product, threshold compares
-    logic [47:0]           mean_product;
-    logic [THRESHOLDS-1:0] at_or_above;
-
-    always_ff @(posedge clk) begin
-      mean_product <= mean_sum + mean_carry;
-      for (int t = 0; t < THRESHOLDS; t++) begin
-        at_or_above[t] <= $signed(scale_value) >= $signed(threshold[t]);
-      end
-    end
-
-    // Stage 3: shift and saturate, partial counts of 16 compares
-    logic [47:0] mean_shifted;
-    logic        mean_in_range;
-    logic [7:0]  offset;
-    logic [4:0]  partial_count [4];
-    logic [4:0]  partial_count_next [4];
-    logic [63:0] compare_bits;
-
-    assign mean_shifted  = $signed(mean_product) >>> cfg_mean_shift;
-    assign mean_in_range = (mean_shifted[47:7] == '0) | (mean_shifted[47:7] == '1);
-    assign compare_bits  = {1'b0, at_or_above};
-
-    always_comb begin
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        partial_count_next[quarter] = count_ones(compare_bits[16 * quarter +: 16]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      offset        <= mean_in_range ? mean_shifted[7:0] : {mean_shifted[47], {7{~mean_shifted[47]}}};
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        partial_count[quarter] <= partial_count_next[quarter];
-      end
-    end
-
-    // Stage 4: CDF row total and result select
+    logic [7:0] offset;
     logic [5:0] cdf_row;
 
-    assign cdf_row = 6'(partial_count[0] + partial_count[1]) + 6'(partial_count[2] + partial_count[3]);
+    if (MEANS) begin : g_mean
 
+      // Stage 1: mean product as carry-save rows with the rounding term
+      logic [47:0] mean_sum_next;
+      logic [47:0] mean_carry_next;
+      logic [47:0] mean_sum;
+      logic [47:0] mean_carry;
+
+      assign {mean_carry_next, mean_sum_next} = multiply_rows(l2_sum[lane], cfg_mean_mult, rounding_row);
+
+      always_ff @(posedge clk) begin
+        mean_sum   <= mean_sum_next;
+        mean_carry <= mean_carry_next;
+      end
+
+      // Stage 2: product
+      logic [47:0] mean_product;
+
+      always_ff @(posedge clk) begin
+        mean_product <= mean_sum + mean_carry;
+      end
+
+      // Stage 3: shift and saturate
+      logic [47:0] mean_shifted;
+      logic        mean_in_range;
+
+      assign mean_shifted  = $signed(mean_product) >>> cfg_mean_shift;
+      assign mean_in_range = (mean_shifted[47:7] == '0) | (mean_shifted[47:7] == '1);
+
+      always_ff @(posedge clk) begin
+        offset <= mean_in_range ? mean_shifted[7:0] : {mean_shifted[47], {7{~mean_shifted[47]}}};
+      end
+
+    end else begin : g_no_mean
+      assign offset = '0;
+    end
+
+    if (SCALES) begin : g_scale
+
+      // Stage 1: scale shift and clamp
+      logic [31:0] scale_shifted;
+      logic        scale_in_range;
+      logic [15:0] scale_clamped;
+      logic [15:0] scale_value;
+
+      assign scale_shifted  = $signed(l2_sum[lane]) >>> cfg_scale_shift;
+      assign scale_in_range = (scale_shifted[31:15] == '0) | (scale_shifted[31:15] == '1);
+      assign scale_clamped  = scale_in_range ? scale_shifted[15:0] : {scale_shifted[31], {15{~scale_shifted[31]}}};
+
+      always_ff @(posedge clk) begin
+        scale_value <= scale_clamped;
+      end
+
+      // Stage 2: threshold compares
+      logic [THRESHOLDS-1:0] at_or_above;
+
+      always_ff @(posedge clk) begin
+        for (int t = 0; t < THRESHOLDS; t++) begin
+          at_or_above[t] <= $signed(scale_value) >= $signed(threshold[t]);
+        end
+      end
+
+      // Stage 3: partial counts of 16 compares
+      logic [4:0]  partial_count      [4];
+      logic [4:0]  partial_count_next [4];
+      logic [63:0] compare_bits;
+
+      assign compare_bits = {1'b0, at_or_above};
+
+      for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+        assign partial_count_next[quarter] = count_ones(compare_bits[16 * quarter +: 16]);
+      end
+
+      always_ff @(posedge clk) begin
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          partial_count[quarter] <= partial_count_next[quarter];
+        end
+      end
+
+      assign cdf_row = 6'(partial_count[0] + partial_count[1]) + 6'(partial_count[2] + partial_count[3]);
+
+    end else begin : g_no_scale
+      assign cdf_row = '0;
+    end
+
+    // Stage 4: result select
     always_ff @(posedge clk) begin
-      lane_value[lane] <= stage_index[2][lane][0] ? {2'b00, cdf_row} : offset;
+      if (!SCALES) begin
+        lane_value[lane] <= offset;
+      end else if (!MEANS) begin
+        lane_value[lane] <= {2'b00, cdf_row};
+      end else begin
+        lane_value[lane] <= stage_index[2][lane][0] ? {2'b00, cdf_row} : offset;
+      end
     end
   end
 
@@ -176,7 +210,7 @@ module param_quant (
     pq_channel0 <= stage_index[2][0][5:1];
     pq_channel1 <= stage_index[2][1][5:1];
     pq_channel2 <= stage_index[2][2][5:1];
-    pq_is_scale <= {stage_index[2][2][0], stage_index[2][1][0], stage_index[2][0][0]};
+    pq_is_scale <= {stage_index[2][2][0], 1'b1, 1'b0};
   end
 
   assign pq_value0 = lane_value[0];

@@ -10,7 +10,10 @@ module rans_decoder #(
   input  logic         scan_en,
   input  logic [8:0]   cfg_width,
   input  logic [10:0]  cfg_height,
+  // Only the conditioning of the final drop reads the enable.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         cfg_cond_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         image_start,
   input  logic         abandon,
   input  logic [2:0]   pq_valid,
@@ -63,11 +66,6 @@ module rans_decoder #(
     ROW_END = 3'd3,
     DRAIN   = 3'd4
   } phase_t;
-
-  // The conditioning stage of the final drop feeds the CDF address here; the
-  // base revision has none.
-  logic unused_cond_en;
-  assign unused_cond_en = cfg_cond_en;
 
   phase_t      phase;
   logic [10:0] row_number;
@@ -166,6 +164,16 @@ module rans_decoder #(
 
   assign c_commit = c_valid & advance;
 
+  // Stages C to E2 hold together on a stall.
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || image_start) begin
       have_offset <= '0;
@@ -246,7 +254,7 @@ module rans_decoder #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage A: CDF address on the macro pins, state fetch
+  // Stage A, CDF address on the macro pins and state fetch
   // ---------------------------------------------------------------------------
 
   logic         table_hit;
@@ -319,7 +327,7 @@ module rans_decoder #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage B: slot compare against the 32 CDF entries
+  // Stage B, slot compare against the 32 CDF entries
   // ---------------------------------------------------------------------------
 
   logic [31:0]  b_state;
@@ -360,10 +368,12 @@ module rans_decoder #(
     assign entry_at_or_below[i] = cdf_entries[16 * i +: 16] <= b_state[15:0];
   end
 
+  // The symbol is taken where the comparisons step from 1 to 0, which equals
+  // the count of entries at or below the slot only for non-decreasing rows.
   assign symbol_onehot = entry_at_or_below & ~{1'b0, entry_at_or_below[31:1]};
 
   // ---------------------------------------------------------------------------
-  // Stage C: entry select, frequency, latent
+  // Stage C, entry select, frequency and latent
   // ---------------------------------------------------------------------------
 
   logic         c_capture;
@@ -397,13 +407,11 @@ module rans_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c_channel  <= b_channel;
-      c_row_last <= b_row_last;
-      c_state    <= b_state;
-      c_offset   <= b_offset;
-    end
+  always_ff @(posedge stage_clk) begin
+    c_channel  <= b_channel;
+    c_row_last <= b_row_last;
+    c_state    <= b_state;
+    c_offset   <= b_offset;
   end
 
   logic [15:0] lower_bound;
@@ -431,7 +439,7 @@ module rans_decoder #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage D: frequency times state high half, as carry-save rows
+  // Stage D, frequency times the state high half
   // ---------------------------------------------------------------------------
 
   logic [16:0] d_frequency;
@@ -447,14 +455,12 @@ module rans_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      d_index       <= c_channel[1:0];
-      d_row_last    <= c_row_last;
-      d_frequency   <= frequency;
-      d_slot_excess <= slot_excess;
-      d_state_high  <= c_state[31:16];
-    end
+  always_ff @(posedge stage_clk) begin
+    d_index       <= c_channel[1:0];
+    d_row_last    <= c_row_last;
+    d_frequency   <= frequency;
+    d_slot_excess <= slot_excess;
+    d_state_high  <= c_state[31:16];
   end
 
   logic [31:0] product_sum;
@@ -463,7 +469,7 @@ module rans_decoder #(
   assign {product_carry, product_sum} = multiply_rows(d_frequency, d_state_high, d_slot_excess);
 
   // ---------------------------------------------------------------------------
-  // Stage E1: state sum and renormalization test
+  // Stage E1, state sum and renormalization test
   // ---------------------------------------------------------------------------
 
   logic        e1_valid;
@@ -481,19 +487,17 @@ module rans_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      e1_index    <= d_index;
-      e1_row_last <= d_row_last;
-      e1_sum      <= product_sum;
-      e1_carry    <= product_carry;
-    end
+  always_ff @(posedge stage_clk) begin
+    e1_index    <= d_index;
+    e1_row_last <= d_row_last;
+    e1_sum      <= product_sum;
+    e1_carry    <= product_carry;
   end
 
   assign e1_state = e1_sum + e1_carry;
 
   // ---------------------------------------------------------------------------
-  // Stage E2: renormalization and state write
+  // Stage E2, renormalization and state write
   // ---------------------------------------------------------------------------
 
   logic        e2_row_last;
@@ -507,13 +511,11 @@ module rans_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      e2_index    <= e1_index;
-      e2_row_last <= e1_row_last;
-      e2_state    <= e1_state;
-      e2_renorm   <= e1_state[31:16] == 16'd0;
-    end
+  always_ff @(posedge stage_clk) begin
+    e2_index    <= e1_index;
+    e2_row_last <= e1_row_last;
+    e2_state    <= e1_state;
+    e2_renorm   <= e1_state[31:16] == 16'd0;
   end
 
   assign state_new = e2_renorm ? {e2_state[15:0], unit_value} : e2_state;
@@ -759,7 +761,7 @@ module rans_decoder #(
 
   // Seventeen rows (sixteen partial products and the slot excess) reduced to
   // two by six levels of 3:2 compressors
-  function automatic logic [63:0] multiply_rows(input logic [16:0] frequency, input logic [15:0] high,
+  function automatic logic [63:0] multiply_rows(input logic [16:0] multiplicand, input logic [15:0] high,
                                                 input logic [16:0] excess);
     logic [31:0] tree [LEVELS + 1][ROWS];
     int          rows;
@@ -771,7 +773,7 @@ module rans_decoder #(
     end
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       if (high[bit_index]) begin
-        tree[0][bit_index] = {15'd0, frequency} << bit_index;
+        tree[0][bit_index] = {15'd0, multiplicand} << bit_index;
       end
     end
     tree[0][16] = {{15{excess[16]}}, excess};

@@ -62,89 +62,153 @@ module requant #(
   end
 
   // --------------------------------------------------------------------------
-  // Nibble products
+  // Product rows
   // --------------------------------------------------------------------------
 
-  logic [35:0] nibble_product [CLUSTERS][4];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CLUSTERS; k++) begin
-      for (int i = 0; i < 4; i++) begin
-        nibble_product[k][i] <= 36'($signed(in_sum[32 * k +: 32]) * $signed({1'b0, in_mult[16 * k + 4 * i +: 4]}));
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Byte products
-  // --------------------------------------------------------------------------
-
-  logic [39:0] byte_product [CLUSTERS][2];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CLUSTERS; k++) begin
-      for (int i = 0; i < 2; i++) begin
-        byte_product[k][i] <= {{4{nibble_product[k][2 * i][35]}}, nibble_product[k][2 * i]}
-                            + {nibble_product[k][2 * i + 1], 4'd0};
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Product with rounding
-  // --------------------------------------------------------------------------
-
-  logic [48:0] round_bit [CLUSTERS];
-  logic [48:0] rounded   [CLUSTERS];
+  // A negative sum enters as zero. The multiplier is unsigned, so a negative
+  // sum gives a product of at most zero, which clamps to zero like a zero one.
+  logic [30:0] magnitude      [CLUSTERS];
+  logic [4:0]  entry_shift    [CLUSTERS];
+  logic [47:0] rounding       [CLUSTERS];
+  logic [47:0] row_sum_next   [CLUSTERS];
+  logic [47:0] row_carry_next [CLUSTERS];
+  logic [47:0] row_sum        [CLUSTERS];
+  logic [47:0] row_carry      [CLUSTERS];
 
   always_comb begin
     for (int k = 0; k < CLUSTERS; k++) begin
-      round_bit[k] = '0;
-      if (stage_shift[1][k] != 5'd0) begin
-        round_bit[k][6'(stage_shift[1][k]) - 6'd1] = 1'b1;
+      magnitude[k]   = in_sum[32 * k + 31] ? '0 : in_sum[32 * k +: 31];
+      entry_shift[k] = in_layer[k] ? cfg_l1_shift : cfg_ctx_shift;
+      rounding[k]    = '0;
+      if (entry_shift[k] != 5'd0) begin
+        rounding[k][6'(entry_shift[k]) - 6'd1] = 1'b1;
       end
+      {row_carry_next[k], row_sum_next[k]} = multiply_rows(magnitude[k], in_mult[16 * k +: 16], rounding[k]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < CLUSTERS; k++) begin
-      rounded[k] <= {{9{byte_product[k][0][39]}}, byte_product[k][0]}
-                  + {{1{byte_product[k][1][39]}}, byte_product[k][1], 8'd0}
-                  + round_bit[k];
+      row_sum[k]   <= row_sum_next[k];
+      row_carry[k] <= row_carry_next[k];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Shift, clamp and the feature and hidden registers
+  // Rounded product
   // --------------------------------------------------------------------------
 
-  logic [48:0] shifted [CLUSTERS];
-  logic [6:0]  clamped [CLUSTERS];
+  logic [47:0] rounded [CLUSTERS];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CLUSTERS; k++) begin
+      rounded[k] <= row_sum[k] + row_carry[k];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Shift and clamp
+  // --------------------------------------------------------------------------
+
+  logic [47:0] shifted      [CLUSTERS];
+  logic [6:0]  clamped_next [CLUSTERS];
+  logic [6:0]  clamped      [CLUSTERS];
 
   always_comb begin
     for (int k = 0; k < CLUSTERS; k++) begin
-      shifted[k] = 49'($signed(rounded[k]) >>> stage_shift[2][k]);
-      if (shifted[k][48]) begin
-        clamped[k] = 7'd0;
-      end else if (shifted[k][47:7] != '0) begin
-        clamped[k] = 7'd127;
-      end else begin
-        clamped[k] = shifted[k][6:0];
-      end
+      shifted[k]      = rounded[k] >> stage_shift[1][k];
+      clamped_next[k] = (shifted[k][47:7] != '0) ? 7'd127 : shifted[k][6:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < CLUSTERS; k++) begin
-      if (stage_valid[2][k]) begin
-        case ({stage_layer[2][k], stage_row[2]})
-          2'b00:   feat_upper[8 * stage_index[2][k] +: 8] <= {1'b0, clamped[k]};
-          2'b01:   feat_lower[8 * stage_index[2][k] +: 8] <= {1'b0, clamped[k]};
-          2'b10:   hid_upper[8 * stage_index[2][k] +: 8]  <= {1'b0, clamped[k]};
-          default: hid_lower[8 * stage_index[2][k] +: 8]  <= {1'b0, clamped[k]};
-        endcase
-      end
+      clamped[k] <= clamped_next[k];
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Feature and hidden registers
+  // --------------------------------------------------------------------------
+
+  // Banks in the order feat_upper, feat_lower, hid_upper, hid_lower. Bit 7 of
+  // a result is always zero and is not stored.
+  logic [6:0] result [4][16];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : g_byte
+      logic       byte_load;
+      logic [6:0] byte_data;
+      logic [6:0] byte_value;
+
+      always_comb begin
+        byte_load = 1'b0;
+        byte_data = '0;
+        for (int k = 0; k < CLUSTERS; k++) begin
+          if (stage_valid[2][k] && {stage_layer[2][k], stage_row[2]} == 2'(bank) && stage_index[2][k] == 4'(byte_index)) begin
+            byte_load = 1'b1;
+            byte_data = byte_data | clamped[k];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (byte_load) begin
+          byte_value <= byte_data;
+        end
+      end
+
+      assign result[bank][byte_index] = byte_value;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      feat_upper[8 * b +: 8] = {1'b0, result[0][b]};
+      feat_lower[8 * b +: 8] = {1'b0, result[1][b]};
+      hid_upper[8 * b +: 8]  = {1'b0, result[2][b]};
+      hid_lower[8 * b +: 8]  = {1'b0, result[3][b]};
+    end
+  end
+
+  // Sixteen partial products and the rounding term reduced to two rows by six
+  // levels of 3:2 compressors
+  function automatic logic [95:0] multiply_rows(input logic [30:0] value, input logic [15:0] multiplier,
+                                                input logic [47:0] round_term);
+    logic [47:0] tree [7][17];
+    int          rows;
+    int          groups;
+    for (int level = 0; level < 7; level++) begin
+      for (int row = 0; row < 17; row++) begin
+        tree[level][row] = '0;
+      end
+    end
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (multiplier[bit_index]) begin
+        tree[0][bit_index] = {17'd0, value} << bit_index;
+      end
+    end
+    tree[0][16] = round_term;
+
+    rows = 17;
+    for (int level = 0; level < 6; level++) begin
+      groups = rows / 3;
+      for (int group = 0; group < 5; group++) begin
+        if (group < groups) begin
+          tree[level + 1][2 * group]     = tree[level][3 * group] ^ tree[level][3 * group + 1] ^ tree[level][3 * group + 2];
+          tree[level + 1][2 * group + 1] = ((tree[level][3 * group] & tree[level][3 * group + 1])
+                                          | (tree[level][3 * group] & tree[level][3 * group + 2])
+                                          | (tree[level][3 * group + 1] & tree[level][3 * group + 2])) << 1;
+        end
+      end
+      for (int rest = 0; rest < 2; rest++) begin
+        if (rest < rows % 3) begin
+          tree[level + 1][2 * groups + rest] = tree[level][3 * groups + rest];
+        end
+      end
+      rows = 2 * groups + rows % 3;
+    end
+    return {tree[6][1], tree[6][0]};
+  endfunction
 
 endmodule

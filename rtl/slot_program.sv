@@ -91,7 +91,7 @@ module slot_program (
         first       = 6'b000000;
         last        = 6'b111111;
         index       = {6'd13, 6'd10, 6'd8, 6'd6, 6'd3, 6'd0};
-        local_index = {3'd3, 3'd3, 3'd3, 3'd3, 3'd2, 3'd2};
+        local_index = {3'd1, 3'd1, 3'd4, 3'd2, 3'd3, 3'd3};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -105,7 +105,7 @@ module slot_program (
         first       = 6'b000000;
         last        = 6'b111111;
         index       = {6'd14, 6'd11, 6'd9, 6'd7, 6'd4, 6'd1};
-        local_index = {3'd4, 3'd4, 3'd4, 3'd4, 3'd3, 3'd3};
+        local_index = {3'd4, 3'd4, 3'd3, 3'd1, 3'd2, 3'd2};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -119,7 +119,7 @@ module slot_program (
         first       = 6'b000000;
         last        = 6'b110011;
         index       = {6'd15, 6'd12, 6'd7, 6'd4, 6'd5, 6'd2};
-        local_index = {3'd5, 3'd5, 3'd0, 3'd0, 3'd4, 3'd4};
+        local_index = {3'd3, 3'd3, 3'd0, 3'd0, 3'd1, 3'd1};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -441,7 +441,7 @@ module slot_program (
         first       = 6'b110000;
         last        = 6'b000000;
         index       = {6'd15, 6'd12, 6'd41, 6'd41, 6'd40, 6'd40};
-        local_index = {3'd5, 3'd5, 3'd0, 3'd0, 3'd0, 3'd0};
+        local_index = {3'd3, 3'd3, 3'd0, 3'd0, 3'd0, 3'd0};
         hp_wait     = 1'b1;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -483,7 +483,7 @@ module slot_program (
         first       = 6'b000000;
         last        = 6'b000000;
         index       = {6'd15, 6'd12, 6'd47, 6'd47, 6'd46, 6'd46};
-        local_index = {3'd5, 3'd5, 3'd0, 3'd0, 3'd0, 3'd0};
+        local_index = {3'd3, 3'd3, 3'd0, 3'd0, 3'd0, 3'd0};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -553,7 +553,7 @@ module slot_program (
         first       = 6'b000011;
         last        = 6'b000000;
         index       = {6'd57, 6'd57, 6'd56, 6'd56, 6'd5, 6'd2};
-        local_index = {3'd0, 3'd0, 3'd0, 3'd0, 3'd4, 3'd4};
+        local_index = {3'd0, 3'd0, 3'd0, 3'd0, 3'd1, 3'd1};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -581,7 +581,7 @@ module slot_program (
         first       = 6'b001000;
         last        = 6'b000100;
         index       = {6'd61, 6'd61, 6'd9, 6'd4, 6'd60, 6'd60};
-        local_index = {3'd0, 3'd0, 3'd4, 3'd0, 3'd0, 3'd0};
+        local_index = {3'd0, 3'd0, 3'd3, 3'd0, 3'd0, 3'd0};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -595,7 +595,7 @@ module slot_program (
         first       = 6'b000000;
         last        = 6'b000000;
         index       = {6'd63, 6'd63, 6'd62, 6'd62, 6'd5, 6'd2};
-        local_index = {3'd0, 3'd0, 3'd0, 3'd0, 3'd4, 3'd4};
+        local_index = {3'd0, 3'd0, 3'd0, 3'd0, 3'd1, 3'd1};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -609,7 +609,7 @@ module slot_program (
         first       = 6'b000011;
         last        = 6'b110100;
         index       = {6'd9, 6'd10, 6'd9, 6'd5, 6'd4, 6'd1};
-        local_index = {3'd2, 3'd1, 3'd4, 3'd1, 3'd3, 3'd3};
+        local_index = {3'd2, 3'd1, 3'd3, 3'd1, 3'd2, 3'd2};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -623,7 +623,7 @@ module slot_program (
         first       = 6'b001100;
         last        = 6'b010000;
         index       = {6'd14, 6'd11, 6'd8, 6'd7, 6'd4, 6'd1};
-        local_index = {3'd4, 3'd2, 3'd3, 3'd4, 3'd3, 3'd3};
+        local_index = {3'd4, 3'd2, 3'd4, 3'd1, 3'd2, 3'd2};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -637,7 +637,7 @@ module slot_program (
         first       = 6'b110011;
         last        = 6'b000000;
         index       = {6'd13, 6'd10, 6'd8, 6'd7, 6'd3, 6'd0};
-        local_index = {3'd3, 3'd3, 3'd3, 3'd4, 3'd2, 3'd2};
+        local_index = {3'd1, 3'd1, 3'd4, 3'd1, 3'd3, 3'd3};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -651,7 +651,7 @@ module slot_program (
         first       = 6'b000100;
         last        = 6'b001000;
         index       = {6'd13, 6'd10, 6'd12, 6'd6, 6'd3, 6'd0};
-        local_index = {3'd3, 3'd3, 3'd1, 3'd3, 3'd2, 3'd2};
+        local_index = {3'd1, 3'd1, 3'd1, 3'd2, 3'd3, 3'd3};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -665,7 +665,7 @@ module slot_program (
         first       = 6'b000000;
         last        = 6'b000000;
         index       = {6'd13, 6'd10, 6'd8, 6'd6, 6'd3, 6'd0};
-        local_index = {3'd3, 3'd3, 3'd3, 3'd3, 3'd2, 3'd2};
+        local_index = {3'd1, 3'd1, 3'd4, 3'd2, 3'd3, 3'd3};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -679,7 +679,7 @@ module slot_program (
         first       = 6'b000000;
         last        = 6'b000000;
         index       = {6'd14, 6'd11, 6'd9, 6'd7, 6'd4, 6'd1};
-        local_index = {3'd4, 3'd4, 3'd4, 3'd4, 3'd3, 3'd3};
+        local_index = {3'd4, 3'd4, 3'd3, 3'd1, 3'd2, 3'd2};
         hp_wait     = 1'b0;
         hp_pop      = 1'b0;
         above_last  = 1'b0;
@@ -694,7 +694,7 @@ module slot_program (
         first       = 6'b000000;
         last        = 6'b001000;
         index       = {6'd15, 6'd12, 6'd13, 6'd6, 6'd5, 6'd2};
-        local_index = {3'd5, 3'd5, 3'd2, 3'd3, 3'd4, 3'd4};
+        local_index = {3'd3, 3'd3, 3'd2, 3'd2, 3'd1, 3'd1};
         hp_wait     = 1'b0;
         hp_pop      = 1'b1;
         above_last  = 1'b0;

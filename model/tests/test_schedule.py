@@ -85,6 +85,28 @@ def test_check_rejects_duplicate_chunk():
         schedule.check_program(program, 6)
 
 
+def test_check_rejects_three_means():
+    program = copy.deepcopy(schedule.load_program())
+    # move the scale of slot 10 behind a mean of slot 12
+    scale = next(k for k in range(0, 6, 2) if program[10][k]["out"] & 1)
+    for k in (scale, scale + 1):
+        program[10][k], program[12][k - scale] = program[12][k - scale], program[10][k]
+    with pytest.raises(AssertionError):
+        schedule.check_program(program, 6)
+
+
+def test_shared_accumulators_never_overlap():
+    program = schedule.load_program()
+    busy = schedule.accumulator_slots(program)
+    local = schedule.local_accumulators()
+    assert max(local.values()) < schedule.ACCUMULATORS_PER_CLUSTER
+    keys = sorted(busy)
+    for first in keys:
+        for second in keys:
+            if first < second and busy[first][0] == busy[second][0] and local[first] == local[second]:
+                assert not busy[first][2] & busy[second][2], (first, second)
+
+
 # ----------------------------------------------------------------------------
 # Cycle model
 # ----------------------------------------------------------------------------
