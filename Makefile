@@ -1,0 +1,95 @@
+# ============================================================================
+# Makefile  Model, bench, flow and sign-off targets of the slice
+# ============================================================================
+
+SHELL := /bin/bash
+
+DESIGN    = braniewo_cmd
+REVISION ?= base
+WORK_HOME ?= build/$(REVISION)
+NUM_CORES ?= 4
+SIGNOFF   = signoff/$(DESIGN).toml
+
+RESULTS   = $(WORK_HOME)/results/asap7/$(DESIGN)/base
+GPL_DB    = $(RESULTS)/3_3_place_gp.odb
+PLACED_DB ?= $(RESULTS)/3_place.odb
+
+# The platform overwrites DONT_USE_CELLS from the design configuration, so the
+# list is given on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=base \
+	REVISION=$(REVISION) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: all model bench signoff ci
+.PHONY: synth floorplan gpl place cts route finish clean-flow
+.PHONY: early check utilization
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Model and bench
+# ----------------------------------------------------------------------------
+
+model:
+
+bench:
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+gpl:
+	$(ORFS) $(GPL_DB)
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# ----------------------------------------------------------------------------
+# Checks of a placed database
+# ----------------------------------------------------------------------------
+
+early:
+	signoff run $(SIGNOFF) -D revision=$(REVISION) --early $(PLACED_DB)
+
+check:
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED_DB)
+
+utilization:
+	openroad -python -no_splash -exit scripts/utilization.py $(PLACED_DB)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: gpl
+	$(MAKE) early check PLACED_DB=$(GPL_DB)

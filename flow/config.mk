@@ -1,0 +1,103 @@
+# ============================================================================
+# config.mk  ORFS settings of the slice
+# ============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = braniewo_cmd
+export DESIGN_NICKNAME = braniewo_cmd
+
+FLOW_DIR = flow
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(FLOW_DIR)/sdc/braniewo_cmd.sdc
+
+REVISION ?= base
+ifeq ($(REVISION),cond)
+export VERILOG_TOP_PARAMS = COND 1
+endif
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The first flavour, LVT, gives the flops and the clock tree. Synthesis and
+# repair may use SLVT and RVT as well.
+export ASAP7_USE_VT = LVT SLVT RVT
+
+SRAM_MASTERS = fakeram7_64x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# Synthesis maps at the slow corner. The fakeram views are typical-only and
+# serve both corners.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The stock adder map (FAx1, HAxp5) gives slow multipliers at this period.
+# ABC's area script maps the carry chains for delay: on the unplaced netlist
+# it met 1,111 ps where the speed script missed by 125 ps, for
+# 2.6% more cell area.
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 1
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_HIERARCHICAL     = 0
+
+# Small register arrays and the slot program (largest 64 x 97) stay in flops.
+export SYNTH_MEMORY_MAX_BITS  = 8192
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core size at the planned 52% utilization (cells, taps and macros over the
+# core), 1.6 : 1 wide, from the first synthesis of the full RTL:
+#   macros     6 x 16.720 x 84.0 + 8 x 33.250 x 46.8     = 20,876 um2
+#   cells      synthesized, 168,430 cells                = 21,552 um2
+#   scan       23,975 flops x 0.0729 (SDFHx1 - DFFHQNx1)  =  1,748 um2
+#   taps       estimated                                 =    350 um2
+#   repair     5% of cells and scan, estimated           =  1,165 um2
+#   core       (20,876 + 24,815) / 0.52                  = 87,867 um2
+#   height     sqrt(87,867 / 1.6) = 234.3 -> 868 rows of 0.270 = 234.360 um
+#   width      87,867 / 234.36 = 374.9 -> 6,943 sites of 0.054 = 374.922 um
+# The row count is 4 modulo 8, which puts the M4 pins of the flipped north
+# macros on the M4 tracks. The core sits 2.16 um (eight rows) inside the die.
+export CORE_AREA = 2.160 2.160 377.082 236.520
+export DIE_AREA  = 0 0 379.242 238.680
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/hooks/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/supplies.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/hooks/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Timing repair and routing
+# ----------------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 20
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
