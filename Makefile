@@ -37,8 +37,10 @@ all: place
 # ----------------------------------------------------------------------------
 
 model:
+	python3 -m pytest -q model/tests
 
 bench:
+	signoff run $(SIGNOFF) -D revision=$(REVISION) --only lock,design,bench --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -91,5 +93,7 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: gpl
+ci: model
+	signoff run $(SIGNOFF) -D revision=$(REVISION) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) gpl
 	$(MAKE) early check PLACED_DB=$(GPL_DB)

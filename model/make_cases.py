@@ -27,19 +27,23 @@ OP_IMAGE = 3
 # CDF rows
 # ============================================================================
 
-def row_from_weights(weights):
-    """CDF entries from symbol weights, with every frequency at least 1."""
+def row_from_weights(weights, floor=0):
+    """CDF entries from symbol weights, with every frequency at least 1.
+
+    A nonzero floor leaves the slots below C[0] to no symbol.
+    """
+    total = ref.PROB_TOTAL - floor
     weights = np.asarray(weights, dtype=np.float64)
-    freq = np.maximum(1, np.floor(weights / weights.sum() * (ref.PROB_TOTAL - ref.SYMBOLS))).astype(np.int64)
-    freq[int(np.argmax(freq))] += ref.PROB_TOTAL - int(freq.sum())
-    return [int(v) for v in np.concatenate([[0], np.cumsum(freq)[:-1]])]
+    freq = np.maximum(1, np.floor(weights / weights.sum() * (total - ref.SYMBOLS))).astype(np.int64)
+    freq[int(np.argmax(freq))] += total - int(freq.sum())
+    return [int(v) for v in np.concatenate([[0], np.cumsum(freq)[:-1]]) + floor]
 
 
-def laplace_row(left, right, center=16.0):
+def laplace_row(left, right, center=16.0, floor=0):
     symbols = np.arange(ref.SYMBOLS)
     distance = symbols - center
     width = np.where(distance < 0, left, right)
-    return row_from_weights(np.exp(-np.abs(distance) / width))
+    return row_from_weights(np.exp(-np.abs(distance) / width), floor)
 
 
 def spike_row(peak, small=1, second=None, second_freq=0):
@@ -55,11 +59,11 @@ def frequencies(entries):
     return [ref.cdf_bounds(entries, symbol)[1] for symbol in range(ref.SYMBOLS)]
 
 
-def smooth_tables(params):
+def smooth_tables(params, lower_floor=0):
     for row in range(ref.CDF_ROWS):
         width = 0.25 * 1.07 ** row
         params.cdf[0][row] = laplace_row(width, width)
-        params.cdf[1][row] = laplace_row(0.3 * 1.06 ** row, 0.5 * 1.06 ** row)
+        params.cdf[1][row] = laplace_row(0.3 * 1.06 ** row, 0.5 * 1.06 ** row, floor=lower_floor)
 
 
 # ============================================================================
@@ -108,7 +112,7 @@ def calibrate(params, rng, rows, hp_spread=100, feature_target=100.0, offset_tar
     return params
 
 
-def typical_params(rng, rows=16):
+def typical_params(rng, rows=16, lower_floor=0):
     params = ref.Params()
     params.ctx_weight = rng.integers(-128, 128, size=(ref.FEATURES, 6, 8))
     params.ctx_bias = rng.integers(-6000, 6000, size=ref.FEATURES)
@@ -119,7 +123,7 @@ def typical_params(rng, rows=16):
     params.l1_shift = 17
     params.mean_shift = 20
     params.scale_shift = 4
-    smooth_tables(params)
+    smooth_tables(params, lower_floor)
     return calibrate(params, rng, rows)
 
 
@@ -155,6 +159,64 @@ def requant_params(rng, rows=8):
     params.thresholds = stepped_thresholds([-32768] + inner + [32767])
     smooth_tables(params)
     return params
+
+
+CARRY_SHIFT     = 9
+CARRY_HP_SPREAD = 127
+CARRY_WIDTH     = 32
+CARRY_HEIGHT    = 6
+
+
+def carry_params(rng, rows=8):
+    """Shifts of 9, dense multipliers and a readout of unit gain.
+
+    Every product error of one result step moves a latent. Even hidden units
+    pass on the difference of two features, odd ones requantize hyperprior
+    sums, and every offset is the difference of two hidden values.
+    """
+    params = ref.Params()
+    params.ctx_weight = rng.integers(-2, 3, size=(ref.FEATURES, 6, 8))
+    params.ctx_bias = rng.integers(0, 400, size=ref.FEATURES)
+    params.ctx_shift = CARRY_SHIFT
+
+    inputs = params.l1_weight.reshape(ref.HIDDEN, 32)
+    for unit in range(0, ref.HIDDEN, 2):
+        inputs[unit, unit] = 1
+        inputs[unit, unit + 1] = -1
+        inputs[unit + 1, ref.FEATURES:] = rng.integers(-8, 9, size=ref.FEATURES)
+    params.l1_bias[0::2] = 64
+    params.l1_bias[1::2] = rng.integers(0, 400, size=ref.HIDDEN // 2)
+    params.l1_shift = CARRY_SHIFT
+    params.l1_mult[:] = 1 << CARRY_SHIFT
+
+    outputs = params.l2_weight.reshape(ref.L2_OUTPUTS, ref.HIDDEN)
+    for channel in range(ref.CHANNELS):
+        outputs[2 * channel, channel % ref.HIDDEN] = 1
+        outputs[2 * channel, (channel + 5) % ref.HIDDEN] = -1
+        outputs[2 * channel + 1] = rng.integers(-4, 5, size=ref.HIDDEN)
+    params.mean_mult = 1
+    smooth_tables(params)
+
+    # Multipliers put the upper quartile of each sum near the middle of the
+    # result range, and thresholds split the scale values evenly
+    params.ctx_mult[:] = 1 << 4
+    for _ in range(2):
+        hyperprior = encoder.random_hyperprior(rng, 16, 4, CARRY_HP_SPREAD)
+        result = encoder.sample_image(params, 16, 4, hyperprior, rng)
+        params.ctx_mult = dense_multipliers(rng, collect(result, "ctx_sum"))
+        params.l1_mult[1::2] = dense_multipliers(rng, collect(result, "l1_sum"))[1::2]
+        l2 = collect(result, "l2_sum")
+        params.thresholds = group_thresholds(l2[:, 1::2], rows)
+    return params
+
+
+def dense_multipliers(rng, sums):
+    """All ones below the leading one except a random bit, sized to the sums."""
+    level = np.percentile(np.maximum(sums, 0), 75, axis=0)
+    target = np.clip(np.round(64.0 * 2.0 ** CARRY_SHIFT / np.maximum(level, 1)), 4, 0x8000).astype(np.int64)
+    top = 1 << np.log2(target).astype(np.int64)
+    hole = 1 << rng.integers(0, np.log2(top).astype(np.int64))
+    return 2 * top - 1 - hole
 
 
 def worst_params(rng):
@@ -193,6 +255,13 @@ class Case:
     def read(self, address):
         self.ops.append((OP_READ, address, self.registers.read(address)))
 
+    def held(self, address):
+        """Table dword as the macros hold it, or None before its first write."""
+        try:
+            return self.registers.read(address)
+        except KeyError:
+            return None
+
     def configure(self, width, height):
         """Full load of configuration, weights and the reachable CDF rows."""
         words = pack.weight_words(self.params, schedule.load_program())
@@ -200,8 +269,14 @@ class Case:
             self.write(address, data)
         for address, data in pack.weight_writes(words):
             self.write(address, data)
-        for address, data in pack.table_writes(self.params):
-            self.write(address, data)
+
+        # CDF rows that the macros already hold are left out
+        writes = pack.table_writes(self.params)
+        for start in range(0, len(writes), 16):
+            row = writes[start:start + 16]
+            if any(self.held(address) != data for address, data in row):
+                for address, data in row:
+                    self.write(address, data)
 
         rows = self.params.reachable_rows()
         for address in (pack.ADDR_ID, pack.ADDR_STATUS, pack.ADDR_IMAGE, pack.ADDR_SHIFTS,
@@ -210,6 +285,12 @@ class Case:
                         pack.ADDR_CDF0 | (rows[-1] << 4) | 3, pack.ADDR_CDF1 | (rows[0] << 4) | 12,
                         0x006, 0x3FF):
             self.read(address)
+
+    def reconfigure(self, params, width, height):
+        """Wait for the images so far, then load another parameter set."""
+        self.ops.append((OP_IMAGE, 0, 0))
+        self.params = params
+        self.configure(width, height)
 
     def next_shape(self, width, height):
         """Wait for the images so far, then set the shape of the next one."""
@@ -255,13 +336,33 @@ def shapes_case(name, seed, shapes, params_maker=typical_params):
 
 
 # ============================================================================
+# Requantization
+# ============================================================================
+
+def requant_case(seed):
+    """Image A drives every stage to its limits, image B checks the products."""
+    rng = np.random.default_rng(seed)
+    case = Case("requant", requant_params(rng))
+    case.configure(16, 4)
+    case.add(clean_image(case.params, 16, 4, rng))
+    case.reconfigure(carry_params(rng), CARRY_WIDTH, CARRY_HEIGHT)
+    case.add(clean_image(case.params, CARRY_WIDTH, CARRY_HEIGHT, rng, hp_spread=CARRY_HP_SPREAD))
+    return case
+
+
+# ============================================================================
 # Truncated row
 # ============================================================================
+
+# Lower-row tables start above zero. A state fed with zero units then lands on
+# slots below C[0], which no clean stream reaches.
+TRUNCATED_FLOOR = 0x0800
+
 
 def truncated_case(seed):
     """Image A loses the tail of its row 1 substream, and image B is clean."""
     rng = np.random.default_rng(seed)
-    case = Case("truncated", small_params(rng))
+    case = Case("truncated", typical_params(rng, 8, TRUNCATED_FLOOR))
     width, height = 16, 2
     case.configure(width, height)
 
@@ -428,7 +529,7 @@ def build_cases():
         shapes_case("shapes", 102, [(256, 3), (17, 4), (12, 5)]),
         shapes_case("narrow", 103, [(width, 3) for width in range(1, 11)], small_params),
         single_case("worst", 104, 24, 4, worst_params, choose_rare),
-        single_case("requant", 105, 16, 4, requant_params),
+        requant_case(105),
         single_case("regaccess", 106, 16, 4, small_params),
         single_case("resets", 107, 16, 4, small_params),
         single_case("hpslow", 108, 16, 4, small_params),

@@ -56,6 +56,12 @@ module braniewo_cmd_tb;
 
   localparam int HP_SLOW_CYCLES = 48;
 
+  // Cycles without an input transfer after which a held output is released
+  localparam int QUIET_CYCLES = 1000;
+
+  // Symbol-to-context loop limit of the sustained workload
+  localparam int LOOP_LIMIT = 40;
+
   // Host output delay after the register clock edge
   localparam real HOST_DELAY_NS = 1.0;
 
@@ -1001,6 +1007,26 @@ module braniewo_cmd_tb;
     return real'(figure_end_cycle - figure_begin_cycle) / real'(positions);
   endfunction
 
+  // The output is held from the first beat on, so the decoders run ahead until
+  // the line buffer stops them. Rows read out later show any column that was
+  // overwritten before it left.
+  task automatic hold_output_until_quiet();
+    int quiet;
+
+    lat_hold_at = 0;
+    while (bs_first_taken == 0)
+      @(posedge core_clk);
+    quiet = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge core_clk);
+      if ((bs_valid && bs_ready) || (hp_valid && hp_ready))
+        quiet = 0;
+      else
+        quiet++;
+    end
+    lat_hold_at = -1;
+  endtask
+
   // ==========================================================================
   // Register access while busy
   // ==========================================================================
@@ -1339,14 +1365,23 @@ module braniewo_cmd_tb;
           reg_read(ADDR_LOOP_MAX, value);
           $display("FIGURE cycles_per_position %0.1f", figure);
           $display("FIGURE loop_cycles %0d", value);
+          if (value == 0 || value > LOOP_LIMIT)
+            fail($sformatf("LOOP_MAX %0d after the workload, expected 1 to %0d", value, LOOP_LIMIT));
         end
         else
           $display("FIGURE hpslow_cycles_per_position %0.1f", figure);
       end
+      "odd": begin
+        fork
+          hold_output_until_quiet();
+        join_none
+        run_images(1'b0);
+      end
       default: run_images(1'b0);
     endcase
 
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 
