@@ -13,7 +13,9 @@ Findings
 The architecture plan was reviewed against the requirements before design
 work. Rows R1 to R12 come from the first review and rows S1 to S6 from a second
 review of the fixed plan. Each case was worked through the plan's own figures,
-and the plan was then changed. No requirement was eased. The "Covered by"
+and the plan was then changed. No requirement was eased. Rows F1 to F7 are
+faults that the RTL, the testbench, synthesis and placement found later, each
+with the run that showed it. The "Covered by"
 column names the testbench run (``+test=NAME``), the cycle model test or the
 flow run that shows the case. The findings are listed below.
 
@@ -35,8 +37,8 @@ flow run that shows the case. The findings are listed below.
      - Scale corrections are in CDF-row units and are added after the
        quantizer, in front of the CDF address. Mean corrections only move the
        latent. The comparators work in the read cycle, so the chain takes 3
-       cycles. Its dependency chain is 80 of 96 cycles, and with layer 2 spread
-       the last symbol still reaches the next period at cycle 94. The base is
+       cycles. Its dependency chain is 81 of 96 cycles, and with layer 2 spread
+       the last symbol still reaches the next period at cycle 95. The base is
        built with the same split CDF path.
      - Cycle model, drop row time at 40 and 48 lanes. Bench runs of the
        ``COND = 1`` build (not built yet)
@@ -46,10 +48,10 @@ flow run that shows the case. The findings are listed below.
      - Medium
      - Layer-2 sums go straight to the parameter quantizer. Same-row work and
        layer-1 work of groups 0 to 6 issue as those groups decode, so only
-       group 7's work follows the last symbol. The chain is 34 cycles with the
-       row alternation counted. Layer 2 of a position is spread over slots 10
-       to 40, because the measured loop is the row period less the decode
-       span, which gives 36 cycles.
+       group 7's work follows the last symbol. The chain is 35 cycles with
+       the row alternation and the RTL's pipeline depths counted. Layer 2 of
+       a position is spread over slots 10 to 40, because the measured loop is
+       the row period less the decode span, which gives 36 cycles.
      - Cycle model loop test. ``workload`` (``FIGURE loop_cycles``)
    * - R3
      - The last three positions of a row, held back for the in-place line
@@ -169,9 +171,9 @@ flow run that shows the case. The findings are listed below.
      - High
      - A stall detector sets err_stall after 64 cycles of one row's full FIFO
        blocking the input while the other decoder is starved, and abandons the
-       image with zero units. The count is held off while the latent port
-       refuses a beat, so output backpressure on a legal stream does not trip
-       it.
+       image with zero units. The plan held the count off while the latent
+       port refused a beat. The RTL counts a decoder as starved only while
+       its engine has a position open instead (F2).
      - ``damaged``, ``worst``
    * - S4
      - An asynchronous reset assertion gated ``bs_ready``, ``hp_ready`` and
@@ -203,9 +205,86 @@ flow run that shows the case. The findings are listed below.
        engines.
      - ``narrow`` (widths 1 to 10)
 
+   * - F1
+     - Size. The first synthesis of the full RTL gave 168,430 cells (30,236
+       buffers, inverters and ties), 23,987 flops and 21,552 um2 of standard
+       cells, 3.4 times the planned 50,000 cells and 2.9 times the planned
+       7,500 um2. At the planned 296 x 185 um, macros and synthesized cells
+       alone fill 77% of the core.
+     - High
+     - Area cut of about 10% (layer-2 lanes sorted by kind, accumulators
+       shared by lifetime and clock-gated, carry-save requantization), which
+       took the hierarchical estimate from 19,265 to 17,275 um2. The outline
+       is sized from the synthesized netlist at 52% (374.92 x 234.36 um).
+       ``LANES`` stays 48, because 40 lanes remove well under a tenth of the
+       cell area. After the cut the synthesized netlist has 151,630 cells,
+       143,230 of them logic, within the sign-off size bar of 150,000 logic
+       cells (1.5 times the specification's 100,000) by 4.5%. Still open
+       against the plan of 50,000 placed cells.
+     - Runs P1 to P3 and signoff size (``runs/``)
+   * - F2
+     - The stall detector tripped on a legal stream. A decoder that had
+       finished its row counted as starved while it waited for the initial
+       states of its next row, whose words lay behind a full FIFO of the
+       other row that output backpressure held back. ``worst`` failed with
+       wrong latents from the first renormalization on.
+     - High
+     - A decoder counts as starved only while its engine has a position
+       open. A ``bs_first`` word waiting behind a starved decoder also
+       counts, so a stream that stops within an image is abandoned once the
+       next image arrives.
+     - ``worst``, ``hpslow``, ``damaged``
+   * - F3
+     - The FIFO argument of the plan counted at most 8 words a position.
+       Position 0 of a row carries up to 10 (2 state words and 8). At W = 4
+       with pairs chained, the next pair's upper positions 0 and 1 alone
+       carry up to 10 + 8 = 18 words ahead of a lower word that the upper row
+       waits for, against the 16 + 1 places of the FIFO and the input
+       register.
+     - Medium
+     - The argument is restated by stream order, which needs no word count
+       for W >= 7, and pairs run one after the other for W < 10. A decoder
+       loads the initial states of a row as soon as the row opens, so the
+       state words never hold FIFO space while its engine waits.
+     - ``narrow``, ``shapes``, ``worst``
+   * - F4
+     - The requantization wrote its results through a variable part-select
+       that Yosys and Verilator read differently. On the RTL as Yosys reads
+       it the first latent of ``workload`` was wrong, so the netlist would
+       not match the simulated RTL.
+     - High
+     - Every result byte has its own register with a decoded load.
+     - Mutant check, run with no mutant on (all 11 runs pass)
+   * - F5
+     - The latent port's ``lat_ready`` fed the 19-bit counters of sent
+       positions, which gave -244.6 ps at the slow corner in the first
+       placement and kept the input from being registered at its pin.
+     - Medium
+     - The counts follow the output handshake by one cycle.
+     - Placement runs of the current RTL (``runs/``)
+   * - F6
+     - An abandoned image suppressed the sync errors of its rows, so
+       ``damaged`` reported err_stall alone while the reference model
+       reported the lost rows as well.
+     - Low
+     - A row of an abandoned image still sets its sync error when its
+       states are not 0x10000 at the row end.
+     - ``damaged``
+   * - F7
+     - Two mutants survive: a stuck bit of the far-column index in the
+       ``far_ready`` compare of ``context_window``, and an inverted lane-2
+       valid in the offset store of the lower decoder, seen only at channel
+       7. No legal input reaches either change.
+     - Low
+     - None. They stand as known weaknesses of the testbench.
+     - Mutant check, 28 of 30 and 20 of 20 caught
+
 Open Points
 ===========
 
-No case is open against the plan. Every case is settled in the
-specification and the reference model. A case counts as covered once its run
-passes on the RTL, and no run has been made on the RTL yet.
+The size (F1) is open against the plan. The cell count of the current RTL
+after placement, and whether the final drop fits 56% of the outline, are
+taken from the runs in ``runs/``. The outline is fixed only at RTL freeze.
+R1 and R6 to R8 are covered only once the ``COND = 1`` build, the clock tree
+and the sign-off IR check have run. Every other row is covered by a bench run
+that passes on the RTL.

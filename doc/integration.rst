@@ -16,12 +16,24 @@ Block
 =====
 
 ``braniewo_cmd`` is a flat hard block in ASAP7 that is placed 16 times on the
-chip, one slice per image stream. It contains about 50,000 standard cells and
-14 fakeram macros in a rectangle of about 296 um x 185 um (1.6 : 1). The base
+chip, one slice per image stream. It contains 14 fakeram macros and, at its
+first synthesis, 168,430 standard cells, far above the planned 50,000. The
+outline below is sized from that netlist at 52% utilization. The base
 revision and the final drop share the outline, the pins and the macro
-placement, so one floorplan slot serves both. The outline is fixed at RTL
-freeze, and the figures here are plans until then (Braniewo-CMD
-Specification, Floorplan and Clocking).
+placement, so one floorplan slot serves both. The outline is fixed only at
+RTL freeze, which has not happened, so the figures here may still change
+(Braniewo-CMD Specification, Core Size).
+
+The outline is given below.
+
+=============== ==================================================
+Item            Value
+=============== ==================================================
+Die             379.242 x 238.680 um, origin at the lower left
+Core            2.160 to 377.082 um by 2.160 to 236.520 um
+                (374.922 x 234.360 um, 868 rows)
+Planned outline 296 x 185 um core, set aside with the cell estimate
+=============== ==================================================
 
 
 Pins and Sides
@@ -30,21 +42,29 @@ Pins and Sides
 Pins are grouped by interface on three edges. The south edge has no pins.
 The groups are listed below.
 
-=============== ========= ====== ================================================
-Group           Edge      Pins   Neighbour
-=============== ========= ====== ================================================
-``bs_``         West      69     Bitstream parser, across the slice row
-``hp_``         West      132    Hyperprior source, abutting
-``lat_``        East      67     Synthesis network
-``reg_``        North     79     Register host
-``scan_``       North     33     Scan controller
-Clocks, resets  North     4      Clock and reset distribution
-Total                     384
-=============== ========= ====== ================================================
+=================================== ====== ====== ====== ======================================
+Group                               Edge   Layer  Pins   Neighbour
+=================================== ====== ====== ====== ======================================
+``hp_``                             West   M4     132    Hyperprior source, abutting
+``bs_``                             West   M4     69     Bitstream parser, across the slice row
+``lat_``                            East   M4     67     Synthesis network
+``reg_clk``, ``reg_rst_n``,         North  M5     81     Register host, clock and reset
+``reg_``
+``core_clk``, ``core_rst_n``,       North  M5     35     Clock and reset distribution, scan
+``scan_``                                                controller
+Total                                             384
+=================================== ====== ====== ====== ======================================
 
-The order of the pins along each edge is set by the floorplan script and is to
-be read from the LEF of the first placed database. Every port is registered
-next to its pin, with no logic between the pin and its flop.
+The west group runs from ``hp_`` (low y) to ``bs_``, and the east group holds
+``lat_``. Side pins are 0.192 x 0.024 um at a pitch of 0.24 um, centred on the
+band between the south macros (top at 49.0 um) and the north macros (bottom
+at 152.5 um), with buses in bit order. North pins are 0.024 x 0.192 um at a
+pitch of 0.192 um, and each north group is centred in one of the two widest
+gaps between the north macros. The exact coordinates come from the floorplan
+script (``flow/floorplan.py``) and are read from the LEF of the placed
+database. Every output comes straight from a flop, and every input reaches a
+flop through at most a load enable and a few gates (``lat_ready`` enables
+the output register).
 
 
 Clocks and Resets
@@ -70,7 +90,7 @@ resets are held inactive in shift mode. After a core reset the slice drops
 bitstream words up to ``bs_first`` and hyperprior beats up to ``hp_first``,
 and the synthesis network restarts its image at ``lat_first``, so the
 neighbours need not be reset with the slice. Clock insertion delay and skew
-are to be measured at the first clock tree.
+will be kept in ``runs/`` from the first clock tree.
 
 
 Port Timing
@@ -104,16 +124,17 @@ Supply
 ======
 
 The supply pins are ``VDD`` and ``VSS``, on the M8 and M9 straps of the
-block's grid. The chip grid connects to them from above or on the same
-layers. Below them the grid runs on M5 and M6 over the core and on M1 rails,
-and signals route on M1 to M7 only, so M8 and M9 over the block are free for
-the chip grid where they do not carry the block's straps.
+block's grid (1.6 um wide at a pitch of 21.6 um). The chip grid connects to
+them from above or on the same layers. Below them the grid runs on M1 and M2
+rails, on M5 and M6 straps at a pitch of 5.4 um, and on short M7 straps that
+join M6 to M8. Signals route on M2 to M7 only, so M8 and M9 over the block
+are free for the chip grid where they do not carry the block's straps.
 
 Static IR drop is limited to 3% per rail for the chip as a whole. The drops of
 the block and of the chip grid add, so the chip's share is 3% less the
-block's own drop, which is to be measured at the first routed run. Each macro
+block's own drop, which will be kept in ``runs/`` from the first routed run. Each macro
 is judged at its Liberty figure of 2.55 mW (estimate, typical-only view), or
-35.7 mW for the 14 macros. The power of the block is to be measured from the
+35.7 mW for the 14 macros. The power of the block will be taken from the
 workload run on the final netlist.
 
 
@@ -123,19 +144,22 @@ Scan
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 14 are in the ``core_clk`` domain and chain 15 is in the ``reg_clk`` domain.
 ``scan_en`` selects shift and is also the test enable of every clock gate.
-Shift runs at 100 MHz on both clocks. The chains are stitched by location after
-placement, and every functional flop except the synchronizer stages is on a
-chain. The RTL ties ``scan_out`` to 0 until scan insertion. ASAP7 scan flops
-have only an inverted output, so a chain may invert its data. The length and
-polarity of each chain are to be measured at the first scan insertion.
+Shift runs at 100 MHz on both clocks. After the floorplan every flop except
+the synchronizer stages is replaced by the scan flop of the same strength and
+flavour, with its scan enable on ``scan_en``. The chains are to be stitched
+by location after placement. That step is not scripted yet, so the scan
+inputs are still open and the RTL's ``scan_out`` ties to 0 stand. ASAP7 scan
+flops have only an inverted output, so a chain may invert its data. The
+length and polarity of each chain will be kept in ``runs/``.
 
 
 Hand-Off Views
 ==============
 
-Both revisions are delivered with the views below. They are built by
-``make handoff REVISION=base`` and ``make handoff REVISION=cond`` from a clean
-checkout, in ``build/REVISION/results/asap7/braniewo_cmd/base/``.
+Both revisions are to be delivered with the views below, built from a clean
+checkout into ``build/REVISION/results/asap7/braniewo_cmd/base/`` with
+``REVISION`` set to ``base`` or ``cond``. The flow runs through placement so
+far, and the Makefile target that builds the views is still to be written.
 
 =============== ============================ ===================================
 View            File                         Contents

@@ -60,8 +60,11 @@ Port            Dir  Width  Clock     Function
 ``scan_out``    out  16               Chain outputs, 0 until scan is inserted
 =============== ==== ====== ========= =================================================
 
-Every port is registered next to its pin. Inputs go straight into a flop, and
-outputs, the ready outputs included, come straight from a flop.
+Every port is registered next to its pin. Outputs, the ready outputs
+included, come straight from a flop. Inputs go into a flop through at most a
+load enable and a few gates. ``lat_ready`` is the one input with a wider
+fanout, because it is the load enable of the latent output register and of
+the beat counter behind it.
 
 
 Handshakes
@@ -85,9 +88,11 @@ data, and a port holds off for as long as its cause lasts.
 Port          The slice holds off when
 ============= ==========================================================================
 ``bs_``       the input register holds a word whose row FIFO is full, or holds a
-              ``bs_first`` word while the slice is busy, or the core is in reset
+              ``bs_first`` word while the slice is busy or while a register
+              access executes in the core, or the core is in reset
 ``hp_``       the input register holds a beat whose row queue is full, or holds an
-              ``hp_first`` beat while the slice is busy, or the core is in reset
+              ``hp_first`` beat while the running image already has its
+              hyperprior stream, or the core is in reset
 ``lat_``      the slice has no beat to send. When ``lat_ready`` is low the slice
               holds the beat, and decoding stalls once the line buffer or the reorder
               store would overwrite a position that has not been sent
@@ -138,7 +143,7 @@ Address          Name          Access    Reset        Fields
 0x400 to 0x7FF   WEIGHT        RW        kept         Weight words, see `Table Access`_
 0x800 to 0xBFF   CDF0          RW        kept         CDF table of the upper rows
 0xC00 to 0xFFF   CDF1          RW        kept         CDF table of the lower rows
-others                                                Read 0, writes ignored
+others                                                Read 0, writes ignored, no error
 ================ ============= ========= ============ ==========================================
 
 IMAGE takes W from 1 to 256, where 0 and values above 256 act as 256, and H
@@ -210,8 +215,11 @@ While the slice is busy, an access to WEIGHT, CDF0, CDF1, IMAGE, SHIFTS,
 MEAN_MULT, COND_CTRL or THR is acknowledged at once without effect. A read
 returns 0, a write changes nothing (the gather register included), and
 err_access is set. ID, STATUS, LOOP_MAX, POSITIONS and the unused addresses
-behave as at any other time, and they never set err_access. The configuration
-of an image is therefore the one in force when its ``bs_first`` word is taken.
+(0x006, 0x007, 0x00A to 0x03F, 0x07F to 0x3FF) behave as at any other time,
+and they never set err_access. The configuration of an image is therefore the
+one in force when its ``bs_first`` word is taken. A ``bs_first`` word waits
+while a register access executes in the core, so an access that the core has
+begun always completes before the image starts.
 
 
 Streams
@@ -289,10 +297,13 @@ arrives while busy waits in the input register until the image has finished.
 While idle, words without ``bs_first`` are dropped. Words left in the FIFOs
 when an image ends are discarded.
 
-After a core reset, hyperprior beats are dropped up to the first one with
-``hp_first``. An ``hp_first`` beat waits while the slice is busy. Once it is
-taken, the queues are emptied of any beats left from an earlier image and the
-new image's beats are stored, even before its ``bs_first`` word arrives.
+Hyperprior beats are dropped up to one with ``hp_first`` after a core reset
+and after the end of each image. An ``hp_first`` beat is taken while the slice
+is idle, or while it is busy with an image that has no hyperprior stream yet.
+It waits only while the running image already has its stream. Taking it
+empties both queues and opens the stream of the new image, whose beats are
+then stored, even before its ``bs_first`` word arrives. The end of an image
+empties the queues as well, so surplus beats never reach the next image.
 
 
 Errors
@@ -304,29 +315,37 @@ Sync Errors
 A sync error sets err_sync_upper or err_sync_lower and the image carries on.
 The conditions and the handling of the rest of the row are given in the
 specification (Braniewo-CMD Specification, rANS Format). The latents of a row
-after the point of a sync loss are not specified.
+after the point of a sync loss are not specified. In an abandoned image a row
+still sets its sync error when its states are not 0x10000 at the row end,
+while the checks of ``bs_last`` and of units after it are dropped.
 
 Abandoned Image
 ---------------
 
-The stall detector counts the cycles in which all of the following hold:
+The stall detector counts the cycles in which either of the following
+holds:
 
-- the input register holds a word for row r and row r's FIFO is full,
-- the other row's decoder needs a unit for the position it decodes, and its
-  FIFO is empty,
-- ``lat_valid`` is not held high against a low ``lat_ready``.
+- the input register holds a word of the running image for row r, row r's
+  FIFO is full, and the other row's decoder is starved,
+- the input register holds a ``bs_first`` word while the slice is busy, and
+  either decoder is starved.
 
-The count restarts whenever a condition fails. When it reaches 64, err_stall
-is set and the image is abandoned. Both decoders then take zero units without
-waiting, the image completes and all its beats are sent, its hyperprior beats
-are still taken to the end of the image, and the front end drops words up to
-the next ``bs_first``. The latents of an abandoned image are not specified
-after the damage. The last condition keeps a legal stream under output
-backpressure from being abandoned.
+A decoder is starved when it waits for a unit, its FIFO is empty, and its row
+engine has a position open. A decoder that waits for the initial states of a
+row before its engine has opened that row's position 0 is not starved. The
+count restarts in the first cycle in which neither case holds. When it
+reaches 64, err_stall is set and the image is abandoned. Both decoders then
+take zero units without waiting, the image completes and all its beats are
+sent, its hyperprior beats are still taken to the end of the image, and the
+front end drops words up to the next ``bs_first``. The latents of an
+abandoned image are not specified after the damage. Output backpressure and a
+slow hyperprior source on a legal stream do not trip the detector.
 
 A stream that stops within a row without its ``bs_last`` word leaves the
-decoder waiting, and a following image's ``bs_first`` word waits in the input
-register. The slice then recovers only through the core reset.
+decoder waiting. When the next image's ``bs_first`` word reaches the input
+register, the second case above holds, and the image is abandoned after 64
+cycles. Without a following ``bs_first`` word the slice waits for the missing
+words, and only the core reset ends the image.
 
 
 Resets
@@ -378,9 +397,9 @@ Register access in the first cycle        Taken and completed normally, once the
 after a reset ends                        released the port
 Bitstream word or hyperprior beat in the  Taken once ``bs_ready`` or ``hp_ready`` rises, then dropped
 first cycle after the core reset ends     unless it carries ``bs_first`` or ``hp_first``
-Configuration or table write in the       Order free: the write takes effect and the image uses it, or it
-cycle in which a ``bs_first`` word is     is refused with err_access and the image uses the earlier value
-taken
+Configuration or table write that meets   Order free: the write takes effect and the image uses it, or it
+a ``bs_first`` word                       is refused with err_access and the image uses the earlier value.
+                                          Once the core has begun the access, the word waits for it
 Error event in the cycle of a W1C write   The bit stays set
 to its STATUS bit
 Loop measurement in the cycle of a write  Order free: LOOP_MAX reads 0 or the new measurement afterwards
@@ -392,5 +411,6 @@ interleaved                               written to it, and a commit writes wha
 Read of a half whose gather writes have   Returns the stored word, without the pending lanes
 not been committed
 ``bs_first`` word while busy              Waits in the input register until the image ends
-``hp_first`` beat while busy              Waits in the input register until the image ends
+``hp_first`` beat while the running       Waits in the input register until the image ends
+image has its hyperprior stream
 ========================================= ================================================================

@@ -32,36 +32,40 @@ build from the same RTL through the top parameter ``COND``: the base revision
 (``COND = 0``) and the final drop (``COND = 1``), which adds channel-group
 conditioning.
 
-The main figures of the base revision are listed below.
+The main figures of the base revision are listed below. Figures of the placed
+and routed database are kept with their runs in ``runs/``.
 
-=========================== ========================= ==========================
-Figure                      Target                    Status
-=========================== ========================= ==========================
-Core clock                  1.111 ns (900 MHz)        to be measured at sign-off
-Register-port clock         10 ns, asynchronous       to be measured at sign-off
-MAC lanes (``LANES``)       48                        48, to be confirmed by the
-                                                      first synthesis count
-Throughput                  48 cycles per position    to be measured by the
-                                                      workload run
-Symbol-to-context loop      at most 40 cycles         to be measured by the
-                                                      workload run
+=========================== ========================= ============================
+Figure                      Target                    Measured
+=========================== ========================= ============================
+Core clock                  1.111 ns (900 MHz)        see runs/
+Register-port clock         10 ns, asynchronous       see runs/
+MAC lanes (``LANES``)       48                        48
+Throughput                  48 cycles per position    48.0 (``workload`` run)
+Symbol-to-context loop      at most 40 cycles         36 (``workload`` run)
 Image size                  up to 256 x 1024          by design
-Standard cells              about 50,000 placed       to be measured at the
-                                                      first placement
-SRAM macros                 14                        by design
-Utilization, base           52%                       to be measured at the
-                                                      first placement
+Standard cells, synthesized about 50,000 placed       168,430 (first synthesis)
+Standard-cell area          about 7,500 um2           21,552 um2 (first synthesis)
+Flops                                                 23,987 (first synthesis)
+SRAM macros                 14                        14
+Utilization, base           52%                       see runs/
 Utilization, final drop     at most 56%               not built yet
-=========================== ========================= ==========================
+=========================== ========================= ============================
+
+The first synthesis of the full RTL gave 3.4 times the planned cell count, of
+which 30,236 cells are buffers, inverters and ties. A cut of about 10% in
+standard-cell area followed (`Area`_), and the outline was sized from the
+synthesized netlist (`Core Size`_). The cell count stays far above the plan.
 
 ``LANES`` is the sizing parameter and takes 48 or 40 (6 or 5 clusters of
-8 lanes). The count that is compared with the planned 50,000 cells is the
-synthesized count plus the growth that the first placement and clock tree show
-(hold buffers at the macros, tree and repair). ``LANES`` moves to 40 only if
-that count comes nearer to the plan at 40. A lane count of 56 is excluded,
-because 288 cluster-cycles need 42 slots of 7 clusters, the spare weight bytes
-can not carry the requantization fields, and the 84-cycle row period leaves the
-final drop no margin.
+8 lanes). It stays at 48. At 40 lanes one cluster of the MAC array goes, which
+is well under a tenth of the standard-cell area, and the count does not come
+near the plan, because the excess lies in the context windows, the
+accumulators, the requantization and the decoders, which do not scale with
+the lane count. Throughput at 40 lanes would fall to 58 cycles per position.
+A lane count of 56 is excluded, because 288 cluster-cycles need 42 slots of 7
+clusters, the spare weight bytes can not carry the requantization fields, and
+the 84-cycle row period leaves the final drop no margin.
 
 
 Entropy Model
@@ -174,8 +178,12 @@ word sets the sync error and takes zero units for the rest of the row. A row
 that ends on a word without ``bs_last`` drops the following words of that row
 up to and including its next ``bs_last`` word.
 
-Every symbol must have a frequency of at least 1 in the CDF rows that the
-encoder uses. The decoder does not check the tables.
+A CDF row must be non-decreasing, and every symbol that the encoder uses
+must have a frequency of at least 1. The decoder compares C[1] to C[31] with
+the slot and takes the symbol where the comparisons step from true to false,
+which equals the count above only for a non-decreasing row. C[0] need not be
+0. A slot below C[0] decodes as symbol 0, and slot - C[0] is then taken modulo
+2^32 as in the formula. The decoder does not check the tables.
 
 Reference Encoder
 -----------------
@@ -194,35 +202,74 @@ Micro-Architecture
 Units
 -----
 
-The slice is built from the units below. Cell counts are estimates at 48
-lanes, with an allowance for hold buffers, clock tree and repair. They will be
-replaced by the counts of the first synthesis and placement.
+The slice is built from the units below. The row engines, the array, the
+quantizer and the decoders sit in ``decode_core``.
 
-=================== ============================================== ================ ===========
-Unit                Function                                       Macros           Est. cells
-=================== ============================================== ================ ===========
-``bs_frontend``     Input register, row steering, stall detector   none             1,000
-``substream_fifo``  16 words of 64 bits per row, 16-bit reads      none             4,500
-``skew_buffer``     Hyperprior queue per row                       SK0, SK1         1,000
-``line_buffer``     Two row slots of 256 positions x 256 bits      LB0 to LB3       1,500
-``context_window``  Five-column tap window per row engine          none             8,500
-``mac_array``       6 clusters of 8 INT8 multipliers, adder trees  W0, W1           12,000
-``requant``         Requantization, feature and hidden registers   none             3,500
-``slot_sequencer``  Static slot program, row alternation           none             1,500
-``param_quant``     Mean offset and scale-to-row mapping           none             1,500
-``rans_decoder``    CDF compare, select, state update (2)          C0A to C1B       9,000
-``out_reorder``     Raster-order output, 64-bit beats              RO0, RO1         1,500
-``reg_port``        Register port, crossing, configuration         none             2,000
-Wrappers            SRAM, clock gate and synchronizer wrappers                      500
-Allowance           Hold buffers at macros, clock tree, repair                      3,000
-Total                                                                               51,000
-=================== ============================================== ================ ===========
+=================== ============================================== ================
+Unit                Function                                       Macros
+=================== ============================================== ================
+``bs_frontend``     Input register, row steering, stall detector   none
+``substream_fifo``  16 words of 64 bits per row, 16-bit reads      none
+``skew_buffer``     Input register and one ``hp_queue`` per row    SK0, SK1
+``line_buffer``     Two row slots of 256 positions x 256 bits      LB0 to LB3
+``context_window``  Five-column tap window per row engine          none
+``slot_sequencer``  Static slot program, row alternation           none
+``mac_array``       6 clusters of 8 INT8 multipliers, adder trees, W0, W1
+                    accumulators
+``requant``         Requantization, feature and hidden registers   none
+``param_quant``     Mean offset and scale-to-row mapping           none
+``rans_decoder``    CDF compare, select, state update (2)          C0A to C1B
+``out_reorder``     Raster-order output, 64-bit beats              RO0, RO1
+``reg_port``        Register port, crossing, configuration         none
+Wrappers            SRAM, clock gate, synchronizer, skid buffer
+=================== ============================================== ================
+
+Area
+----
+
+The first synthesis of the full RTL in the flow (ORFS, ASAP7, slow corner)
+gave 168,430 cells and 23,987 flops in 21,552 um2 of standard cells, against a
+plan of about 50,000 placed cells in 7,500 um2. The largest items are the two
+context windows (about 6,500 flops), the MAC array with its accumulators, the
+requantization and the two decoders.
+
+The area was then cut by about 10% at unchanged function and throughput:
+
+- Layer-2 results leave the array on a mean lane, a scale lane and a shared
+  lane, so the parameter quantizer has two multipliers and two threshold
+  banks instead of three of each. No slot carries three means or three
+  scales.
+- Context and layer-1 outputs whose accumulator lifetimes do not overlap
+  share an accumulator, which leaves 5 per cluster and row, and every
+  accumulator has its own clock gate.
+- Requantization is a carry-save stage, an add and a shift and clamp stage.
+
+The per-unit figures below come from a hierarchical Yosys synthesis with the
+ASAP7 LVT library at the slow corner. This estimate is below the flow's
+figure, and only the change between the two columns is meant.
+
+====================== ============= ============ ============ ============
+Instance               Flops before  Area before  Flops after  Area after
+                                     (um2)                     (um2)
+====================== ============= ============ ============ ============
+``u_core.u_array``     5,098         5,351        4,725        4,798
+``u_core.u_requant``   2,351         3,363        1,501        2,756
+``u_core.u_pq``        856           2,074        598          1,397
+``u_core.u_dec0``      1,570         1,496        1,570        1,412
+``u_core.u_dec1``      1,571         1,477        1,571        1,424
+Whole slice            23,998        19,265       22,389       17,275
+====================== ============= ============ ============ ============
+
+The standard-cell count of the current RTL after placement is kept in
+``runs/``.
 
 MAC Array and Slots
 -------------------
 
 The array has 6 clusters of 8 INT8 multipliers, each with an adder tree and
-INT32 accumulators (one bank per row). It is shared by the two row engines in
+a bank of INT32 accumulators for each row. A bank holds 5 accumulators per
+cluster, shared by outputs whose lifetimes do not overlap, and each
+accumulator has its own clock gate. The array is shared by the two row engines in
 strict alternation: even cycles serve the upper row and odd cycles the lower
 row, from a free-running phase bit. In its cycle a row issues one slot of its
 static 48-slot program, or a bubble when the next slot is not ready.
@@ -233,6 +280,15 @@ bytes 8k to 8k+7 as its weights, with term t in byte 8k+t, and bytes 48+2k and
 cluster's output when the entry is flagged first and the multiplier when it is
 flagged last. No entry is flagged both, because every context and layer-1
 output has more than one chunk, and layer 2 uses neither.
+
+A finished context or layer-1 sum goes to ``requant``, which needs 4 cycles
+for the carry-save product, the add and the shift and clamp. A result is
+therefore ready 9 cycles after the issue of the slot that finishes its sum,
+in time for the operand register of a slot four slots later. A finished
+layer-2 sum goes to the parameter quantizer on one of three lanes: lane 0
+takes the first mean of a slot, lane 1 the first scale and lane 2 the one
+left over. The quantizer builds the mean product on lanes 0 and 2 and
+compares thresholds on lanes 1 and 2, with a latency of 4 cycles.
 
 Slot Program
 ------------
@@ -264,9 +320,9 @@ holds the multiplier), ``+1`` marks work on P+1, and a dot is an empty entry.
 .. include:: slot_program.rst
 
 At 40 lanes the program has ceil(288 / 5) = 58 slots of 5 entries, with two
-entries empty, and the row period is 116 cycles. Slot 0 and layer-1 chunk 1
-keep their places, layer 2 moves to slots 12 to 50, and weight words 0 to 57
-hold the slots. The 40-lane program is a what-if and is not tabled here.
+entries empty, and the row period is 116 cycles. Slot 0 keeps its place,
+layer-1 chunk 1 takes slots 4 to 7, layer 2 moves to slots 11 to 50, and
+weight words 0 to 57 hold the slots. The 40-lane program is a what-if and is not tabled here.
 
 Row Engines and Line Buffer
 ---------------------------
@@ -293,26 +349,43 @@ Decoders
 Each row has a ``rans_decoder`` with its ``substream_fifo`` (16 words of 64
 bits, read in 16-bit units) and its CDF macro pair (C0A and C0B for the upper
 row, C1A and C1B for the lower row). A decoder takes channels in order as
-their offset and CDF row arrive, at most one symbol a cycle, and each state
-updates at most once in 4 cycles. The CDF macro address comes straight from
-the parameter quantizer's registered row index, and the 32 comparators work on
-the macro output in the read cycle. The final drop uses the same split path
-with a late adder in front of the address (see `Final Drop`_).
+their offset and CDF row arrive, at most one symbol a cycle. The CDF macro
+address comes straight from the parameter quantizer's registered row index,
+and the 32 comparators work on the macro output in the read cycle. A symbol
+leaves the decoder 4 cycles after its last parameter. A state is free for its
+next symbol once the previous one has left the multiply stage, 5 cycles after
+its issue, so the four states give at most 4 symbols in 5 cycles. The final
+drop uses the same split path with a late adder in front of the address (see
+`Final Drop`_).
 
-The stall detector guards against a damaged substream. A decoder that loses
-sync may take more words per position than were sent, so its next words lie
-behind words of the other row, whose FIFO fills while that row waits for the
-starved row's latents. The detector sets ``err_stall`` when one row's full
-FIFO has blocked the input for 64 cycles while the other decoder is starved,
-and abandons the image (Braniewo-CMD Interface, Abandoned Image).
+A decoder loads the initial states of a row as soon as the row opens, at
+image start or at the end of its previous row, and does not wait for its
+engine to open position 0. The two state words therefore never hold FIFO
+space while the engine waits for the row above.
 
-The count is held off while the latent port refuses a beat, because output
-backpressure stalls the lower engine while the upper engine runs on. The
-lower FIFO then fills with words that precede the upper row's next words,
-which looks like a damaged stream but clears once the output moves. A decoder
-counts as starved only within a position that has started, so a decoder that
-waits for the initial states of a row whose first position can not start yet
-does not trip the detector.
+The stall detector in ``bs_frontend`` guards against a damaged substream. A
+decoder that loses sync may take more words per position than were sent, so
+its next words lie behind words of the other row, whose FIFO fills while that
+row waits for the starved row's latents. The detector counts the cycles in
+which either of the following holds:
+
+- the head of the input register is a word of the running image for row r,
+  row r's FIFO is full, and the other row's decoder is starved,
+- the head is a ``bs_first`` word of the next image while the slice is busy,
+  and either decoder is starved.
+
+A decoder counts as starved when it waits for a unit, its FIFO is empty, and
+its engine has a position open. The count restarts at 0 in the first cycle in
+which neither case holds. At 64 cycles the detector sets ``err_stall`` and
+abandons the image (Braniewo-CMD Interface, Abandoned Image).
+
+The open position is what keeps a legal stream from tripping the detector.
+A decoder that has finished its row waits for the initial states of its next
+row, and those words may lie behind several positions of the other row. When
+the output or the hyperprior holds the other engine back, the other FIFO
+stays full for longer than 64 cycles. The waiting decoder has no open
+position, so it is not starved, and the stall clears once the other row
+moves. The ``worst`` and ``hpslow`` runs cover this case.
 
 Output Reorder
 --------------
@@ -321,7 +394,9 @@ Output Reorder
 from the reorder store, in raster order, with 4 beats per position. A
 position is written into a line buffer slot or the reorder store only after the
 position it replaces has left the output port, and the engine stalls
-otherwise. Output backpressure therefore stalls decoding and loses no data.
+otherwise. The counts of sent positions follow the output handshake by one
+cycle, which keeps ``lat_ready`` off the counter carry chains. Output backpressure therefore
+stalls decoding and loses no data.
 
 
 Schedule and Budgets
@@ -346,9 +421,15 @@ Idle entries per position        0            2
 Row period (cycles)              96           116
 Cycles per position              48           58
 Loop limit (cycles)              40           40
-Layer-2 slots                    10 to 40     12 to 50
-Steady-state loop (cycles)       36           40
+Layer-2 slots                    10 to 40     11 to 50
+Steady-state loop (cycles)       36           38
+Last symbol to next slot 0       95 of 96     115 of 116
 ================================ ============ ============
+
+For W >= 10 the position stream runs on across rows and pairs. For W < 10 the
+pairs are taken one after the other (`Bitstream Order and FIFO Depth`_), and
+the end of a row closes its period without work for the next position, so
+each row of a narrow image costs one extra row period.
 
 Symbol-to-Context Loop
 ----------------------
@@ -362,36 +443,40 @@ period issues 2n cycles after slot 0.
 Step                                                    Cycles   Running
 ======================================================= ======== ==========
 Symbol of channel 31 to the issue of slot 0             2        2
-Slot 0, context outputs 14 and 15, issue to sum         5        7
-Requantize features 14 and 15                           3        10
-Slots 4 to 6, layer-1 chunk 1, slot 6 issue to sum      9        19
-Requantize hidden                                       3        22
+Slot 0 to slot 10 at one slot every 2 cycles            20       22
 Slot 10, layer 2 of channel 0, issue to sum             5        27
-Parameter quantizer                                     3        30
-CDF read, comparators and select to the symbol          4        34
+Parameter quantizer                                     4        31
+CDF read, comparators and select to the symbol          4        35
 ======================================================= ======== ==========
 
-The chain takes 34 cycles against the limit of 40. The loop that the slice
+The steps in between fit the slot spacing. Slot 0 carries the same-row
+chunks of context outputs 14 and 15, whose features are requantized 9 cycles
+after its issue, in time for the operand register of slot 4. Slots 4 to 6
+carry layer-1 chunk 1, and the hidden values of slot 6 are ready in time for
+slot 10.
+
+The chain takes 35 cycles against the limit of 40. The loop that the slice
 measures (LOOP_MAX) is elapsed time, however. Slot 0 of P+1 can not issue
 earlier than one row period after slot 0 of P, so in steady state the loop is
 the row period less the decode span of a position, the time from its first
-symbol to its last. The symbol of channel c comes 2 x s(c) + 12 cycles after
+symbol to its last. The symbol of channel c comes 2 x s(c) + 13 cycles after
 slot 0, where s(c) is the slot that completes the channel's layer-2 outputs.
 With S slots in the program, the measured loop is therefore
 2 x (S + s(0) - s(31)). A position whose layer 2 was packed into 22 slots
 after slot 10 would decode in 42 cycles and measure a loop of 54, so the
 program spreads layer 2 over the period. The row period bounds the spread
 from the other side, because the last symbol must reach slot 0 of the next
-period in time, which needs 2 x s(31) + 14 <= 2 x S.
+period in time, which needs 2 x s(31) + 15 <= 2 x S.
 
 At 48 lanes layer 2 runs from slot 10 to slot 40, about one channel a slot.
-The symbols then come every 2 cycles from cycle 32 to cycle 92, the measured
+The symbols then come every 2 cycles from cycle 33 to cycle 93, the measured
 loop is 2 x (48 + 10 - 40) = 36 cycles, and the last symbol reaches slot 0 of
-the next period at cycle 94 of 96. At 40 lanes the spread runs from slot 12 to
-slot 50 of 58, which gives a loop of 2 x (58 + 12 - 50) = 40 cycles and cycle
-114 of 116. Stalls at the ports add to the measured loop, so the loop figure is
-taken from a run with every port free. The cycle model (``model/cycle_model.py``)
-checks these figures with the latencies of the RTL.
+the next period at cycle 95 of 96. At 40 lanes the spread runs from slot 11 to
+slot 50 of 58, which gives a loop of 2 x (58 + 11 - 50) = 38 cycles and cycle
+115 of 116. Stalls at the ports add to the measured loop, so the loop figure
+is taken from a run with every port free. The cycle model
+(``model/cycle_model.py``) checks these figures with the latencies of the RTL,
+and the ``workload`` run measures 36 cycles.
 
 Row Time of the Final Drop
 --------------------------
@@ -399,11 +484,11 @@ Row Time of the Final Drop
 In the final drop the first symbol of group g (1 to 7) comes no earlier than 3
 cycles after the last symbol of group g-1. With all parameters ready, a
 position would decode in 7 x (3 + 3) + 4 = 46 cycles, and the dependency chain
-of a row would be 34 + 46 = 80 of its 96 cycles. With the spread of layer 2,
+of a row would be 35 + 46 = 81 of its 96 cycles. With the spread of layer 2,
 the symbols come every 2 cycles, so the chain delays the first symbol of a
 group by one cycle and the next symbol catches up. The last symbol stays at
-cycle 92, slot 0 of the next period is reached at cycle 94 of 96, and the loop
-stays at 36 cycles.
+cycle 93, slot 0 of the next period is reached at cycle 95 of 96, and the loop
+stays at 36 cycles. The cycle model gives these figures for the final drop.
 
 Bitstream Order and FIFO Depth
 ------------------------------
@@ -414,24 +499,36 @@ dependency between the rows points to an earlier position. Within a pair the
 lower row at x depends on upper position x+3, whose order key 2x+6 precedes
 its own key 2x+7. Across pairs the upper row at next-pair position x depends
 on lower position x+3, whose key is smaller by 2W - 13, which is positive for
-W >= 7. A decoder that waits for a word therefore finds ahead of it only words
-that the other decoder can use without it, and a legal stream can not
-deadlock.
+W >= 7.
+
+Suppose that decoder A waits for a word w of position p and its FIFO is
+empty, while the input register holds a word of row B and B's FIFO is full.
+Every B word ahead of w belongs to a B position with a smaller key than p,
+and such a position depends only on A positions before p, which are done. A
+word leaves the FIFO once its last unit is taken, which happens no later than
+the first unit of the next word, so with two or more words queued B can free
+a place by decoding positions that precede p. The argument needs no count of
+words and holds at any FIFO depth of two or more, so a legal stream can not
+deadlock for W >= 7.
 
 A position consumes at most 32 units for its symbols, which start at most 8
 words, and position 0 of a row adds the 2 words of initial states, so it
-starts at most 10 words. Below 7 positions a dependency would point forward in
-the order, and the upper words ahead of the lower word that the upper row
-waits for can exceed the 17 words that a FIFO and the input register hold. At
-W = 4 they are the next pair's positions 0 and 1, up to 10 + 8 = 18 words.
-Pairs are therefore taken one after the other for W < 10, in the stream order
-and in the engines. The threshold leaves
-three positions of margin above the order argument and costs throughput only
-on rows of 7 to 9 positions.
+starts at most 10 words. Below 7 positions a dependency would point forward
+in the order. At W = 4 the next pair's upper row can not decode its position
+0 before lower position 3 is written, and the stream carries the next pair's
+upper positions 0 to 2 ahead of that lower position. Positions 0 and 1
+alone carry up to 10 + 8 = 18 words, and all three up to 26. The upper decoder can take only the 2 state words of position 0, so up
+to 24 words wait for 16 places in the upper FIFO and the head of the input
+register, the lower words can not pass, and the slice would deadlock.
+Pairs are therefore taken one after the other for W < 10, in the
+stream order and in the engines, so that no dependency points forward. The
+threshold leaves three positions of margin above the order argument and costs
+throughput only on rows of 7 to 9 positions.
 
 Above the narrow-row threshold the FIFO depth sets throughput, not
-correctness. A FIFO of 16 words holds two positions of 8, so one row can take
-the words of its next position while the other row still decodes.
+correctness. A FIFO of 16 words holds position 0 of a row (10 words) and most
+of position 1, or two positions of 8, so one row can take the words of its
+next position while the other row still decodes.
 
 Hyperprior Queues
 -----------------
@@ -623,39 +720,50 @@ Core Size
 ---------
 
 The outline is a rectangle of 1.6 : 1, wider than tall, so that data runs
-from west to east. It is fixed at RTL freeze from the base netlist at 52%
-utilization, counted as standard cells, taps and macros over the core area
-without fill or decap, on the placed, scanned and repaired database. The
-planned figures are derived below.
+from west to east. Utilization counts standard cells, taps and macros over
+the core area, without fill or decap. The plan assumed 7,500 um2 of cells,
+which gave a core of 296 x 185 um. The core is now sized from the first
+synthesis of the full RTL at 52%, as derived below.
 
-================================= ============== ==============================
+================================= ============== ==================================
 Item                              Value          Derivation
-================================= ============== ==============================
-Macro area                        20,876 um2     8 x 1,556.1 + 6 x 1,404.5
-Standard cells and taps           7,500 um2      estimate, about 50,000 cells
-Used area                         28,376 um2
-Core area at 52%                  54,569 um2     28,376 / 0.52
-Core height                       185 um         sqrt(54,569 / 1.6)
-Core width                        296 um         1.6 x 185
-Macro share of the core           38.3%
-Cell area of the final drop       8,100 um2      7,500 x 1.08
-Utilization of the final drop     53.1%          (20,876 + 8,100) / 54,569
-Cell area allowed at 56%          9,683 um2      0.56 x 54,569 - 20,876
-Margin of the final drop          1,583 um2      about 2.9 points
-================================= ============== ==============================
+================================= ============== ==================================
+Macro area                        20,876 um2     6 x 16.72 x 84.0 + 8 x 33.25 x 46.8
+Standard cells, synthesized       21,552 um2     168,430 cells
+Scan flops                        1,748 um2      23,975 flops x 0.0729 um2
+Taps                              350 um2        estimate
+Repair                            1,165 um2      5% of cells and scan, estimate
+Used area                         45,691 um2
+Core area at 52%                  87,867 um2     45,691 / 0.52
+Core height                       234.36 um      sqrt(87,867 / 1.6), 868 rows of
+                                                 0.270 um
+Core width                        374.922 um     87,867 / 234.36, 6,943 sites of
+                                                 0.054 um
+Die                               379.242 x      core and 2.16 um (eight rows) on
+                                  238.680 um     each side
+Macro share of the core           23.8%
+================================= ============== ==================================
 
-The cell area is an estimate and is to be measured at the first placement.
-The outline is set from that measurement, and the margin of the final drop is
-then derived again. Growth that the first run shows (hold buffers, scan, repair)
-lands in the base figure before the outline is fixed.
+The scan term is the area step from DFFHQNx1 to SDFHx1 for every flop outside
+the synchronizers. The row count is 4 modulo 8, which puts the M4 pins of the
+flipped north macros on the M4 tracks.
+
+The outline is fixed only at RTL freeze, which has not happened. It will be
+derived again from the placed, scanned and repaired database of the base, and
+the margin of the final drop follows from that figure. With the synthesized
+figures above and 8% more logic, the final drop would use
+20,876 + 1.08 x 24,815 = 47,676 um2, which is 54.3% of the core and leaves
+1,530 um2 (1.7 points) below 56%. The placed utilization of the current RTL
+is kept in ``runs/``.
 
 Macro Placement
 ---------------
 
-Every macro is flush with the north or south core edge. The macro pins are all
-on one edge (M4), the west edge in the R0 orientation, and the macros stand in
-facing pairs with one of each pair mirrored, so that the pin edges face the
-logic that uses them across a channel. The regions are given below.
+Every macro is flush with the north or south core edge. The macro pins are
+all on one edge (M4), and the macros stand in facing pairs with one of each
+pair mirrored, so that the pin edges face each other across a channel. The
+left macro of a pair faces east and the right macro west, and the north
+macros are also flipped top to bottom. The regions are given below.
 
 ========= ================================ =============================== ===============================
 Region    North band                       Central band                    South band
@@ -669,19 +777,36 @@ East      RO0 and RO1 around the reorder   Parameter quantizer between     C0A a
           logic                            the decoders, output registers
 ========= ================================ =============================== ===============================
 
+The orientations and channels are listed below. Pairs keep 10 um from the
+core edge and from each other within a region, and the centre region sits
+midway between the west and east regions.
+
+====================== ============== ============== ============
+Pair                   Band           Orientations   Channel
+====================== ============== ============== ============
+LB0, LB1 and LB2, LB3  north          R180, MX       12 um
+C1A, C1B               north          R180, MX       16 um
+RO0, RO1               north          R180, MX       12 um
+SK0, SK1               south          MY, R0         12 um
+W0, W1                 south          MY, R0         20 um
+C0A, C0B               south          MY, R0         16 um
+====================== ============== ============== ============
+
 The CDF read path stays inside each decoder's pair, and the operand broadcast
 stays between W0 and W1, so the two wide buses do not share a channel. The
 parameter quantizer sits between the array and both decoders. The substream
 FIFOs sit beside their decoders, and only the registered 64-bit word crosses
-from the west edge. With the core at 185 um, the west and east columns keep a
-central band of 185 - 84 - 46.8 = 54 um between the 84 um tall line buffer or
-reorder macros and the 46.8 um tall south macros, and the centre keeps 91 um.
-The floorplan script places the macros by query from this table, and the pairs
-may move once trial placement shows the congestion map.
+from the west edge. With the core at 234.36 um, the west and east regions
+keep a central band of 234.36 - 84 - 46.8 = 103.6 um between the 84 um tall
+line buffer or reorder macros and the 46.8 um tall south macros, and the
+centre keeps 140.8 um. Each channel carries a soft placement blockage, which
+keeps logic out during global placement and lets legalization and repair put
+buffers there. The floorplan script (``flow/floorplan.py``) finds the macros
+by query and places them from this table.
 
 The macro inputs (8 x 264 + 6 x 138 = 2,940) need 50 ps of hold at every
-corner. The channels leave room for about one hold buffer per input, and the
-hold buffer count is to be measured at the first clock tree.
+corner. The channels leave room for about one hold buffer per input. The hold
+buffer count of the first clock tree will be kept in ``runs/``.
 
 Pins
 ----
@@ -689,49 +814,64 @@ Pins
 Pins are placed by interface, as listed below. Ports and budgets are given in
 the interface document (Braniewo-CMD Interface, Ports).
 
-======== ================================================ =======
-Edge     Groups                                           Pins
-======== ================================================ =======
-West     ``bs_`` (69), ``hp_`` (132)                      201
-East     ``lat_``                                         67
-North    ``reg_`` (79), ``scan_`` (33), clocks and resets 116
-         (4)
-South    none                                             0
-======== ================================================ =======
+======== ==================================================== ======= =======
+Edge     Groups                                               Layer   Pins
+======== ==================================================== ======= =======
+West     ``hp_`` (132), then ``bs_`` (69)                     M4      201
+East     ``lat_``                                             M4      67
+North    ``reg_clk``, ``reg_rst_n`` and ``reg_`` (81), and    M5      116
+         ``core_clk``, ``core_rst_n`` and ``scan_`` (35)
+South    none                                                         0
+======== ==================================================== ======= =======
 
-The west edge carries 201 pins on 185 um, about one pin per 0.92 um.
+West and east pins run at a pitch of 0.24 um, centred between the top of the
+south macros and the bottom of the north macros, so the 201 west pins take
+48 um of the 103.6 um between them. North pins run at a pitch of 0.192 um,
+and each of the two north groups takes one of the two widest gaps between
+the north macros.
 
 Power Grid
 ----------
 
-The grid has M1 rails, M5 and M6 straps over the core, macro connections at M5
-over the macros' M4 supply pins, and M8 and M9 straps that are the block's
-supply pins (``VDD``, ``VSS``). Signals route on M1 to M7. The static IR drop
-is at most 3% per rail, judged with each macro at its Liberty power.
+The grid has M1 and M2 rails at the row pitch of 0.54 um, M5 straps
+(0.12 um) and M6 straps (0.288 um) at a pitch of 5.4 um over the core, short
+M7 straps at 21.6 um that join M6 to M8, and M8 and M9 straps (1.6 um) at
+21.6 um that are the block's supply pins (``VDD``, ``VSS``). The fakeram
+supply pins are M4 rails across each macro, which the M5 straps take down
+through V4. Vias above M6 are set to a cut pitch by hand, because the stock
+via arrays break the cut spacing of the deck. Signals route on M2 to M7,
+inside the required M1 to M7. The static IR drop is at most 3% per rail,
+judged with each macro at its Liberty power.
 
 Clock Tree
 ----------
 
-``core_clk`` and ``reg_clk`` enter on the north edge. The macro clock pins are
-taken off the macro tree before clock tree synthesis and hung on the register
-tree after it, so that macros and the flops around them are clocked together
-and hold repair stays small. Clock gates are ICG cells behind ``clock_gate``,
-used on register banks that load rarely (configuration, thresholds,
-context-window columns, gather registers). Clock latency and skew are to be
-measured at the first clock tree.
+``core_clk`` and ``reg_clk`` enter on the north edge. The flow is scripted
+through placement, and the clock tree stage is still to be written. The
+macro clock pins are to be taken off the macro tree before clock tree
+synthesis and hung on the register tree after it, so that macros and the
+flops around them are clocked together and hold repair stays small. Clock
+gates are ICG cells behind ``clock_gate``, used on register banks that load
+rarely (configuration, thresholds, context-window columns, gather registers)
+and on every accumulator. Clock latency and skew will be kept in ``runs/``.
 
 Threshold Voltage
 -----------------
 
-LVT is the main flavour (flops and clock tree). SLVT is used on critical paths
-up to 28% of the cells, and RVT is allowed.
+LVT is the main flavour (flops and clock tree). Synthesis and repair may use
+SLVT and RVT, and SLVT is held to at most 28% of the cells. Synthesis maps
+with ABC's area script, which maps the carry chains of the array and the
+requantization for delay and met 1,111 ps on the unplaced netlist for 2.6%
+more cell area. The SLVT share of the placed design is kept in ``runs/``.
 
 
 Final Drop
 ==========
 
 The final drop is not built in this revision. It is the ``COND = 1`` build of
-the same RTL and keeps the outline, pins and macro placement of the base.
+the same RTL and keeps the outline, pins and macro placement of the base. The
+RTL carries the ``COND`` parameter, the COND_CTRL register and the enable at
+the decoders, and the conditioning logic itself is still to be written.
 
 The drop adds channel-group conditioning after the parameter quantizer. The
 four symbols of group g-1 at a position feed 8 corrections of group g through
@@ -749,15 +889,21 @@ takes 3 cycles:
 
 The weights are kept in weight words 48 to 51 and copied into a register bank
 when decoding starts. COND_CTRL bit 0 enables the conditioning. The drop adds
-about 8% of logic (about 54,000 cells) and no pins or macros. Its row time is
+about 8% of logic and no pins or macros. The plan's figure of about 54,000
+cells rested on the planned base, and against the synthesized base the 8% is
+about 13,500 cells. Its row time is
 derived in `Row Time of the Final Drop`_.
 
 
 Verification
 ============
 
-The testbench is written from this specification and the interface, and it
-checks every latent beat against the reference model. Its runs are listed
+The testbench (``tb/braniewo_cmd_tb.sv``) is written from this specification
+and the interface, and it checks every latent beat and the final STATUS
+against the reference model. Its stimulus and expected responses are written
+by ``model/make_cases.py`` into ``tests/cases/``, whose format (with the
+``regs.hex`` image boundary, op 3, and the beat mask ``lat_mask.hex``) is
+described in the test cases document (Test cases, Files). Its runs are listed
 below.
 
 =============== ===================================================================
@@ -769,25 +915,42 @@ Run             Contents
 ``narrow``      Widths 1 to 10 at H = 3, back to back
 ``worst``       Every symbol renormalizes, long and random backpressure on every
                 port
-``requant``     Large and negative biases, large multipliers, shifts at both ends
+``requant``     Large and negative biases, large multipliers, shifts at both
+                ends, and an image at unit gain that exposes product errors
 ``regaccess``   Every register region read and written during decoding
-``truncated``   A row substream cut early, then a core reset in mid-image and a
-                clean image
-``damaged``     A flipped bit that starves the upper decoder, then a clean image
-``odd``         15 x 15, an odd number of hyperprior beats
-``resets``      Each reset alone and both together at minimum length, in
-                mid-traffic and at every cycle of a register transfer
+``truncated``   A row substream cut early, then a core reset of minimum length
+                in mid-image and a clean image
+``damaged``     A flipped bit that starves the upper decoder until the stall
+                detector abandons the image, then a clean image
+``odd``         15 x 15, an odd number of hyperprior beats, output held until
+                both inputs stop
+``resets``      Each reset alone and both together at minimum length, from a
+                random start, in mid-traffic and at every register clock
+                offset of a transfer, with an access in the first cycle after
+                each reset
 ``hpslow``      Hyperprior at one beat per 48 cycles
 =============== ===================================================================
 
 ``cycles_per_position`` is taken at the output port, as the cycles from the
 first beat of a position early in the image to the last beat of a position
 late in the image, divided by the positions in between. ``loop_cycles`` is
-LOOP_MAX read after the workload. The targets are at most 48.0 cycles per
-position and at most 40 loop cycles. The cycle model checks, for 48 and 40
-lanes, that no slot idles in steady state except the last partial slot at 40
-lanes, the throughput, the loop and the final drop's row time, and that the
-weight map fits 64 words.
+LOOP_MAX read after the workload. The cycle model checks, for 48 and 40 lanes,
+that no slot idles in steady state except the last partial slot at 40 lanes,
+the throughput, the loop and the final drop's row time, and that the weight
+map fits 64 words.
 
-No run has been made on the RTL yet. Figures marked as estimates or as to be
-measured will be filled from the first synthesis, placement and sign-off runs.
+The results on the RTL of the base revision are given below.
+
+================================= ============== =============================
+Check                             Target         Result
+================================= ============== =============================
+Bench runs                        11 pass        11 of 11 pass
+Cycles per position               at most 48.0   48.0 (``hpslow`` 48.0)
+Symbol-to-context loop            at most 40     36
+Mutants, all modules              26 of 30       28 of 30
+Mutants, control logic            14 of 20       20 of 20
+Gate-level, coverage, timing      see runs/      see runs/
+================================= ============== =============================
+
+The two surviving mutants change logic that no legal input reaches (see the
+design review, Findings). The ``COND = 1`` build has not been run.
