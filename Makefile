@@ -9,6 +9,7 @@ REVISION ?= base
 WORK_HOME ?= build/$(REVISION)
 NUM_CORES ?= 4
 SIGNOFF   = signoff/$(DESIGN).toml
+PICTURE  ?= runs/placement.png
 
 RESULTS   = $(WORK_HOME)/results/asap7/$(DESIGN)/base
 GPL_DB    = $(RESULTS)/3_3_place_gp.odb
@@ -28,7 +29,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all model bench signoff ci
 .PHONY: synth floorplan gpl place cts route finish clean-flow
-.PHONY: early check utilization
+.PHONY: early check utilization vt-share picture place-repair
 
 all: place
 
@@ -58,6 +59,9 @@ gpl:
 place:
 	$(ORFS) place
 
+place-repair:
+	$(ORFS) place_repair_timing
+
 cts:
 	$(ORFS) cts
 
@@ -83,11 +87,18 @@ check:
 utilization:
 	openroad -python -no_splash -exit scripts/utilization.py $(PLACED_DB)
 
+vt-share:
+	openroad -python -no_splash -exit scripts/vt_share.py $(PLACED_DB)
+
+picture:
+	openroad -python -no_splash -exit scripts/layout_picture.py $(PLACED_DB) $(PICTURE)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
+signoff: finish
+	signoff run $(SIGNOFF) -D revision=$(REVISION)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

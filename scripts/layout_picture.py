@@ -1,7 +1,9 @@
 # ============================================================================
 # layout_picture.py  Placement density picture of a database
 # ============================================================================
-# Usage: openroad -python -no_splash -exit scripts/layout_picture.py DB.odb OUT.png
+# Usage: openroad -python -no_splash -exit scripts/layout_picture.py DB.odb OUT.png [--rudy]
+# With --rudy the picture is the wire-demand estimate (RUDY) over the signal
+# track capacity of M2 to M7 instead of the cell density.
 
 import struct
 import sys
@@ -11,8 +13,13 @@ import numpy
 import odb
 from openroad import Tech, Design
 
-odb_path = sys.argv[-2]
-png_path = sys.argv[-1]
+rudy_mode = "--rudy" in sys.argv
+arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
+odb_path = arguments[-2]
+png_path = arguments[-1]
+
+# Signal tracks per um in each direction on M2 to M7 (pitches 36, 48, 64 nm)
+TRACKS_PER_UM = 2 * (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
 
 tech = Tech()
 design = Design(tech)
@@ -51,12 +58,45 @@ for inst in block.getInsts():
     cells = (rows_slice.stop - rows_slice.start) * (columns_slice.stop - columns_slice.start)
     density[rows_slice, columns_slice] += area / cells / (bin_um * bin_um)
 
-# Colours: white empty, blue by cell density, grey macros
-level = numpy.clip(density, 0.0, 1.0)
+# Wire demand of each net spread over its bounding box
+demand = numpy.zeros((rows, columns))
+if rudy_mode:
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        xs = []
+        ys = []
+        for pin in net.getITerms():
+            box = pin.getInst().getBBox()
+            xs.append((box.xMin() + box.xMax()) / 2)
+            ys.append((box.yMin() + box.yMax()) / 2)
+        for pin in net.getBTerms():
+            for place in pin.getBPins():
+                box = place.getBBox()
+                xs.append((box.xMin() + box.xMax()) / 2)
+                ys.append((box.yMin() + box.yMax()) / 2)
+        if len(xs) < 2:
+            continue
+        width = max(xs) - min(xs)
+        height = max(ys) - min(ys)
+        region = odb.Rect(int(min(xs)), int(min(ys)), int(max(xs)), int(max(ys)))
+        rows_slice, columns_slice = bins(region)
+        area = (rows_slice.stop - rows_slice.start) * (columns_slice.stop - columns_slice.start) * bin_um * bin_um
+        demand[rows_slice, columns_slice] += (width + height) / dbu / area
+
+# Colours: white empty, blue by cell density (or white-yellow-red by demand), grey macros
 image = numpy.zeros((rows, columns, 3), dtype=numpy.uint8)
-image[..., 0] = (255 * (1.0 - 0.85 * level)).astype(numpy.uint8)
-image[..., 1] = (255 * (1.0 - 0.65 * level)).astype(numpy.uint8)
-image[..., 2] = 255
+if rudy_mode:
+    level = numpy.clip(demand / TRACKS_PER_UM, 0.0, 1.0)
+    image[..., 0] = 255
+    image[..., 1] = (255 * (1.0 - level)).astype(numpy.uint8)
+    image[..., 2] = (255 * numpy.clip(1.0 - 2.0 * level, 0.0, 1.0)).astype(numpy.uint8)
+    print(f"demand over capacity: mean {numpy.mean(level):.3f}, 99th percentile {numpy.percentile(level, 99):.3f}, max {numpy.max(demand / TRACKS_PER_UM):.3f}")
+else:
+    level = numpy.clip(density, 0.0, 1.0)
+    image[..., 0] = (255 * (1.0 - 0.85 * level)).astype(numpy.uint8)
+    image[..., 1] = (255 * (1.0 - 0.65 * level)).astype(numpy.uint8)
+    image[..., 2] = 255
 image[macro] = (150, 150, 150)
 
 # Scale up and write the PNG
