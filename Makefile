@@ -106,5 +106,5 @@ signoff: finish
 
 ci: model
 	signoff run $(SIGNOFF) -D revision=$(REVISION) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) gpl
+	$(MAKE) gpl NUM_CORES=8
 	$(MAKE) early check PLACED_DB=$(GPL_DB)

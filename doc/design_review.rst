@@ -217,7 +217,7 @@ flow run that shows the case. The findings are listed below.
        took the hierarchical estimate from 19,265 to 17,275 um2. The outline
        is sized from the synthesized netlist at 52% (374.92 x 234.36 um).
        ``LANES`` stays 48, because 40 lanes remove well under a tenth of the
-       cell area. After the cut the synthesized netlist has 151,630 cells,
+       cell area. After the cut the synthesized netlist has about 151,600 cells,
        143,230 of them logic, within the sign-off size bar of 150,000 logic
        cells (1.5 times the specification's 100,000) by 4.5%. Still open
        against the plan of 50,000 placed cells.
