@@ -7,6 +7,7 @@
     "rtl/sram_256x128.sv",
     "rtl/sram_64x256.sv",
     "rtl/slot_program.sv",
+    "rtl/carry_save_multiplier.sv",
     "rtl/substream_fifo.sv",
     "rtl/param_quant.sv",
     "rtl/rans_decoder.sv",

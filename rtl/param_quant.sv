@@ -30,9 +30,6 @@ module param_quant (
 
   localparam int LANES      = 3;
   localparam int THRESHOLDS = 63;
-  localparam int LEVELS     = 6;
-  localparam int ROWS       = 17;
-
 
   // ---------------------------------------------------------------------------
   // Control pipeline
@@ -113,7 +110,17 @@ module param_quant (
       logic [47:0] mean_sum;
       logic [47:0] mean_carry;
 
-      assign {mean_carry_next, mean_sum_next} = multiply_rows(l2_sum[lane], cfg_mean_mult, rounding_row);
+      carry_save_multiplier #(
+        .IN_WIDTH (32),
+        .WIDTH    (48),
+        .SIGNED   (1'b1)
+      ) u_mean_product (
+        .multiplicand (l2_sum[lane]),
+        .multiplier   (cfg_mean_mult),
+        .addend       (rounding_row),
+        .sum_row      (mean_sum_next),
+        .carry_row    (mean_carry_next)
+      );
 
       always_ff @(posedge clk) begin
         mean_sum   <= mean_sum_next;
@@ -236,46 +243,6 @@ module param_quant (
       eights[i] = {1'b0, fours[2 * i]} + {1'b0, fours[2 * i + 1]};
     end
     return {1'b0, eights[0]} + {1'b0, eights[1]};
-  endfunction
-
-  // Sixteen partial products and the rounding term reduced to two rows by
-  // six levels of 3:2 compressors
-  function automatic logic [95:0] multiply_rows(input logic [31:0] sum, input logic [15:0] multiplier,
-                                                input logic [47:0] rounding);
-    logic [47:0] tree [LEVELS + 1][ROWS];
-    int          rows;
-    int          groups;
-    for (int level = 0; level <= LEVELS; level++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        tree[level][row] = '0;
-      end
-    end
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      if (multiplier[bit_index]) begin
-        tree[0][bit_index] = {{16{sum[31]}}, sum} << bit_index;
-      end
-    end
-    tree[0][16] = rounding;
-
-    rows = ROWS;
-    for (int level = 0; level < LEVELS; level++) begin
-      groups = rows / 3;
-      for (int group = 0; group < 5; group++) begin
-        if (group < groups) begin
-          tree[level + 1][2 * group]     = tree[level][3 * group] ^ tree[level][3 * group + 1] ^ tree[level][3 * group + 2];
-          tree[level + 1][2 * group + 1] = ((tree[level][3 * group] & tree[level][3 * group + 1])
-                                          | (tree[level][3 * group] & tree[level][3 * group + 2])
-                                          | (tree[level][3 * group + 1] & tree[level][3 * group + 2])) << 1;
-        end
-      end
-      for (int rest = 0; rest < 2; rest++) begin
-        if (rest < rows % 3) begin
-          tree[level + 1][2 * groups + rest] = tree[level][3 * groups + rest];
-        end
-      end
-      rows = 2 * groups + rows % 3;
-    end
-    return {tree[LEVELS][1], tree[LEVELS][0]};
   endfunction
 
 endmodule

@@ -55,8 +55,6 @@ module rans_decoder #(
   localparam logic        ROW_TAG      = 1'(ROW);
   localparam logic [31:0] FINAL_STATE  = 32'h0001_0000;
   localparam int          LANES        = 3;
-  localparam int          LEVELS       = 6;
-  localparam int          ROWS         = 17;
 
 
   typedef enum logic [2:0] {
@@ -466,7 +464,17 @@ module rans_decoder #(
   logic [31:0] product_sum;
   logic [31:0] product_carry;
 
-  assign {product_carry, product_sum} = multiply_rows(d_frequency, d_state_high, d_slot_excess);
+  carry_save_multiplier #(
+    .IN_WIDTH (17),
+    .WIDTH    (32),
+    .SIGNED   (1'b0)
+  ) u_state_product (
+    .multiplicand (d_frequency),
+    .multiplier   (d_state_high),
+    .addend       ({{15{d_slot_excess[16]}}, d_slot_excess}),
+    .sum_row      (product_sum),
+    .carry_row    (product_carry)
+  );
 
   // ---------------------------------------------------------------------------
   // Stage E1, state sum and renormalization test
@@ -757,46 +765,6 @@ module rans_decoder #(
       upper = upper | ({1'b0, entries[16 * (i + 1) +: 16]} & {17{onehot[i]}});
     end
     return {index, upper, lower};
-  endfunction
-
-  // Seventeen rows (sixteen partial products and the slot excess) reduced to
-  // two by six levels of 3:2 compressors
-  function automatic logic [63:0] multiply_rows(input logic [16:0] multiplicand, input logic [15:0] high,
-                                                input logic [16:0] excess);
-    logic [31:0] tree [LEVELS + 1][ROWS];
-    int          rows;
-    int          groups;
-    for (int level = 0; level <= LEVELS; level++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        tree[level][row] = '0;
-      end
-    end
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      if (high[bit_index]) begin
-        tree[0][bit_index] = {15'd0, multiplicand} << bit_index;
-      end
-    end
-    tree[0][16] = {{15{excess[16]}}, excess};
-
-    rows = ROWS;
-    for (int level = 0; level < LEVELS; level++) begin
-      groups = rows / 3;
-      for (int group = 0; group < 5; group++) begin
-        if (group < groups) begin
-          tree[level + 1][2 * group]     = tree[level][3 * group] ^ tree[level][3 * group + 1] ^ tree[level][3 * group + 2];
-          tree[level + 1][2 * group + 1] = ((tree[level][3 * group] & tree[level][3 * group + 1])
-                                          | (tree[level][3 * group] & tree[level][3 * group + 2])
-                                          | (tree[level][3 * group + 1] & tree[level][3 * group + 2])) << 1;
-        end
-      end
-      for (int rest = 0; rest < 2; rest++) begin
-        if (rest < rows % 3) begin
-          tree[level + 1][2 * groups + rest] = tree[level][3 * groups + rest];
-        end
-      end
-      rows = 2 * groups + rows % 3;
-    end
-    return {tree[LEVELS][1], tree[LEVELS][0]};
   endfunction
 
 endmodule

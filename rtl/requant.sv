@@ -83,8 +83,21 @@ module requant #(
       if (entry_shift[k] != 5'd0) begin
         rounding[k][6'(entry_shift[k]) - 6'd1] = 1'b1;
       end
-      {row_carry_next[k], row_sum_next[k]} = multiply_rows(magnitude[k], in_mult[16 * k +: 16], rounding[k]);
     end
+  end
+
+  for (genvar k = 0; k < CLUSTERS; k++) begin : g_product
+    carry_save_multiplier #(
+      .IN_WIDTH (31),
+      .WIDTH    (48),
+      .SIGNED   (1'b0)
+    ) u_product (
+      .multiplicand (magnitude[k]),
+      .multiplier   (in_mult[16 * k +: 16]),
+      .addend       (rounding[k]),
+      .sum_row      (row_sum_next[k]),
+      .carry_row    (row_carry_next[k])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -170,45 +183,5 @@ module requant #(
       hid_lower[8 * b +: 8]  = {1'b0, result[3][b]};
     end
   end
-
-  // Sixteen partial products and the rounding term reduced to two rows by six
-  // levels of 3:2 compressors
-  function automatic logic [95:0] multiply_rows(input logic [30:0] value, input logic [15:0] multiplier,
-                                                input logic [47:0] round_term);
-    logic [47:0] tree [7][17];
-    int          rows;
-    int          groups;
-    for (int level = 0; level < 7; level++) begin
-      for (int row = 0; row < 17; row++) begin
-        tree[level][row] = '0;
-      end
-    end
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      if (multiplier[bit_index]) begin
-        tree[0][bit_index] = {17'd0, value} << bit_index;
-      end
-    end
-    tree[0][16] = round_term;
-
-    rows = 17;
-    for (int level = 0; level < 6; level++) begin
-      groups = rows / 3;
-      for (int group = 0; group < 5; group++) begin
-        if (group < groups) begin
-          tree[level + 1][2 * group]     = tree[level][3 * group] ^ tree[level][3 * group + 1] ^ tree[level][3 * group + 2];
-          tree[level + 1][2 * group + 1] = ((tree[level][3 * group] & tree[level][3 * group + 1])
-                                          | (tree[level][3 * group] & tree[level][3 * group + 2])
-                                          | (tree[level][3 * group + 1] & tree[level][3 * group + 2])) << 1;
-        end
-      end
-      for (int rest = 0; rest < 2; rest++) begin
-        if (rest < rows % 3) begin
-          tree[level + 1][2 * groups + rest] = tree[level][3 * groups + rest];
-        end
-      end
-      rows = 2 * groups + rows % 3;
-    end
-    return {tree[6][1], tree[6][0]};
-  endfunction
 
 endmodule
