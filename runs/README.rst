@@ -41,4 +41,6 @@ da71236   lock, design, bench            FAIL: worst (wrong latents), damaged (S
 48ce72f   mutants                        28 of 30 and 20 of 20, PASS
 3ba2e3f   size                           PASS, 143,230 logic cells (at most 150,000)
 3ba2e3f   early on P3 3_place.odb        PARTIAL, 5 of 5 checks pass
+c81729b   design, bench                  PASS after the shared carry-save multiplier
+c81729b   mutants                        PASS, both draws
 ========= ============================== =================================================
