@@ -38,17 +38,20 @@ and routed database are kept with their runs in ``runs/``.
 =========================== ========================= ============================
 Figure                      Target                    Measured
 =========================== ========================= ============================
-Core clock                  1.111 ns (900 MHz)        see runs/
-Register-port clock         10 ns, asynchronous       see runs/
+Core clock                  1.111 ns (900 MHz)        WNS -59.6 ps placed, +25.3
+                                                      ps after repair (P3, P3r)
+Register-port clock         10 ns, asynchronous       met at placement (P3)
 MAC lanes (``LANES``)       48                        48
 Throughput                  48 cycles per position    48.0 (``workload`` run)
 Symbol-to-context loop      at most 40 cycles         36 (``workload`` run)
 Image size                  up to 256 x 1024          by design
-Standard cells, synthesized about 50,000 placed       168,430 (first synthesis)
+Standard cells, synthesized about 50,000 placed       168,430 (first synthesis),
+                                                      151,645 (P3)
 Standard-cell area          about 7,500 um2           21,552 um2 (first synthesis)
 Flops                                                 23,987 (first synthesis)
 SRAM macros                 14                        14
-Utilization, base           52%                       see runs/
+Utilization, base           52%                       48.15% on the trial outline
+                                                      (P3)
 Utilization, final drop     at most 56%               not built yet
 =========================== ========================= ============================
 
@@ -260,8 +263,8 @@ Instance               Flops before  Area before  Flops after  Area after
 Whole slice            23,998        19,265       22,389       17,275
 ====================== ============= ============ ============ ============
 
-The standard-cell count of the current RTL after placement is kept in
-``runs/``.
+After the cut, run P3 placed 151,623 standard cells (21,066 um2) and 12,468
+taps, at 48.15% utilization of the trial outline (``runs/p3_area_cut.rst``).
 
 MAC Array and Slots
 -------------------
@@ -862,7 +865,7 @@ LVT is the main flavour (flops and clock tree). Synthesis and repair may use
 SLVT and RVT, and SLVT is held to at most 28% of the cells. Synthesis maps
 with ABC's area script, which maps the carry chains of the array and the
 requantization for delay and met 1,111 ps on the unplaced netlist for 2.6%
-more cell area. The SLVT share of the placed design is kept in ``runs/``.
+more cell area. The placed design of run P3 has 19.99% SLVT cells.
 
 
 Final Drop
@@ -949,7 +952,9 @@ Cycles per position               at most 48.0   48.0 (``hpslow`` 48.0)
 Symbol-to-context loop            at most 40     36
 Mutants, all modules              26 of 30       28 of 30
 Mutants, control logic            14 of 20       20 of 20
-Gate-level, coverage, timing      see runs/      see runs/
+Coverage (lines, branches)        90%, 90%       pass
+Gate-level simulation             pass           not run yet
+Placed setup, slow corner         WNS >= -56 ps  -59.6 ps (P3), +25.3 ps (P3r)
 ================================= ============== =============================
 
 The two surviving mutants change logic that no legal input reaches (see the
