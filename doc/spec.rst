@@ -38,20 +38,19 @@ and routed database are kept with their runs in ``runs/``.
 =========================== ========================= ============================
 Figure                      Target                    Measured
 =========================== ========================= ============================
-Core clock                  1.111 ns (900 MHz)        WNS -59.6 ps placed, +25.3
-                                                      ps after repair (P3, P3r)
-Register-port clock         10 ns, asynchronous       met at placement (P3)
+Core clock                  1.111 ns (900 MHz)        WNS +16.4 ps placed (P4)
+Register-port clock         10 ns, asynchronous       met at placement (P4)
 MAC lanes (``LANES``)       48                        48
 Throughput                  48 cycles per position    48.0 (``workload`` run)
 Symbol-to-context loop      at most 40 cycles         36 (``workload`` run)
 Image size                  up to 256 x 1024          by design
 Standard cells, synthesized about 50,000 placed       168,430 (first synthesis),
-                                                      151,645 (P3)
+                                                      150,448 (P4)
 Standard-cell area          about 7,500 um2           21,552 um2 (first synthesis)
 Flops                                                 23,987 (first synthesis)
 SRAM macros                 14                        14
-Utilization, base           52%                       48.15% on the trial outline
-                                                      (P3)
+Utilization, base           52%                       48.07% on the trial outline
+                                                      (P4)
 Utilization, final drop     at most 56%               not built yet
 =========================== ========================= ============================
 
@@ -263,8 +262,9 @@ Instance               Flops before  Area before  Flops after  Area after
 Whole slice            23,998        19,265       22,389       17,275
 ====================== ============= ============ ============ ============
 
-After the cut, run P3 placed 151,623 standard cells (21,066 um2) and 12,468
-taps, at 48.15% utilization of the trial outline (``runs/p3_area_cut.rst``).
+After the cut and the shared multiplier, run P4 placed 150,863 standard cells
+(21,002 um2) at 48.07% utilization of the trial outline
+(``runs/p4_shared_multiplier.rst``).
 
 MAC Array and Slots
 -------------------
@@ -865,7 +865,7 @@ LVT is the main flavour (flops and clock tree). Synthesis and repair may use
 SLVT and RVT, and SLVT is held to at most 28% of the cells. Synthesis maps
 with ABC's area script, which maps the carry chains of the array and the
 requantization for delay and met 1,111 ps on the unplaced netlist for 2.6%
-more cell area. The placed design of run P3 has 19.99% SLVT cells.
+more cell area. The placed design of run P4 has 17.51% SLVT cells.
 
 
 Final Drop
@@ -954,7 +954,7 @@ Mutants, all modules              26 of 30       28 of 30
 Mutants, control logic            14 of 20       20 of 20
 Coverage (lines, branches)        90%, 90%       pass
 Gate-level simulation             pass           not run yet
-Placed setup, slow corner         WNS >= -56 ps  -59.6 ps (P3), +25.3 ps (P3r)
+Placed setup, slow corner         WNS >= -56 ps  +16.4 ps (P4)
 ================================= ============== =============================
 
 The two surviving mutants change logic that no legal input reaches (see the

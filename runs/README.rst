@@ -21,11 +21,13 @@ P2     da71236   3_place        -133.2     -1.75     -7.0      1.15 RUDY  not ro
 P3     3ba2e3f   3_place        -59.6      -0.095    -10.3     439 (2.4%  not routed 151,623 syn  48.15%
                                                                tiles)
 P3r    3ba2e3f   3_6 repair     +25.3      0         +0.05     as P3      not routed 151,623      48.15%
+P4     c81729b   3_place        +16.4      0         -6.2      448 (2.8%  not routed 150,448 syn  48.07%
+                                                               tiles)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
 closest commit is named. Records: ``p1_first_placement.rst``,
-``p2_abc_area_script.rst``, ``p3_area_cut.rst``.
+``p2_abc_area_script.rst``, ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``.
 
 Bench and Sign-off Runs
 =======================
@@ -43,4 +45,6 @@ da71236   lock, design, bench            FAIL: worst (wrong latents), damaged (S
 3ba2e3f   early on P3 3_place.odb        PARTIAL, 5 of 5 checks pass
 c81729b   design, bench                  PASS after the shared carry-save multiplier
 c81729b   mutants                        PASS, both draws
+a3b0576   .ci/run in a clean clone       exit 0 in 26 min (model, lock, design, bench,
+                                         mutants, flow to global placement, early, check)
 ========= ============================== =================================================

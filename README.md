@@ -10,7 +10,7 @@ raster order. Configuration, weights and CDF tables load through an
 asynchronous request/acknowledge register port. The block is flat
 (`braniewo_cmd`), with 14 fakeram macros, and is not signed off yet.
 
-![Placement of run P3: standard-cell density in blue, macros in grey](runs/p3_placement.png)
+![Placement of run P4: standard-cell density in blue, macros in grey](runs/p4_placement.png)
 
 ## Targets and results
 
@@ -20,14 +20,14 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | -59.6 ps placed; +25.3 ps after resizing two cells | P3, P3r |
-| Hold, fast corner | >= 0 | +0.05 ps after 22 hold buffers | P3r |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +16.4 ps placed (ideal clocks, not routed) | P4 |
+| Hold, fast corner | >= 0 | -6.2 ps placed, before hold repair | P4 |
 | Throughput | <= 48 cycles per position | 48.0 | bench `workload`, commit 48ce72f |
 | Symbol-to-context loop | <= 40 cycles | 36 | bench `workload`, commit 48ce72f |
 | MAC lanes | 40 to 56 | 48 | |
-| Cells | about 50,000 placed; synthesized logic at most 150,000 | 151,645 synthesized, 143,230 logic | P3, `signoff --only size` |
-| Utilization | 52% at RTL freeze, final drop at most 56% | 48.15% on the trial outline (not frozen) | P3 |
-| SLVT share | at most 28% of cells | 19.99% | P3 |
+| Cells | about 50,000 placed; synthesized logic at most 150,000 | 150,448 synthesized (P4); 143,230 logic (P3) | P4, P3 `signoff --only size` |
+| Utilization | 52% at RTL freeze, final drop at most 56% | 48.07% on the trial outline (not frozen) | P4 |
+| SLVT share | at most 28% of cells | 17.51% | P4 |
 | Signal routing | M1 to M7 | not routed yet | |
 | Static IR drop | at most 3% per rail | not run | |
 | Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants and size pass | commits 48ce72f, 3ba2e3f |
