@@ -45,6 +45,7 @@ da71236   lock, design, bench            FAIL: worst (wrong latents), damaged (S
 3ba2e3f   early on P3 3_place.odb        PARTIAL, 5 of 5 checks pass
 c81729b   design, bench                  PASS after the shared carry-save multiplier
 c81729b   mutants                        PASS, both draws
+72e6f7c   coverage                       PASS, 3 of 3 items
 a3b0576   .ci/run in a clean clone       exit 0 in 26 min (model, lock, design, bench,
                                          mutants, flow to global placement, early, check)
 ========= ============================== =================================================
