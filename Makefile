@@ -29,7 +29,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all model bench signoff ci
 .PHONY: synth floorplan gpl place cts route finish clean-flow
-.PHONY: early check utilization vt-share picture place-repair
+.PHONY: early check utilization vt-share picture place-repair own-checks
 
 all: place
 
@@ -74,6 +74,10 @@ finish:
 clean-flow:
 	rm -rf $(WORK_HOME)
 
+# One stage again, as in 'make do-4_1_cts', to restart from a saved database.
+do-%:
+	$(ORFS) do-$*
+
 # ----------------------------------------------------------------------------
 # Checks of a placed database
 # ----------------------------------------------------------------------------
@@ -97,14 +101,28 @@ picture:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The own checks run even when the command fails, so that one run gives every
+# miss.
 signoff: finish
-	signoff run $(SIGNOFF) -D revision=$(REVISION)
+	signoff run $(SIGNOFF) -D revision=$(REVISION); status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+FINAL_DB = $(RESULTS)/6_final.odb
+CTS_DB   = $(RESULTS)/4_cts.odb
+
+own-checks:
+	status=0; \
+	openroad -python -no_splash -exit scripts/utilization.py $(CTS_DB) --max 56 || status=1; \
+	openroad -python -no_splash -exit scripts/vt_share.py $(FINAL_DB) || status=1; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(FINAL_DB) --chains || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: model
-	signoff run $(SIGNOFF) -D revision=$(REVISION) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF) -D revision=$(REVISION) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) gpl NUM_CORES=8
 	$(MAKE) early check PLACED_DB=$(GPL_DB)

@@ -93,11 +93,33 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/supplies.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/hooks/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/supplies.tcl
 
+# Chains are stitched on the globally placed cells, ahead of the design
+# repair that buffers them.
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing repair waits until the hook has moved the macro clock pins and read
+# the constraints again, since port budgets follow the built tree.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/hooks/cts_post.tcl
+export BRANIEWO_SDC           = $(SDC_FILE)
+
 # ----------------------------------------------------------------------------
 # Timing repair and routing
 # ----------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/final_pre.tcl

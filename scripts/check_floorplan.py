@@ -267,6 +267,25 @@ def from_port(net, port_net):
     return False
 
 
+def scan_fanout(net):
+    """SI pins and ports that a net reaches through buffers and inverters."""
+    pins, ports, pending, seen = [], set(), [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        ports.update(bterm.getName() for bterm in current.getBTerms())
+        for iterm in current.getITerms():
+            name = iterm.getMTerm().getName()
+            master = iterm.getInst().getMaster().getName()
+            if name == "SI":
+                pins.append(iterm)
+            elif name == "A" and master.startswith(("BUF", "INV")):
+                pending.append(iterm.getInst().findITerm("Y").getNet())
+    return pins, ports
+
+
 def check_scan(check, block, chains):
     plain, scan, kept, open_enable = [], 0, 0, []
     scan_enable = block.findBTerm("scan_en").getNet()
@@ -297,14 +316,16 @@ def check_scan(check, block, chains):
         net = block.findBTerm(f"scan_in[{index}]").getNet()
         length = 0
         visited = set()
+        ends = False
         while net is not None and net.getName() not in visited:
             visited.add(net.getName())
-            following = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+            following, ports = scan_fanout(net)
+            if f"scan_out[{index}]" in ports:
+                ends = True
             if len(following) != 1:
                 break
             length += 1
             net = following[0].getInst().findITerm("QN").getNet()
-        ends = net is not None and any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms())
         lengths.append(length)
         check.item(ends and length > 0, f"chain {index}: {length} flops, ends at scan_out[{index}]")
     check.item(sum(lengths) == stitched == scan,

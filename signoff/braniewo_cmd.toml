@@ -51,3 +51,23 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
 
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_out", "u_regs.core_ack", "u_regs.core_engaged"]
+reason = "four-phase request and acknowledge of the register port, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.we_in", "u_regs.addr_in", "u_regs.wdata_in", "u_regs.core_rdata"]
+reason = "held through the handshake and loaded only on an edge enabled by the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+stages = 3
+reason = "each raw reset enters only its own three-flop reset_sync"
