@@ -7,7 +7,7 @@ SHELL := /bin/bash
 DESIGN    = braniewo_cmd
 REVISION ?= base
 WORK_HOME ?= build/$(REVISION)
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 SIGNOFF   = signoff/$(DESIGN).toml
 PICTURE  ?= runs/placement.png
 
@@ -41,7 +41,7 @@ model:
 	python3 -m pytest -q model/tests
 
 bench:
-	signoff run $(SIGNOFF) -D revision=$(REVISION) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) --only lock,design,bench --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -83,7 +83,7 @@ do-%:
 # ----------------------------------------------------------------------------
 
 early:
-	signoff run $(SIGNOFF) -D revision=$(REVISION) --early $(PLACED_DB)
+	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) --early $(PLACED_DB)
 
 check:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED_DB)
@@ -104,15 +104,22 @@ picture:
 # The own checks run even when the command fails, so that one run gives every
 # miss.
 signoff: finish
-	signoff run $(SIGNOFF) -D revision=$(REVISION); status=$$?; \
+	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 FINAL_DB = $(RESULTS)/6_final.odb
 CTS_DB   = $(RESULTS)/4_cts.odb
 
+FINAL_V  = $(RESULTS)/6_final.v
+SYNTH_V  = $(RESULTS)/1_2_yosys.v
+
 own-checks:
 	status=0; \
+	python3 scripts/scan_shift.py $(FINAL_V) --work $(WORK_HOME)/owncheck/scan || status=1; \
+	python3 scripts/reset_xcheck.py $(SYNTH_V) --work $(WORK_HOME)/owncheck/reset_synth || status=1; \
+	python3 scripts/reset_xcheck.py $(FINAL_V) --work $(WORK_HOME)/owncheck/reset_final || status=1; \
+	openroad -python -no_splash -exit scripts/port_registers.py $(FINAL_DB) || status=1; \
 	openroad -python -no_splash -exit scripts/utilization.py $(CTS_DB) --max 56 || status=1; \
 	openroad -python -no_splash -exit scripts/vt_share.py $(FINAL_DB) || status=1; \
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(FINAL_DB) --chains || status=1; \
@@ -123,6 +130,6 @@ own-checks:
 # ----------------------------------------------------------------------------
 
 ci: model
-	signoff run $(SIGNOFF) -D revision=$(REVISION) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) gpl NUM_CORES=8
 	$(MAKE) early check PLACED_DB=$(GPL_DB)

@@ -62,20 +62,21 @@ export SYNTH_MEMORY_MAX_BITS  = 8192
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size at the planned 52% utilization (cells, taps and macros over the
-# core), 1.6 : 1 wide, from the first synthesis of the full RTL:
-#   macros     6 x 16.720 x 84.0 + 8 x 33.250 x 46.8     = 20,876 um2
-#   cells      synthesized, 168,430 cells                = 21,552 um2
-#   scan       23,975 flops x 0.0729 (SDFHx1 - DFFHQNx1)  =  1,748 um2
-#   taps       estimated                                 =    350 um2
-#   repair     5% of cells and scan, estimated           =  1,165 um2
-#   core       (20,876 + 24,815) / 0.52                  = 87,867 um2
-#   height     sqrt(87,867 / 1.6) = 234.3 -> 868 rows of 0.270 = 234.360 um
-#   width      87,867 / 234.36 = 374.9 -> 6,943 sites of 0.054 = 374.922 um
+# The outline is fixed at RTL freeze for 52% utilization (cells, taps and
+# macros over the core) on the scanned and repaired database after the clock
+# tree, 1.6 : 1 wide. Areas are those of run P6t, the clock tree trial of the
+# frozen RTL on the first outline:
+#   macros     6 x 16.720 x 84.0 + 8 x 33.250 x 46.8       = 20,875.7 um2
+#   cells      placed, scanned, tree and repair buffers    = 22,207.3 um2
+#   taps       363.6 um2 on 87,867 um2, scaled to the core =    345.6 um2
+#   core       (20,875.7 + 22,207.3 + 345.6) / 0.52        = 83,516   um2
+#   height     sqrt(83,516 / 1.6) = 228.5 -> 844 rows of 0.270 = 227.880 um
+#   width      83,516 / 227.88 = 366.5 -> 6,787 sites of 0.054 = 366.498 um
+#   die        370.818 x 232.200                           = 86,104   um2
 # The row count is 4 modulo 8, which puts the M4 pins of the flipped north
 # macros on the M4 tracks. The core sits 2.16 um (eight rows) inside the die.
-export CORE_AREA = 2.160 2.160 377.082 236.520
-export DIE_AREA  = 0 0 379.242 238.680
+export CORE_AREA = 2.160 2.160 368.658 230.040
+export DIE_AREA  = 0 0 370.818 232.200
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/hooks/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -89,13 +90,9 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place_post.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/hooks/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/supplies.tcl
-
-# Chains are stitched on the globally placed cells, ahead of the design
-# repair that buffers them.
-export PRE_RESIZE_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -108,6 +105,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/cts_post.tcl
 export BRANIEWO_SDC           = $(SDC_FILE)
+
+# Chains are stitched on the built tree, leaf by leaf, ahead of the repair.
+export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Timing repair and routing

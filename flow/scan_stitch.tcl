@@ -1,21 +1,21 @@
 # ============================================================================
-# scan_stitch.tcl  Stitch the scan chains by location
+# scan_stitch.tcl  Stitch the scan chains by clock leaf and location
 # ============================================================================
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
 
-set dbu         [$block getDbUnitsPerMicron]
 set core_chains 15
-set row_bin     [expr {round(4 * 0.270 * $dbu)}]
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 
 # ----------------------------------------------------------------------------
-# Clock domain of each scan flop
+# Clock domain and leaf of each scan flop
 # ----------------------------------------------------------------------------
 
-# Clock nets run straight from the ports and the clock gates before the tree
-# is built, so a flop's domain is found by walking up through the gates.
+# The chains are stitched on the built tree. Flops that share a leaf net
+# follow each other, because a link between two leaves carries their skew
+# and would need hold buffers.
 proc clock_source {net} {
     if {[dict exists $::clock_sources $net]} {
         return [dict get $::clock_sources $net]
@@ -44,17 +44,18 @@ proc clock_source {net} {
 }
 
 set ::clock_sources {}
-set core_flops {}
-set reg_flops {}
+set leaves {core_clk {} reg_clk {}}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set source [clock_source [[$inst findITerm CLK] getNet]]
-    switch -- $source {
-        core_clk { lappend core_flops $inst }
-        reg_clk  { lappend reg_flops $inst }
-        default  { error "scan_stitch.tcl: [$inst getName] has no clock port behind it ($source)" }
+    set leaf [[$inst findITerm CLK] getNet]
+    set source [clock_source $leaf]
+    if {$source ni {core_clk reg_clk}} {
+        error "scan_stitch.tcl: [$inst getName] has no clock port behind it ($source)"
+    }
+    dict update leaves $source domain {
+        dict lappend domain $leaf $inst
     }
 }
 
@@ -62,63 +63,90 @@ foreach inst [$block getInsts] {
 # Order by location
 # ----------------------------------------------------------------------------
 
-# Each chain takes a strip of equal flop count. It runs down the left half of
-# the strip and up the right half, row band by row band, so that both ends
-# lie at the north edge where the scan ports are.
-proc snake {flops row_bin downward} {
-    set bands {}
-    foreach inst $flops {
-        set y [[$inst getBBox] yMin]
-        dict lappend bands [expr {$y / $row_bin}] [list [[$inst getBBox] xMin] $inst]
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf groups with their flop count and centroid, sorted by x.
+proc leaf_groups {domain} {
+    set groups {}
+    dict for {leaf flops} $domain {
+        set x 0
+        set y 0
+        foreach inst $flops {
+            lassign [center $inst] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set count [llength $flops]
+        lappend groups [list [expr {$x / $count}] [expr {$y / $count}] $flops]
     }
+    return [lsort -integer -index 0 $groups]
+}
+
+# Flops of one leaf, nearest first from the given point.
+proc leaf_order {flops x y} {
     set order {}
-    set keys [lsort -integer [dict keys $bands]]
-    if {$downward} {
-        set keys [lreverse $keys]
-    }
-    set leftward 0
-    foreach key $keys {
-        set band [lsort -integer -index 0 [dict get $bands $key]]
-        if {$leftward} {
-            set band [lreverse $band]
+    while {[llength $flops] > 0} {
+        set best 0
+        set best_distance -1
+        for {set i 0} {$i < [llength $flops]} {incr i} {
+            lassign [center [lindex $flops $i]] inst_x inst_y
+            set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $i
+                set best_distance $distance
+            }
         }
-        foreach entry $band {
-            lappend order [lindex $entry 1]
-        }
-        set leftward [expr {!$leftward}]
+        set inst [lindex $flops $best]
+        lappend order $inst
+        set flops [lreplace $flops $best $best]
+        lassign [center $inst] x y
     }
     return $order
 }
 
-proc by_x {flops} {
-    set pairs {}
-    foreach inst $flops {
-        lappend pairs [list [[$inst getBBox] xMin] $inst]
+# A chain runs down the west half of its strip and up the east half, so that
+# both ends lie at the north edge where the scan ports are.
+proc chain_order {groups} {
+    set half [expr {[llength $groups] / 2}]
+    set down [lsort -integer -decreasing -index 1 [lrange $groups 0 [expr {$half - 1}]]]
+    set up   [lsort -integer -index 1 [lrange $groups $half end]]
+    set order {}
+    set x 0
+    set y 0
+    foreach group [concat $down $up] {
+        if {[llength $order] == 0} {
+            lassign $group x y
+        }
+        foreach inst [leaf_order [lindex $group 2] $x $y] {
+            lappend order $inst
+            lassign [center $inst] x y
+        }
     }
-    set sorted {}
-    foreach pair [lsort -integer -index 0 $pairs] {
-        lappend sorted [lindex $pair 1]
-    }
-    return $sorted
+    return $order
 }
 
-proc chain_order {flops row_bin} {
-    set sorted [by_x $flops]
-    set half [expr {[llength $sorted] / 2}]
-    set left  [lrange $sorted 0 [expr {$half - 1}]]
-    set right [lrange $sorted $half end]
-    return [concat [snake $left $row_bin 1] [snake $right $row_bin 0]]
+# Core strips of equal flop count, cut at leaf boundaries.
+set groups [leaf_groups [dict get $leaves core_clk]]
+set total 0
+foreach group $groups {
+    incr total [llength [lindex $group 2]]
 }
-
-set sorted [by_x $core_flops]
 set chains {}
-set total [llength $sorted]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $total / $core_chains}]
-    set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-    lappend chains [chain_order [lrange $sorted $first $last] $row_bin]
+set strip {}
+set filled 0
+foreach group $groups {
+    lappend strip $group
+    incr filled [llength [lindex $group 2]]
+    if {$filled >= ([llength $chains] + 1) * $total / $core_chains && [llength $chains] < $core_chains - 1} {
+        lappend chains [chain_order $strip]
+        set strip {}
+    }
 }
-lappend chains [chain_order $reg_flops $row_bin]
+lappend chains [chain_order $strip]
+lappend chains [chain_order [leaf_groups [dict get $leaves reg_clk]]]
 
 # ----------------------------------------------------------------------------
 # Stitch
@@ -150,12 +178,16 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     [$in_buffer findITerm Y] connect $link
 
     set previous ""
+    set crossings 0
     foreach inst $flops {
         if {$previous ne ""} {
             set link [[$previous findITerm QN] getNet]
             if {$link eq "NULL"} {
                 set link [odb::dbNet_create $block "scan_link_${chain}_[$previous getName]"]
                 [$previous findITerm QN] connect $link
+            }
+            if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+                incr crossings
             }
         }
         [$inst findITerm SI] connect $link
@@ -180,7 +212,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     [$out_buffer findITerm A] connect $tail
     [$out_buffer findITerm Y] connect $out_net
 
-    puts "scan_stitch: chain $chain has [llength $flops] flops"
+    puts "scan_stitch: chain $chain has [llength $flops] flops and $crossings links between clock leaves"
 }
 
 global_connect

@@ -9,11 +9,12 @@ patience = 4
 
 [vars]
 revision = "base"
+work     = "build/base"
 
 [files]
-synth = "build/$revision/results/asap7/braniewo_cmd/base/1_2_yosys.v"
-odb   = "build/$revision/results/asap7/braniewo_cmd/base/6_final.odb"
-gds   = "build/$revision/results/asap7/braniewo_cmd/base/6_final.gds"
+synth = "$work/results/asap7/braniewo_cmd/base/1_2_yosys.v"
+odb   = "$work/results/asap7/braniewo_cmd/base/6_final.odb"
+gds   = "$work/results/asap7/braniewo_cmd/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5,11 +5,10 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Leaf nets of the free-running tree
+# Free-running tree
 # ----------------------------------------------------------------------------
 
-# A leaf net drives register clock pins, and its buffers lead back to the
-# clock port without a clock gate in between.
+# Nets whose buffers lead back to the clock port without a clock gate.
 proc ungated_root {net} {
     if {[dict exists $::tree_roots $net]} {
         return [dict get $::tree_roots $net]
@@ -35,60 +34,85 @@ proc ungated_root {net} {
 }
 
 set ::tree_roots {}
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-            incr sinks
-        }
-    }
-    if {$driver eq "" || $sinks == 0 || [ungated_root $net] ne "core_clk"} {
-        continue
-    }
-    set box [$driver getBBox]
-    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-if {[llength $leaves] == 0} {
-    error "cts_post.tcl: no leaf net of core_clk found"
-}
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
 
-# Each macro takes the leaf net whose buffer is nearest to its clock pin.
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(BRANIEWO_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set arrivals {}
+foreach pins [dict values [dict get [::clock_arrival::latencies] core_clk]] {
+    lappend arrivals [expr {[dict get $pins slow] * 1e12}]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# A macro needs 50 ps of hold on every input, and its read data has the
+# longest paths of the core. Each macro is therefore clocked 60 ps ahead of
+# the registers, from the tree net nearest to that arrival, counting 0.5 ps
+# for each micron between its driver and the clock pin.
+set macro_lead  60.0
+set target      [expr {$register_mean - $macro_lead}]
+set ps_per_um   0.5
+set max_reach   [expr {100 * [$block getDbUnitsPerMicron]}]
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [ungated_root $net] ne "core_clk"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
+            set box [$driver getBBox]
+            lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+        }
+    }
+}
+puts "cts_post: register clock arrival [format %.1f $register_mean] ps at the slow corner, macro target [format %.1f $target] ps, [llength $candidates] tree nets"
+
 foreach entry $::macro_clock_pins {
     lassign $entry pin old_name
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+    set best_cost 0
+    foreach candidate $candidates {
+        lassign $candidate net net_x net_y arrival
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance > $max_reach} {
+            continue
+        }
+        set cost [expr {abs($arrival - $target) + $ps_per_um * $distance / [$block getDbUnitsPerMicron]}]
+        if {$best eq "" || $cost < $best_cost} {
             set best $net
+            set best_cost $cost
+            set best_arrival $arrival
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "cts_post.tcl: no tree net within reach of [[$pin getInst] getName]"
+    }
     $pin connect $best
-    puts "cts_post: [[$pin getInst] getName] clocked from [$best getName], [expr {$best_distance / [$block getDbUnitsPerMicron]}] um away"
+    puts "cts_post: [[$pin getInst] getName] clocked from [$best getName], [format %.1f $best_arrival] ps at its driver, [expr {$best_distance / [$block getDbUnitsPerMicron]}] um away"
 }
 
 # ----------------------------------------------------------------------------
-# Port budgets and repair
+# Scan chains
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
+source $::env(SCAN_STITCH_TCL)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 source $::env(BRANIEWO_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -98,6 +122,7 @@ report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+repair_design_helper
 repair_timing_helper
 detailed_placement
 global_connect
