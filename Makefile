@@ -28,7 +28,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all model bench signoff ci
-.PHONY: synth floorplan gpl place cts route finish clean-flow
+.PHONY: synth floorplan gpl place cts route finish eco clean-flow
 .PHONY: early check utilization vt-share picture place-repair own-checks
 
 all: place
@@ -71,6 +71,15 @@ route:
 finish:
 	$(ORFS) finish
 
+# Timing repair on the routed database, written as a variant of its own
+ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 clean-flow:
 	rm -rf $(WORK_HOME)
 
@@ -104,7 +113,7 @@ picture:
 # The own checks run even when the command fails, so that one run gives every
 # miss.
 signoff: finish
-	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME); status=$$?; \
+	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -712,8 +712,8 @@ Mode      Use
 
 ``scan_en`` is also the test enable of every clock gate, so all gated
 registers shift. There are 16 chains, with chain 15 in the ``reg_clk`` domain.
-They are stitched by location after placement, and every functional flop
-except the synchronizer stages is on a chain.
+Every functional flop except the synchronizer stages is on a chain. SDFH
+flops drive only QN, so every link inverts.
 
 
 Floorplan and Clocking
@@ -724,40 +724,38 @@ Core Size
 
 The outline is a rectangle of 1.6 : 1, wider than tall, so that data runs
 from west to east. Utilization counts standard cells, taps and macros over
-the core area, without fill or decap. The plan assumed 7,500 um2 of cells,
-which gave a core of 296 x 185 um. The core is now sized from the first
-synthesis of the full RTL at 52%, as derived below.
+the core area, without fill or decap (``scripts/utilization.py``). The plan
+assumed 7,500 um2 of cells, which gave a core of 296 x 185 um. The RTL of the
+base revision is frozen at commit c81729b, and the outline was fixed then for
+52% on the scanned and repaired database after the clock tree of that RTL
+(run P6t), as derived below.
 
 ================================= ============== ==================================
 Item                              Value          Derivation
 ================================= ============== ==================================
-Macro area                        20,876 um2     6 x 16.72 x 84.0 + 8 x 33.25 x 46.8
-Standard cells, synthesized       21,552 um2     168,430 cells
-Scan flops                        1,748 um2      23,975 flops x 0.0729 um2
-Taps                              350 um2        estimate
-Repair                            1,165 um2      5% of cells and scan, estimate
-Used area                         45,691 um2
-Core area at 52%                  87,867 um2     45,691 / 0.52
-Core height                       234.36 um      sqrt(87,867 / 1.6), 868 rows of
+Macro area                        20,875.7 um2   6 x 16.72 x 84.0 + 8 x 33.25 x 46.8
+Standard cells                    22,207.3 um2   placed, scanned, clock tree and
+                                                 repair buffers (P6t)
+Taps                              345.6 um2      363.6 um2 on the first outline,
+                                                 scaled to the core
+Used area                         43,428.6 um2
+Core area at 52%                  83,516 um2     43,428.6 / 0.52
+Core height                       227.880 um     sqrt(83,516 / 1.6), 844 rows of
                                                  0.270 um
-Core width                        374.922 um     87,867 / 234.36, 6,943 sites of
+Core width                        366.498 um     83,516 / 227.88, 6,787 sites of
                                                  0.054 um
-Die                               379.242 x      core and 2.16 um (eight rows) on
-                                  238.680 um     each side
-Macro share of the core           23.8%
+Die                               370.818 x      core and 2.16 um (eight rows) on
+                                  232.200 um     each side
+Die area                          86,104 um2
+Macro share of the core           25.0%
 ================================= ============== ==================================
 
-The scan term is the area step from DFFHQNx1 to SDFHx1 for every flop outside
-the synchronizers. The row count is 4 modulo 8, which puts the M4 pins of the
-flipped north macros on the M4 tracks.
-
-The outline is fixed only at RTL freeze, which has not happened. It will be
-derived again from the placed, scanned and repaired database of the base, and
-the margin of the final drop follows from that figure. With the synthesized
-figures above and 8% more logic, the final drop would use
-20,876 + 1.08 x 24,815 = 47,676 um2, which is 54.3% of the core and leaves
-1,530 um2 (1.7 points) below 56%. The placed utilization of the current RTL
-is kept in ``runs/``.
+The row count is 4 modulo 8, which puts the M4 pins of the flipped north
+macros on the M4 tracks. The final drop adds about 8% of cell area, so it
+would use 20,875.7 + 345.6 + 1.08 x 22,207.3 = 45,205 um2, which is 54.1% of
+the core and leaves 1.9 points below 56%. The first outline (core
+374.922 x 234.360 um) was sized from the first synthesis and served runs P1
+to P6t.
 
 Macro Placement
 ---------------
@@ -799,10 +797,10 @@ The CDF read path stays inside each decoder's pair, and the operand broadcast
 stays between W0 and W1, so the two wide buses do not share a channel. The
 parameter quantizer sits between the array and both decoders. The substream
 FIFOs sit beside their decoders, and only the registered 64-bit word crosses
-from the west edge. With the core at 234.36 um, the west and east regions
-keep a central band of 234.36 - 84 - 46.8 = 103.6 um between the 84 um tall
+from the west edge. With the core at 227.88 um, the west and east regions
+keep a central band of 227.88 - 84 - 46.8 = 97.1 um between the 84 um tall
 line buffer or reorder macros and the 46.8 um tall south macros, and the
-centre keeps 140.8 um. Each channel carries a soft placement blockage, which
+centre keeps 134.3 um. Each channel carries a soft placement blockage, which
 keeps logic out during global placement and lets legalization and repair put
 buffers there. The floorplan script (``flow/floorplan.py``) finds the macros
 by query and places them from this table.
@@ -829,7 +827,7 @@ South    none                                                         0
 
 West and east pins run at a pitch of 0.24 um, centred between the top of the
 south macros and the bottom of the north macros, so the 201 west pins take
-48 um of the 103.6 um between them. North pins run at a pitch of 0.192 um,
+48 um of the 97.1 um between them. North pins run at a pitch of 0.192 um,
 and each of the two north groups takes one of the two widest gaps between
 the north macros.
 
@@ -849,14 +847,43 @@ judged with each macro at its Liberty power.
 Clock Tree
 ----------
 
-``core_clk`` and ``reg_clk`` enter on the north edge. The flow is scripted
-through placement, and the clock tree stage is still to be written. The
-macro clock pins are to be taken off the macro tree before clock tree
-synthesis and hung on the register tree after it, so that macros and the
-flops around them are clocked together and hold repair stays small. Clock
-gates are ICG cells behind ``clock_gate``, used on register banks that load
-rarely (configuration, thresholds, context-window columns, gather registers)
-and on every accumulator. Clock latency and skew will be kept in ``runs/``.
+``core_clk`` and ``reg_clk`` enter on the north edge. The tree is built by
+the stock tree builder with BUFx12 (LVT) buffers, and its wires are estimated
+with the resistance of M5. Clock gates are ICG cells behind ``clock_gate``,
+used on register banks that load rarely (configuration, thresholds,
+context-window columns, gather registers) and on every accumulator.
+
+The macro clock pins are taken off ``core_clk`` before the tree is built,
+because the tree builder would give them a tree of their own. After the tree
+each macro is joined to the net of the free-running tree whose arrival at the
+slow corner is nearest to 60 ps ahead of the mean register arrival, counting
+0.5 ps for each micron between the net's driver and the clock pin. The lead
+gives the macro inputs most of their 50 ps of hold, and it adds to the read
+paths, which are the longest paths of the core.
+
+The scan chains are stitched on the built tree (``flow/scan_stitch.tcl``).
+Flops of one clock leaf follow each other, so that only one link in about ten
+joins two leaves and carries their skew. The ``core_clk`` flops are cut into
+15 strips of equal count at leaf boundaries, from west to east. Each chain
+runs down the west half of its strip and up the east half, so that both its
+ends lie at the north edge, where the scan ports are. Port buffers are added
+on the scan ports, which the flow's port buffering skips while they are
+unused.
+
+The constraints are read again after the tree, so that port budgets count
+from the mean clock arrival, and setup and hold are then repaired with a hold
+margin of 10 ps. Latency, skew and the hold buffer counts are kept in
+``runs/``.
+
+Port Registers
+--------------
+
+Every port register is placed next to its pin. After global placement the
+flow moves each register that drives an output, and each register that an
+input reaches within four logic levels, to the core edge at its pin, in rows
+from the edge inward (``flow/port_placement.py``). Legalization and repair
+follow. ``scripts/port_registers.py`` holds every port to 40 um between pin
+and register on the final database.
 
 Threshold Voltage
 -----------------

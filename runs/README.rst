@@ -6,11 +6,11 @@ Runs
 ====
 
 Every flow run that decided something is listed below, newest last. Slack is at
-the slow corner in the ``func`` mode of the flow's own constraints (ideal
-clocks, placement parasitics, 5% derates, 10% on the macros, 33 ps setup
-uncertainty). Hold is at the fast corner. Overflow is the global placer's
-routing-overflow estimate. No run has reached routing yet, so no DRC count
-exists.
+the slow corner in the flow's own constraints (5% derates, 10% on the macros,
+33 ps setup uncertainty), with ideal clocks and placement parasitics up to
+placement and with the built tree after it. Hold is at the fast corner.
+Overflow is the global placer's estimate up to placement and the global
+router's count after it.
 
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 Run    RTL       Stage          WNS (ps)   TNS (ns)  Hold (ps) Overflow   DRC        Cells        Utilization
@@ -23,11 +23,17 @@ P3     3ba2e3f   3_place        -59.6      -0.095    -10.3     439 (2.4%  not ro
 P3r    3ba2e3f   3_6 repair     +25.3      0         +0.05     as P3      not routed 151,623      48.15%
 P4     c81729b   3_place        +16.4      0         -6.2      448 (2.8%  not routed 150,448 syn  48.07%
                                                                tiles)
+P5     c81729b   5_1 grt,       +1.8       0         -118.4    0          not routed 18,298 hold  50.18% (after
+                 stopped                                                              buffers     the tree)
+P6t    c81729b   4_1 cts        +4.1       0         +10.0     not run    not routed 5,295 hold   49.45%
+                                                                                      buffers
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
-closest commit is named. Records: ``p1_first_placement.rst``,
-``p2_abc_area_script.rst``, ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``.
+closest commit is named. P1 to P6t used the first outline (core 374.922 x
+234.360 um). Records: ``p1_first_placement.rst``, ``p2_abc_area_script.rst``,
+``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
+and P6t).
 
 Bench and Sign-off Runs
 =======================
@@ -48,4 +54,39 @@ c81729b   mutants                        PASS, both draws
 72e6f7c   coverage                       PASS, 3 of 3 items
 a3b0576   .ci/run in a clean clone       exit 0 in 26 min (model, lock, design, bench,
                                          mutants, flow to global placement, early, check)
+c81729b   coverage                       PASS, lines 99.8%, branches 99.2%
+c81729b   structure, crossings, equiv,   PASS on the P5 database after the tree
+          gatesim                        (22 of 22 gate-level items, 607 s), which was
+                                         given as the final database
 ========= ============================== =================================================
+
+Own Checks on Bad Inputs
+========================
+
+Each own check was run once on an input that must fail, as listed below. The
+databases are those of run P6 and the netlists those of P5 and the
+development database after stitching.
+
+========================== ================================================ ===================================
+Check                      Bad input                                        Result
+========================== ================================================ ===================================
+``scan_shift.py``          one SI pin moved to another flop's QN (sed on    exit 1: chain 12 reaches 0 scan
+                           a copy of the netlist)                           inputs, chain 13 reaches 2, 1,742
+                                                                            flops on no chain; the simulation
+                                                                            fails chains 12 and 13
+``reset_xcheck.py``        core reset synchronizer output cut               exit 1: ``bs_ready``, ``hp_ready``,
+                                                                            ``lat_valid``, ``lat_first``
+                                                                            unknown on every sample
+``reset_xcheck.py``        reset term of the ``lat_valid`` flop removed     exit 1: ``lat_valid`` unknown on
+                                                                            448 of 448 samples
+``port_registers.py``      ``--max-um 5``                                   exit 1: 298 ports over the bound
+``utilization.py``         ``--max 50`` on P6 ``4_cts.odb`` (52.00%)        exit 1
+``vt_share.py``            limit 10% on P6 ``4_cts.odb`` (16.99%)           exit 1
+``check_floorplan.py``     ``--chains`` on P6 ``3_4_place_resized.odb``,    exit 1: 17 items, no chain
+                           before stitching                                 stitched
+========================== ================================================ ===================================
+
+``reset_xcheck.py`` reports ``scan_out`` without judging it. On a scanned
+netlist in functional mode ``scan_out`` follows the last flop of each chain,
+a data register without reset, and was unknown on 440 of 480 samples of the
+P5 netlist.
