@@ -19,7 +19,12 @@ PLACED_DB ?= $(RESULTS)/3_place.odb
 # list is given on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# Inputs keep their recorded dates while their content is unchanged, so that
+# a stage is redone only when what it reads has changed.
+FLOW_INPUTS = design.json $(wildcard rtl/*.sv flow/*.mk flow/*.tcl flow/*.py flow/hooks/*.tcl flow/sdc/*.sdc)
+
+ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS) && \
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=base \
