@@ -27,13 +27,17 @@ P5     c81729b   5_1 grt,       +1.8       0         -118.4    0          not ro
                  stopped                                                              buffers     the tree)
 P6t    c81729b   4_1 cts        +4.1       0         +10.0     not run    not routed 5,295 hold   49.45%
                                                                                       buffers
+P6     c81729b   5_1 grt        +0.36      0         -47.5     0          routing    about 8,000  52.00% (after
+                                                                                      hold buffers the tree; fixed
+                                                                                                  outline)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
 closest commit is named. P1 to P6t used the first outline (core 374.922 x
 234.360 um). Records: ``p1_first_placement.rst``, ``p2_abc_area_script.rst``,
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
-and P6t).
+and P6t), ``p6_frozen_outline.rst``. P6 runs on the outline fixed at RTL
+freeze (core 366.498 x 227.880 um).
 
 Bench and Sign-off Runs
 =======================
@@ -55,6 +59,9 @@ c81729b   mutants                        PASS, both draws
 a3b0576   .ci/run in a clean clone       exit 0 in 26 min (model, lock, design, bench,
                                          mutants, flow to global placement, early, check)
 c81729b   coverage                       PASS, lines 99.8%, branches 99.2%
+ba688ec   .ci/run in a clean clone       exit 0 in 31 min beside a detailed route (model,
+                                         lock, design, bench, coverage, mutants, flow to
+                                         global placement, early, check)
 c81729b   structure, crossings, equiv,   PASS on the P5 database after the tree
           gatesim                        (22 of 22 gate-level items, 607 s), which was
                                          given as the final database

@@ -16,7 +16,7 @@ fixed at freeze for 52% utilization: core 366.498 x 227.880 um, die
 Core Size). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-![Placement of run P4: standard-cell density in blue, macros in grey](runs/p4_placement.png)
+![Placement of run P6 after the clock tree: standard-cell density in blue, macros in grey](runs/p6_placement.png)
 
 ## Targets and results
 
@@ -26,17 +26,20 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +16.4 ps placed (ideal clocks, not routed) | P4 |
-| Hold, fast corner | >= 0 | -6.2 ps placed, before hold repair | P4 |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +0.36 ps after global-route repair (flow's figure, not signed off) | P6 |
+| Hold, fast corner | >= 0 | -47.5 ps after global-route repair (flow's figure) | P6 |
 | Throughput | <= 48 cycles per position | 48.0 | bench `workload`, commit 48ce72f |
 | Symbol-to-context loop | <= 40 cycles | 36 | bench `workload`, commit 48ce72f |
 | MAC lanes | 40 to 56 | 48 | |
-| Cells | about 50,000 placed; synthesized logic at most 150,000 | 150,448 synthesized (P4); 143,230 logic (P3) | P4, P3 `signoff --only size` |
-| Utilization | 52% at RTL freeze, final drop at most 56% | 48.07% on the trial outline (not frozen) | P4 |
-| SLVT share | at most 28% of cells | 17.51% | P4 |
-| Signal routing | M1 to M7 | not routed yet | |
+| Cells | about 50,000 placed; synthesized logic at most 150,000 | 160,907 after the tree (P6); 143,230 logic (P3) | P6, P3 `signoff --only size` |
+| Utilization | 52% at RTL freeze, final drop at most 56% | 52.00% after the tree | P6 |
+| Outline | 1.6 : 1 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2 | P6t |
+| SLVT share | at most 28% of cells | 16.99% | P6 |
+| Port registers | next to their pins | worst 39.4 um (bound 40 um) | P6 |
+| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route running | P6 |
 | Static IR drop | at most 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants and size pass | commits 48ce72f, 3ba2e3f |
+| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | commit c81729b |
+| Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants and size pass, and structure, crossings, equiv and gatesim pass on the P5 database after the tree | see runs/README.rst |
 
 The design is about three times the planned cell count; the cause and the area
 work so far are in doc/spec.rst (Area) and doc/design_review.rst (F1).
