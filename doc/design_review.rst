@@ -97,10 +97,12 @@ flow run that shows the case. The findings are listed below.
        and the lane rule compared a synthesized count with a placed target.
      - Medium
      - Macro clock pins leave the macro tree before clock tree synthesis and
-       join the register tree after it. Channels leave room for about one
-       buffer an input. ``LANES`` is chosen from the synthesized count plus the
-       growth that the first placement and tree show.
-     - Run record of the first clock tree with the hold buffer count
+       join the register tree after it, at the net nearest to 60 ps ahead of
+       the mean register arrival. Channels leave room for about one buffer an
+       input. ``LANES`` is chosen from the synthesized count plus the growth
+       that the first placement and tree show.
+     - Runs P5 (682 hold buffers at the macro inputs with the macros on leaf
+       nets) and P6 (370 with the lead)
    * - R8
      - Sign-off adds a set macro power to the Liberty's 2.55 mW a macro, so the
        planned settings judged 52.5 mW of macro power against 14 mW, and gave
