@@ -38,8 +38,9 @@ and routed database are kept with their runs in ``runs/``.
 =========================== ========================= ============================
 Figure                      Target                    Measured
 =========================== ========================= ============================
-Core clock                  1.111 ns (900 MHz)        WNS +16.4 ps placed (P4)
-Register-port clock         10 ns, asynchronous       met at placement (P4)
+Core clock                  1.111 ns (900 MHz)        WNS +0.36 ps after global
+                                                      route (P6)
+Register-port clock         10 ns, asynchronous       met after global route (P6)
 MAC lanes (``LANES``)       48                        48
 Throughput                  48 cycles per position    48.0 (``workload`` run)
 Symbol-to-context loop      at most 40 cycles         36 (``workload`` run)
@@ -49,8 +50,7 @@ Standard cells, synthesized about 50,000 placed       168,430 (first synthesis),
 Standard-cell area          about 7,500 um2           21,552 um2 (first synthesis)
 Flops                                                 23,987 (first synthesis)
 SRAM macros                 14                        14
-Utilization, base           52%                       48.07% on the trial outline
-                                                      (P4)
+Utilization, base           52%                       52.00% after the tree (P6)
 Utilization, final drop     at most 56%               not built yet
 =========================== ========================= ============================
 
@@ -980,8 +980,11 @@ Symbol-to-context loop            at most 40     36
 Mutants, all modules              26 of 30       28 of 30
 Mutants, control logic            14 of 20       20 of 20
 Coverage (lines, branches)        90%, 90%       pass
-Gate-level simulation             pass           not run yet
+Gate-level simulation             pass           pass on the synthesized netlist
+                                                 and the P5 database after the
+                                                 tree (22 items)
 Placed setup, slow corner         WNS >= -56 ps  +16.4 ps (P4)
+Setup after global route          WNS >= 0       +0.36 ps (P6, flow's figure)
 ================================= ============== =============================
 
 The two surviving mutants change logic that no legal input reaches (see the

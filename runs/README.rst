@@ -27,9 +27,9 @@ P5     c81729b   5_1 grt,       +1.8       0         -118.4    0          not ro
                  stopped                                                              buffers     the tree)
 P6t    c81729b   4_1 cts        +4.1       0         +10.0     not run    not routed 5,295 hold   49.45%
                                                                                       buffers
-P6     c81729b   5_1 grt        +0.36      0         -47.5     0          routing    about 8,000  52.00% (after
-                                                                                     hold buffers the tree; fixed
-                                                                                                  outline)
+P6     c81729b   5_1 grt;       +0.36      0         -47.5     0          not routed about 8,000  52.00% (after
+                 5_2 out of                                                          hold buffers the tree; fixed
+                 memory                                                                           outline)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the

@@ -51,10 +51,35 @@ Setup WNS, slow (ps)           +0.36          +0.36
 Hold WNS, fast (ps)            +10.0          -47.5 (repair's
                                               figure)
 Hold buffers                   5,134          about 8,000
-Utilization                    52.00%         not measured
-Port registers, worst (um)     39.4           not measured
-SLVT share                     16.99%         not measured
+Utilization                    52.00%         52.41%
+Port registers, worst (um)     39.4           pass (40 um)
+SLVT share                     16.99%         16.64% of 164,317
 Global-route overflow          not run        0
 ============================== ============== ==============
 
 .. image:: p6_placement.png
+
+Detailed route
+==============
+
+Detailed routing ran out of memory in its first pass, on the 48 GB machine,
+and the kernel stopped it 45 minutes in::
+
+    Completing 80% with 33501 violations.
+        elapsed time = 00:29:23, memory = 43685.61 (MB).
+    Completing 90% with 33501 violations.
+        elapsed time = 00:35:12, memory = 44216.69 (MB).
+    Command terminated by signal 9
+    ... Peak memory: 48989056KB.
+
+Memory stood at 5.3 GB after pin access and grew with the routed part of the
+core (18.8 GB at 10%, 34.2 GB at 20%, 43.8 GB at 70%), at 8 threads. The
+run stopped ahead of any GDS, so no sign-off run was made on P6.
+
+A second detailed route at 4 threads reached 18.1 GB at 10% of the first
+pass, against 18.8 GB at 8 threads, so the memory follows the routed design
+and not the thread count. It was stopped there, since it would have run out
+in the same place. With 164,317 cells after global-route repair, the flat
+block does not route in 48 GB. The next run needs a smaller routing problem, by fewer cells
+(the design is about three times the planned 50,000) or by hardened
+partitions routed one at a time.

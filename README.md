@@ -32,17 +32,20 @@ fakeram views and are estimates.
 | Symbol-to-context loop | <= 40 cycles | 36 | bench `workload`, commit 48ce72f |
 | MAC lanes | 40 to 56 | 48 | |
 | Cells | about 50,000 placed; synthesized logic at most 150,000 | 160,907 after the tree (P6); 143,230 logic (P3) | P6, P3 `signoff --only size` |
-| Utilization | 52% at RTL freeze, final drop at most 56% | 52.00% after the tree | P6 |
+| Utilization | 52% at RTL freeze, final drop at most 56% | 52.00% after the tree, 52.41% after global-route repair | P6 |
 | Outline | 1.6 : 1 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2 | P6t |
 | SLVT share | at most 28% of cells | 16.99% | P6 |
 | Port registers | next to their pins | worst 39.4 um (bound 40 um) | P6 |
-| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route running | P6 |
+| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route ran out of the machine's 48 GB in its first pass | P6 |
 | Static IR drop | at most 3% per rail | not run | |
 | Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | commit c81729b |
 | Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants and size pass, and structure, crossings, equiv and gatesim pass on the P5 database after the tree | see runs/README.rst |
 
 The design is about three times the planned cell count; the cause and the area
-work so far are in doc/spec.rst (Area) and doc/design_review.rst (F1).
+work so far are in doc/spec.rst (Area) and doc/design_review.rst (F1). At
+164,317 cells after global-route repair the flat block does not complete
+detailed routing in the 48 GB of this machine (runs/p6_frozen_outline.rst),
+so no GDS and no full sign-off run exist yet.
 
 ## Running
 
