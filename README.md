@@ -75,7 +75,7 @@ Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
 (runs/README.rst). Other targets: `make model`, `make bench`, `make place`,
 `make cts`, `make route`, `make finish`, `make eco` (timing repair on the
-routed database), `make do-STAGE` (one ORFS stage again, for example
+routed database, written but not yet run, since no routed database exists), `make do-STAGE` (one ORFS stage again, for example
 `make do-5_1_grt`), `make check`, `make utilization`, `make vt-share` and
 `make picture`. Build results go to `build/`, which may be a link to a cache
 folder. `WORK_HOME` chooses another build folder.
