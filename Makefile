@@ -24,7 +24,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_INPUTS = design.json $(wildcard rtl/*.sv flow/*.mk flow/*.tcl flow/*.py flow/hooks/*.tcl flow/sdc/*.sdc)
 
 ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS) && \
-	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	$(ORFS_ENV) $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=base \
@@ -70,16 +70,24 @@ place-repair:
 cts:
 	$(ORFS) cts
 
+# The detailed router runs with jemalloc. With the C library's allocator its
+# resident memory only grew, and run P6 was stopped by the kernel at 49 GB.
+JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
+route eco: ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
+
 route:
+	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
 	$(ORFS) route
 
-finish:
+finish: route
 	$(ORFS) finish
 
 # Timing repair on the routed database, written as a variant of its own
 ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 
 eco:
+	@test -f $(JEMALLOC) || { echo "eco: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)

@@ -84,6 +84,8 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, and
 Python 3 with NumPy and pytest (pytest is installed from PyPI by `.ci/run`).
+`make route`, `make finish`, `make eco` and `make signoff` also need Debian's
+libjemalloc2, which the detailed router runs with (runs/p7_route_memory.rst).
 
 ## Contents
 
