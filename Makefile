@@ -33,7 +33,7 @@ ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all model bench signoff ci
-.PHONY: synth floorplan gpl place cts route finish eco clean-flow
+.PHONY: synth floorplan gpl place cts route finish eco views clean-flow
 .PHONY: early check utilization vt-share picture place-repair own-checks
 
 all: place
@@ -92,6 +92,12 @@ eco:
 	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Hand-off views: abstract LEF and one Liberty view a corner, each corner in a
+# session of its own. GDS, netlist, SPEF and SDC are the flow's 6_final files.
+views: finish
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 
 clean-flow:
 	rm -rf $(WORK_HOME)

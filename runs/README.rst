@@ -30,13 +30,15 @@ P6t    c81729b   4_1 cts        +4.1       0         +10.0     not run    not ro
 P6     c81729b   5_1 grt;       +0.36      0         -47.5     0          not routed about 8,000  52.00% (after
                  5_2 out of                                                          hold buffers the tree; fixed
                  memory                                                                           outline)
+P7     c81729b   6_final,       -14.9      -0.022    -42.1     0          0 (DRT),   164,317      52.00% (after
+                 signoff        (signoff)  (signoff) (signoff)            drc PASS                the tree)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
 closest commit is named. P1 to P6t used the first outline (core 374.922 x
 234.360 um). Records: ``p1_first_placement.rst``, ``p2_abc_area_script.rst``,
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
-and P6t), ``p6_frozen_outline.rst``. P6 runs on the outline fixed at RTL
+and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``. P6 runs on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um).
 
 Bench and Sign-off Runs
@@ -65,6 +67,8 @@ ba688ec   .ci/run in a clean clone       exit 0 in 31 min beside a detailed rout
 c81729b   structure, crossings, equiv,   PASS on the P5 database after the tree
           gatesim                        (22 of 22 gate-level items, 607 s), which was
                                          given as the final database
+3cc48de   full run, both modes, on P7    FAIL: slack, clocks, electrical, sdc (listed in
+          (make signoff, --record)       signoff/pending); 24 groups pass
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

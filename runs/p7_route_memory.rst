@@ -46,3 +46,54 @@ Fix
 
 ``make route`` and ``make eco`` run ORFS with ``LD_PRELOAD`` set to the
 Debian package libjemalloc2, and stop when the library is missing.
+
+Result
+======
+
+With jemalloc, P7 routed the P6 database at 8 threads in 7,885 s. The first
+pass peaked at 45.6 GB of resident memory, so the margin to the 48 GB machine
+is small. A 16 GB swap file was switched on by hand during the second pass as
+a guard, and its use stayed at 0 MB throughout. The violation count fell as
+follows::
+
+    [INFO DRT-0199]   Number of violations = 57803.
+    [INFO DRT-0199]   Number of violations = 9512.
+    [INFO DRT-0199]   Number of violations = 7074.
+    [INFO DRT-0199]   Number of violations = 299.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+Fill, the final report (573 s) and the GDS followed. ``make signoff
+WORK_HOME=build/p6 SIGNOFF_ARGS=--record`` then ran the whole sign-off in
+both modes and the own checks on the routed database::
+
+    SIGNOFF FAIL braniewo_cmd-base (not signed off): 24 passed; failed: slack,
+    clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+The table below lists the misses, which stand in ``signoff/pending``.
+
+=============================== ============================ ==================
+Item                            Figure                       Limit
+=============================== ============================ ==================
+setup/func/SS                   -14.9 ps, 2 endpoints        0
+hold/func/FF, hold/shift/FF     -42.1 ps, 77 endpoints       0
+hold/func/TT, hold/shift/TT     -1.3 ps, 2 endpoints         0
+port_skew (core_clk, SS)        150 ps, 2 of 507 registers   55.6 ps
+clock slew (TT)                 205.5 ps, 5 pins             60 ps
+signal slew (SS)                423.7 ps, 186 pins           320 ps
+input and output delay (func)   scan ports without budget    a budget each
+=============================== ============================ ==================
+
+DRC (183 of 912 windows), LVS, routing, IR drop, power, gate-level simulation,
+equivalence, crossings and the rest passed. Every own check passed on the
+final database and netlist: 16 chains shifted, no control output unknown
+after reset, port registers within 39.4 um, 52.00% after the tree, SLVT
+16.64%, and the floorplan and chain check.
+
+The hold, port-skew and clock-slew misses sit on the clock leaf of chain 3's
+first flops in engine 1, as found at global route in P6. Setup and signal
+slew were not repaired after detailed routing. Both are left to the ECO stage
+(``make eco``), which has still not run.
+
+.. image:: p7_routed.png

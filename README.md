@@ -16,7 +16,7 @@ fixed at freeze for 52% utilization: core 366.498 x 227.880 um, die
 Core Size). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-![Placement of run P6 after the clock tree: standard-cell density in blue, macros in grey](runs/p6_placement.png)
+![Routed run P7: standard-cell density in blue, macros in grey](runs/p7_routed.png)
 
 ## Targets and results
 
@@ -26,8 +26,8 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +0.36 ps after global-route repair (flow's figure, not signed off) | P6 |
-| Hold, fast corner | >= 0 | -47.5 ps after global-route repair (flow's figure) | P6 |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | -14.9 ps on 2 endpoints (signoff) | P7 |
+| Hold, fast corner | >= 0 | -42.1 ps on 77 endpoints (signoff) | P7 |
 | Throughput | <= 48 cycles per position | 48.0 | bench `workload`, commit 48ce72f |
 | Symbol-to-context loop | <= 40 cycles | 36 | bench `workload`, commit 48ce72f |
 | MAC lanes | 40 to 56 | 48 | |
@@ -36,16 +36,18 @@ fakeram views and are estimates.
 | Outline | 1.6 : 1 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2 | P6t |
 | SLVT share | at most 28% of cells | 16.99% | P6 |
 | Port registers | next to their pins | worst 39.4 um (bound 40 um) | P6 |
-| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route ran out of the machine's 48 GB in its first pass | P6 |
-| Static IR drop | at most 3% per rail | not run | |
+| Signal routing | M1 to M7 | routed on M2 to M7, 0 router violations; signoff routing and drc pass | P7 |
+| Static IR drop | at most 3% per rail | signoff ir PASS | P7 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | commit c81729b |
-| Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants and size pass, and structure, crossings, equiv and gatesim pass on the P5 database after the tree | see runs/README.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both modes: slack, clocks, electrical and sdc miss (signoff/pending); 24 groups pass, drc and lvs among them | P7, runs/p7_route_memory.rst |
 
 The design is about three times the planned cell count; the cause and the area
-work so far are in doc/spec.rst (Area) and doc/design_review.rst (F1). At
-164,317 cells after global-route repair the flat block does not complete
-detailed routing in the 48 GB of this machine (runs/p6_frozen_outline.rst),
-so no GDS and no full sign-off run exist yet.
+work so far are in doc/spec.rst (Area) and doc/design_review.rst (F1). The
+flat block of 164,317 cells routes only with the router under jemalloc, at a
+peak of 45.6 GB of the machine's 48 GB (runs/p7_route_memory.rst). The block
+is not signed off. Its misses stand in signoff/pending, and the ECO stage
+(`make eco`) has not run. `make views` writes the abstract LEF and a Liberty
+view for each corner (run once on P7, not checked further).
 
 ## Running
 
