@@ -22,7 +22,7 @@ gds   = "$work/results/asap7/braniewo_cmd/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["flow/sdc/braniewo_cmd.sdc"]
+sdc  = ["flow/sdc/braniewo_cmd.sdc", "flow/sdc/braniewo_cmd_scan_func.sdc"]
 vars = { MODE = "func" }
 
 [[mode]]
@@ -52,6 +52,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
 
+# Functional mode holds scan_en low, so the scan ports carry no data there.
+# They still get an outside budget. The shift mode's is the specification's.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
