@@ -74,7 +74,7 @@ cts:
 # resident memory only grew, and run P6 was stopped by the kernel at 49 GB.
 JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
-route eco: ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
+route: ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
 
 route:
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
@@ -83,21 +83,43 @@ route:
 finish: route
 	$(ORFS) finish
 
-# Timing repair on the routed database, written as a variant of its own
+# ECO on the routed database, as a variant of its own. A detailed route
+# that stops with DRT-1231 is run again with the named pins' nets unrouted.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+ECO_LOGS    = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
 
-eco:
+eco: finish
+	$(MAKE) $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl
 	@test -f $(JEMALLOC) || { echo "eco: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
+
+$(ECO_RESULTS)/6_1_fill.odb: ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_repair.odb flow/eco_route.tcl
+	rm -f $(ECO_RESULTS)/5_eco_reroute_pins.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$attempt && exit 0; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_eco_route_$$attempt.log \
+	    | tr -d '\\' > $(ECO_RESULTS)/5_eco_found_pins.txt; \
+	  test -s $(ECO_RESULTS)/5_eco_found_pins.txt || exit 1; \
+	  cat $(ECO_RESULTS)/5_eco_found_pins.txt >> $(ECO_RESULTS)/5_eco_reroute_pins.txt; \
+	done; \
+	exit 1
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-6_final.sdc do-gds
 
 # Hand-off views: abstract LEF and one Liberty view a corner, each corner in a
 # session of its own. GDS, netlist, SPEF and SDC are the flow's 6_final files.
-views: finish
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+views: eco
+	$(ECO_ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(ECO_ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 
 clean-flow:
 	rm -rf $(WORK_HOME)
@@ -131,15 +153,15 @@ picture:
 
 # The own checks run even when the command fails, so that one run gives every
 # miss.
-signoff: finish
+signoff: eco
 	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_DB = $(ECO_RESULTS)/6_final.odb
 CTS_DB   = $(RESULTS)/4_cts.odb
 
-FINAL_V  = $(RESULTS)/6_final.v
+FINAL_V  = $(ECO_RESULTS)/6_final.v
 SYNTH_V  = $(RESULTS)/1_2_yosys.v
 
 own-checks:

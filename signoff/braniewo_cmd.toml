@@ -10,11 +10,12 @@ patience = 4
 [vars]
 revision = "base"
 work     = "build/base"
+variant  = "eco"
 
 [files]
 synth = "$work/results/asap7/braniewo_cmd/base/1_2_yosys.v"
-odb   = "$work/results/asap7/braniewo_cmd/base/6_final.odb"
-gds   = "$work/results/asap7/braniewo_cmd/base/6_final.gds"
+odb   = "$work/results/asap7/braniewo_cmd/$variant/6_final.odb"
+gds   = "$work/results/asap7/braniewo_cmd/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

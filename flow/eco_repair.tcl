@@ -1,0 +1,236 @@
+# ============================================================================
+# eco_repair.tcl  Clock leaf, slew and timing repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so the final report's SPEF serves
+# both corners. Nets that the ECO changes get placement estimates, and every
+# other net keeps its extracted parasitics.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set_propagated_clock [all_clocks]
+est::set_parasitics_src placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock leaves across macros
+# ----------------------------------------------------------------------------
+
+# The tree builder clusters sinks by distance alone, so a few leaves reach
+# flops on the far side of a line-buffer macro. Their routes run around the
+# macro (34 fF on one leaf of the shift clock), which breaks the clock slew
+# and port skew limits. Each such sequential sink (flop or clock gate) moves
+# to the nearest leaf of the same clock whose straight path to it crosses no
+# macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc macro_crossing {x0 y0 x1 y1} {
+    set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    set crossing 0.0
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        set enter 0.0
+        set leave 1.0
+        set dx [expr {$x1 - $x0}]
+        set dy [expr {$y1 - $y0}]
+        foreach {p q} [list [expr {-$dx}] [expr {$x0 - $left}] $dx [expr {$right - $x0}] \
+                           [expr {-$dy}] [expr {$y0 - $bottom}] $dy [expr {$top - $y0}]] {
+            if {$p == 0} {
+                if {$q < 0} {
+                    set leave -1.0
+                }
+                continue
+            }
+            set t [expr {double($q) / $p}]
+            if {$p < 0} {
+                set enter [expr {max($enter, $t)}]
+            } else {
+                set leave [expr {min($leave, $t)}]
+            }
+        }
+        if {$enter < $leave} {
+            set crossing [expr {$crossing + ($leave - $enter) * $length}]
+        }
+    }
+    return $crossing
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                dict lappend leaves $root [list $net $x $y]
+            }
+        }
+    }
+}
+
+set clock_nets {}
+set moved_sinks 0
+dict for {root group} $leaves {
+    foreach leaf $group {
+        lassign $leaf net x y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found sink_x sink_y
+            if {[macro_crossing $x $y $sink_x $sink_y] < 5000} {
+                continue
+            }
+            set best ""
+            foreach other $group {
+                lassign $other other_net other_x other_y
+                if {$other_net eq $net || [macro_crossing $other_x $other_y $sink_x $sink_y] > 0} {
+                    continue
+                }
+                set distance [expr {abs($other_x - $sink_x) + abs($other_y - $sink_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                puts "eco: no leaf of $root reaches [$inst getName] without a macro in the way"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            dict set clock_nets [$net getName] $net
+            dict set clock_nets [$best getName] $best
+            puts "eco: [$inst getName] moved from [$net getName] to [$best getName]"
+            incr moved_sinks
+        }
+    }
+}
+puts "eco: $moved_sinks clock sinks moved"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 10
+
+# Hold buffers can load a net past the slew limit again.
+repair_design -slew_margin 10 -cap_margin 10
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells may move, so every other placed cell is locked
+# around the legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Wires to route again
+# ----------------------------------------------------------------------------
+
+# Every net on a new, resized or moved cell loses its wires. So do the nets
+# of each cell beside one in its own row or the rows above and below, because
+# the new cell can take a neighbour's pin access points (DRT-1231 on untouched
+# nets).
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] $x $y]} {
+        lappend changed $inst
+    }
+}
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+}
+
+set reroute $clock_nets
+set neighbours 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $changed {
+    set box [$inst getBBox]
+    set near [list $inst]
+    foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
+        if {![dict exists $rows $row_y]} {
+            continue
+        }
+        foreach other [dict get $rows $row_y] {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$other_box xMax] >= [$box xMin] - 500 && [$other_box xMin] <= [$box xMax] + 500} {
+                lappend near $other
+                incr neighbours
+            }
+        }
+    }
+    foreach cell $near {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] cells changed, $neighbours neighbours, wires of [dict size $reroute] nets destroyed"
+global_route -end_incremental
+
+write_db $::env(RESULTS_DIR)/5_eco_repair.odb
