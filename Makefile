@@ -98,15 +98,15 @@ $(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	rm -f $(ECO_RESULTS)/5_eco_reroute_pins.txt
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 
 $(ECO_RESULTS)/6_1_fill.odb: ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_repair.odb flow/eco_route.tcl
-	rm -f $(ECO_RESULTS)/5_eco_reroute_pins.txt
 	for attempt in 1 2 3 4 5 6; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$attempt && exit 0; \
 	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_eco_route_$$attempt.log \
-	    | tr -d '\\' > $(ECO_RESULTS)/5_eco_found_pins.txt; \
+	    > $(ECO_RESULTS)/5_eco_found_pins.txt; \
 	  test -s $(ECO_RESULTS)/5_eco_found_pins.txt || exit 1; \
 	  cat $(ECO_RESULTS)/5_eco_found_pins.txt >> $(ECO_RESULTS)/5_eco_reroute_pins.txt; \
 	done; \
@@ -186,6 +186,7 @@ ci: model
 ci-signoff:
 	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# ORFS stages must run one at a time.
 ci-flow:
-	$(MAKE) gpl NUM_CORES=8
-	$(MAKE) early check PLACED_DB=$(GPL_DB)
+	$(MAKE) -j1 gpl NUM_CORES=8
+	$(MAKE) -j1 early check PLACED_DB=$(GPL_DB)
