@@ -32,7 +32,7 @@ ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all model bench signoff ci ci-signoff ci-flow
+.PHONY: all model bench signoff ci
 .PHONY: synth floorplan gpl place cts route finish eco views clean-flow
 .PHONY: early check utilization vt-share picture place-repair own-checks
 
@@ -179,14 +179,7 @@ own-checks:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The sign-off groups and the flow run side by side.
 ci: model
-	$(MAKE) -j2 --output-sync=target ci-signoff ci-flow
-
-ci-signoff:
 	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-
-# ORFS stages must run one at a time.
-ci-flow:
-	$(MAKE) -j1 gpl NUM_CORES=8
-	$(MAKE) -j1 early check PLACED_DB=$(GPL_DB)
+	$(MAKE) gpl NUM_CORES=8
+	$(MAKE) early check PLACED_DB=$(GPL_DB)
