@@ -112,10 +112,15 @@ out
 out
 ``scan_`` in,   both, in   4 ns          5.97 ns             0 ps
 out             shift
+``scan_`` in,   both, in   400 ps        678 ps (core_clk)   0 ps
+out             func
 =============== ========== ============= =================== =================
 
 The inside figure is the period less the outside delay and the setup
-uncertainty. The register port and the scan ports cross no clock at the pin,
+uncertainty. In functional mode the scan ports carry no data, since
+``scan_en`` is held low, and their budget stands in
+``flow/sdc/braniewo_cmd_scan_func.sdc``, which sign-off reads after the main
+constraints in that mode only. The register port and the scan ports cross no clock at the pin,
 because the four-phase handshake brings the request into the core through a
 synchronizer and holds address and data stable until the acknowledge.
 
@@ -146,27 +151,28 @@ The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 ``scan_en`` selects shift and is also the test enable of every clock gate.
 Shift runs at 100 MHz on both clocks. After the floorplan every flop except
 the synchronizer stages is replaced by the scan flop of the same strength and
-flavour, with its scan enable on ``scan_en``. The chains are to be stitched
-by location after placement. That step is not scripted yet, so the scan
-inputs are still open and the RTL's ``scan_out`` ties to 0 stand. ASAP7 scan
-flops have only an inverted output, so a chain may invert its data. The
-length and polarity of each chain will be kept in ``runs/``.
+flavour, with its scan enable on ``scan_en``. The chains are stitched by
+location after placement (``flow/scan_stitch.tcl``), and
+``scripts/scan_shift.py`` shifts a pattern through every chain of the final
+netlist. ASAP7 scan flops have only an inverted output, so a chain may invert
+its data.
 
 
 Hand-Off Views
 ==============
 
 Both revisions are to be delivered with the views below, built from a clean
-checkout into ``build/REVISION/results/asap7/braniewo_cmd/base/`` with
-``REVISION`` set to ``base`` or ``cond``. The flow runs through placement so
-far, and the Makefile target that builds the views is still to be written.
+checkout by ``make views`` into
+``build/REVISION/results/asap7/braniewo_cmd/eco/``, the ORFS variant of the
+routed-database ECO, with ``REVISION`` set to ``base`` or ``cond``. The
+``cond`` revision has not been built.
 
 =============== ============================ ===================================
 View            File                         Contents
 =============== ============================ ===================================
 GDS             ``6_final.gds``              Layout, macros merged
 LEF             ``braniewo_cmd.lef``         Abstract with pins and obstructions
-Liberty         ``braniewo_cmd.lib``         Timing model, one file per corner,
+Liberty         ``braniewo_cmd_CORNER.lib``  Timing model, one file per corner,
                                              each written in its own session
 Netlist         ``6_final.v``                Final netlist with scan
 SPEF            ``6_final.spef``             Extracted parasitics
@@ -176,4 +182,5 @@ SDC             ``6_final.sdc``              Constraints of the block
 The timing model is written from constraints without a driving cell on the
 clock port, so that the chip's own clock driver is not counted twice. The
 macros' timing in every view rests on typical-only Liberty with a 10% derate,
-and those figures are estimates. No view has been built yet.
+and those figures are estimates. The views were built once, from the base
+revision's run P7 before its ECO, and were not checked further.

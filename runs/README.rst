@@ -32,13 +32,16 @@ P6     c81729b   5_1 grt;       +0.36      0         -47.5     0          not ro
                  memory                                                                           outline)
 P7     c81729b   6_final,       -14.9      -0.022    -42.1     0          0 (DRT),   164,317      52.00% (after
                  signoff        (signoff)  (signoff) (signoff)            drc PASS                the tree)
+P8     c81729b   ECO on P7:     +9.4       0         +10.0     not read   32,077     +414 hold,   not measured
+                 repair done,   (repair)             (repair)             after the  +167 repair
+                 route running                                            first pass buffers
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
 closest commit is named. P1 to P6t used the first outline (core 374.922 x
 234.360 um). Records: ``p1_first_placement.rst``, ``p2_abc_area_script.rst``,
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
-and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``. P6 runs on the outline fixed at RTL
+and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``. P6 runs on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um).
 
 Bench and Sign-off Runs
@@ -69,6 +72,11 @@ c81729b   structure, crossings, equiv,   PASS on the P5 database after the tree
                                          given as the final database
 3cc48de   full run, both modes, on P7    FAIL: slack, clocks, electrical, sdc (listed in
           (make signoff, --record)       signoff/pending); 24 groups pass
+343049a   sdc on P7 (-D variant=base)    FAIL only on the two pending rows that the
+                                         scan ports' functional budget cleared; the
+                                         rows were removed
+cc409a6   early on P6 3_3_place_gp.odb   PARTIAL, lock, placement, constrained and sdc
+                                         pass with the functional scan budget
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

@@ -45,9 +45,14 @@ The design is about three times the planned cell count; the cause and the area
 work so far are in doc/spec.rst (Area) and doc/design_review.rst (F1). The
 flat block of 164,317 cells routes only with the router under jemalloc, at a
 peak of 45.6 GB of the machine's 48 GB (runs/p7_route_memory.rst). The block
-is not signed off. Its misses stand in signoff/pending, and the ECO stage
-(`make eco`) has not run. `make views` writes the abstract LEF and a Liberty
-view for each corner (run once on P7, not checked further).
+is not signed off. Its misses stand in signoff/pending. The ECO stage (`make
+eco`, run P8 in runs/p8_eco.rst) mends the clock leaves routed around the
+line-buffer macros and repairs slew, setup and hold on the routed database.
+Its repair step met setup (+9.4 ps) and hold (+10.0 ps) in the flow's own
+timing, and its route step had not finished when this was written, so the
+sign-off figures above are still those of P7. `make views` writes the
+abstract LEF and a Liberty view for each corner (run once on P7, not checked
+further).
 
 ## Running
 
@@ -60,9 +65,10 @@ It runs the reference model's tests, `signoff run signoff/braniewo_cmd.toml
 `signoff run --early` on the placed database and the project's floorplan and
 scan check (`scripts/check_floorplan.py`).
 
-`make signoff` runs the flow from synthesis to GDS, the whole sign-off in both
-modes, and the project's own checks (`make own-checks`), which cover what the
-command does not measure:
+`make signoff` runs the flow from synthesis to GDS, the ECO on the routed
+database, the whole sign-off in both modes on the ECO's database, and the
+project's own checks (`make own-checks`), which cover what the command does
+not measure:
 
 | Script | Checks |
 |---|---|
@@ -76,8 +82,9 @@ command does not measure:
 Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
 (runs/README.rst). Other targets: `make model`, `make bench`, `make place`,
-`make cts`, `make route`, `make finish`, `make eco` (timing repair on the
-routed database, written but not yet run, since no routed database exists), `make do-STAGE` (one ORFS stage again, for example
+`make cts`, `make route`, `make finish`, `make eco` (clock leaf, slew and
+timing repair on the routed database, then its detailed route and GDS, in the
+ORFS variant `eco`), `make do-STAGE` (one ORFS stage again, for example
 `make do-5_1_grt`), `make check`, `make utilization`, `make vt-share` and
 `make picture`. Build results go to `build/`, which may be a link to a cache
 folder. `WORK_HOME` chooses another build folder.
