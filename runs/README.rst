@@ -32,9 +32,10 @@ P6     c81729b   5_1 grt;       +0.36      0         -47.5     0          not ro
                  memory                                                                           outline)
 P7     c81729b   6_final,       -14.9      -0.022    -42.1     0          0 (DRT),   164,317      52.00% (after
                  signoff        (signoff)  (signoff) (signoff)            drc PASS                the tree)
-P8     c81729b   ECO on P7:     +9.4       0         +10.0     not read   32,077     +414 hold,   not measured
-                 repair done,   (repair)             (repair)             after the  +167 repair
-                 route running                                            first pass buffers
+P8     c81729b   ECO on P7:     +9.4       0         +10.0     not read   3,047      +414 hold,   not measured
+                 repair done;   (repair)             (repair)             after the  +167 repair
+                 route stopped                                            second     buffers
+                 (DRT-1231)                                               pass
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the

@@ -53,16 +53,46 @@ slew comes from the wire's resistance.
 Detailed route
 ==============
 
-The first route attempts stopped with DRT-1231 on pins of nets that the ECO
-had not unrouted, each time on the SE pin of a scan flop::
+The route step ran three times at 8 threads, and each attempt stopped with
+DRT-1231 on a pin of a net that the repair step had left routed::
 
     [ERROR DRT-1231] Pin u_core.u_requant.row_carry\[5\]\[34\]$_DFF_P_/SE does not have access point
     [ERROR DRT-1231] Pin u_core.g_engine\[1\].u_window.near_column\[0\]\[217\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_core.u_array.g_bank\[1\].g_cluster\[2\].g_entry\[0\].entry_value\[13\]$_DFF_P_/D does not have access point
 
-The first pin's net had kept its wires, so its flop was not beside a
-changed cell in the sense of the repair step (its own row or the rows above
-and below, within 0.5 um). A likely cause, not confirmed, is that the router
-chooses the access points of a whole run of abutting cells together, so that
-a changed cell reaches further along the row. The make rule runs the route step again with the
-named pins' nets unrouted as well, up to six times. An attempt costs about
-40 minutes when it stops near the end of the first pass.
+The make rule ran the step again each time with the named pins' nets
+unrouted as well. The table below lists the attempts.
+
+======= ============================== ============================ ============
+Attempt Reached                        Violations                   Stopped at
+======= ============================== ============================ ============
+1       first pass, 10%                0                            about 15 min
+1 again first pass, 80 to 90%          22,798 at 80%                44 min
+2       second pass (iteration 2), 10% 32,077 after the first pass, 1 h 43 min
+                                       3,047 after the second
+======= ============================== ============================ ============
+
+The first "attempt 1" ran before the rule kept the pin names with their
+escaped brackets, so its pin was entered by hand into the list that the rule
+writes (``5_eco_reroute_pins.txt``). A third attempt was stopped at 19:36 UTC
+on purpose, since it could not end within the session.
+
+The first pass of attempt 2 took 42 minutes and peaked at 45.7 GB, as much
+as the whole route of P7 (35 minutes and 45.6 GB). Unrouting 8,806 nets
+therefore saves no time or memory on this block. The first pin's net had kept
+its wires, so its flop was not beside a changed cell in the sense of the
+repair step (its own row or the rows above and below, within 0.5 um), and the
+third stop came in the second pass, on a D pin. The cause of the lost access
+points is not known.
+
+Not done and next
+=================
+
+* P8 has no routed database, so sign-off has not judged it, and the pending
+  rows keep P7's figures.
+* The ECO's route step should unroute every signal net and route from the
+  kept guides, as the first route did without DRT-1231. It costs about as
+  much as the partial route above.
+* The 21 slew misses on nets around the line-buffer macros need buffers
+  placed along their routes, or placement that keeps their loads in one
+  channel.

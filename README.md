@@ -39,7 +39,7 @@ fakeram views and are estimates.
 | Signal routing | M1 to M7 | routed on M2 to M7, 0 router violations; signoff routing and drc pass | P7 |
 | Static IR drop | at most 3% per rail | signoff ir PASS | P7 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | commit c81729b |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both modes: slack, clocks, electrical and sdc miss (signoff/pending); 24 groups pass, drc and lvs among them | P7, runs/p7_route_memory.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both modes: slack, clocks and electrical miss (signoff/pending); 24 groups pass, drc and lvs among them; the scan ports' sdc miss was cleared later (`--only sdc`, commit 343049a) | P7, runs/p7_route_memory.rst |
 
 The design is about three times the planned cell count; the cause and the area
 work so far are in doc/spec.rst (Area) and doc/design_review.rst (F1). The
@@ -49,8 +49,11 @@ is not signed off. Its misses stand in signoff/pending. The ECO stage (`make
 eco`, run P8 in runs/p8_eco.rst) mends the clock leaves routed around the
 line-buffer macros and repairs slew, setup and hold on the routed database.
 Its repair step met setup (+9.4 ps) and hold (+10.0 ps) in the flow's own
-timing, and its route step had not finished when this was written, so the
-sign-off figures above are still those of P7. `make views` writes the
+timing before routing. Its route step stopped three times with DRT-1231 (a
+pin without an access point) and has no routed database yet, so the sign-off
+figures above are still those of P7. Until it routes, `make signoff` stops at
+that step; `signoff run signoff/braniewo_cmd.toml -D work=build/base -D
+variant=base` judges the database before the ECO. `make views` writes the
 abstract LEF and a Liberty view for each corner (run once on P7, not checked
 further).
 
