@@ -78,6 +78,9 @@ c81729b   structure, crossings, equiv,   PASS on the P5 database after the tree
                                          rows were removed
 cc409a6   early on P6 3_3_place_gp.odb   PARTIAL, lock, placement, constrained and sdc
                                          pass with the functional scan budget
+0feeeca   .ci/run in a clean clone       exit 0 in 29 min (model, lock, design, bench,
+                                         coverage, mutants, flow to global placement,
+                                         early, check)
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs
