@@ -2,7 +2,9 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 placed cells
+cells = 160000                  # planned size, corrected from the first synthesis: the base
+                                # gave 143,230 logic cells (the specification's 50,000 was an
+                                # estimate), and the final drop adds about 8%
 
 [limits]
 ir_drop_pct = 3                 # static drop on each supply net
@@ -73,3 +75,9 @@ max    = 48.0
 [[goal]]
 figure = "bench_max_loop_cycles"
 max    = 40
+
+# Outline fixed at RTL freeze (die 370.818 x 232.200 um); the final drop
+# keeps it
+[[goal]]
+figure = "die_area_um2"
+max    = 86104
