@@ -118,9 +118,8 @@ out             func
 
 The inside figure is the period less the outside delay and the setup
 uncertainty. In functional mode the scan ports carry no data, since
-``scan_en`` is held low, and their budget stands in
-``flow/sdc/braniewo_cmd_scan_func.sdc``, which sign-off reads after the main
-constraints in that mode only. The register port and the scan ports cross no clock at the pin,
+``scan_en`` is held low, but they keep a budget of 400 ps in
+``flow/sdc/braniewo_cmd.sdc``, which the flow uses as well. The register port and the scan ports cross no clock at the pin,
 because the four-phase handshake brings the request into the core through a
 synchronizer and holds address and data stable until the acknowledge.
 

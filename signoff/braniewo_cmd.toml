@@ -23,7 +23,7 @@ gds   = "$work/results/asap7/braniewo_cmd/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["flow/sdc/braniewo_cmd.sdc", "flow/sdc/braniewo_cmd_scan_func.sdc"]
+sdc  = ["flow/sdc/braniewo_cmd.sdc"]
 vars = { MODE = "func" }
 
 [[mode]]

@@ -119,12 +119,15 @@ set_output_delay {*}$reg_outside -min 0    $reg_outputs
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
-# Scan ports carry data only while shifting at 10 ns. The functional and
-# flow modes time them at 1.111 ns, so they get no outside budget there.
+# Scan ports carry data only while shifting at 10 ns, where the outside
+# budget is the specification's 4 ns. The functional and flow modes time
+# them at 1.111 ns with an outside budget of 400 ps each, so that every port
+# has a budget in every mode, and the flow repairs these paths as sign-off
+# times them in the functional mode.
 if {$mode eq "shift"} {
     set scan_budget 4000
 } else {
-    set scan_budget 0
+    set scan_budget 400
 }
 set_input_delay  {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0            $core_scan_in
