@@ -28,8 +28,12 @@ SOUTH = {
     "east":   [("u_dec0/u_cda", "u_dec0/u_cdb", 16.0)],
 }
 
-EDGE_MARGIN = 10.0
-PAIR_GAP = 10.0
+# Macros stand flush with the core's west and east edges, and neighbouring
+# pairs stand back to back at twice the row halo (MACRO_ROWS_HALO_X), so that
+# no row lies between them. An open gap of 10 um there drew a column of logic
+# 85 um deep between the line buffers, and a clock leaf around them.
+EDGE_MARGIN = 0.0
+PAIR_GAP = 2.16
 
 # Pin edge of the left macro faces east, of the right macro west. North
 # macros are flipped top to bottom as well, which puts their M4 pins on the

@@ -28,6 +28,10 @@ HALO = 1.0
 TOP_SIGNAL_LAYER = "M7"
 SCAN_CHAINS = 16
 
+# A gap between macros of one band, or between a macro and the core edge,
+# that carries no pins and is narrower than this must hold no logic.
+GAP_LIMIT = 30.0
+
 # Macros of each band from west to east, by the final names of their paths.
 NORTH_ORDER = [["u_lb0", "u_lb1", "u_lb2", "u_lb3"], ["u_dec1/u_cda", "u_dec1/u_cdb"], ["u_ro0", "u_ro1"]]
 SOUTH_ORDER = [["u_sk0", "u_sk1"], ["u_w0", "u_w1"], ["u_dec0/u_cda", "u_dec0/u_cdb"]]
@@ -160,6 +164,65 @@ def check_macro_legality(check, block):
                 bad.append(f"{name} over {other}")
     check.item(not bad, f"macros inside the core, on grid, apart ({len(bad)} not"
                         + (f", e.g. {bad[0]})" if bad else ")"))
+
+
+def macro_gaps(block):
+    """Pinless gaps narrower than GAP_LIMIT beside the macros of each band."""
+    core = block.getCoreArea()
+    limit = GAP_LIMIT * block.getDbUnitsPerMicron()
+    tolerance = EDGE_TOLERANCE * block.getDbUnitsPerMicron()
+    pin_xs = [box.xMin() for bterm in block.getBTerms()
+              if bterm.getSigType() not in ("POWER", "GROUND")
+              for pin in bterm.getBPins() for box in pin.getBoxes()]
+    gaps = []
+    for band in ("north", "south"):
+        if band == "north":
+            macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()
+                      and core.yMax() - inst.getBBox().yMax() <= tolerance]
+        else:
+            macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()
+                      and inst.getBBox().yMin() - core.yMin() <= tolerance]
+        macros.sort(key=lambda inst: inst.getBBox().xMin())
+
+        # Neighbours and edges, each with the edges that face the gap
+        sides = [(None, core.xMin())] + [(inst, None) for inst in macros] + [(None, core.xMax())]
+        for (west, west_x), (east, east_x) in zip(sides, sides[1:]):
+            low = west.getBBox().xMax() if west else west_x
+            high = east.getBBox().xMin() if east else east_x
+            if high - low <= 0 or high - low >= limit:
+                continue
+            if west and east and pin_edge(block, west) == "east" and pin_edge(block, east) == "west":
+                continue
+            if (west and pin_edge(block, west) == "east") or (east and pin_edge(block, east) == "west"):
+                continue
+            if any(low <= x <= high for x in pin_xs):
+                continue
+            depth = min(inst.getBBox().getDY() for inst in (west, east) if inst)
+            if band == "north":
+                box = (low, core.yMax() - depth, high, core.yMax())
+            else:
+                box = (low, core.yMin(), high, core.yMin() + depth)
+            gaps.append((band, box))
+    return gaps
+
+
+def check_gaps(check, block):
+    """No standard cell other than taps in a pinless gap beside a macro."""
+    gaps = macro_gaps(block)
+    inside = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith("TAPCELL"):
+            continue
+        box = inst.getBBox()
+        for band, (lx, ly, ux, uy) in gaps:
+            if box.xMin() < ux and box.xMax() > lx and box.yMin() < uy and box.yMax() > ly:
+                inside.append(f"{inst.getName()} in the {band} gap at x {micron(block, lx):.2f} um")
+                break
+    widths = ", ".join(f"{micron(block, box[2] - box[0]):.2f}" for _, box in gaps)
+    check.item(not inside, f"no logic in the {len(gaps)} pinless macro gaps under {GAP_LIMIT:.0f} um "
+                           f"(widths {widths or 'none'} um; {len(inside)} cells"
+                           + (f", e.g. {inside[0]})" if inside else ")"))
 
 
 def check_supplies(check, block):
@@ -353,6 +416,7 @@ def main():
     check_macros(check, block)
     check_macro_legality(check, block)
     check_keepouts(check, block)
+    check_gaps(check, block)
     check_supplies(check, block)
     check_pins(check, block)
     check_layers(check, block, flow_settings(args.config))
