@@ -7,7 +7,7 @@ SHELL := /bin/bash
 DESIGN    = braniewo_cmd
 REVISION ?= base
 WORK_HOME ?= build/$(REVISION)
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 SIGNOFF   = signoff/$(DESIGN).toml
 PICTURE  ?= runs/placement.png
 
@@ -33,7 +33,7 @@ ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all model bench signoff ci
-.PHONY: synth floorplan gpl place cts route finish eco views clean-flow
+.PHONY: synth floorplan gpl place cts grt route finish eco views clean-flow
 .PHONY: early check utilization vt-share picture place-repair own-checks
 
 all: place
@@ -69,6 +69,9 @@ place-repair:
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 # The detailed router runs with jemalloc. With the C library's allocator its
 # resident memory only grew, and run P6 was stopped by the kernel at 49 GB.

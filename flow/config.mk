@@ -88,7 +88,14 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.60
+# Standard cells fill about 35% of the free core (22,207 um2 of 62,600 um2
+# after the tree in P6t). At 0.60 the logic packed into one blob, and the
+# router's first pass left 57,803 violations in P7, most of them in pin
+# access between abutting cells. One site of padding on each side and a
+# lower target spread the cells towards the skew-buffer and weight pairs.
+export PLACE_DENSITY                      = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place_post.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/hooks/supplies.tcl
@@ -113,8 +120,15 @@ export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 # Timing repair and routing
 # ----------------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN = 0
+# P6 closed setup at +0.36 ps after global routing, and sign-off read
+# -14.9 ps on the routed P7 database, so the tree and global-route repairs
+# keep 20 ps of setup margin. Slew and capacitance are repaired 20% and 10%
+# inside the library limits (320 ps at SS, the sign-off bar), because 186
+# pins of long nets around the macros were over the bar in P7.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 10
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 10
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
