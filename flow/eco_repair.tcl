@@ -178,10 +178,9 @@ global_connect
 # Wires to route again
 # ----------------------------------------------------------------------------
 
-# Every net on a new, resized or moved cell loses its wires. So do the nets
-# of each cell beside one in its own row or the rows above and below, because
-# the new cell can take a neighbour's pin access points (DRT-1231 on untouched
-# nets).
+# Every net on a new, resized or moved cell loses its wires, and the router
+# takes them again from incremental guides. Nets that then stop the router
+# with DRT-1231 are named by the route step and unrouted on its next attempt.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -190,37 +189,13 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-        dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-}
 
 set reroute $clock_nets
-set neighbours 0
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst $changed {
-    set box [$inst getBBox]
-    set near [list $inst]
-    foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
-        if {![dict exists $rows $row_y]} {
-            continue
-        }
-        foreach other [dict get $rows $row_y] {
-            set other_box [$other getBBox]
-            if {$other ne $inst && [$other_box xMax] >= [$box xMin] - 500 && [$other_box xMin] <= [$box xMax] + 500} {
-                lappend near $other
-                incr neighbours
-            }
-        }
-    }
-    foreach cell $near {
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set reroute [$net getName] $net
-            }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set reroute [$net getName] $net
         }
     }
 }
@@ -230,7 +205,7 @@ dict for {name net} $reroute {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [llength $changed] cells changed, $neighbours neighbours, wires of [dict size $reroute] nets destroyed"
+puts "eco: [llength $changed] cells changed, wires of [dict size $reroute] nets destroyed"
 global_route -end_incremental
 
 write_db $::env(RESULTS_DIR)/5_eco_repair.odb
