@@ -290,3 +290,153 @@ taken from the runs in ``runs/``. The outline is fixed only at RTL freeze.
 R1 and R6 to R8 are covered only once the ``COND = 1`` build, the clock tree
 and the sign-off IR check have run. Every other row is covered by a bench run
 that passes on the RTL.
+
+Final Drop
+==========
+
+The specification of the final drop (``COND = 1``) was reviewed in the same
+way before its RTL. The cases were worked through the sections Final Drop,
+Row Time of the Final Drop and Weight Word Map of the specification and the
+register map of the interface, with the decoder stages of the base RTL and
+the cycle model. Rows D1 to D7 are the faults found. The "Covered by" column
+names the model test or bench run that the ``COND = 1`` build must add. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 36 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The three steps of the chain do not match the decoder stages. Counted
+       from the edge at which the last symbol of group g-1 leaves, the
+       product, the add and clamp, the read with the compare and the select
+       take 4 cycles, and 5 when the address stays in its register as every
+       other macro input does. The cycle model applies 3. The base text also
+       drives the CDF address from the quantizer, while the RTL loads the
+       decoder's own address register at issue.
+     - Medium
+     - The chain is stated in decoder stages. The products of the last symbol
+       are formed in its stage C, and the add and clamp drive the address
+       pins in place of the address register. That path is the one macro
+       input without a flop and has 1,111 - 33 - 55 - 60 = 963 ps from clock
+       to pin after uncertainty, derated setup and the macro clock lead. The
+       chain limit is stated with it (see the table below).
+     - Cycle model drop test at the RTL's chain and at 5 and 6 cycles.
+       ``workload`` on ``COND = 1`` with conditioning on
+   * - D2
+     - The scale correction has no scaling, width or rounding, and no shift
+       field exists. Four INT8 weights times symbols of 0 to 31 span -15,872
+       to 15,748 rows. A 6-bit add takes row 63 plus 1 to row 0 and
+       row 0 minus 1 to row 63, which swaps the narrowest and widest CDF rows
+       and loses sync. The reference model has no conditioning, so no bench
+       run can show either error.
+     - High
+     - The inputs are the residuals d = s - 16 (-16 to 15), so a sum spans
+       -8,128 to 8,192. Each correction is rounded as in requantization by
+       its own shift, held in new COND_CTRL fields, and the row is
+       clamp(cdf_row + scorr, 0, 63) on exact sums. At a shift of 4 a sum of
+       -8 gives 0 (and not -1) and -24 gives -1. The reference model
+       implements the stage.
+     - ``condlimits`` (to be added) with base rows 0 and 63, corrections of
+       -1, +1 and both extremes, and ties at a shift of 4
+   * - D3
+     - The order of the mean correction and the latent clamp is not given.
+       At offset 127 and symbol 31 a correction of -20 gives 122 with one
+       clamp and 107 with the clamp first. At offset 127 and symbol 0 a
+       correction of +20 gives 127, or 111 when it is clamped into the
+       offset. A correction of +900 wraps the 10-bit latent sum of the base
+       to 18.
+     - High
+     - latent = clamp(s - 16 + offset + mcorr, -128, 127) with one clamp on
+       the exact sum. That latent is also the one that the line buffer
+       keeps as context.
+     - ``condlimits`` with the three cases above
+   * - D4
+     - The byte order of the 224 weights is left to the RTL, so the
+       reference model, the case generator and the bench can not be written
+       first. A host that swaps mean and scale, or input and output, decodes
+       wrong latents from group 1 of the first position on.
+     - High
+     - Group g fills one 256-bit half, word 48 + ((g-1) >> 1), W0 for odd g.
+       Dword 2m + k of the half holds the weights of channel 4g + m (k = 0
+       mean, 1 scale), with the weight of input symbol 4(g-1) + i in byte i.
+       W1 of word 51 (0x738 to 0x73F) is unused and reads back as written.
+     - ``condweights`` (to be added) with distinct weights in every byte,
+       readback of 0x700 to 0x73F and an image checked against the model
+   * - D5
+     - The copy "when decoding starts" has no cycle. Words 48 to 51 take 4
+       reads of W0 and W1, whose port every slot uses, and the bank after a
+       core reset is not given. A bank loaded by the register write would be
+       cleared by the core reset while the macro keeps the weights, so a read
+       shows weights that the next image does not use.
+     - Medium
+     - The bank is loaded from the macro at every image start, before slot 0
+       of the first position, which delays the start by at most 5 cycles. It
+       is not visible at the register port. A read returns the macro word,
+       and a write follows the table rules, so it is refused during an image
+       and applies from the next image when idle.
+     - ``condcopy`` (to be added) with new weights between images, a refused
+       write, a commit of word 51 that meets ``bs_first`` (either outcome),
+       and a core reset in mid-image followed by an image on kept weights
+   * - D6
+     - The function with COND_CTRL bit 0 clear is not given, nor whether
+       words 48 to 51 must then be written. A base stream on ``COND = 1`` with
+       those words never written copies unknown weights into the bank. The
+       ``regaccess`` run expects COND_CTRL to read 0, which holds only for
+       ``COND = 0``.
+     - Low
+     - With bit 0 clear every correction is 0, the latents and STATUS equal
+       those of the base for the same input, and words 48 to 51 need not be
+       written. The enable in force when ``bs_first`` is taken holds for the
+       image, and a core reset clears it.
+     - Base runs on ``COND = 1`` with conditioning off and words 48 to 51
+       unwritten. ``condctrl`` (to be added) with the enable set, cleared and
+       set on three images, written during an image and read after a core
+       reset in mid-image
+   * - D7
+     - A renormalization stall discards decoder stages A and B and issues
+       those channels again. When channel 4g+1 is replayed after channel 4g
+       has left stage C, the sums of group g+1 already hold the term of 4g
+       while 4g+1 still needs the corrections of group g, so one set of sums
+       gives it a wrong row. The specification does not say when a term is
+       added.
+     - Medium
+     - A term is added to the sums of the next group once, when its symbol
+       leaves stage C. The corrections of group g are held in registers of
+       their own until channel 4g+3 leaves stage C, and a replayed channel
+       uses them.
+     - ``worst`` on ``COND = 1`` with conditioning on. ``condstall`` (to be
+       added), with every symbol renormalizing and the bitstream held back
+       before each unit in turn
+
+In the cycle model the row period holds up to a chain of 5 cycles at 48
+lanes and 7 at 40 lanes. Its figures by chain length are given below. The loop
+stays at 35 to 36 cycles (37 to 38 at 40 lanes) at every length, because
+group 0 of a position is not conditioned.
+
+============== ==================== ============== ==================== ==============
+Chain (cycles) Cycles per position  Row time       Cycles per position  Row time
+               at 48 lanes          at 48 lanes    at 40 lanes          at 40 lanes
+============== ==================== ============== ==================== ==============
+3 to 5         48.0                 95 of 96       58.0                 115 of 116
+6              51.0                 102 of 96      58.0                 115 of 116
+7              55.0                 109 of 96      58.0                 115 of 116
+8              58.0                 116 of 96      61.0                 122 of 116
+============== ==================== ============== ==================== ==============
+
+Several cases hold as specified. At 48 lanes with a 3-cycle chain the first
+symbol of each group comes one cycle late and the next symbol catches up, so
+the last symbol stays at cycle 93 and the loop at 36 cycles. A write to
+words 48 to 51 or to COND_CTRL during an image is refused with err_access,
+and a read returns 0, so the enable and the weights are fixed for the whole
+image. A core reset clears COND_CTRL with the other configuration registers
+and keeps words 48 to 51 in the macro.
+
+The timing and area of the stage were not estimated beyond the budget in D1,
+because no ``COND = 1`` netlist exists. The stall case of D7 was worked
+through the decoder RTL and not simulated.
