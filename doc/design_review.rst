@@ -273,13 +273,21 @@ flow run that shows the case. The findings are listed below.
        states are not 0x10000 at the row end.
      - ``damaged``
    * - F7
-     - Two mutants survive: a stuck bit of the far-column index in the
-       ``far_ready`` compare of ``context_window``, and an inverted lane-2
-       valid in the offset store of the lower decoder, seen only at channel
-       7. No legal input reaches either change.
+     - Three mutants survive: bit 6 of the far-column index stuck at 0 in
+       the ``far_ready`` compare of the upper engine's ``context_window``,
+       the lane-2 valid inverted in the channel-7 term of the lower
+       decoder's parameter store, and bit 3 of cluster 4's index stuck at 0
+       in the load of lower-row feature 15 in ``requant``. In functional mode,
+       after a core reset of the minimum length, each changed term equals
+       the original in every cycle, for any stream, register access or
+       later reset.
      - Low
-     - None. They stand as known weaknesses of the testbench.
-     - Mutant check, 28 of 30 and 20 of 20 caught
+     - None, because no test can catch them. The upper engine's near wait
+       implies its far wait, lane 2 carries only channels 1 and 2, and
+       context output 15 always ends on cluster 5. The arguments are given
+       in the specification (Braniewo-CMD Specification, Verification). The
+       RTL is frozen, so the terms stay.
+     - Mutant check, 27 of 30 and 20 of 20 caught
 
 Open Points
 ===========
@@ -326,6 +334,9 @@ findings are listed below.
        input without a flop and has 1,111 - 33 - 55 - 60 = 963 ps from clock
        to pin after uncertainty, derated setup and the macro clock lead. The
        chain limit is stated with it (see the table below).
+       The address stays in its register like every other macro input
+       instead, so the chain is 5 cycles. The cycle model applies 5 and still
+       gives 48 cycles per position.
      - Cycle model drop test at the RTL's chain and at 5 and 6 cycles.
        ``workload`` on ``COND = 1`` with conditioning on
    * - D2
@@ -380,6 +391,8 @@ findings are listed below.
        is not visible at the register port. A read returns the macro word,
        and a write follows the table rules, so it is refused during an image
        and applies from the next image when idle.
+       In the cycle model the first slot issues at edge 9 with or without
+       the copy, so the copy adds no cycle.
      - ``condcopy`` (to be added) with new weights between images, a refused
        write, a commit of word 51 that meets ``bs_first`` (either outcome),
        and a core reset in mid-image followed by an image on kept weights

@@ -135,8 +135,8 @@ Address          Name          Access    Reset        Fields
 0x003            SHIFTS        RW        0x00000000   [4:0] ctx_shift, [12:8] l1_shift,
                                                       [20:16] mean_shift, [28:24] scale_shift
 0x004            MEAN_MULT     RW        0x00000000   [15:0] mean multiplier, unsigned
-0x005            COND_CTRL     RW        0x00000000   [0] conditioning enable (``COND = 1``
-                                                      only, else reads 0 and ignores writes)
+0x005            COND_CTRL     RW        0x00000000   [0] enable, [12:8] cond_mean_shift,
+                                                      [20:16] cond_scale_shift, see `COND_CTRL`_
 0x008            LOOP_MAX      RO, WC    0x00000000   [15:0] longest loop in core cycles
 0x009            POSITIONS     RO        0x00000000   [31:0] positions decoded
 0x040 to 0x07E   THR[0..62]    RW        0x00000000   [15:0] scale threshold t, signed
@@ -179,6 +179,26 @@ Bit   Name               Set when
                          `Abandoned Image`_)
 ===== ================== ======================================================
 
+COND_CTRL
+---------
+
+COND_CTRL controls the conditioning of the final drop. On ``COND = 0`` it reads
+0 and ignores writes. On ``COND = 1`` its fields are as given below, and the
+function is given in the specification (Braniewo-CMD Specification, Final
+Drop).
+
+======= ==================== =====================================================
+Bits    Name                 Function
+======= ==================== =====================================================
+0       enable               Conditioning enable
+12:8    cond_mean_shift      Rounding right shift of the mean sums, 0 to 31
+20:16   cond_scale_shift     Rounding right shift of the scale sums, 0 to 31
+======= ==================== =====================================================
+
+The fields in force when ``bs_first`` is taken hold for the whole image,
+because a write while busy is refused (`Access While Busy`_). The core reset
+clears them.
+
 Table Access
 ------------
 
@@ -207,6 +227,11 @@ CDF1      addr[9:4], row  addr[3:0]        The same for the lower rows' table
 
 The weight word layout and the meaning of the CDF entries are given in the
 specification (Braniewo-CMD Specification, Weight Word Map and rANS Format).
+
+On ``COND = 1`` the slice copies weight words 48 to 51, which hold the
+conditioning weights, into a register bank at every image start. A write to
+them while idle therefore applies from the next image, and a read returns the
+word in the macro.
 
 Access While Busy
 -----------------

@@ -352,14 +352,30 @@ Decoders
 Each row has a ``rans_decoder`` with its ``substream_fifo`` (16 words of 64
 bits, read in 16-bit units) and its CDF macro pair (C0A and C0B for the upper
 row, C1A and C1B for the lower row). A decoder takes channels in order as
-their offset and CDF row arrive, at most one symbol a cycle. The CDF macro
-address comes straight from the parameter quantizer's registered row index,
-and the 32 comparators work on the macro output in the read cycle. A symbol
-leaves the decoder 4 cycles after its last parameter. A state is free for its
-next symbol once the previous one has left the multiply stage, 5 cycles after
-its issue, so the four states give at most 4 symbols in 5 cycles. The final
-drop uses the same split path with a late adder in front of the address (see
-`Final Drop`_).
+their offset and CDF row arrive, at most one symbol a cycle. At issue the CDF
+row of the channel, from the decoder's row store or from the quantizer result
+of the same cycle, is loaded into the decoder's own address register
+(``cdf_address``), which drives both macros. The stages are listed below.
+
+======== ==================================================================
+Stage    Work
+======== ==================================================================
+Issue    Channel chosen, CDF row loaded into ``cdf_address``
+A        Address on the macro pins, state fetch
+B        Macro output compared with the slot in 32 comparators
+C        Entry select, frequency and latent
+D        Frequency times the high half of the state
+E1       State sum and renormalization test
+E2       Renormalization unit and state write
+======== ==================================================================
+
+A symbol leaves stage C 4 cycles after its last parameter, and ``sym_valid``
+rises at that edge. A state is free for its next symbol once the previous one
+has left stage D, 5 cycles after its issue, so the four states give at most 4
+symbols in 5 cycles. A renormalization that waits for a unit holds stages C to
+E2, and the channels in stages A and B are issued again once the unit
+arrives. The final drop adds its scale correction in the issue cycle, in front
+of ``cdf_address`` (`Conditioning Chain`_).
 
 A decoder loads the initial states of a row as soon as the row opens, at
 image start or at the end of its previous row, and does not wait for its
@@ -484,14 +500,32 @@ and the ``workload`` run measures 36 cycles.
 Row Time of the Final Drop
 --------------------------
 
-In the final drop the first symbol of group g (1 to 7) comes no earlier than 3
-cycles after the last symbol of group g-1. With all parameters ready, a
-position would decode in 7 x (3 + 3) + 4 = 46 cycles, and the dependency chain
-of a row would be 35 + 46 = 81 of its 96 cycles. With the spread of layer 2,
-the symbols come every 2 cycles, so the chain delays the first symbol of a
-group by one cycle and the next symbol catches up. The last symbol stays at
-cycle 93, slot 0 of the next period is reached at cycle 95 of 96, and the loop
-stays at 36 cycles. The cycle model gives these figures for the final drop.
+In the final drop the first symbol of group g (1 to 7) comes no earlier than 5
+cycles after the last symbol of group g-1 (`Conditioning Chain`_), and the
+other three symbols of the group follow at one a cycle. A group therefore ends
+at least 8 cycles after the group before it. At 48 lanes layer 2 delivers the
+parameters of channel c (c >= 3) at cycle 2c + 27 after slot 0, so the base
+decodes channel c at cycle 2c + 31, and the parameters of a group arrive every
+8 cycles. The last symbol of group g-1 is at cycle 8g + 29, and the chain puts
+the last symbol of group g at 8g + 37, which is where its parameters put it
+as well. The last symbol of a position stays at cycle 93, slot 0 of the next
+period is reached at cycle 95 of 96, and the loop stays at 36 cycles, because
+group 0 is not conditioned. At 40 lanes the parameters of a group arrive every
+10 cycles, so a chain of up to 7 cycles fits. A chain of 6 cycles at 48 lanes
+would add one cycle to each group and give 51 cycles per position.
+
+The cycle model gives the figures below for an image of 256 x 4 with the
+chain at 5 cycles and the weight copy at image start.
+
+=================================== ============== ==============
+Figure                              48 lanes       40 lanes
+=================================== ============== ==============
+Cycles per position                 48.0           58.0
+Steady-state loop (cycles)          36             38
+Last symbol to next slot 0          95 of 96       115 of 116
+Longest chain that keeps the period 5              7
+First slot issue after image start  edge 9         edge 9
+=================================== ============== ==============
 
 Bitstream Order and FIFO Depth
 ------------------------------
@@ -560,16 +594,38 @@ Words           Bytes           Contents
 0 to 47         48+2k, 49+2k    16-bit field of cluster k, little endian: bias
                                 (first chunk) or multiplier (last chunk)
 0 to 47         60 to 63        Unused
-48 to 51        0 to 63         224 conditioning weights of the final drop
-                                (word 51 uses 32 bytes)
+48 to 51        0 to 63         224 conditioning weights of the final drop,
+                                W1 of word 51 unused
 52 to 63        0 to 63         Unused
 =============== =============== ===============================================
 
 At 40 lanes words 0 to 57 hold the slots, with weights in bytes 0 to 39 and
 the five fields in bytes 40 to 49, and the conditioning weights move to words
 58 to 61. The per-layer shifts, the mean multiplier and the thresholds are
-configuration registers. The byte order of the conditioning weights is fixed
-with the final drop's RTL.
+configuration registers.
+
+The conditioning weights of group g (1 to 7) fill one 256-bit half of word
+48 + ((g-1) >> 1), W0 for odd g and W1 for even g. Dword 2m + k of the half
+holds the four weights of channel 4g + m, the mean weights for k = 0 and the
+scale weights for k = 1. The weight of input symbol 4(g-1) + i is byte i
+(bits 8i+7:8i) of the dword, as signed INT8. The dword is at register address
+0x700 + 8(g-1) + 2m + k, directly above the last slot word (0x6F0 to 0x6FF).
+The scale weight of input symbol 6 for channel 9 (g = 2, m = 1, i = 2), for
+example, is byte 2 of dword 0x70B. At 40 lanes the addresses are
+0x7A0 + 8(g-1) + 2m + k. The halves at 48 lanes are listed below.
+
+======= ============== ==================== ============ ==============
+Group   Word, half     Addresses            Channels     Input symbols
+======= ============== ==================== ============ ==============
+1       48, W0         0x700 to 0x707       4 to 7       0 to 3
+2       48, W1         0x708 to 0x70F       8 to 11      4 to 7
+3       49, W0         0x710 to 0x717       12 to 15     8 to 11
+4       49, W1         0x718 to 0x71F       16 to 19     12 to 15
+5       50, W0         0x720 to 0x727       20 to 23     16 to 19
+6       50, W1         0x728 to 0x72F       24 to 27     20 to 23
+7       51, W0         0x730 to 0x737       28 to 31     24 to 27
+none    51, W1         0x738 to 0x73F       unused
+======= ============== ==================== ============ ==============
 
 
 Memories
@@ -900,29 +956,119 @@ Final Drop
 
 The final drop is not built in this revision. It is the ``COND = 1`` build of
 the same RTL and keeps the outline, pins and macro placement of the base. The
-RTL carries the ``COND`` parameter, the COND_CTRL register and the enable at
-the decoders, and the conditioning logic itself is still to be written.
+RTL carries the ``COND`` parameter, the enable bit of COND_CTRL and the enable
+input of the decoders. The shift fields, the weight bank and the conditioning
+logic are still to be written. The drop adds about 8% of logic and no pins or macros. The plan's figure of about
+54,000 cells rested on the planned base, and against the synthesized base the
+8% is about 13,500 cells. Its row time is derived in
+`Row Time of the Final Drop`_.
 
-The drop adds channel-group conditioning after the parameter quantizer. The
-four symbols of group g-1 at a position feed 8 corrections of group g through
-32 MACs, for g = 1 to 7, which is 224 INT8 weights. The 4 mean corrections are
-in latent units and only move the output latent, so they stay off the decoding
-chain. The 4 scale corrections are in CDF-row units and are added to the
-quantized row index. The terms of the first three symbols of group g-1 are
-summed while those symbols decode, so the last symbol adds one product. The
-chain from the last symbol of group g-1 to the first symbol of group g then
-takes 3 cycles:
+Conditioning
+------------
 
-1. the product of the last symbol,
-2. the add and clamp, which drive the CDF address pins directly,
-3. the read, with the 32 comparators in the same cycle, and the select.
+The four symbols of group g-1 at a position give 8 corrections of group g
+through 32 MACs, for g = 1 to 7, which is 224 INT8 weights. Group 0 is not
+corrected. For channel c = 4g + m (m = 0 to 3), with the decoded symbols s
+(0 to 31), the mean weights wm and scale weights ws of the channel
+(`Weight Word Map`_) and the shifts of COND_CTRL, the corrections are as
+follows. ::
 
-The weights are kept in weight words 48 to 51 and copied into a register bank
-when decoding starts. COND_CTRL bit 0 enables the conditioning. The drop adds
-about 8% of logic and no pins or macros. The plan's figure of about 54,000
-cells rested on the planned base, and against the synthesized base the 8% is
-about 13,500 cells. Its row time is
-derived in `Row Time of the Final Drop`_.
+   d[i]       = s[4(g-1) + i] - 16                               i = 0 to 3
+   msum[c]    = sum(i) wm[c][i] * d[i]
+   ssum[c]    = sum(i) ws[c][i] * d[i]
+   mcorr[c]   = (msum[c] + rnd) >>> cond_mean_shift
+   scorr[c]   = (ssum[c] + rnd) >>> cond_scale_shift
+                with rnd = 2^(shift-1) when the shift is above 0, else 0
+   cdf_row'   = clamp(cdf_row[c] + scorr[c], 0, 63)
+   latent     = clamp(s[c] - 16 + offset[c] + mcorr[c], -128, 127)
+
+The sums are exact, and each result is clamped once, on the exact sum. The
+decoder uses cdf_row' in place of cdf_row[c], and the mean correction moves
+only the latent. The latent is also the value that the line buffer keeps as
+context. At a shift of 4 a sum of -8 gives 0, -24 gives -1 and 24 gives 2.
+Row 63 with a correction of +1 stays 63, and row 0 with -1 stays 0. At offset
+127 symbol 31 with a mean correction of -20 gives 122, symbol 0 with +20 gives
+127, and symbol 31 with +900 gives 127.
+
+With COND_CTRL bit 0 clear every correction is 0, so the latents and STATUS
+equal those of the base revision for the same input, and words 48 to 51 need
+not be written. The enable and the shifts are fields of COND_CTRL
+(Braniewo-CMD Interface, COND_CTRL).
+
+The ranges below follow from INT8 weights and residuals of -16 to 15, and the
+widths give the exact results.
+
+=============================== ==================== =====================
+Value                           Range                Width (signed)
+=============================== ==================== =====================
+Residual d                      -16 to 15            5 bits
+Product w x d                   -2,032 to 2,048      13 bits
+msum, ssum                      -8,128 to 8,192      15 bits
+Sum plus rnd, shift up to 15    -8,128 to 24,576     16 bits
+mcorr, saturated                -512 to 511          10 bits
+scorr, saturated                -64 to 63            7 bits
+Latent sum                      -656 to 653          11 bits
+Row sum                         -64 to 126           8 bits
+=============================== ==================== =====================
+
+A shift above 15 may be taken as 15, because every sum in range then rounds
+to 0. mcorr may be saturated to -512 to 511 and scorr to -64 to 63, because
+the clamp that follows gives the same result for every offset, symbol and
+row. The residual is the symbol with bit 4 inverted.
+
+Conditioning Chain
+------------------
+
+The scale corrections of group g are on the decoding chain. A symbol's
+products are formed in the cycle after it leaves stage C and added to the
+sums of the next group in the cycle after that, so the last symbol of group
+g-1 adds one product to the terms of the first three. ``cdf_address`` stays a
+register, as every other macro input does. The entropy-parameter path is
+already critical, and a late adder on the pins would also carry the hold
+buffers that the macros need for 50 ps of hold at every corner. The chain
+then takes the 5 cycles below, counted from the cycle in which the last
+symbol of group g-1 is in stage C.
+
+====== ============== ===========================================================
+Cycle  Stage          Work
+====== ============== ===========================================================
+0      C of 4g-1      Symbol of channel 4g-1 selected, residual registered
+1                     Eight products of the residual, registered
+2      Issue of 4g    Sums completed, rounded and saturated. Row plus scorr
+                      clamped and loaded into ``cdf_address``, mcorr registered
+3      A of 4g        Address on the macro pins
+4      B of 4g        Comparators
+5      C of 4g        Symbol of channel 4g, latent with mcorr
+====== ============== ===========================================================
+
+Channels 4g+1 to 4g+3 add their held scale correction in their own issue
+cycles, so the add and clamp sit between the quantizer result and
+``cdf_address`` for every conditioned channel, which lengthens that path of
+the base.
+
+Each symbol adds its terms to the sums once, after it leaves stage C, and a
+symbol that a renormalization stall holds in stage C adds nothing until it
+leaves. The corrections of group g are kept in registers of their own from
+cycle 2 until channel 4g+3 leaves stage C, and a channel that is issued again
+after a stall uses them. The sums are cleared for the next group in cycle 2,
+and the terms of group 7 are not used.
+
+Weight Bank
+-----------
+
+The weights are copied from words 48 to 51 into a bank of 224 bytes (1,792
+flops) at every image start, whether or not conditioning is enabled. The copy
+reads the four words through the W0 and W1 port in the four cycles after
+``image_start``, and the last word is in the bank at the fifth edge.
+Slot 0 of the first position issues no earlier than the next cycle. In the
+cycle model the window of the first position is ready later than that, and
+slot 0 issues at edge 9 with or without the copy, so the copy adds no cycle.
+It can add at most 5 cycles to an image.
+
+The macro keeps the weights through either reset, and the bank takes them
+again at the next image start. The bank is not visible at the register port,
+where words 48 to 51 follow the table rules (Braniewo-CMD Interface, Table
+Access).
 
 
 Verification
@@ -977,7 +1123,7 @@ Check                             Target         Result
 Bench runs                        11 pass        11 of 11 pass
 Cycles per position               at most 48.0   48.0 (``hpslow`` 48.0)
 Symbol-to-context loop            at most 40     36
-Mutants, all modules              26 of 30       28 of 30
+Mutants, all modules              26 of 30       27 of 30
 Mutants, control logic            14 of 20       20 of 20
 Coverage (lines, branches)        90%, 90%       pass
 Gate-level simulation             pass           pass on the synthesized netlist
@@ -987,5 +1133,41 @@ Placed setup, slow corner         WNS >= -56 ps  +16.4 ps (P4)
 Setup after global route          WNS >= 0       +0.36 ps (P6, flow's figure)
 ================================= ============== =============================
 
-The two surviving mutants change logic that no legal input reaches (see the
-design review, Findings). The ``COND = 1`` build has not been run.
+Three mutants survive the check. In the ``func`` mode each changes a term that
+equals the original in every cycle after a core reset of the minimum length,
+whatever the streams, the register accesses and the later resets, so no test
+can catch it. The reasons rest on the slot program and on the waits of the row
+engines, which no input changes. The RTL is frozen, so the terms stay, and
+they are listed below.
+
+================== ============================ ====================================================
+Unit               Change                       Why no input reaches it
+================== ============================ ====================================================
+``context_window`` Upper engine, bit 6 of       The upper engine's far and near indexes are equal,
+                   ``far_index`` stuck at 0 in  both being the load index less W. For W >= 10 the
+                   the ``far_ready`` compare    near wait passes only once the lower engine has
+                                                written that position of row r-1. The lower engine
+                                                decoded it from a window that held column x+2 of row
+                                                r-2 (or the row's last column), and that load waited
+                                                for the upper engine's write. For W < 10 the near
+                                                wait covers the whole lower row, which waited for
+                                                the whole upper row. The far compare is therefore
+                                                true whenever the near one is, and a smaller far
+                                                index changes no read request
+``rans_decoder``   Lower row, lane-2 valid      Lane 2 of the quantizer carries only the mean of
+                   inverted in the channel-7    channel 1 (slot 10) and the scale of channel 2 (slot
+                   term of the parameter store  11). On an invalid lane the array sends channel 0,
+                                                because it ORs the indexes under each lane's pick
+                                                mask, and a reset of the minimum length clears the
+                                                array's valid flags and empties the quantizer's
+                                                pipeline. The channel-7 term is false in both
+                                                designs
+``requant``        Bit 3 of cluster 4's index   The slot program pins context output 15 to cluster
+                   stuck at 0 in the load of    5, so cluster 4 never ends a context sum with index
+                   lower-row feature 15         15, and the mutated compare can never equal 15. The
+                                                term is false in both designs
+================== ============================ ====================================================
+
+The reference model implements the conditioning of the final drop behind its
+``cond`` flag, which is off by default, and the encoder writes conditioned
+streams with it. The ``COND = 1`` build has not been run.

@@ -16,6 +16,8 @@ CHAIN_MIN_WIDTH = 10
 LINE_BUFFER_LATENCY = 3     # port grant to window shift
 STATE_INTERVAL = 5          # decoder frees a state once its symbol leaves stage D
 ROW_STATE_LOAD = 10         # decoder loading the initial states of a new row
+COND_CHAIN = 5              # last symbol of group g-1 to the first of group g
+COND_COPY = 5               # weight bank copy at image start, no slot issues before it
 
 
 # ----------------------------------------------------------------------------
@@ -88,13 +90,16 @@ class Engine:
 
 
 class Model:
-    def __init__(self, clusters=6, width=256, height=4, cond=False, cond_gap=3,
-                 pq_latency=schedule.PQ_LATENCY, decode_latency=schedule.DECODE_LATENCY):
+    def __init__(self, clusters=6, width=256, height=4, cond=False, cond_gap=COND_CHAIN,
+                 pq_latency=schedule.PQ_LATENCY, decode_latency=schedule.DECODE_LATENCY, copy_cycles=None):
         self.program = Program(clusters)
         self.width = width
         self.height = height
         self.cond = cond
         self.cond_gap = cond_gap
+        if copy_cycles is None:
+            copy_cycles = COND_COPY if cond else 0
+        self.copy_cycles = copy_cycles
         self.pq_latency = pq_latency
         self.decode_latency = decode_latency
         self.engines = [Engine(0, width, height, self.program), Engine(1, width, height, self.program)]
@@ -218,6 +223,8 @@ class Model:
     def can_issue(self, engine, cycle):
         if engine.finished or engine.closing or (engine.slot == 0 and not engine.shifted):
             return False
+        if cycle < self.copy_cycles:
+            return False
         p_index, n_index = engine.upcoming if engine.slot == 0 else engine.period
         if engine.slot == 0:
             return n_index is None or engine.window_ready == n_index
@@ -316,6 +323,7 @@ class Model:
             "cycles": self.cycle,
             "empty_entries": self.program.empty,
             "steady_span": span,
+            "first_issue": min(edge for edge, _, _ in self.issues),
         }
 
 
@@ -325,8 +333,10 @@ def main():
     parser.add_argument("--width", type=int, default=256)
     parser.add_argument("--height", type=int, default=4)
     parser.add_argument("--cond", action="store_true")
+    parser.add_argument("--chain", type=int, default=COND_CHAIN)
     args = parser.parse_args()
-    model = Model(clusters=args.lanes // 8, width=args.width, height=args.height, cond=args.cond)
+    model = Model(clusters=args.lanes // 8, width=args.width, height=args.height, cond=args.cond,
+                  cond_gap=args.chain)
     for name, value in model.run().items():
         print("%-22s %s" % (name, value))
 

@@ -96,7 +96,11 @@ def hyperprior_beats(width, height, hyperprior):
 
 
 def encode_image(params, result, hyperprior):
-    """Streams of an image whose symbols were chosen by walking the model."""
+    """Streams of an image whose symbols were chosen by walking the model.
+
+    Each symbol is coded on the CDF row that the walk used, which is the
+    conditioned row when the walk ran with conditioning.
+    """
     width = result.width
     height = result.height
     row_words = []
@@ -149,8 +153,14 @@ def draw_symbol(rng, entries):
     return ref.cdf_symbol(entries, slot)
 
 
-def sample_image(params, width, height, hyperprior, rng, choose=None):
-    return ref.walk_image(params, width, height, hyperprior, SampledSource(rng, choose))
+def sample_image(params, width, height, hyperprior, rng, choose=None, cond=False):
+    return ref.walk_image(params, width, height, hyperprior, SampledSource(rng, choose), cond)
+
+
+def conditioned_image(params, width, height, hyperprior, rng, choose=None):
+    """Sampled image and its streams for the final drop with the COND_CTRL fields of params."""
+    result = sample_image(params, width, height, hyperprior, rng, choose, cond=True)
+    return result, encode_image(params, result, hyperprior)
 
 
 def random_hyperprior(rng, width, height, spread=127):

@@ -28,6 +28,8 @@ WEIGHT_WORDS   = 64
 PROGRAM_SLOTS  = 48
 CLUSTERS       = 6
 FIELD_BYTE     = 48
+COND_FIRST     = PROGRAM_SLOTS
+COND_CTRL_MASK = 0x001F1F01
 
 LAYER_SHAPES = {"ctx": (ref.FEATURES, 6), "l1": (ref.HIDDEN, 4), "l2": (ref.L2_OUTPUTS, 2)}
 
@@ -85,7 +87,7 @@ def _layer_arrays(params, layer):
 
 
 def weight_words(params, program):
-    """The 64 weight words as 512-bit integers (words 48 to 63 stay zero)."""
+    """The 64 weight words as 512-bit integers, conditioning in words 48 to 51."""
     check_program(program)
     words = [0] * WEIGHT_WORDS
     for slot_index, slot in enumerate(program):
@@ -106,6 +108,8 @@ def weight_words(params, program):
                 field = int(multipliers[out]) & 0xFFFF
             data |= field << (8 * (FIELD_BYTE + 2 * cluster))
         words[slot_index] = data
+    for index, data in cond_words(params).items():
+        words[index] = data
     return words
 
 
@@ -127,6 +131,46 @@ def unpack_weights(words, program, params):
                 biases[out] = ref.signed16(field)
             if layer != "l2" and last:
                 multipliers[out] = field
+    unpack_cond(words, params)
+    return params
+
+
+# ============================================================================
+# Conditioning weights
+# ============================================================================
+
+def cond_byte(group, member, kind, index):
+    """Word and byte of the weight of input symbol 4(g-1)+index for channel 4g+member."""
+    word = COND_FIRST + ((group - 1) >> 1)
+    half = (group - 1) & 1
+    return word, 32 * half + 4 * (2 * member + kind) + index
+
+
+def cond_address(group, member, kind, first_word=COND_FIRST):
+    """Register dword that holds the four weights of channel 4g+member (kind 0 mean, 1 scale)."""
+    return ADDR_WEIGHT + 16 * first_word + 8 * (group - 1) + 2 * member + kind
+
+
+def cond_words(params):
+    words = {}
+    for group in range(1, ref.COND_GROUPS):
+        for member in range(4):
+            for kind in (ref.COND_MEAN, ref.COND_SCALE):
+                for index in range(ref.COND_INPUTS):
+                    word, byte = cond_byte(group, member, kind, index)
+                    value = int(params.cond_weight[4 * group + member, kind, index]) & 0xFF
+                    words[word] = words.get(word, 0) | (value << (8 * byte))
+    return words
+
+
+def unpack_cond(words, params):
+    for group in range(1, ref.COND_GROUPS):
+        for member in range(4):
+            for kind in (ref.COND_MEAN, ref.COND_SCALE):
+                for index in range(ref.COND_INPUTS):
+                    word, byte = cond_byte(group, member, kind, index)
+                    value = (words[word] >> (8 * byte)) & 0xFF
+                    params.cond_weight[4 * group + member, kind, index] = value - 256 if value & 0x80 else value
     return params
 
 
@@ -173,14 +217,31 @@ def weight_writes(words, count=PROGRAM_SLOTS):
     return writes
 
 
+def cond_writes(params):
+    """COND_CTRL and the seven halves of words 48 to 51 that hold conditioning weights."""
+    words = cond_words(params)
+    writes = []
+    for group in range(1, ref.COND_GROUPS):
+        word, _ = cond_byte(group, 0, 0, 0)
+        half = (group - 1) & 1
+        writes += word_writes(ADDR_WEIGHT, word, words[word])[8 * half:8 * half + 8]
+    writes.append((ADDR_COND_CTRL, ref.cond_ctrl_value(params)))
+    return writes
+
+
 # ============================================================================
 # Register image
 # ============================================================================
 
 class RegisterImage:
-    """Register and macro contents as a host sees them while the slice is idle."""
+    """Register and macro contents as a host sees them while the slice is idle.
 
-    def __init__(self):
+    cond selects the final drop, where COND_CTRL holds its fields.
+    """
+
+    def __init__(self, cond=False):
+        self.cond = cond
+        self.cond_ctrl = 0
         self.image = image_value(256, 2)
         self.shifts = 0
         self.mean_mult = 0
@@ -195,6 +256,9 @@ class RegisterImage:
             self.shifts = data & 0x1F1F1F1F
         elif address == ADDR_MEAN_MULT:
             self.mean_mult = data & 0xFFFF
+        elif address == ADDR_COND_CTRL:
+            if self.cond:
+                self.cond_ctrl = data & COND_CTRL_MASK
         elif ADDR_THR <= address < ADDR_THR + ref.THRESHOLDS:
             self.thresholds[address - ADDR_THR] = data & 0xFFFF
         elif address >= ADDR_WEIGHT:
@@ -213,6 +277,8 @@ class RegisterImage:
             return self.shifts
         if address == ADDR_MEAN_MULT:
             return self.mean_mult
+        if address == ADDR_COND_CTRL:
+            return self.cond_ctrl
         if ADDR_THR <= address < ADDR_THR + ref.THRESHOLDS:
             return self.thresholds[address - ADDR_THR]
         if address >= ADDR_WEIGHT:
@@ -220,9 +286,14 @@ class RegisterImage:
             return self.macros[key][address & 7]
         return 0
 
-    def word(self, region, index):
-        """512-bit word of a region (1 weights, 2 CDF0, 3 CDF1), or None if unloaded."""
+    def word(self, region, index, partial=False):
+        """512-bit word of a region (1 weights, 2 CDF0, 3 CDF1), or None if unloaded.
+
+        With partial, a half that was never written reads as 0.
+        """
         halves = [self.macros.get((region, index, half)) for half in (0, 1)]
+        if partial and halves != [None, None]:
+            halves = [half or [0] * 8 for half in halves]
         if None in halves:
             return None
         data = 0
@@ -239,7 +310,8 @@ class RegisterImage:
         params.scale_shift = (self.shifts >> 24) & 0x1F
         params.mean_mult = self.mean_mult
         params.thresholds = np.array([ref.signed16(t) for t in self.thresholds], dtype=np.int64)
-        words = [self.word(1, index) or 0 for index in range(WEIGHT_WORDS)]
+        ref.set_cond_ctrl(params, self.cond_ctrl)
+        words = [self.word(1, index, partial=index >= COND_FIRST) or 0 for index in range(WEIGHT_WORDS)]
         unpack_weights(words, program, params)
         for table in (0, 1):
             for row in range(ref.CDF_ROWS):

@@ -16,6 +16,12 @@ STATE_INIT     = 0x10000
 UNITS_PER_WORD = 4
 MASK32         = 0xFFFFFFFF
 
+COND_GROUPS       = 8
+COND_INPUTS       = 4
+COND_MEAN         = 0
+COND_SCALE        = 1
+RESIDUAL_BIAS     = 16
+
 STATUS_BUSY       = 1 << 0
 STATUS_SYNC_UPPER = 1 << 8
 STATUS_SYNC_LOWER = 1 << 9
@@ -80,6 +86,12 @@ class Params:
         self.thresholds  = np.zeros(THRESHOLDS, dtype=np.int64)
         self.cdf         = [{}, {}]
 
+        # COND_CTRL fields and conditioning weights (channel, mean or scale, input symbol)
+        self.cond_enable      = 0
+        self.cond_mean_shift  = 0
+        self.cond_scale_shift = 0
+        self.cond_weight      = np.zeros((CHANNELS, 2, COND_INPUTS), dtype=np.int64)
+
     def copy(self):
         other = Params()
         for name, value in vars(self).items():
@@ -92,7 +104,7 @@ class Params:
         return other
 
     def check(self):
-        for name in ("ctx_weight", "l1_weight", "l2_weight"):
+        for name in ("ctx_weight", "l1_weight", "l2_weight", "cond_weight"):
             weight = getattr(self, name)
             assert weight.min() >= -128 and weight.max() <= 127, name
         for name in ("ctx_bias", "l1_bias", "thresholds"):
@@ -101,8 +113,10 @@ class Params:
         for name in ("ctx_mult", "l1_mult"):
             value = getattr(self, name)
             assert value.min() >= 0 and value.max() <= 0xFFFF, name
-        for shift in (self.ctx_shift, self.l1_shift, self.mean_shift, self.scale_shift):
+        for shift in (self.ctx_shift, self.l1_shift, self.mean_shift, self.scale_shift,
+                      self.cond_mean_shift, self.cond_scale_shift):
             assert 0 <= shift <= 31
+        assert self.cond_enable in (0, 1)
         assert 0 <= self.mean_mult <= 0xFFFF
         for table in self.cdf:
             for entries in table.values():
@@ -173,8 +187,63 @@ def quantize(params, l2_sum):
     return offsets, rows
 
 
-def latent_of(symbol, offset):
-    return max(-128, min(127, symbol - 16 + int(offset)))
+def latent_of(symbol, offset, mean_correction=0):
+    return max(-128, min(127, symbol - RESIDUAL_BIAS + int(offset) + int(mean_correction)))
+
+
+# ============================================================================
+# Channel-group conditioning
+# ============================================================================
+
+COND_SUM_MIN     = -8128
+COND_SUM_MAX     = 8192
+COND_SHIFT_LIMIT = 15
+MEAN_CORR_LIMIT  = 512
+SCALE_CORR_LIMIT = 64
+
+
+def cond_ctrl_value(params):
+    return (params.cond_enable & 1) | (params.cond_mean_shift << 8) | (params.cond_scale_shift << 16)
+
+
+def set_cond_ctrl(params, value):
+    params.cond_enable = value & 1
+    params.cond_mean_shift = (value >> 8) & 0x1F
+    params.cond_scale_shift = (value >> 16) & 0x1F
+    return params
+
+
+def cond_sums(params, group, symbols):
+    """Exact mean and scale sums of the four channels of group g from group g-1's symbols."""
+    residuals = np.asarray(symbols, dtype=np.int64) - RESIDUAL_BIAS
+    weights = params.cond_weight[4 * group:4 * group + 4]
+    return weights @ residuals
+
+
+def cond_corrections(params, group, symbols):
+    """Mean and scale corrections of the four channels of group g. Group 0 has none."""
+    if group == 0:
+        return np.zeros(4, dtype=np.int64), np.zeros(4, dtype=np.int64)
+    sums = cond_sums(params, group, symbols)
+    return (round_shift(sums[:, COND_MEAN], params.cond_mean_shift),
+            round_shift(sums[:, COND_SCALE], params.cond_scale_shift))
+
+
+def conditioned_row(cdf_row, scale_correction):
+    return max(0, min(CDF_ROWS - 1, int(cdf_row) + int(scale_correction)))
+
+
+def narrow_correction(total, shift, limit):
+    """Correction in the widths of the RTL: 16-bit rounded sum, shift at most 15, saturated.
+
+    Every shift of 15 or more gives 0 for sums in COND_SUM_MIN to COND_SUM_MAX,
+    and a saturated correction leaves the clamp that follows it unchanged.
+    """
+    total = np.asarray(total, dtype=np.int64)
+    shift = min(shift, COND_SHIFT_LIMIT)
+    rounded = total + ((1 << (shift - 1)) if shift > 0 else 0)
+    assert np.all((rounded >= -(1 << 15)) & (rounded < (1 << 15)))
+    return np.clip(rounded >> shift, -limit, limit - 1)
 
 
 # ============================================================================
@@ -327,14 +396,22 @@ class ImageResult:
         self.symbols = np.zeros((height, width, CHANNELS), dtype=np.int64)
         self.rows = np.zeros((height, width, CHANNELS), dtype=np.int64)
         self.offsets = np.zeros((height, width, CHANNELS), dtype=np.int64)
+        self.base_rows = np.zeros((height, width, CHANNELS), dtype=np.int64)
+        self.mean_corrections = np.zeros((height, width, CHANNELS), dtype=np.int64)
+        self.scale_corrections = np.zeros((height, width, CHANNELS), dtype=np.int64)
         self.positions = {}
         self.row_errors = {}
         self.status = 0
 
 
-def walk_image(params, width, height, hyperprior, source):
-    """Run the entropy model in decoding order, taking every symbol from source."""
+def walk_image(params, width, height, hyperprior, source, cond=False):
+    """Run the entropy model in decoding order, taking every symbol from source.
+
+    cond selects the final drop (COND = 1), whose conditioning then follows
+    the COND_CTRL fields of params.
+    """
     result = ImageResult(width, height)
+    conditioned = cond and params.cond_enable
     for row, column in decoding_order(width, height):
         if column == 0:
             source.start_row(row)
@@ -343,14 +420,25 @@ def walk_image(params, width, height, hyperprior, source):
         position = position_params(params, taps, hyperprior[row, column])
         result.positions[row, column] = position
         table = params.cdf[row & 1]
+        symbols = result.symbols[row, column]
+        mean_corrections = result.mean_corrections[row, column]
+        scale_corrections = result.scale_corrections[row, column]
         for channel in range(CHANNELS):
-            cdf_row = int(position.rows[channel])
+            group = channel >> 2
+            if conditioned and channel & 3 == 0 and group > 0:
+                group_slice = slice(channel, channel + 4)
+                mean_corrections[group_slice], scale_corrections[group_slice] = \
+                    cond_corrections(params, group, symbols[channel - 4:channel])
+
+            cdf_row = conditioned_row(position.rows[channel], scale_corrections[channel])
             entries = table[cdf_row]
             symbol = source.symbol(row, column, channel, entries)
-            result.symbols[row, column, channel] = symbol
+            symbols[channel] = symbol
             result.rows[row, column, channel] = cdf_row
+            result.base_rows[row, column, channel] = position.rows[channel]
             result.offsets[row, column, channel] = position.offsets[channel]
-            result.latents[row, column, channel] = latent_of(symbol, position.offsets[channel])
+            result.latents[row, column, channel] = latent_of(symbol, position.offsets[channel],
+                                                             mean_corrections[channel])
 
         if column == width - 1:
             error = source.end_row(row)
@@ -396,7 +484,7 @@ def hyperprior_grid(width, height, beats):
     return grid
 
 
-def decode_image(params, width, height, words, beats, limits=(None, None)):
+def decode_image(params, width, height, words, beats, limits=(None, None), cond=False):
     """Decode one image from its stream words and hyperprior beats.
 
     limits gives, per parity, the number of words delivered before the image is
@@ -405,7 +493,7 @@ def decode_image(params, width, height, words, beats, limits=(None, None)):
     parts = split_words(words)
     substreams = [Substream(parts[parity], limits[parity]) for parity in range(2)]
     source = StreamSource(substreams)
-    result = walk_image(params, width, height, hyperprior_grid(width, height, beats), source)
+    result = walk_image(params, width, height, hyperprior_grid(width, height, beats), source, cond)
     if any(substream.abandoned for substream in substreams):
         result.status |= STATUS_STALL
     result.substreams = substreams
@@ -434,7 +522,7 @@ INFLIGHT_WORDS = 21
 STALL_MARGIN   = 4
 
 
-def abandon_limit(params, width, height, words, beats):
+def abandon_limit(params, width, height, words, beats, cond=False):
     """Upper-row words delivered before the stall detector abandons the image.
 
     Only the case that the interface settles is predicted: the upper decoder
@@ -456,7 +544,7 @@ def abandon_limit(params, width, height, words, beats):
     if waiting is None or lower_before[waiting] < INFLIGHT_WORDS + STALL_MARGIN:
         return None
 
-    where = starve_position(params, width, height, words, beats, waiting)
+    where = starve_position(params, width, height, words, beats, waiting, cond)
     if where is None or where[0] != 0 or where[1] > 2:
         return None
     return waiting
@@ -474,10 +562,10 @@ class _Probe(Substream):
         return Substream.take(self, position)
 
 
-def starve_position(params, width, height, words, beats, limit):
+def starve_position(params, width, height, words, beats, limit, cond=False):
     parts = split_words(words)
     upper = _Probe(parts[0], limit)
     lower = Substream([], 0)
     lower.abandoned = True
-    walk_image(params, width, height, hyperprior_grid(width, height, beats), StreamSource([upper, lower]))
+    walk_image(params, width, height, hyperprior_grid(width, height, beats), StreamSource([upper, lower]), cond)
     return upper.where
