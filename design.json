@@ -10,12 +10,14 @@
     "rtl/carry_save_multiplier.sv",
     "rtl/substream_fifo.sv",
     "rtl/param_quant.sv",
+    "rtl/cond_stage.sv",
     "rtl/rans_decoder.sv",
     "rtl/requant.sv",
     "rtl/mac_array.sv",
     "rtl/context_window.sv",
     "rtl/line_buffer.sv",
     "rtl/slot_sequencer.sv",
+    "rtl/cond_bank.sv",
     "rtl/decode_core.sv",
     "rtl/skid_buffer.sv",
     "rtl/bs_frontend.sv",

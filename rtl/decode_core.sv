@@ -19,6 +19,8 @@ module decode_core #(
   input  logic [15:0]   cfg_mean_mult,
   input  logic [1007:0] cfg_thr,
   input  logic          cfg_cond_en,
+  input  logic [4:0]    cfg_cond_mean_shift,
+  input  logic [4:0]    cfg_cond_scale_shift,
 
   input  logic          image_start,
   input  logic          abandon,
@@ -94,6 +96,17 @@ module decode_core #(
   logic [15:0] loop_cycles [2];
   logic [1:0]  tbl_ack_dec;
   logic [255:0] tbl_rdata_dec [2];
+  logic [4:0]  cond_channel [2];
+  logic [63:0] cond_weights [2];
+
+  // --------------------------------------------------------------------------
+  // Weight bank copy
+  // --------------------------------------------------------------------------
+
+  logic         copy_read;
+  logic [5:0]   copy_word;
+  logic         copy_hold;
+  logic [511:0] weight_data;
 
   // --------------------------------------------------------------------------
   // Row engines
@@ -146,7 +159,7 @@ module decode_core #(
       .cfg_width     (cfg_width),
       .cfg_height    (cfg_height),
       .image_start   (image_start),
-      .phase_match   (phase == 1'(row)),
+      .phase_match   ((phase == 1'(row)) & ~copy_hold),
       .issue         (issue[row]),
       .slot          (slot[row]),
       .p_valid       (p_valid[row]),
@@ -286,7 +299,8 @@ module decode_core #(
 
   mac_array #(
     .CLUSTERS (CLUSTERS),
-    .VECTORS  (VECTORS)
+    .VECTORS  (VECTORS),
+    .COND     (COND)
   ) u_array (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -306,6 +320,9 @@ module decode_core #(
     .tbl_wdata        (tbl_wdata),
     .tbl_ack_weight   (tbl_ack_weight),
     .tbl_rdata_weight (tbl_rdata_weight),
+    .copy_read        (copy_read),
+    .copy_word        (copy_word),
+    .weight_data      (weight_data),
     .last_valid       (last_valid),
     .last_layer       (last_layer),
     .last_row         (last_row),
@@ -447,95 +464,105 @@ module decode_core #(
   );
 
   rans_decoder #(
-    .ROW (0)
+    .ROW  (0),
+    .COND (COND)
   ) u_dec0 (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .cfg_width         (cfg_width),
-    .cfg_height        (cfg_height),
-    .cfg_cond_en       (cfg_cond_en),
-    .image_start       (image_start),
-    .abandon           (abandon),
-    .pq_valid          (pq_valid),
-    .pq_row            (pq_row),
-    .pq_channel0       (pq_channel[0]),
-    .pq_channel1       (pq_channel[1]),
-    .pq_channel2       (pq_channel[2]),
-    .pq_is_scale       (pq_is_scale),
-    .pq_value0         (pq_value[0]),
-    .pq_value1         (pq_value[1]),
-    .pq_value2         (pq_value[2]),
-    .take              (take[0]),
-    .drop_word         (drop_word[0]),
-    .unit_valid        (unit_valid[0]),
-    .unit              (unit[0]),
-    .unit_last_of_word (unit_last_of_word[0]),
-    .unit_word_last    (unit_word_last[0]),
-    .starved           (starved[0]),
-    .tbl_req           (tbl_req),
-    .tbl_we            (tbl_we),
-    .tbl_sel           (tbl_sel),
-    .tbl_word          (tbl_word),
-    .tbl_half          (tbl_half),
-    .tbl_wdata         (tbl_wdata),
-    .tbl_ack_dec       (tbl_ack_dec[0]),
-    .tbl_rdata_dec     (tbl_rdata_dec[0]),
-    .sym_valid         (sym_valid[0]),
-    .sym_channel       (sym_channel[0]),
-    .sym_latent        (sym_latent[0]),
-    .pos_first_sym     (pos_first_sym[0]),
-    .pos_done          (pos_done[0]),
-    .err_sync          (err_sync_dec[0]),
-    .loop_cycles_max   (loop_cycles[0]),
-    .loop_clear        (loop_clear),
-    .row_states_ready  (states_ready[0])
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .cfg_width            (cfg_width),
+    .cfg_height           (cfg_height),
+    .cfg_cond_en          (cfg_cond_en),
+    .cfg_cond_mean_shift  (cfg_cond_mean_shift),
+    .cfg_cond_scale_shift (cfg_cond_scale_shift),
+    .cond_weights         (cond_weights[0]),
+    .cond_channel         (cond_channel[0]),
+    .image_start          (image_start),
+    .abandon              (abandon),
+    .pq_valid             (pq_valid),
+    .pq_row               (pq_row),
+    .pq_channel0          (pq_channel[0]),
+    .pq_channel1          (pq_channel[1]),
+    .pq_channel2          (pq_channel[2]),
+    .pq_is_scale          (pq_is_scale),
+    .pq_value0            (pq_value[0]),
+    .pq_value1            (pq_value[1]),
+    .pq_value2            (pq_value[2]),
+    .take                 (take[0]),
+    .drop_word            (drop_word[0]),
+    .unit_valid           (unit_valid[0]),
+    .unit                 (unit[0]),
+    .unit_last_of_word    (unit_last_of_word[0]),
+    .unit_word_last       (unit_word_last[0]),
+    .starved              (starved[0]),
+    .tbl_req              (tbl_req),
+    .tbl_we               (tbl_we),
+    .tbl_sel              (tbl_sel),
+    .tbl_word             (tbl_word),
+    .tbl_half             (tbl_half),
+    .tbl_wdata            (tbl_wdata),
+    .tbl_ack_dec          (tbl_ack_dec[0]),
+    .tbl_rdata_dec        (tbl_rdata_dec[0]),
+    .sym_valid            (sym_valid[0]),
+    .sym_channel          (sym_channel[0]),
+    .sym_latent           (sym_latent[0]),
+    .pos_first_sym        (pos_first_sym[0]),
+    .pos_done             (pos_done[0]),
+    .err_sync             (err_sync_dec[0]),
+    .loop_cycles_max      (loop_cycles[0]),
+    .loop_clear           (loop_clear),
+    .row_states_ready     (states_ready[0])
   );
 
   rans_decoder #(
-    .ROW (1)
+    .ROW  (1),
+    .COND (COND)
   ) u_dec1 (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .cfg_width         (cfg_width),
-    .cfg_height        (cfg_height),
-    .cfg_cond_en       (cfg_cond_en),
-    .image_start       (image_start),
-    .abandon           (abandon),
-    .pq_valid          (pq_valid),
-    .pq_row            (pq_row),
-    .pq_channel0       (pq_channel[0]),
-    .pq_channel1       (pq_channel[1]),
-    .pq_channel2       (pq_channel[2]),
-    .pq_is_scale       (pq_is_scale),
-    .pq_value0         (pq_value[0]),
-    .pq_value1         (pq_value[1]),
-    .pq_value2         (pq_value[2]),
-    .take              (take[1]),
-    .drop_word         (drop_word[1]),
-    .unit_valid        (unit_valid[1]),
-    .unit              (unit[1]),
-    .unit_last_of_word (unit_last_of_word[1]),
-    .unit_word_last    (unit_word_last[1]),
-    .starved           (starved[1]),
-    .tbl_req           (tbl_req),
-    .tbl_we            (tbl_we),
-    .tbl_sel           (tbl_sel),
-    .tbl_word          (tbl_word),
-    .tbl_half          (tbl_half),
-    .tbl_wdata         (tbl_wdata),
-    .tbl_ack_dec       (tbl_ack_dec[1]),
-    .tbl_rdata_dec     (tbl_rdata_dec[1]),
-    .sym_valid         (sym_valid[1]),
-    .sym_channel       (sym_channel[1]),
-    .sym_latent        (sym_latent[1]),
-    .pos_first_sym     (pos_first_sym[1]),
-    .pos_done          (pos_done[1]),
-    .err_sync          (err_sync_dec[1]),
-    .loop_cycles_max   (loop_cycles[1]),
-    .loop_clear        (loop_clear),
-    .row_states_ready  (states_ready[1])
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .cfg_width            (cfg_width),
+    .cfg_height           (cfg_height),
+    .cfg_cond_en          (cfg_cond_en),
+    .cfg_cond_mean_shift  (cfg_cond_mean_shift),
+    .cfg_cond_scale_shift (cfg_cond_scale_shift),
+    .cond_weights         (cond_weights[1]),
+    .cond_channel         (cond_channel[1]),
+    .image_start          (image_start),
+    .abandon              (abandon),
+    .pq_valid             (pq_valid),
+    .pq_row               (pq_row),
+    .pq_channel0          (pq_channel[0]),
+    .pq_channel1          (pq_channel[1]),
+    .pq_channel2          (pq_channel[2]),
+    .pq_is_scale          (pq_is_scale),
+    .pq_value0            (pq_value[0]),
+    .pq_value1            (pq_value[1]),
+    .pq_value2            (pq_value[2]),
+    .take                 (take[1]),
+    .drop_word            (drop_word[1]),
+    .unit_valid           (unit_valid[1]),
+    .unit                 (unit[1]),
+    .unit_last_of_word    (unit_last_of_word[1]),
+    .unit_word_last       (unit_word_last[1]),
+    .starved              (starved[1]),
+    .tbl_req              (tbl_req),
+    .tbl_we               (tbl_we),
+    .tbl_sel              (tbl_sel),
+    .tbl_word             (tbl_word),
+    .tbl_half             (tbl_half),
+    .tbl_wdata            (tbl_wdata),
+    .tbl_ack_dec          (tbl_ack_dec[1]),
+    .tbl_rdata_dec        (tbl_rdata_dec[1]),
+    .sym_valid            (sym_valid[1]),
+    .sym_channel          (sym_channel[1]),
+    .sym_latent           (sym_latent[1]),
+    .pos_first_sym        (pos_first_sym[1]),
+    .pos_done             (pos_done[1]),
+    .err_sync             (err_sync_dec[1]),
+    .loop_cycles_max      (loop_cycles[1]),
+    .loop_clear           (loop_clear),
+    .row_states_ready     (states_ready[1])
   );
 
   assign err_sync = err_sync_dec;
@@ -544,6 +571,40 @@ module decode_core #(
   // has not started is not starved, because its words may lie behind the other
   // row's words for several positions.
   assign dec_starved = starved & position_open;
+
+  // --------------------------------------------------------------------------
+  // Conditioning weight bank
+  // --------------------------------------------------------------------------
+
+  if (COND != 0) begin : gen_cond
+    cond_bank #(
+      .FIRST_WORD (SLOTS)
+    ) u_bank (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .image_start   (image_start),
+      .copy_read     (copy_read),
+      .copy_word     (copy_word),
+      .copy_hold     (copy_hold),
+      .weight_data   (weight_data),
+      .channel_upper (cond_channel[0]),
+      .channel_lower (cond_channel[1]),
+      .weights_upper (cond_weights[0]),
+      .weights_lower (cond_weights[1])
+    );
+  end else begin : gen_no_cond
+    logic [511:0] unused_weight_data;
+    logic [9:0]   unused_cond_channel;
+
+    assign copy_read           = 1'b0;
+    assign copy_word           = '0;
+    assign copy_hold           = 1'b0;
+    assign cond_weights[0]     = '0;
+    assign cond_weights[1]     = '0;
+    assign unused_weight_data  = weight_data;
+    assign unused_cond_channel = {cond_channel[1], cond_channel[0]};
+  end
 
   // --------------------------------------------------------------------------
   // Table access
@@ -560,11 +621,9 @@ module decode_core #(
 
   logic [1:0] unused_first_sym;
   logic [1:0] unused_states_ready;
-  logic       unused_cond;
 
   assign unused_first_sym    = pos_first_sym;
   assign unused_states_ready = states_ready;
-  assign unused_cond         = COND != 0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

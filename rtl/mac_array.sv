@@ -5,7 +5,8 @@
 module mac_array #(
   parameter int CLUSTERS     = 6,
   parameter int VECTORS      = 54,
-  parameter int ACCUMULATORS = 5
+  parameter int ACCUMULATORS = 5,
+  parameter int COND         = 0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -27,6 +28,13 @@ module mac_array #(
   input  logic [255:0]               tbl_wdata,
   output logic                       tbl_ack_weight,
   output logic [255:0]               tbl_rdata_weight,
+
+  // Only the weight bank of the final drop reads the macros outside a slot.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                       copy_read,
+  input  logic [5:0]                 copy_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [511:0]               weight_data,
 
   output logic [CLUSTERS-1:0]        last_valid,
   output logic [CLUSTERS-1:0]        last_layer,
@@ -72,7 +80,18 @@ module mac_array #(
   logic         staged_p_valid;
   logic         staged_n_valid;
 
+  logic         slot_read;
+  logic [5:0]   slot_address;
+
   assign table_hit = tbl_req & (tbl_sel == 2'd0);
+
+  if (COND != 0) begin : gen_copy
+    assign slot_read    = issue | copy_read;
+    assign slot_address = copy_read ? copy_word : issue_slot;
+  end else begin : gen_no_copy
+    assign slot_read    = issue;
+    assign slot_address = issue_slot;
+  end
 
   // The macro takes the address one edge after the issue and returns the word
   // in the next cycle, so the slot waits one stage beside it.
@@ -84,7 +103,7 @@ module mac_array #(
       issued_valid      <= 1'b0;
       staged_valid      <= 1'b0;
     end else begin
-      weight_enable     <= issue | table_hit;
+      weight_enable     <= slot_read | table_hit;
       weight_write_low  <= table_hit & tbl_we & ~tbl_half;
       weight_write_high <= table_hit & tbl_we & tbl_half;
       issued_valid      <= issue;
@@ -95,8 +114,8 @@ module mac_array #(
   always_ff @(posedge clk) begin
     if (table_hit) begin
       weight_address <= tbl_word;
-    end else if (issue) begin
-      weight_address <= issue_slot;
+    end else if (slot_read) begin
+      weight_address <= slot_address;
     end
     issued_row     <= issue_row;
     issued_slot    <= issue_slot;
@@ -209,6 +228,7 @@ module mac_array #(
   logic [2:0]          operand_local  [CLUSTERS];
 
   assign weight_word = {weight_high, weight_low};
+  assign weight_data = weight_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,17 +3,22 @@
 // ============================================================================
 
 module rans_decoder #(
-  parameter int ROW = 0
+  parameter int ROW  = 0,
+  parameter int COND = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [8:0]   cfg_width,
   input  logic [10:0]  cfg_height,
-  // Only the conditioning of the final drop reads the enable.
+  // Only the conditioning of the final drop reads these.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         cfg_cond_en,
+  input  logic [4:0]   cfg_cond_mean_shift,
+  input  logic [4:0]   cfg_cond_scale_shift,
+  input  logic [63:0]  cond_weights,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic [4:0]   cond_channel,
   input  logic         image_start,
   input  logic         abandon,
   input  logic [2:0]   pq_valid,
@@ -205,6 +210,8 @@ module rans_decoder #(
   logic [5:0] issue_row;
   logic [7:0] last_position;
   logic       issue_row_last;
+  logic       issue_cond_ready;
+  logic [5:0] issue_address;
 
   logic       a_valid;
   logic [4:0] a_channel;
@@ -229,7 +236,7 @@ module rans_decoder #(
                     | (c_valid & (c_channel[1:0] == issue_channel[1:0]))
                     | (d_valid & (d_index == issue_channel[1:0]));
 
-  assign issue = (phase == RUN) & issue_open & issue_ready & ~state_busy & advance;
+  assign issue = (phase == RUN) & issue_open & issue_ready & issue_cond_ready & ~state_busy & advance;
 
   always_ff @(posedge clk) begin
     if (!rst_n || image_start) begin
@@ -284,7 +291,7 @@ module rans_decoder #(
     if (table_hit) begin
       cdf_address <= tbl_word;
     end else if (issue) begin
-      cdf_address <= issue_row;
+      cdf_address <= issue_address;
     end
   end
 
@@ -419,6 +426,7 @@ module rans_decoder #(
   logic [16:0] slot_excess;
   logic [9:0]  latent_sum;
   logic [7:0]  latent;
+  logic [7:0]  latent_out;
 
   assign {symbol, upper_bound, lower_bound} = select_bounds(c_onehot, c_entries);
 
@@ -434,6 +442,72 @@ module rans_decoder #(
     end else begin
       latent = latent_sum[7:0];
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Conditioning
+  // ---------------------------------------------------------------------------
+
+  if (COND != 0) begin : gen_cond
+    logic [6:0]  issue_scale;
+    logic [7:0]  row_sum;
+    logic [9:0]  fetch_mean;
+    logic [10:0] b_offset_total;
+    logic [10:0] c_offset_total;
+    logic [10:0] latent_total;
+    logic [7:0]  unused_latent;
+
+    cond_stage u_cond (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .image_start     (image_start),
+      .cfg_enable      (cfg_cond_en),
+      .cfg_mean_shift  (cfg_cond_mean_shift),
+      .cfg_scale_shift (cfg_cond_scale_shift),
+      .commit          (c_commit),
+      .channel         (c_channel),
+      .symbol          (symbol),
+      .weights         (cond_weights),
+      .issue_channel   (issue_channel),
+      .issue_ready     (issue_cond_ready),
+      .issue_scale     (issue_scale),
+      .fetch_channel   (a_channel),
+      .fetch_mean      (fetch_mean)
+    );
+
+    assign cond_channel  = c_channel;
+    assign unused_latent = latent;
+
+    // Row plus scale correction, clamped to 0 to 63
+    assign row_sum       = {2'b00, issue_row} + {issue_scale[6], issue_scale};
+    assign issue_address = row_sum[7] ? 6'd0 : row_sum[6] ? 6'd63 : row_sum[5:0];
+
+    // The mean correction joins the offset in stage A, so stage C keeps a
+    // single add in front of the latent clamp.
+    always_ff @(posedge clk) begin
+      b_offset_total <= {{3{offset_store[a_channel][7]}}, offset_store[a_channel]} + {fetch_mean[9], fetch_mean};
+    end
+
+    always_ff @(posedge stage_clk) begin
+      c_offset_total <= b_offset_total;
+    end
+
+    assign latent_total = {6'd0, symbol} - 11'd16 + c_offset_total;
+
+    always_comb begin
+      if ($signed(latent_total) > 11'sd127) begin
+        latent_out = 8'h7f;
+      end else if ($signed(latent_total) < -11'sd128) begin
+        latent_out = 8'h80;
+      end else begin
+        latent_out = latent_total[7:0];
+      end
+    end
+  end else begin : gen_no_cond
+    assign issue_cond_ready = 1'b1;
+    assign issue_address    = issue_row;
+    assign latent_out       = latent;
+    assign cond_channel     = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -697,7 +771,7 @@ module rans_decoder #(
   always_ff @(posedge clk) begin
     if (c_commit) begin
       sym_channel  <= c_channel;
-      sym_latent   <= latent;
+      sym_latent   <= latent_out;
       sym_row_last <= c_row_last;
     end
   end

@@ -43,7 +43,9 @@ module reg_port #(
   output logic [4:0]    cfg_scale_shift,
   output logic [15:0]   cfg_mean_mult,
   output logic [1007:0] cfg_thr,
-  output logic          cfg_cond_en
+  output logic          cfg_cond_en,
+  output logic [4:0]    cfg_cond_mean_shift,
+  output logic [4:0]    cfg_cond_scale_shift
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4243_4D44;
@@ -352,16 +354,29 @@ module reg_port #(
       cfg_mean_mult <= cmd_wdata[15:0];
   end
 
+  logic [31:0] cond_value;
+
   if (COND != 0) begin : gen_cond
     always_ff @(posedge clk) begin
-      if (!rst_n)
-        cfg_cond_en <= 1'b0;
-      else if (write & is_cond)
-        cfg_cond_en <= cmd_wdata[0];
+      if (!rst_n) begin
+        cfg_cond_en          <= 1'b0;
+        cfg_cond_mean_shift  <= 5'd0;
+        cfg_cond_scale_shift <= 5'd0;
+      end
+      else if (write & is_cond) begin
+        cfg_cond_en          <= cmd_wdata[0];
+        cfg_cond_mean_shift  <= cmd_wdata[12:8];
+        cfg_cond_scale_shift <= cmd_wdata[20:16];
+      end
     end
+
+    assign cond_value = {11'd0, cfg_cond_scale_shift, 3'd0, cfg_cond_mean_shift, 7'd0, cfg_cond_en};
   end
   else begin : gen_no_cond
-    assign cfg_cond_en = 1'b0;
+    assign cfg_cond_en          = 1'b0;
+    assign cfg_cond_mean_shift  = 5'd0;
+    assign cfg_cond_scale_shift = 5'd0;
+    assign cond_value           = 32'd0;
   end
 
   // Thresholds, one clock gate per word
@@ -428,7 +443,7 @@ module reg_port #(
     if (is_mean_mult)
       read_value = {16'd0, cfg_mean_mult};
     if (is_cond)
-      read_value = {31'd0, cfg_cond_en};
+      read_value = cond_value;
     if (is_loop_max)
       read_value = {16'd0, loop_max};
     if (is_positions)
