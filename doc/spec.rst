@@ -1107,6 +1107,50 @@ Run             Contents
 ``hpslow``      Hyperprior at one beat per 48 cycles
 =============== ===================================================================
 
+The final drop has its own sign-off configuration
+(``signoff/braniewo_cmd_cond.toml``). A testbench may not override the
+parameters of the top, so its design file passes the define
+``BRANIEWO_CMD_COND=1`` to the RTL and the testbench, and the top must take the
+default of ``COND`` from it. The cases of the drop are written by
+``model/make_cond_cases.py``. A run may take several cases in turn, each from
+both resets, and the eleven runs above are taken two to a run on the drop, with
+``resets`` alone, because a bench has at most twelve runs. They run there with
+conditioning off and words 48 to 51 unwritten. The runs of the drop are listed
+below.
+
+============================== ======================================================
+Run                            Contents
+============================== ======================================================
+``condworkload``               ``workload`` with conditioning on, prints the same
+                               figures
+``condlimits``                 Rounding ties at a shift of 4, rows 0 and 63 moved
+                               by one and two, offsets of 127 and -128 with mean
+                               corrections of -20, +20 and beyond the latent range,
+                               weights of -128 and 127 in every byte at shifts of 0
+                               and at 31 and 13
+``condweights``                A different weight in every byte of words 48 to 51,
+                               read back, and an image that a swapped byte order
+                               would decode differently
+``condcopy``                   New weights between images, a half of word 48
+                               written during an image, the commit of word 51
+                               offered with the first word (either outcome), a
+                               core reset in mid-image and an image on the kept
+                               weights
+``condctrl``                   COND_CTRL on, off with both shifts set and on again,
+                               written during an image, read after a core reset in
+                               mid-image and left at its reset value for the next
+                               image
+``condstall``                  Every symbol but a few renormalizes, the bitstream
+                               arrives one word at a time, and the other ports
+                               pause at random
+``workload,hpslow``,           The runs of the base revision, in pairs
+``shapes,narrow``,
+``worst,odd``,
+``requant,regaccess``,
+``truncated,damaged``,
+``resets``
+============================== ======================================================
+
 ``cycles_per_position`` is taken at the output port, as the cycles from the
 first beat of a position early in the image to the last beat of a position
 late in the image, divided by the positions in between. ``loop_cycles`` is

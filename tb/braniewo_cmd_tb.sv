@@ -18,6 +18,14 @@ module braniewo_cmd_tb;
   localparam int STATUS_DEPTH = 64;
   localparam int IMAGE_MAX    = 64;
 
+  // Revision under test. The bench may not override COND, so the final drop's
+  // sign-off configuration passes BRANIEWO_CMD_COND to the RTL and the bench.
+`ifdef BRANIEWO_CMD_COND
+  localparam bit COND_BUILD = `BRANIEWO_CMD_COND != 0;
+`else
+  localparam bit COND_BUILD = 1'b0;
+`endif
+
   // Register map
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_STATUS    = 12'h001;
@@ -41,6 +49,7 @@ module braniewo_cmd_tb;
   localparam logic [31:0] IMAGE_MASK   = 32'h07FF_01FF;
   localparam logic [31:0] SHIFTS_MASK  = 32'h1F1F_1F1F;
   localparam logic [31:0] HALF_MASK    = 32'h0000_FFFF;
+  localparam logic [31:0] COND_MASK    = 32'h001F_1F01;
 
   // Minimum reset lengths, and the edges the slice may take to act on a reset
   localparam real CORE_RESET_NS    = 20.0;
@@ -49,10 +58,11 @@ module braniewo_cmd_tb;
   localparam int  REG_RESET_EDGES  = 6;
 
   // Traffic profiles
-  localparam int FREE  = 0;
-  localparam int LIGHT = 1;
-  localparam int WORST = 2;
-  localparam int SLOW  = 3;
+  localparam int FREE    = 0;
+  localparam int LIGHT   = 1;
+  localparam int WORST   = 2;
+  localparam int SLOW    = 3;
+  localparam int TRICKLE = 4;
 
   localparam int HP_SLOW_CYCLES = 48;
 
@@ -231,6 +241,7 @@ module braniewo_cmd_tb;
   logic [131:0] hp_lines     [HP_DEPTH];
   logic [67:0]  lat_lines    [LAT_DEPTH];
   logic [67:0]  mask_lines   [LAT_DEPTH];
+  logic [67:0]  alt_lines    [LAT_DEPTH];
   logic [31:0]  status_lines [STATUS_DEPTH];
 
   int image_count;
@@ -260,7 +271,8 @@ module braniewo_cmd_tb;
     int count;
 
     // Unread lines keep an all-ones pattern, which every file treats as its end.
-    // A beat whose lat_mask.hex line is 0 is not compared.
+    // A beat whose lat_mask.hex line is 0 is not compared, and lat_alt.hex holds
+    // the beats of the other outcome of an order-free write.
     for (line = 0; line < REG_DEPTH; line++)
       reg_lines[line] = '1;
     for (line = 0; line < BS_DEPTH; line++)
@@ -270,6 +282,7 @@ module braniewo_cmd_tb;
     for (line = 0; line < LAT_DEPTH; line++) begin
       lat_lines[line] = '1;
       mask_lines[line] = '1;
+      alt_lines[line] = '1;
     end
     for (line = 0; line < STATUS_DEPTH; line++)
       status_lines[line] = '1;
@@ -294,6 +307,11 @@ module braniewo_cmd_tb;
     if (handle != 0) begin
       $fclose(handle);
       $readmemh(case_file("lat_mask.hex"), mask_lines);
+    end
+    handle = $fopen(case_file("lat_alt.hex"), "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh(case_file("lat_alt.hex"), alt_lines);
     end
 
     // Register sections: an op 3 line waits for the images so far, op 0 ends
@@ -411,6 +429,8 @@ module braniewo_cmd_tb;
           return 1'b1;
         end
       end
+      TRICKLE:
+        pause = $urandom_range(0, 40);
       default: ;
     endcase
     return 1'b0;
@@ -431,6 +451,7 @@ module braniewo_cmd_tb;
   bit bs_junk        = 0;
   bit bs_offer_junk  = 0;
   int bs_first_taken = 0;
+  int case_first     = 0;
 
   // A word may be withdrawn only while the core reset is asserted
   always @(posedge core_clk) begin : bs_source
@@ -685,6 +706,13 @@ module braniewo_cmd_tb;
   bit          table_valid    [3072];
   logic [31:0] gather         [8];
 
+  // Events that a register section sets up for its image
+  logic [43:0] busy_writes [$];
+  bit          reset_next   = 0;
+  bit          race_next    = 0;
+  logic [11:0] race_address = '0;
+  logic [31:0] race_data    = '0;
+
   // Four-phase transfer. The host samples at the edge and drives a little
   // after it, so that no simulator orders its writes before the slice's flops.
   // A register reset cuts the transfer, and the host drops its request as a
@@ -787,6 +815,8 @@ module braniewo_cmd_tb;
   endfunction
 
   function automatic logic [31:0] config_value(logic [11:0] address);
+    if (address == ADDR_COND_CTRL)
+      return COND_BUILD && config_written[address[9:0]] ? config_shadow[address[9:0]] & COND_MASK : 32'd0;
     if (config_written[address[9:0]])
       return config_shadow[address[9:0]];
     if (address == ADDR_IMAGE)
@@ -816,6 +846,15 @@ module braniewo_cmd_tb;
           reg_read(address, value);
           if (value != data)
             fail($sformatf("regs.hex line %0d: read of 0x%03h returned %08h, expected %08h", line + 1, address, value, data));
+        end
+        4'h4:
+          busy_writes.push_back({address, data});
+        4'h5:
+          reset_next = 1'b1;
+        4'h6: begin
+          race_next = 1'b1;
+          race_address = address;
+          race_data = data;
         end
         default:
           fail($sformatf("regs.hex line %0d: unknown operation %0h", line + 1, op));
@@ -943,7 +982,7 @@ module braniewo_cmd_tb;
         lat_hold_at = lat_head[1] - 1;
       release_images(last);
       if (access_regions && first == 0) begin
-        while (bs_first_taken == 0)
+        while (bs_first_taken == case_first)
           @(posedge core_clk);
         access_every_region();
         lat_hold_at = -1;
@@ -1014,7 +1053,7 @@ module braniewo_cmd_tb;
     int quiet;
 
     lat_hold_at = 0;
-    while (bs_first_taken == 0)
+    while (bs_first_taken == case_first)
       @(posedge core_clk);
     quiet = 0;
     while (quiet < QUIET_CYCLES) begin
@@ -1080,6 +1119,7 @@ module braniewo_cmd_tb;
   // Registers and tables hold what the host wrote while idle
   task automatic check_untouched();
     logic [31:0] mask;
+    logic [31:0] data;
     int          index;
 
     foreach (tried[entry]) begin
@@ -1090,8 +1130,7 @@ module braniewo_cmd_tb;
           ADDR_COND_CTRL: mask = '1;
           default:        mask = HALF_MASK;
         endcase
-        reg_check(tried[entry], tried[entry] == ADDR_COND_CTRL ? 32'd0 : config_value(tried[entry]), mask,
-                  "register after busy writes");
+        reg_check(tried[entry], config_value(tried[entry]), mask, "register after busy writes");
       end
       else begin
         index = int'(tried[entry]) - int'(ADDR_WEIGHT);
@@ -1107,6 +1146,12 @@ module braniewo_cmd_tb;
     end
     for (int dword = 0; dword < 8; dword++)
       reg_check(12'h7F0 | 12'(dword), gather[dword], '1, "idle write of weight word 63");
+
+    // COND_CTRL holds its fields on the final drop and reads 0 on the base
+    data = 32'($urandom);
+    reg_write(ADDR_COND_CTRL, data);
+    note_write(ADDR_COND_CTRL, data);
+    reg_check(ADDR_COND_CTRL, config_value(ADDR_COND_CTRL), '1, "idle write of COND_CTRL");
   endtask
 
   // ==========================================================================
@@ -1153,6 +1198,141 @@ module braniewo_cmd_tb;
     restart_image(clean, 1'b0);
     wait_beats(lat_head[clean + 1]);
     check_status(status_count == image_count ? status_lines[clean] : 32'd0, "clean image");
+  endtask
+
+  // ==========================================================================
+  // Register events during an image
+  // ==========================================================================
+
+  // Streams wait at the first words of an image, with the remains of the one
+  // before dropped
+  task automatic skip_to_image(int image);
+    bs_limit = bs_head[image];
+    bs_wrap = -1;
+    bs_jump_to = bs_head[image];
+    bs_jump_count = bs_jump_count + 1;
+    bs_junk = 1'b0;
+    hp_limit = hp_head[image];
+    hp_wrap = -1;
+    hp_jump_to = hp_head[image];
+    hp_jump_count = hp_jump_count + 1;
+    hp_junk = 1'b0;
+    lat_limit = lat_head[image];
+    lat_wrap = -1;
+    lat_jump_to = lat_head[image];
+    lat_jump_count = lat_jump_count + 1;
+    lat_allowed = 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  // The first word is offered up to 40 ns after the write starts, which spans
+  // the time the request takes to reach the core, so either may be taken
+  // first. The outcome shows in err_access, and the first beat is held until
+  // the expected beats have been chosen.
+  task automatic release_with_race(int image, output bit refused);
+    logic [31:0] value;
+
+    lat_hold_at = lat_head[image];
+    fork
+      reg_write(race_address, race_data);
+      begin
+        #(0.001 * $urandom_range(0, 40000));
+        release_images(image + 1);
+      end
+    join
+
+    reg_read(ADDR_STATUS, value);
+    refused = (value & ERR_ACCESS) != 0;
+    $display("write of 0x%03h with the first word of image %0d: %s", race_address, image,
+             refused ? "refused" : "taken");
+    if (refused) begin
+      for (int beat = lat_head[image]; beat < lat_head[image + 1]; beat++) begin
+        if (alt_lines[beat] == '1)
+          fail("lat_alt.hex does not hold the beats of a refused write");
+        lat_lines[beat] = alt_lines[beat];
+      end
+    end
+    else
+      note_write(race_address, race_data);
+    lat_hold_at = -1;
+  endtask
+
+  // Writes while busy are refused. The last beat is held so that they all
+  // land within the image.
+  task automatic write_while_busy(int image, int started);
+    logic [43:0] entry;
+
+    lat_hold_at = lat_head[image + 1] - 1;
+    while (bs_first_taken == started)
+      @(posedge core_clk);
+    while (busy_writes.size() > 0) begin
+      entry = busy_writes.pop_front();
+      reg_write(entry[43:32], entry[31:0]);
+      reg_check(entry[43:32], 32'd0, '1, "read while busy");
+    end
+    reg_check(ADDR_STATUS, BUSY | ERR_ACCESS, BUSY | ERR_ACCESS, "after writes while busy");
+    lat_hold_at = -1;
+  endtask
+
+  // Core reset of minimum length half way into the image. The next section
+  // configures the slice again.
+  task automatic reset_in_image(int image);
+    release_images(image + 1);
+    wait_beats(lat_head[image] + (lat_head[image + 1] - lat_head[image]) / 2);
+    core_cycles($urandom_range(0, 3));
+    #(0.05 + 0.001 * $urandom_range(0, 1000));
+    pulse_core_reset(CORE_RESET_NS);
+    reg_check(ADDR_STATUS, 32'd0, '1, "STATUS after the core reset");
+    reg_check(ADDR_LOOP_MAX, 32'd0, '1, "LOOP_MAX after the core reset");
+    skip_to_image(image + 1);
+  endtask
+
+  task automatic run_events();
+    bit          refused;
+    int          started;
+    int          base;
+    logic [11:0] address;
+
+    if (status_count != image_count)
+      fail("an event case needs one status line per image");
+
+    for (int image = 0; image < image_count; image++) begin
+      busy_writes.delete();
+      reset_next = 1'b0;
+      race_next = 1'b0;
+      if (image < section_count) begin
+        budget($sformatf("register section %0d", image), section_budget(image));
+        play_registers(image, 1'b0);
+      end
+
+      budget($sformatf("image %0d", image), image_budget(image, image + 1));
+      if (reset_next) begin
+        reset_in_image(image);
+        continue;
+      end
+
+      started = bs_first_taken;
+      refused = 1'b0;
+      if (race_next)
+        release_with_race(image, refused);
+      else
+        release_images(image + 1);
+      if (busy_writes.size() > 0)
+        write_while_busy(image, started);
+      wait_beats(lat_head[image + 1]);
+      check_status(status_for(image) | (refused ? ERR_ACCESS : 32'd0), $sformatf("image %0d", image));
+
+      // The raced half holds the earlier word or the new one, as the outcome says
+      if (race_next) begin
+        base = int'(race_address & ~12'h007) - int'(ADDR_WEIGHT);
+        for (int lane = 0; lane < 8; lane++) begin
+          address = 12'(int'(ADDR_WEIGHT) + base + lane);
+          if (table_valid[base + lane])
+            reg_check(address, table_shadow[base + lane], '1, "half after the raced commit");
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1304,24 +1484,16 @@ module braniewo_cmd_tb;
   endtask
 
   // ==========================================================================
-  // Sequence
+  // Cases
   // ==========================================================================
 
-  initial begin : main
-    logic [31:0] value;
-    real         figure;
-
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    seed = name_hash(test_name);
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-
+  // Profiles of the three streaming ports
+  task automatic choose_profiles();
     bs_profile = LIGHT;
     hp_profile = LIGHT;
     lat_profile = LIGHT;
     case (test_name)
-      "workload", "damaged": begin
+      "workload", "damaged", "condworkload": begin
         bs_profile = FREE;
         hp_profile = FREE;
         lat_profile = FREE;
@@ -1336,15 +1508,44 @@ module braniewo_cmd_tb;
         hp_profile = WORST;
         lat_profile = WORST;
       end
+      "condstall": begin
+        bs_profile = TRICKLE;
+        hp_profile = WORST;
+        lat_profile = WORST;
+      end
       "resets": bs_profile = FREE;
       "shapes", "narrow", "requant", "regaccess", "truncated", "odd": ;
+      "condlimits", "condweights", "condcopy", "condctrl": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name.substr(0, 3) == "cond" && !COND_BUILD)
+      fail($sformatf("test %s needs the COND = 1 build (define BRANIEWO_CMD_COND=1)", test_name));
+  endtask
 
+  // Both resets again between the cases of one run, with the streams rewound
+  task automatic next_case_reset();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_cycles(2);
+    skip_to_image(0);
+    lat_hold_at = -1;
+    figure_begin_beat = -1;
+    figure_end_beat = -1;
+    figure_begin_cycle = -1;
+    figure_end_cycle = -1;
+    tried.delete();
     load_case();
-    power_on_reset();
-    budget("identity read", 20000);
-    reg_check(ADDR_ID, ID_VALUE, '1, "ID after reset");
+    core_cycles(20);
+    #(180.123);
+    core_rst_n = 1'b1;
+    #(7.77);
+    reg_rst_n = 1'b1;
+    core_cycles(10);
+  endtask
+
+  task automatic run_test();
+    logic [31:0] value;
+    real         figure;
 
     case (test_name)
       "truncated": run_truncated();
@@ -1353,7 +1554,7 @@ module braniewo_cmd_tb;
         run_images(1'b1);
         check_untouched();
       end
-      "workload", "hpslow": begin
+      "workload", "hpslow", "condworkload": begin
         plan_figure();
         run_images(1'b0);
         figure = cycles_per_position();
@@ -1361,7 +1562,7 @@ module braniewo_cmd_tb;
           fail("throughput window not seen at the output");
         $display("throughput: %0d cycles over %0d positions", figure_end_cycle - figure_begin_cycle,
                  (figure_end_beat - figure_begin_beat) / 4);
-        if (test_name == "workload") begin
+        if (test_name != "hpslow") begin
           reg_read(ADDR_LOOP_MAX, value);
           $display("FIGURE cycles_per_position %0.1f", figure);
           $display("FIGURE loop_cycles %0d", value);
@@ -1377,8 +1578,52 @@ module braniewo_cmd_tb;
         join_none
         run_images(1'b0);
       end
+      "condcopy", "condctrl": run_events();
       default: run_images(1'b0);
     endcase
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  // A run takes one case, or several separated by commas, each from both
+  // resets on
+  initial begin : main
+    string tests;
+    string names [$];
+    int    from;
+
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    seed = name_hash(tests);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    from = 0;
+    for (int index = 0; index <= tests.len(); index++) begin
+      if (index == tests.len() || tests[index] == ",") begin
+        names.push_back(tests.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+
+    foreach (names[index]) begin
+      test_name = names[index];
+      choose_profiles();
+      if (index == 0) begin
+        load_case();
+        power_on_reset();
+      end
+      else
+        next_case_reset();
+      case_first = bs_first_taken;
+      budget("identity read", 20000);
+      reg_check(ADDR_ID, ID_VALUE, '1, "ID after reset");
+      run_test();
+      if (names.size() > 1)
+        $display("case %s done at cycle %0d", test_name, core_cycle);
+    end
 
     if (!failed)
       $display("BENCH PASS");

@@ -11,12 +11,14 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 import make_cases
+import make_cond_cases
 import pack
 import ref
 import schedule
 
 CASE_NAMES = ["workload", "shapes", "narrow", "worst", "requant", "regaccess", "resets", "hpslow",
               "truncated", "damaged", "odd"]
+COND_CASE_NAMES = ["condworkload", "condlimits", "condweights", "condcopy", "condctrl", "condstall"]
 DIGITS = {"regs.hex": 12, "bs.hex": 17, "hp.hex": 33, "lat.hex": 17, "status.hex": 8, "lat_mask.hex": 1}
 
 
@@ -137,7 +139,11 @@ def generated():
 
 def test_every_case_folder_exists():
     present = sorted(path.name for path in make_cases.CASES.iterdir() if path.is_dir())
-    assert present == sorted(CASE_NAMES)
+    assert present == sorted(CASE_NAMES + COND_CASE_NAMES)
+
+
+def test_cond_folders_match_generator():
+    assert make_cond_cases.differing_cases() == []
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
