@@ -1177,12 +1177,13 @@ Placed setup, slow corner         WNS >= -56 ps  +16.4 ps (P4)
 Setup after global route          WNS >= 0       +0.36 ps (P6, flow's figure)
 ================================= ============== =============================
 
-Three mutants survive the check. In the ``func`` mode each changes a term that
-equals the original in every cycle after a core reset of the minimum length,
-whatever the streams, the register accesses and the later resets, so no test
-can catch it. The reasons rest on the slot program and on the waits of the row
-engines, which no input changes. The RTL is frozen, so the terms stay, and
-they are listed below.
+Three mutants survive the check of the base, and a fourth, in the weight bank,
+that of the final drop (26 of 30 and 20 of 20 there). In the ``func`` mode each
+changes a term that equals the original in every cycle after a core reset of
+the minimum length, whatever the streams, the register accesses and the later
+resets, so no test can catch it. The reasons rest on the slot program and on
+the waits of the row engines, which no input changes. The design is not
+changed to remove a mutant, so the terms stay, and they are listed below.
 
 ================== ============================ ====================================================
 Unit               Change                       Why no input reaches it
@@ -1210,8 +1211,30 @@ Unit               Change                       Why no input reaches it
                    stuck at 0 in the load of    5, so cluster 4 never ends a context sum with index
                    lower-row feature 15         15, and the mutated compare can never equal 15. The
                                                 term is false in both designs
+``cond_bank``      ``copy_read | pins_valid``   Cycle 0 is the cycle of ``image_start``. The change
+                   stuck at 0 in ``copy_hold``  drops the hold in cycles 0 and 1 and keeps it in
+                   (final drop only)            cycles 2 to 5, and neither engine can issue in
+                                                cycles 0 and 1. ``image_start`` needs busy low, and
+                                                busy falls only at a core reset, which leaves both
+                                                engines idle (``done``), or once the last beat of an
+                                                image is taken. Each engine is idle from the second
+                                                cycle after the grant of its last line buffer write,
+                                                and a position's last beat leaves only after it has
+                                                been written, read back and sent as four beats. An
+                                                idle engine issues nothing. The ``image_start`` edge
+                                                clears ``window_ready``, so in cycle 1 each engine
+                                                waits for the window of its first position. Its five
+                                                columns are read from cycle 2 on, one a cycle, and
+                                                each arrives two cycles after its read, so slot 0
+                                                issues in cycle 9 at the earliest (cycle 9 or 10 in
+                                                every image of the twelve runs of the drop).
+                                                ``copy_read`` and the macro address are unchanged,
+                                                so table accesses to words 48 to 51 meet the copy as
+                                                before
 ================== ============================ ====================================================
 
 The reference model implements the conditioning of the final drop behind its
 ``cond`` flag, which is off by default, and the encoder writes conditioned
-streams with it. The ``COND = 1`` build has not been run.
+streams with it. The ``COND = 1`` build passes its twelve bench runs and the
+coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. It has not
+been placed.

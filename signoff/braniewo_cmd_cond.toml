@@ -13,7 +13,7 @@ patience = 4
 [vars]
 revision = "cond"
 work     = "build/cond"
-variant  = "base"
+variant  = "eco"
 
 [power]
 workload = "test=condworkload"
