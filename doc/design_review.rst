@@ -453,3 +453,105 @@ and keeps words 48 to 51 in the macro.
 The timing and area of the stage were not estimated beyond the budget in D1,
 because no ``COND = 1`` netlist exists. The stall case of D7 was worked
 through the decoder RTL and not simulated.
+
+Closure of the Base
+===================
+
+The routed P7 database and the ECO of P8 were read again before the rebuild
+of run P9. Each finding below names its fix and the run or check that shows
+it. P9 is a clean rebuild from synthesis on the frozen RTL, with every fix
+that the findings justify in one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 36 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The 10 um gaps between the two west line-buffer pairs and between
+       each band's outer macros and the core edge carried no pins but were
+       open to placement. A column of logic stood 85 um deep between the
+       line buffers, and the hold, port-skew and clock-slew misses of P7 sat
+       on a clock leaf routed around them.
+     - High
+     - Macros stand flush with the west and east core edges, and the two
+       line-buffer pairs stand back to back 2.16 um apart, twice the row
+       halo, so that no row lies in a pinless gap. ``check_floorplan.py``
+       fails on any standard cell other than a tap in a pinless gap under
+       30 um.
+     - P9 (item passes); the same item fails on a global placement of the
+       P7 floorplan (P9r, 2,224 cells in 5 gaps)
+   * - C2
+     - ``PLACE_DENSITY`` 0.60 packed the standard cells, about 35% of the
+       free core, into one blob, with empty area beside the skew-buffer and
+       weight pairs. The router's first pass left 57,803 violations in P7.
+     - Medium
+     - ``PLACE_DENSITY`` 0.55 with one site of padding on each side in
+       global and detailed placement, so that the cells with padding take
+       90% of the free area and abutting cells keep room for pin access.
+       No placement region was set, because the worst paths after the tree
+       were the output registers at their pins, not a macro pair.
+     - P9: placement, global route and first router pass (runs/p9_rebuild.rst)
+   * - C3
+     - The router peaked at 45.6 GB in P7, so the base and the final drop
+       cannot route side by side, and a release rebuild of both revisions
+       needs two routes one after the other.
+     - High
+     - See the text below the table.
+     - P9 route (runs/p9_rebuild.rst)
+   * - C4
+     - P6 closed setup at +0.36 ps at global route, and sign-off read
+       -14.9 ps after the route. The flow repaired slew only to the library
+       limit with placement estimates, and 186 pins were over the sign-off
+       bar (320 ps at SS) in P7.
+     - High
+     - 20 ps of setup margin (``SETUP_SLACK_MARGIN``) at the tree and at
+       global route, and slew and capacitance repaired 20% and 10% inside
+       the library limits (``SLEW_MARGIN``, ``CAP_MARGIN``), at placement,
+       after the tree and with global-route parasitics.
+     - P9: +20.97 ps setup at global route, no slew violator (worst slack to
+       the 320 ps limit 64.5 ps)
+   * - C5
+     - The ECO of P8 unrouted the nets of 596 changed cells and their 4,102
+       neighbours (8,806 nets) and stopped three times with DRT-1231.
+     - Medium
+     - The ECO unroutes only the nets of new, resized or moved cells, and
+       the router takes them from incremental guides. It is meant for tens
+       of cells on a nearly clean route.
+     - Not yet run on P9
+   * - C6
+     - The scan ports' functional budget stood in a second SDC only to
+       avoid a rebuild from synthesis.
+     - Low
+     - The 400 ps budget is in ``flow/sdc/braniewo_cmd.sdc`` for the
+       functional and flow modes, and the second SDC is removed.
+     - P9 (rebuilt from synthesis); sign-off sdc
+   * - C7
+     - The surviving mutants were described as unreachable by legal input.
+     - Low
+     - Each survivor was traced to its inputs, illegal streams and register
+       accesses included. None can change an output in functional mode, for
+       the reasons given in the specification (Verification). They stay
+       listed, now three with the ``requant`` survivor of the frozen RTL.
+     - Mutant check, 27 of 30 and 20 of 20
+
+The router runs the workers of its first pass (C3) in batches and keeps
+each worker's routed nets until the whole batch ends. In P9 the resident
+memory rose and fell four times in the first pass, falling to 7 to 14 GB at
+the end of each batch, with peaks of 32.5, 38.3, 42.0 and 46.5 GB. Four
+batches match the 2 x 2 positions of a worker in the grid, so each batch
+holds the routed content of about a quarter of the die. It did not
+follow the placement: the spread placement of P9, with 8.6% fewer
+first-pass violations (52,809 against 57,803), peaked as high as the packed
+placement of P7 (45.65 GB by the router's own report against 45.6 GB). P6
+had shown that it does not follow the thread count either. The aim of about
+22 GB a route was not reached. What remains is to make the batches smaller
+than a quarter of the die, for which the router offers no setting: its
+single-step mode (``detailed_route -single_step_dr`` and ``drt::step_dr``)
+can run the first pass with smaller workers, which has not been tried.
+Until a route fits beside another, the two revisions route one after the
+other.

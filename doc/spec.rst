@@ -834,9 +834,12 @@ East      RO0 and RO1 around the reorder   Parameter quantizer between     C0A a
           logic                            the decoders, output registers
 ========= ================================ =============================== ===============================
 
-The orientations and channels are listed below. Pairs keep 10 um from the
-core edge and from each other within a region, and the centre region sits
-midway between the west and east regions.
+The orientations and channels are listed below. The outer macros of each
+band stand flush with the west and east core edges, and neighbouring pairs
+of a region stand back to back 2.16 um apart, twice the row halo, so that no
+row lies in a gap that carries no pins. The centre region sits midway
+between the west and east regions, and the gaps on either side of it are
+open to logic.
 
 ====================== ============== ============== ============
 Pair                   Band           Orientations   Channel

@@ -36,14 +36,22 @@ P8     c81729b   ECO on P7:     +9.4       0         +10.0     not read   3,047 
                  repair done;   (repair)             (repair)             after the  +167 repair
                  route stopped                                            second     buffers
                  (DRT-1231)                                               pass
+P9r    c81729b   3_3 gpl, P7    not read   not read  not run   not read   not routed 150,448 syn  not measured
+                 floorplan
+P9     c81729b   5_1 grt;       +20.97     0         +10.0     0          P9_DRC     162,074      52.05% (after
+                 P9_STAGE       (flow)                                               after the    the tree)
+                                                                                     tree
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
 closest commit is named. P1 to P6t used the first outline (core 374.922 x
 234.360 um). Records: ``p1_first_placement.rst``, ``p2_abc_area_script.rst``,
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
-and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``. P6 runs on the outline fixed at RTL
-freeze (core 366.498 x 227.880 um).
+and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
+``p9_rebuild.rst`` (P9 and P9r). P6 to P9 run on the outline fixed at RTL
+freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
+to show the macro-gap check failing. The final drop's RTL is recorded in
+``d1_final_drop_rtl.rst``.
 
 Bench and Sign-off Runs
 =======================
@@ -81,6 +89,12 @@ cc409a6   early on P6 3_3_place_gp.odb   PARTIAL, lock, placement, constrained a
 0feeeca   .ci/run in a clean clone       exit 0 in 29 min (model, lock, design, bench,
                                          coverage, mutants, flow to global placement,
                                          early, check)
+140d058   lock, design, bench, mutants,  PASS; mutants 27 of 30 and 20 of 20
+          coverage (base)
+140d058   lock, design, bench, mutants,  PASS; 16 of 16 bench items, mutants 26 of 30
+          coverage (final drop)          and 20 of 20
+e487d84   ``cond_equivalence.py``        PASS, the COND = 0 netlist equivalent to the
+                                         frozen one (385 s)
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs
@@ -107,6 +121,12 @@ Check                      Bad input                                        Resu
 ``vt_share.py``            limit 10% on P6 ``4_cts.odb`` (16.99%)           exit 1
 ``check_floorplan.py``     ``--chains`` on P6 ``3_4_place_resized.odb``,    exit 1: 17 items, no chain
                            before stitching                                 stitched
+``check_floorplan.py``     P9r ``3_3_place_gp.odb`` (the P7 floorplan)      exit 1: 2,224 cells in 5 pinless
+                                                                            macro gaps of 10 um
+``compare_floorplans.py``  P9 against P9r ``2_floorplan.odb``               exit 1: 116 of 386 pins and 12 of
+                                                                            14 macros differ
+``cond_equivalence.py``    the COND = 0 netlist with one AND2 changed to    exit 1: networks not equivalent
+                           an OR2                                           on 9 outputs
 ========================== ================================================ ===================================
 
 ``reset_xcheck.py`` reports ``scan_out`` without judging it. On a scanned

@@ -10,11 +10,13 @@ raster order. Configuration, weights and CDF tables load through an
 asynchronous request/acknowledge register port. The block is flat
 (`braniewo_cmd`), with 14 fakeram macros, and is not signed off yet.
 
-The RTL of the base revision is frozen at commit c81729b. The outline was
-fixed at freeze for 52% utilization: core 366.498 x 227.880 um, die
-370.818 x 232.200 um (86,104 um2), from run P6t (derivation in doc/spec.rst,
-Core Size). A later RTL change needs a reason from a report, a review or a
-failing test.
+The base revision's RTL was frozen at commit c81729b. The final drop
+(`COND = 1`, runs/d1_final_drop_rtl.rst) has since been added under `COND`.
+The `COND = 0` build of the current RTL is not the frozen netlist (153,043
+cells against 150,448), but `make equivalence` proves the two equivalent
+with flops, clock gates and macros cut. The outline was fixed at freeze for
+52% utilization: core 366.498 x 227.880 um, die 370.818 x 232.200 um
+(86,104 um2), from run P6t (derivation in doc/spec.rst, Core Size).
 
 ![Routed run P7: standard-cell density in blue, macros in grey](runs/p7_routed.png)
 
@@ -26,36 +28,39 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | -14.9 ps on 2 endpoints (signoff) | P7 |
-| Hold, fast corner | >= 0 | -42.1 ps on 77 endpoints (signoff) | P7 |
-| Throughput | <= 48 cycles per position | 48.0 | bench `workload`, commit 48ce72f |
-| Symbol-to-context loop | <= 40 cycles | 36 | bench `workload`, commit 48ce72f |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | -14.9 ps on 2 endpoints (signoff); +20.97 ps at global route with 20 ps of margin (flow) | P7; P9 |
+| Hold, fast corner | >= 0 | -42.1 ps on 77 endpoints (signoff); +10.0 ps at global route (flow) | P7; P9 |
+| Throughput | <= 48 cycles per position | 48.0 (base), 48.0 (final drop, `condworkload`) | bench, commits 48ce72f and 140d058 |
+| Symbol-to-context loop | <= 40 cycles | 36 (base), 36 (final drop) | bench, commits 48ce72f and 140d058 |
 | MAC lanes | 40 to 56 | 48 | |
-| Cells | about 50,000 placed; synthesized logic at most 150,000 | 160,907 after the tree (P6); 143,230 logic (P3) | P6, P3 `signoff --only size` |
-| Utilization | 52% at RTL freeze, final drop at most 56% | 52.00% after the tree, 52.41% after global-route repair | P6 |
-| Outline | 1.6 : 1 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2 | P6t |
-| SLVT share | at most 28% of cells | 16.99% | P6 |
+| Cells | planned 160,000 placed (size bar 240,000) | 162,074 after the tree (P9); synthesized 150,448 (frozen), 153,043 (`COND = 0` of the current RTL), 165,819 (`COND = 1`) | P9, D1 |
+| Utilization | 52% at RTL freeze, final drop at most 56% | 52.05% after the tree (base); final drop about 54.8%, estimated from its synthesized area | P9, D1 |
+| Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2 | P6t |
+| SLVT share | at most 28% of cells | 16.87% | P9 |
 | Port registers | next to their pins | worst 39.4 um (bound 40 um) | P6 |
 | Signal routing | M1 to M7 | routed on M2 to M7, 0 router violations; signoff routing and drc pass | P7 |
 | Static IR drop | at most 3% per rail | signoff ir PASS | P7 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | commit c81729b |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both modes: slack, clocks and electrical miss (signoff/pending); 24 groups pass, drc and lvs among them; the scan ports' sdc miss was cleared later (`--only sdc`, commit 343049a) | P7, runs/p7_route_memory.rst |
+| Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
+| Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both modes on P7: slack, clocks and electrical miss (signoff/pending); 24 groups pass, drc and lvs among them. P9 has not been judged | P7, runs/p7_route_memory.rst |
 
-The design is about three times the planned cell count; the cause and the area
-work so far are in doc/spec.rst (Area) and doc/design_review.rst (F1). The
-flat block of 164,317 cells routes only with the router under jemalloc, at a
-peak of 45.6 GB of the machine's 48 GB (runs/p7_route_memory.rst). The block
-is not signed off. Its misses stand in signoff/pending. The ECO stage (`make
-eco`, run P8 in runs/p8_eco.rst) mends the clock leaves routed around the
-line-buffer macros and repairs slew, setup and hold on the routed database.
-Its repair step met setup (+9.4 ps) and hold (+10.0 ps) in the flow's own
-timing before routing. Its route step stopped three times with DRT-1231 (a
-pin without an access point) and has no routed database yet, so the sign-off
-figures above are still those of P7. Until it routes, `make signoff` stops at
-that step; `signoff run signoff/braniewo_cmd.toml -D work=build/base -D
-variant=base` judges the database before the ECO. `make views` writes the
-abstract LEF and a Liberty view for each corner (run once on P7, not checked
-further).
+The block is not signed off. The last sign-off ran on P7, and its misses
+stand in signoff/pending. Their causes and fixes are listed in
+doc/design_review.rst (Closure of the Base, C1 to C7). Run P9
+(runs/p9_rebuild.rst) rebuilt the base from synthesis with those fixes:
+the pinless gaps beside the macros are closed, placement is spread with
+padding, and the tree and global-route repairs keep 20 ps of setup margin
+and repair slew 20% inside the limit. P9_STATUS
+
+The flat block routes only with the router under jemalloc, at a peak of
+46.5 GB of the machine's 48 GB in P9, as in P7. The peak follows the routed
+content of a quarter of the die (C3), so the base and the final drop route
+one after the other. The ECO stage (`make eco`) now changes only the nets of
+the cells that it adds or resizes. Its last run (P8, on P7) stopped with
+DRT-1231 after mass unrouting. Until an ECO routes, `make signoff` stops at
+that step, and `signoff run signoff/braniewo_cmd.toml -D work=build/base -D
+variant=base` judges the database before the ECO. The final drop has not
+been placed, and `make views` has run only once, on P7.
 
 ## Running
 
@@ -63,10 +68,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/braniewo_cmd.toml
---only lock,design,bench,mutants,coverage`, the flow through global placement,
-`signoff run --early` on the placed database and the project's floorplan and
-scan check (`scripts/check_floorplan.py`).
+It runs the reference model's tests, `signoff run --only
+lock,design,bench,mutants,coverage` for the base (`signoff/braniewo_cmd.toml`)
+and for the final drop (`signoff/braniewo_cmd_cond.toml`), the flow of the
+base through global placement, `signoff run --early` on the placed database
+and the project's floorplan and scan check (`scripts/check_floorplan.py`).
+`REVISION=cond` selects the final drop for the flow and sign-off targets.
 
 `make signoff` runs the flow from synthesis to GDS, the ECO on the routed
 database, the whole sign-off in both modes on the ECO's database, and the
@@ -80,14 +87,17 @@ not measure:
 | `scripts/port_registers.py` | every port register within 40 um of its pin |
 | `scripts/utilization.py` | utilization after the clock tree, at most 56% |
 | `scripts/vt_share.py` | SLVT at most 28% of the cells |
-| `scripts/check_floorplan.py` | outline, macros, keep-outs, pin sides, routing layers, scan flops and chains |
+| `scripts/check_floorplan.py` | outline, macros, keep-outs, no logic in a pinless macro gap, pin sides, routing layers, scan flops and chains |
 
 Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
 (runs/README.rst). Other targets: `make model`, `make bench`, `make place`,
-`make cts`, `make route`, `make finish`, `make eco` (clock leaf, slew and
-timing repair on the routed database, then its detailed route and GDS, in the
-ORFS variant `eco`), `make do-STAGE` (one ORFS stage again, for example
+`make cts`, `make grt` (up to global routing), `make route`, `make finish`,
+`make eco` (clock leaf, slew and timing repair on the routed database, then
+its detailed route and GDS, in the ORFS variant `eco`), `make equivalence`
+(the `COND = 0` netlist against the frozen one, `scripts/cond_equivalence.py`),
+`scripts/compare_floorplans.py A.odb B.odb` (outline, pins and macros of two
+databases), `make do-STAGE` (one ORFS stage again, for example
 `make do-5_1_grt`), `make check`, `make utilization`, `make vt-share` and
 `make picture`. Build results go to `build/`, which may be a link to a cache
 folder. `WORK_HOME` chooses another build folder.
@@ -106,9 +116,9 @@ libjemalloc2, which the detailed router runs with (runs/p7_route_memory.rst).
 | `rtl/` | SystemVerilog RTL, one module per file; `slot_program.sv` is generated by `model/schedule.py` |
 | `tb/` | top-level testbench, the macro and clock-gate simulation models, and the gate-level benches of the own checks (`tb/gate/`) |
 | `model/` | bit-exact reference model, encoder, case generator, slot program and cycle model, with their tests |
-| `tests/cases/` | bench cases written by `model/make_cases.py` |
+| `tests/cases/` | bench cases written by `model/make_cases.py` (base) and `model/make_cond_cases.py` (final drop, `cond*`) |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, port placement, clock tree, scan and ECO scripts |
 | `scripts/` | own checks of netlists and databases, and the layout picture |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of the base and the final drop, and the specification's locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, run records and pictures |
