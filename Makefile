@@ -8,7 +8,7 @@ DESIGN    = braniewo_cmd
 REVISION ?= base
 WORK_HOME ?= build/$(REVISION)
 NUM_CORES ?= 12
-SIGNOFF   = signoff/$(DESIGN).toml
+SIGNOFF   = signoff/$(DESIGN)$(if $(filter cond,$(REVISION)),_cond).toml
 PICTURE  ?= runs/placement.png
 
 RESULTS   = $(WORK_HOME)/results/asap7/$(DESIGN)/base
@@ -34,7 +34,7 @@ ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS
 
 .PHONY: all model bench signoff ci
 .PHONY: synth floorplan gpl place cts grt route finish eco views clean-flow
-.PHONY: early check utilization vt-share picture place-repair own-checks
+.PHONY: early check utilization vt-share picture place-repair own-checks equivalence
 
 all: place
 
@@ -132,6 +132,25 @@ do-%:
 	$(ORFS) do-$*
 
 # ----------------------------------------------------------------------------
+# Base unchanged by the final drop
+# ----------------------------------------------------------------------------
+
+# The frozen base is this tree with the RTL of the freeze commit. Both are
+# synthesized by the same flow, and the netlists are proved equivalent with
+# their flops, clock gates and macros cut.
+FROZEN_RTL = c81729b
+FROZEN_SRC = build/frozen/src
+
+equivalence:
+	rm -rf $(FROZEN_SRC) && mkdir -p $(FROZEN_SRC)
+	git archive HEAD | tar -x -C $(FROZEN_SRC)
+	rm -rf $(FROZEN_SRC)/rtl && git archive $(FROZEN_RTL) rtl design.json | tar -x -C $(FROZEN_SRC)
+	$(MAKE) -C $(FROZEN_SRC) synth WORK_HOME=$(abspath build/frozen/work) NUM_CORES=$(NUM_CORES)
+	$(MAKE) synth WORK_HOME=build/base0 NUM_CORES=$(NUM_CORES)
+	python3 scripts/cond_equivalence.py build/frozen/work/results/asap7/$(DESIGN)/base/1_2_yosys.v \
+	    build/base0/results/asap7/$(DESIGN)/base/1_2_yosys.v --work build/frozen/equivalence
+
+# ----------------------------------------------------------------------------
 # Checks of a placed database
 # ----------------------------------------------------------------------------
 
@@ -184,5 +203,6 @@ own-checks:
 
 ci: model
 	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/$(DESIGN)_cond.toml -D revision=cond -D work=build/cond --only lock,design,bench,mutants,coverage --out build/signoff/ci_cond
 	$(MAKE) gpl NUM_CORES=8
 	$(MAKE) early check PLACED_DB=$(GPL_DB)
