@@ -38,9 +38,9 @@ P8     c81729b   ECO on P7:     +9.4       0         +10.0     not read   3,047 
                  (DRT-1231)                                               pass
 P9r    c81729b   3_3 gpl, P7    not read   not read  not run   not read   not routed 150,448 syn  not measured
                  floorplan
-P9     c81729b   5_1 grt;       +20.97     0         +10.0     0          P9_DRC     162,074      52.05% (after
-                 P9_STAGE       (flow)                                               after the    the tree)
-                                                                                     tree
+P9     c81729b   5_2 route;     +20.97     0         +10.0     0          1 (DRT,    162,074      52.05% (after
+                 not signed     (flow,               (flow,               M2         after the    the tree)
+                 off            grt)                 grt)                 spacing)   tree
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the

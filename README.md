@@ -18,7 +18,7 @@ with flops, clock gates and macros cut. The outline was fixed at freeze for
 52% utilization: core 366.498 x 227.880 um, die 370.818 x 232.200 um
 (86,104 um2), from run P6t (derivation in doc/spec.rst, Core Size).
 
-![Routed run P7: standard-cell density in blue, macros in grey](runs/p7_routed.png)
+![Run P9 after global routing: standard-cell density in blue, macros in grey](runs/p9_placement.png)
 
 ## Targets and results
 
@@ -50,7 +50,11 @@ doc/design_review.rst (Closure of the Base, C1 to C7). Run P9
 (runs/p9_rebuild.rst) rebuilt the base from synthesis with those fixes:
 the pinless gaps beside the macros are closed, placement is spread with
 padding, and the tree and global-route repairs keep 20 ps of setup margin
-and repair slew 20% inside the limit. P9_STATUS
+and repair slew 20% inside the limit. Global routing had no overflow, setup
++20.97 ps and hold +10.0 ps in the flow's timing, and no pin over the slew
+limit. The detailed route took 3 h 1 min at 12 threads and ended with one
+violation (M2 spacing at a pin of a CDF macro). P9's final report, ECO and
+sign-off have not run.
 
 The flat block routes only with the router under jemalloc, at a peak of
 46.5 GB of the machine's 48 GB in P9, as in P7. The peak follows the routed
