@@ -481,10 +481,10 @@ that the findings justify in one run.
      - Macros stand flush with the west and east core edges, and the two
        line-buffer pairs stand back to back 2.16 um apart, twice the row
        halo, so that no row lies in a pinless gap. ``check_floorplan.py``
-       fails on any standard cell other than a tap in a pinless gap under
-       30 um.
+       fails on any standard cell other than a tap on the rows of a pinless
+       gap under 30 um.
      - P9 (item passes); the same item fails on a global placement of the
-       P7 floorplan (P9r, 2,224 cells in 5 gaps)
+       P7 floorplan (P9r, 2,214 cells in 5 gaps)
    * - C2
      - ``PLACE_DENSITY`` 0.60 packed the standard cells, about 35% of the
        free core, into one blob, with empty area beside the skew-buffer and

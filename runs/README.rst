@@ -121,7 +121,7 @@ Check                      Bad input                                        Resu
 ``vt_share.py``            limit 10% on P6 ``4_cts.odb`` (16.99%)           exit 1
 ``check_floorplan.py``     ``--chains`` on P6 ``3_4_place_resized.odb``,    exit 1: 17 items, no chain
                            before stitching                                 stitched
-``check_floorplan.py``     P9r ``3_3_place_gp.odb`` (the P7 floorplan)      exit 1: 2,224 cells in 5 pinless
+``check_floorplan.py``     P9r ``3_3_place_gp.odb`` (the P7 floorplan)      exit 1: 2,214 cells in 5 pinless
                                                                             macro gaps of 10 um
 ``compare_floorplans.py``  P9 against P9r ``2_floorplan.odb``               exit 1: 116 of 386 pins and 12 of
                                                                             14 macros differ

@@ -206,22 +206,43 @@ def macro_gaps(block):
     return gaps
 
 
+def overlaps(a, b):
+    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
 def check_gaps(check, block):
-    """No standard cell other than taps in a pinless gap beside a macro."""
-    gaps = macro_gaps(block)
+    """No standard cell other than taps on the rows of a pinless macro gap.
+
+    A cell counts where it overlaps a row inside the gap. A gap without rows
+    can hold no legal cell, so a global placement's cells that only pass over
+    it are left to legalization.
+    """
+    gaps = []
+    for band, gap in macro_gaps(block):
+        rows = []
+        for row in block.getRows():
+            box = row.getBBox()
+            row_box = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            if overlaps(row_box, gap):
+                rows.append((max(row_box[0], gap[0]), max(row_box[1], gap[1]),
+                             min(row_box[2], gap[2]), min(row_box[3], gap[3])))
+        gaps.append((band, gap, rows))
+
     inside = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getName().startswith("TAPCELL"):
             continue
         box = inst.getBBox()
-        for band, (lx, ly, ux, uy) in gaps:
-            if box.xMin() < ux and box.xMax() > lx and box.yMin() < uy and box.yMax() > ly:
-                inside.append(f"{inst.getName()} in the {band} gap at x {micron(block, lx):.2f} um")
+        cell = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        for band, gap, rows in gaps:
+            if overlaps(cell, gap) and any(overlaps(cell, row) for row in rows):
+                inside.append(f"{inst.getName()} in the {band} gap at x {micron(block, gap[0]):.2f} um")
                 break
-    widths = ", ".join(f"{micron(block, box[2] - box[0]):.2f}" for _, box in gaps)
+    widths = ", ".join(f"{micron(block, box[2] - box[0]):.2f}" for _, box, _ in gaps)
+    with_rows = sum(1 for _, _, rows in gaps if rows)
     check.item(not inside, f"no logic in the {len(gaps)} pinless macro gaps under {GAP_LIMIT:.0f} um "
-                           f"(widths {widths or 'none'} um; {len(inside)} cells"
+                           f"(widths {widths or 'none'} um, {with_rows} with rows; {len(inside)} cells"
                            + (f", e.g. {inside[0]})" if inside else ")"))
 
 

@@ -91,7 +91,7 @@ not measure:
 | `scripts/port_registers.py` | every port register within 40 um of its pin |
 | `scripts/utilization.py` | utilization after the clock tree, at most 56% |
 | `scripts/vt_share.py` | SLVT at most 28% of the cells |
-| `scripts/check_floorplan.py` | outline, macros, keep-outs, no logic in a pinless macro gap, pin sides, routing layers, scan flops and chains |
+| `scripts/check_floorplan.py` | outline, macros, keep-outs, no logic on the rows of a pinless macro gap, pin sides, routing layers, scan flops and chains |
 
 Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
