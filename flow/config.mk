@@ -129,6 +129,7 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 10
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route_pre.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
