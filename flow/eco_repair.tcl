@@ -24,6 +24,91 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # ----------------------------------------------------------------------------
+# Flavour swaps
+# ----------------------------------------------------------------------------
+
+# An SLVT twin has the footprint and pins of the cell it replaces, so the
+# swap leaves every wire as routed and needs no detailed route. Drivers are
+# swapped up to 5% inside the 320 ps slew limit. Buffering, which needs the
+# router again, starts only for a pin still over 316 ps or a path still
+# failing. On P9 the flow's slew and setup agreed with sign-off's to 0.1 ps.
+set slew_target 304
+set slew_bound 316
+set setup_target 5
+set hold_target 0
+
+proc faster_twin {master} {
+    if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} {
+        return [[ord::get_db] findMaster $name]
+    }
+    return NULL
+}
+
+proc slew_violators {limit} {
+    set_max_transition $limit [current_design]
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc swap_driver {block pin_name} {
+    # The timer prints instance names without the database's escapes.
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+        set pin [$block findBTerm $pin_name]
+    } else {
+        regsub -all {([][])} [string range $pin_name 0 [expr {$slash - 1}]] {\\\1} inst_name
+        set inst [$block findInst $inst_name]
+        set pin NULL
+        if {$inst ne "NULL"} {
+            set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        }
+    }
+    if {$pin eq "NULL"} {
+        error "eco: no pin $pin_name"
+    }
+    foreach driver [[$pin getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set twin [faster_twin [[$driver getInst] getMaster]]
+        if {$twin eq "NULL"} {
+            return 0
+        }
+        [$driver getInst] swapMaster $twin
+        return 1
+    }
+    return 0
+}
+
+set swapped 0
+foreach pin [slew_violators $slew_target] {
+    incr swapped [swap_driver $block $pin]
+}
+puts "eco: $swapped slew drivers swapped to SLVT"
+
+repair_timing -setup -setup_margin $setup_target -sequence vt_swap -skip_last_gasp
+
+set slew_left [llength [slew_violators $slew_bound]]
+set setup_left [expr {[worst_slack -max] < $setup_target}]
+set hold_left [expr {[worst_slack -min] < $hold_target}]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "eco: after swaps $slew_left slew pins over $slew_bound ps, setup [expr {$setup_left ? "open" : "met"}], hold [expr {$hold_left ? "open" : "met"}]"
+
+if {!$slew_left && !$setup_left && !$hold_left} {
+    write_db $::env(RESULTS_DIR)/5_eco_repair.odb
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
 

@@ -31,10 +31,17 @@ foreach pin $pins {
 }
 puts "eco: wires of $extra more nets destroyed"
 
-# The routing layers are those that the floorplan stored in the database.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
+# The detailed router holds a quarter of the die's workers at once, whatever
+# the change, so it runs only when the repair has destroyed wires. Flavour
+# swaps leave every wire in place. The routing layers are those that the
+# floorplan stored in the database.
+if {[design_is_routed]} {
+    puts "eco: every net keeps its wires, detailed route skipped"
+} else {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        error "eco: the design has unrouted nets"
+    }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
