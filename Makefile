@@ -118,11 +118,39 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_repair.odb flow/eco_route.tcl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-6_final.sdc do-gds
 
-# Hand-off views: abstract LEF and one Liberty view a corner, each corner in a
-# session of its own. GDS, netlist, SPEF and SDC are the flow's 6_final files.
+# Hand-off views of the revision, gathered in $(VIEWS_DIR) under fixed names.
+# Each corner and each mode is written in an OpenROAD session of its own.
 views: eco
-	$(ECO_ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(ECO_ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(VIEWS_ORFS) RUN_SCRIPT=flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(VIEWS_ORFS) RUN_SCRIPT=flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(VIEWS_ORFS) RUN_SCRIPT=flow/views_sdc.tcl CORNERS="slow fast" VIEWS_MODE=func RUN_LOG_NAME_STEM=views_func
+	$(VIEWS_ORFS) RUN_SCRIPT=flow/views_sdc.tcl CORNERS="slow fast" VIEWS_MODE=shift RUN_LOG_NAME_STEM=views_shift
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+
+VIEWS_DIR  = $(abspath $(WORK_HOME))/views
+VIEWS_ORFS = $(ECO_ORFS) run VIEWS_DIR=$(VIEWS_DIR)
+
+# The views against the final database, flat timing and the sign-off report.
+# Every check runs, so that one run gives every miss.
+VIEWS_CHECK    = $(abspath $(WORK_HOME))/views_check
+VIEWS_STA      = VIEWS_DIR=$(VIEWS_DIR) CHECK_WORK=$(VIEWS_CHECK) sta -no_splash -exit -threads $(NUM_CORES)
+SIGNOFF_REPORT = build/signoff/$(DESIGN)-$(REVISION)/report.json
+
+.PHONY: views-check
+
+views-check:
+	status=0; \
+	openroad -python -no_splash -exit scripts/check_view_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(FINAL_DB) || status=1; \
+	for corner in slow fast; do \
+	  CORNER=$$corner SIDE=flat $(VIEWS_STA) scripts/check_view_liberty.tcl || status=1; \
+	  CORNER=$$corner SIDE=model $(VIEWS_STA) scripts/check_view_liberty.tcl || status=1; \
+	done; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    CORNER=$$corner MODE=$$mode SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(VIEWS_STA) scripts/check_view_netlist.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK_HOME)
