@@ -15,171 +15,318 @@ Integration Notes
 Block
 =====
 
-``braniewo_cmd`` is a flat hard block in ASAP7 that is placed 16 times on the
-chip, one slice per image stream. It contains 14 fakeram macros and, at its
-first synthesis, 168,430 standard cells, far above the planned 50,000. The
-outline below is sized from that netlist at 52% utilization. The base
-revision and the final drop share the outline, the pins and the macro
-placement, so one floorplan slot serves both. The outline is fixed only at
-RTL freeze, which has not happened, so the figures here may still change
-(Braniewo-CMD Specification, Core Size).
+``braniewo_cmd`` is one slice of the latent decoder of a learned-image decoder
+accelerator, and the chip places it 16 times. It reads the rANS bitstream and
+the hyperprior features of one image on the west edge, decodes 32 INT8
+latents per position with an on-slice context model, and sends them in raster
+order to the synthesis network on the east edge. Configuration, weights and
+CDF tables load through an asynchronous register port on the north edge. The
+block is a flat ASAP7 hard block with 14 fakeram macros, clocked by
+``core_clk`` at 900 MHz and ``reg_clk`` at 100 MHz, in the modes ``func`` and
+``shift``. Run P9 of the base revision has 162,074 cells after the clock
+tree, 22,423 of them flops.
 
-The outline is given below.
+Both revisions below share one outline, one pin placement and one macro
+placement, because the floorplan script places macros and pins by name from
+the same tables. ``scripts/compare_floorplans.py`` compares the two placed
+databases, which has not been done yet, since the ``cond`` revision has not
+been placed.
 
-=============== ==================================================
-Item            Value
-=============== ==================================================
-Die             379.242 x 238.680 um, origin at the lower left
-Core            2.160 to 377.082 um by 2.160 to 236.520 um
-                (374.922 x 234.360 um, 868 rows)
-Planned outline 296 x 185 um core, set aside with the cell estimate
-=============== ==================================================
-
-
-Pins and Sides
-==============
-
-Pins are grouped by interface on three edges. The south edge has no pins.
-The groups are listed below.
-
-=================================== ====== ====== ====== ======================================
-Group                               Edge   Layer  Pins   Neighbour
-=================================== ====== ====== ====== ======================================
-``hp_``                             West   M4     132    Hyperprior source, abutting
-``bs_``                             West   M4     69     Bitstream parser, across the slice row
-``lat_``                            East   M4     67     Synthesis network
-``reg_clk``, ``reg_rst_n``,         North  M5     81     Register host, clock and reset
-``reg_``
-``core_clk``, ``core_rst_n``,       North  M5     35     Clock and reset distribution, scan
-``scan_``                                                controller
-Total                                             384
-=================================== ====== ====== ====== ======================================
-
-The west group runs from ``hp_`` (low y) to ``bs_``, and the east group holds
-``lat_``. Side pins are 0.192 x 0.024 um at a pitch of 0.24 um, centred on the
-band between the south macros (top at 49.0 um) and the north macros (bottom
-at 152.5 um), with buses in bit order. North pins are 0.024 x 0.192 um at a
-pitch of 0.192 um, and each north group is centred in one of the two widest
-gaps between the north macros. The exact coordinates come from the floorplan
-script (``flow/floorplan.py``) and are read from the LEF of the placed
-database. Every output comes straight from a flop, and every input reaches a
-flop through at most a load enable and a few gates (``lat_ready`` enables
-the output register).
+============ =========== ==================================================
+Revision     ``COND``    State
+============ =========== ==================================================
+``base``     0           RTL frozen at commit c81729b. Routed in run P9,
+                         not signed off
+``cond``     1           Final drop with channel-group conditioning. Passes
+                         its bench, coverage and mutants on the RTL, not
+                         placed or routed
+============ =========== ==================================================
 
 
-Clocks and Resets
-=================
+Outline
+=======
 
-The clocks and resets are listed below. The resets may be asserted and
-released at any time, alone or together, and are synchronized inside the block.
-Macro contents are kept through either reset.
+The outline is fixed and is the same for both revisions. Its figures are
+listed below (``flow/config.mk``).
 
-================ =========================== ============= ========= ==========
-Pin              Function                    ``func``      ``shift`` Min. low
-================ =========================== ============= ========= ==========
-``core_clk``     Core clock                  1.111 ns      10 ns
-``reg_clk``      Register-port clock,        10 ns         10 ns
-                 asynchronous to the core
-``core_rst_n``   Core reset, active low                              20 ns
-``reg_rst_n``    Register-port reset, active                         60 ns
-                 low
-================ =========================== ============= ========= ==========
+=================== ==========================================================
+Item                Value
+=================== ==========================================================
+Die                 370.818 x 232.200 um (86,104 um2), origin at the lower left
+Core                2.160 to 368.658 um by 2.160 to 230.040 um
+                    (366.498 x 227.880 um, 844 rows of 0.270 um)
+Macros              14, every one flush with the north or south core edge
+Utilization, base   52.35% on the routed database of P9
+Utilization, cond   about 54.8%, estimated from the synthesized area, at most
+                    56% allowed
+=================== ==========================================================
 
-Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks. The
-resets are held inactive in shift mode. After a core reset the slice drops
-bitstream words up to ``bs_first`` and hyperprior beats up to ``hp_first``,
-and the synthesis network restarts its image at ``lat_first``, so the
-neighbours need not be reset with the slice. Clock insertion delay and skew
-will be kept in ``runs/`` from the first clock tree.
+Signals route on M2 to M7 inside the block, and M8 and M9 carry its supply
+straps (`Power`_). The abstract LEF obstructs M1 to M9 over the whole
+outline, so no chip signal can cross the block.
+
+
+Pins
+====
+
+Pins are grouped by interface on three edges, and the south edge has none.
+Each group is listed below with the range of its pin centres, as read from
+the routed database of P9. Within a group the ports run in name order from
+the low coordinate, buses in bit order, and each north group begins with its
+clock and its reset.
+
+====================================== ===== ===== ===== ===================== ======================
+Group                                  Edge  Layer Pins  Pin centres (um)      Neighbour
+====================================== ===== ===== ===== ===================== ======================
+``hp_``                                West  M4    132   y 73.500 to 104.940   Hyperprior source,
+                                                                               abutting
+``bs_``                                West  M4    69    y 105.180 to 121.500  Bitstream parser,
+                                                                               across the slice row
+``lat_``                               East  M4    67    y 89.580 to 105.420   Synthesis network
+``reg_clk``, ``reg_rst_n``, ``reg_``   North M5    81    x 123.852 to 139.212  Register host
+``core_clk``, ``core_rst_n``,          North M5    35    x 283.548 to 290.076  Clock and reset
+``scan_``                                                                      distribution, scan
+====================================== ===== ===== ===== ===================== ======================
+
+West and east pins are 0.192 x 0.024 um at a pitch of 0.240 um, centred on
+the band between the south macros and the north macros. North pins are
+0.024 x 0.192 um at a pitch of 0.192 um, and each north group sits in one of
+the two widest gaps between the north macros. The 384 signal pins are placed
+by ``flow/floorplan.py``, and the exact shapes are those of the abstract LEF.
+Every output comes straight from a flop, and every input reaches a flop
+through at most a load enable and a few gates. ``lat_ready`` is the only
+input with a wide fanout, because it enables the latent output register.
+The ports themselves are specified in the interface (Braniewo-CMD Interface,
+Ports).
 
 
 Port Timing
 ===========
 
-Port budgets count from the mean clock arrival at the block's registers. The
-outside of the block may use the delay listed below, and the block meets its
-part of the cycle. Every input is timed as driven by BUFx4_ASAP7_75t_L, and
-every output into 10 fF.
+Every budget counts from the mean clock arrival at the block's registers,
+which the constraints name through the register whose arrival is nearest
+that mean (``at_mean_arrival``). The outside of the block may use the delay
+listed below, in both modes. The inside figure is what the block keeps, the
+period less the outside delay and 33 ps of setup uncertainty, given for
+``func`` except for the scan ports in ``shift``. Every input is driven by
+BUFx4_ASAP7_75t_L and every output drives 10 fF. Minimum input and output
+delays are 0 ps, so the block also meets hold against a neighbour with no
+delay of its own.
 
-=============== ========== ============= =================== =================
-Group           Clock      Outside delay Inside (setup)      Minimum (hold)
-=============== ========== ============= =================== =================
-``bs_`` in, out core_clk   555 ps        523 ps              0 ps
-``hp_`` in, out core_clk   445 ps        633 ps              0 ps
-``lat_`` in,    core_clk   500 ps        578 ps              0 ps
-out
-``reg_`` in,    reg_clk    4 ns          5.97 ns             0 ps
-out
-``scan_`` in,   both, in   4 ns          5.97 ns             0 ps
-out             shift
-``scan_`` in,   both, in   400 ps        678 ps (core_clk)   0 ps
-out             func
-=============== ========== ============= =================== =================
+=================== ========= ========= ============ ===========
+Ports               Clock     Mode      Outside      Inside
+=================== ========= ========= ============ ===========
+``bs_`` in and out  core_clk  both      555 ps       523 ps
+``hp_`` in and out  core_clk  both      445 ps       633 ps
+``lat_`` in and out core_clk  both      500 ps       578 ps
+``reg_`` in and out reg_clk   both      4.000 ns     5.967 ns
+``scan_`` in and    core_clk, ``func``  400 ps       678 ps
+out                 reg_clk
+``scan_`` in and    core_clk, ``shift`` 4.000 ns     5.967 ns
+out                 reg_clk
+=================== ========= ========= ============ ===========
 
-The inside figure is the period less the outside delay and the setup
-uncertainty. In functional mode the scan ports carry no data, since
-``scan_en`` is held low, but they keep a budget of 400 ps in
-``flow/sdc/braniewo_cmd.sdc``, which the flow uses as well. The register port and the scan ports cross no clock at the pin,
-because the four-phase handshake brings the request into the core through a
-synchronizer and holds address and data stable until the acknowledge.
+Chains 0 to 14 are timed on ``core_clk`` and chain 15 on ``reg_clk``. In
+``func`` the scan ports carry no data because ``scan_en`` is held low, and
+their 400 ps budget only keeps every port constrained. The raw resets are
+bounded to one period of their own clock from the pin, without clock latency
+and without a hold check. The register port crosses into the core through a
+four-phase handshake with synchronizers, and the crossings are bounded to
+one ``core_clk`` period.
+
+The budgets are set in ``flow/sdc/braniewo_cmd.sdc`` and held against the
+specification's values by the sign-off configuration
+(``signoff/braniewo_cmd.limits.toml``). Sign-off times every mode at the slow
+and fast corners with extracted parasitics and 5% derates on cells and nets
+(10% on the macros, whose views are typical-only).
 
 
-Supply
+Clocks
 ======
 
-The supply pins are ``VDD`` and ``VSS``, on the M8 and M9 straps of the
-block's grid (1.6 um wide at a pitch of 21.6 um). The chip grid connects to
-them from above or on the same layers. Below them the grid runs on M1 and M2
-rails, on M5 and M6 straps at a pitch of 5.4 um, and on short M7 straps that
-join M6 to M8. Signals route on M2 to M7 only, so M8 and M9 over the block
-are free for the chip grid where they do not carry the block's straps.
+The clocks are asynchronous to each other, and both enter on the north edge.
+They are listed below.
 
-Static IR drop is limited to 3% per rail for the chip as a whole. The drops of
-the block and of the chip grid add, so the chip's share is 3% less the
-block's own drop, which will be kept in ``runs/`` from the first routed run. Each macro
-is judged at its Liberty figure of 2.55 mW (estimate, typical-only view), or
-35.7 mW for the 14 macros. The power of the block will be taken from the
-workload run on the final netlist.
+============ =================================== ============ ============
+Clock        Domain                              ``func``     ``shift``
+============ =================================== ============ ============
+``core_clk`` Everything but the register port    1.111 ns     10 ns
+``reg_clk``  Register port and scan chain 15     10 ns        10 ns
+============ =================================== ============ ============
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks in both
+modes. Every latency below starts at the clock pin, which is driven as every
+other input (BUFx4_ASAP7_75t_L).
+
+The insertion delay at each register is its clock arrival at the CK pin,
+midway between the early and the late arrival (5% derates). Its mean over
+all registers is the reference of the port budgets. The port registers are
+the flops that ``scripts/port_registers.py`` finds behind each signal port,
+with the clock, reset and scan ports left out. The figures below were measured by ``scripts/clock_ports.py``
+in ``func`` mode on the routed database of run P9 before its ECO
+(``5_route.odb``), with parasitics extracted by OpenRCX with the platform's
+rules. ASAP7 has a single set of extraction rules, so the slow and fast
+corners differ only in their cell Liberty.
+
+========== ====== ================ ======= ======== ======== ======== ========
+Clock      Corner Registers        Count   Min (ps) Mean     Max (ps) Skew
+                                                    (ps)              (ps)
+========== ====== ================ ======= ======== ======== ======== ========
+core_clk   slow   port             475     495.6    517.0    552.8    57.2
+core_clk   slow   all              22,335  440.4    485.2    564.0    123.7
+core_clk   fast   port             475     309.8    323.8    355.8    46.0
+core_clk   fast   all              22,335  276.7    308.4    362.5    85.9
+reg_clk    slow   port             79      68.8     70.2     71.6     2.8
+reg_clk    slow   all              88      68.8     70.2     72.5     3.7
+reg_clk    fast   port             79      40.6     41.8     43.3     2.7
+reg_clk    fast   all              88      40.6     41.8     43.3     2.8
+========== ====== ================ ======= ======== ======== ======== ========
+
+The port registers of ``core_clk`` are split by interface below, with the
+largest distance of a register from the mean of all registers.
+
+============== ======= ============ ============ ============ ============
+Interface      Count   Mean, slow   Offset, slow Mean, fast   Offset, fast
+                       (ps)         (ps)         (ps)         (ps)
+============== ======= ============ ============ ============ ============
+Bitstream      137     514.4        32.0         319.6        13.4
+Hyperprior     263     509.1        32.0         317.2        14.8
+Latent         75      549.2        67.6         354.6        47.5
+============== ======= ============ ============ ============ ============
+
+The latent output registers at the east edge are clocked 64 ps after the
+mean at the slow corner. Sign-off holds
+the registers on port paths to 5% of the period from the mean (55.6 ps for
+``core_clk``), so P9 is likely to miss that check at the latent port. This is
+the script's reading, not a sign-off figure.
+
+
+Resets
+======
+
+Each reset is asynchronous at the pin, active low and synchronized inside the
+block by three flops in its own domain. Both resets may be asserted and
+released at any time, alone or together and in either order, and neither
+needs the other. Both clocks must run while a reset is low, because the
+synchronizers and the reset tree count their cycles. The minimum low times
+are listed below.
+
+================ ========== ==============================================
+Pin              Min. low   Clears
+================ ========== ==============================================
+``core_rst_n``   20 ns      Core, configuration registers and the
+                            streaming ports
+``reg_rst_n``    60 ns      Register-port side, ``reg_ack`` falls
+================ ========== ==============================================
+
+Macro contents are kept through either reset. After a core reset the slice
+drops bitstream words up to ``bs_first`` and hyperprior beats up to
+``hp_first``, and the synthesis network restarts its image at ``lat_first``,
+so the neighbours need not be reset with the slice. Decoding continues
+through a register-port reset. Both resets are held inactive in ``shift``.
+What the ports show around each reset is given in the interface
+(Braniewo-CMD Interface, Resets).
 
 
 Scan
 ====
 
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-14 are in the ``core_clk`` domain and chain 15 is in the ``reg_clk`` domain.
-``scan_en`` selects shift and is also the test enable of every clock gate.
-Shift runs at 100 MHz on both clocks. After the floorplan every flop except
-the synchronizer stages is replaced by the scan flop of the same strength and
-flavour, with its scan enable on ``scan_en``. The chains are stitched by
-location after placement (``flow/scan_stitch.tcl``), and
-``scripts/scan_shift.py`` shifts a pattern through every chain of the final
-netlist. ASAP7 scan flops have only an inverted output, so a chain may invert
-its data.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
+runs at 100 MHz on both clocks with ``scan_en`` high, which is also the test
+enable of every clock gate. Every flop except the 12 synchronizer stages is a
+scan flop. ASAP7 scan flops drive only an inverted output, so every link of
+a chain inverts. The chain lengths below were counted on the routed database
+of run P9 (``scripts/check_floorplan.py --chains``). The ``cond`` revision
+adds flops, so its chains will be longer.
+
+========= ========= ======= ========= ========= =======
+Chain     Clock     Flops   Chain     Clock     Flops
+========= ========= ======= ========= ========= =======
+0         core_clk  1,492   8         core_clk  1,484
+1         core_clk  1,490   9         core_clk  1,490
+2         core_clk  1,491   10        core_clk  1,482
+3         core_clk  1,485   11        core_clk  1,494
+4         core_clk  1,487   12        core_clk  1,484
+5         core_clk  1,495   13        core_clk  1,488
+6         core_clk  1,490   14        core_clk  1,489
+7         core_clk  1,489   15        reg_clk   81
+========= ========= ======= ========= ========= =======
+
+The chains hold all 22,411 scan flops of P9, so a full load takes 1,495
+shift cycles.
 
 
-Hand-Off Views
-==============
+Power
+=====
 
-Both revisions are to be delivered with the views below, built from a clean
-checkout by ``make views`` into
-``build/REVISION/results/asap7/braniewo_cmd/eco/``, the ORFS variant of the
-routed-database ECO, with ``REVISION`` set to ``base`` or ``cond``. The
-``cond`` revision has not been built.
+The supply pins are ``VDD`` and ``VSS``. They are the block's M8 and M9
+straps, 1.6 um wide at a pitch of 21.6 um, and the chip grid connects to
+them on M9. Below them the grid runs on M1 and M2 rails, on M5 and M6
+straps at a pitch of 5.4 um, and on short M7 straps that join M6 to M8.
 
-=============== ============================ ===================================
-View            File                         Contents
-=============== ============================ ===================================
-GDS             ``6_final.gds``              Layout, macros merged
-LEF             ``braniewo_cmd.lef``         Abstract with pins and obstructions
-Liberty         ``braniewo_cmd_CORNER.lib``  Timing model, one file per corner,
-                                             each written in its own session
-Netlist         ``6_final.v``                Final netlist with scan
-SPEF            ``6_final.spef``             Extracted parasitics
-SDC             ``6_final.sdc``              Constraints of the block
-=============== ============================ ===================================
+Static IR drop is limited to 3% per rail for the chip as a whole. The drops
+of the block and of the chip grid add, so the chip grid may use 3% less the
+block's own drop. Sign-off judges the block's own drop at 3%, fed at its M9
+pins, at the power of the workload run on the final netlist. Each macro is
+counted at its Liberty power for that activity. Clocked in every cycle the
+Liberty gives 2.55 mW per macro (an estimate from a typical-only view), which
+is above the specification's 1.5 mW per CDF macro and 0.8 mW per other
+macro, so no macro power is added. The sign-off power analysis of P9
+before its ECO (typical corner, workload activity) gives each macro 2.55 to
+2.75 mW, 36.5 mW for all 14. The block's own IR drop on P9 has not been read
+yet. Run P7 passed the sign-off IR check.
 
-The timing model is written from constraints without a driving cell on the
-clock port, so that the chip's own clock driver is not counted twice. The
-macros' timing in every view rests on typical-only Liberty with a 10% derate,
-and those figures are estimates. The views were built once, from the base
-revision's run P7 before its ECO, and were not checked further.
+
+Known Misses
+============
+
+The block is not signed off. The misses of the last sign-off run (P7) are
+listed below, each with the state of its fix in P9.
+
+=========================== ======================= ============== ===================================
+Check                       Figure (P7)             Limit          State in P9
+=========================== ======================= ============== ===================================
+Setup, ``func``, slow       -14.9 ps on 2 endpoints 0 ps           +20.97 ps at global route in the
+                                                                   flow, not judged by sign-off
+Hold, fast                  -42.1 ps on 77          0 ps           +10.0 ps at global route in the
+                            endpoints                              flow, not judged by sign-off
+Port register skew, slow    150 ps on 2 of 507      55.6 ps        Latent registers 67.6 ps from the
+                            registers                              mean (`Clocks`_), not judged by
+                                                                   sign-off
+Clock-pin slew, typical     205.5 ps on 5 pins      60 ps          Not judged by sign-off
+Signal slew, slow           186 pins, worst         320 ps         No pin over the limit at global
+                            423.7 ps                               route, not judged by sign-off
+=========================== ======================= ============== ===================================
+
+The detailed route of P9 ended with one violation, an M2 spacing of 13 nm at
+a pin of a CDF macro (``u_core.u_dec1.u_cdb``). All macro figures rest on the
+typical-only fakeram views and are estimates.
+
+
+Views
+=====
+
+Each revision is delivered as the views listed below. ``make views
+REVISION=base`` or ``make views REVISION=cond`` builds them from a clean
+checkout, through synthesis, the flow, the ECO and its detailed route, and
+collects them under ``build/REVISION/views/``. Each corner and each mode is
+written in an OpenROAD session of its own.
+
+================================ =============================================
+View                             Contents
+================================ =============================================
+GDS                              Layout with the macros merged
+Abstract LEF                     Outline, pins and obstructions
+Liberty, slow and fast           Timing model of each corner
+Netlist                          Final netlist without fill, decap and tap
+                                 cells
+Netlist with physical cells      Final netlist with every cell
+SPEF, slow and fast              Extracted parasitics of each corner
+SDC, ``func`` and ``shift``      Constraints of each mode
+================================ =============================================
+
+The timing models are written without a driving cell on the inputs, so that
+the chip's own drivers are not counted twice. The detailed router peaks at
+about 46 GB, so the two revisions are built one after the other. Neither
+revision's views have been built with this target yet. The views of the
+base revision were last built from run P7 before its ECO.
