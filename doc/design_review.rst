@@ -519,10 +519,13 @@ that the findings justify in one run.
      - The ECO of P8 unrouted the nets of 596 changed cells and their 4,102
        neighbours (8,806 nets) and stopped three times with DRT-1231.
      - Medium
-     - The ECO unroutes only the nets of new, resized or moved cells, and
-       the router takes them from incremental guides. It is meant for tens
-       of cells on a nearly clean route.
-     - Not yet run on P9
+     - The ECO first swaps slow drivers and failing paths to their SLVT
+       twins, which keep footprint and pins, so that no wire changes and
+       the detailed router does not run. Only a pin still over 316 ps or a
+       failing path leads to buffering, and then only the nets of new,
+       resized or moved cells are unrouted.
+     - P9 (runs/p9_rebuild.rst): 7 drivers swapped, no pin over 316 ps,
+       setup and hold met, no detailed route
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.
@@ -538,6 +541,34 @@ that the findings justify in one run.
        the reasons given in the specification (Verification). They stay
        listed, now three with the ``requant`` survivor of the frozen RTL.
      - Mutant check, 27 of 30 and 20 of 20
+   * - C8
+     - Sign-off of P9 found 78 of 507 port registers up to 78.0 ps from the
+       mean clock arrival at SS (55.6 ps allowed). The skew-buffer inputs
+       (west) and the latent outputs (east) stand on the two branches of
+       the free-running tree that reach the south corners, which arrive 60
+       to 78 ps late, while gated leaves of the CDF decoders arrive up to
+       70 ps early.
+     - High
+     - After the tree, each port register more than 25 ps from the mean
+       moves, in up to three rounds on fresh arrivals, to the net of its
+       own tree (same clock gate or the port) that brings it nearest to the
+       mean within 60 um, at most 8 to a net. ``-balance_levels`` was tried
+       first and gave an identical database.
+     - Tree trials on P10's placement (runs/p10_rebuild.rst); not yet
+       judged by sign-off
+   * - C9
+     - One flop of ``u_core.u_dec1.c_entries`` sat on a leaf routed around a
+       CDF macro, at 68.8 ps of clock-pin slew at TT (60 ps allowed).
+     - Medium
+     - The ECO's leaf move for sinks behind a macro, which runs only on its
+       buffering path. Not yet moved to the tree hook.
+     - Open
+   * - C10
+     - Two pins were over the 320 ps slew limit at SS after the route (326.4
+       and 324.0 ps), on nets that the global-route repair had met.
+     - Low
+     - The ECO's SLVT swaps (C5).
+     - P9 ECO in the flow's timing; not yet judged by sign-off
 
 The router runs the workers of its first pass (C3) in batches and keeps
 each worker's routed nets until the whole batch ends. In P9 the resident
@@ -555,3 +586,15 @@ single-step mode (``detailed_route -single_step_dr`` and ``drt::step_dr``)
 can run the first pass with smaller workers, which has not been tried.
 Until a route fits beside another, the two revisions route one after the
 other.
+
+The first ECO of P9 settled the cause. Its detailed route, with about 110
+changed cells on a fully routed die, reached 24.0 GB by the router's own
+count and 42.5 GB resident at 10% of its first iteration, as much as the
+full first pass with 52,809 violations, and it was stopped before the
+machine ran out of memory. The router's memory therefore follows the area
+and the layers that a batch covers, not the amount of routing in it. A
+batch of smaller workers still covers a quarter of the die, so the
+single-step mode is not expected to help, and it was not tried. The aim of
+about 22 GB cannot be reached with this router. The two revisions route one
+after the other, and the ECO keeps out of the router wherever a flavour swap
+is enough (C5).
