@@ -34,7 +34,7 @@ ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS
 
 .PHONY: all model bench signoff ci
 .PHONY: synth floorplan gpl place cts grt route finish eco views clean-flow
-.PHONY: early check utilization vt-share picture place-repair own-checks equivalence
+.PHONY: early check utilization vt-share picture place-repair own-checks equivalence compare
 
 all: place
 
@@ -177,6 +177,23 @@ equivalence:
 	$(MAKE) synth WORK_HOME=build/base0 NUM_CORES=$(NUM_CORES)
 	python3 scripts/cond_equivalence.py build/frozen/work/results/asap7/$(DESIGN)/base/1_2_yosys.v \
 	    build/base0/results/asap7/$(DESIGN)/base/1_2_yosys.v --work build/frozen/equivalence
+
+# ----------------------------------------------------------------------------
+# Outline, pins and macros of the two revisions
+# ----------------------------------------------------------------------------
+
+BASE_WORK      ?= build/base
+COND_WORK      ?= build/cond
+COMPARE_REPORT ?= build/compare_floorplans.txt
+
+compare:
+	{ echo "Written by make compare with scripts/compare_floorplans.py"; \
+	  echo "base: $(BASE_WORK)/results/asap7/$(DESIGN)/base/3_place.odb"; \
+	  echo "cond: $(COND_WORK)/results/asap7/$(DESIGN)/base/3_place.odb"; \
+	  openroad -python -no_splash -exit scripts/compare_floorplans.py \
+	    $(BASE_WORK)/results/asap7/$(DESIGN)/base/3_place.odb \
+	    $(COND_WORK)/results/asap7/$(DESIGN)/base/3_place.odb 2>&1 | grep -v ORD-0039; } > $(COMPARE_REPORT); \
+	cat $(COMPARE_REPORT); grep -q 'compare_floorplans: PASS' $(COMPARE_REPORT)
 
 # ----------------------------------------------------------------------------
 # Checks of a placed database
