@@ -28,9 +28,9 @@ tree, 22,423 of them flops.
 
 Both revisions below share one outline, one pin placement and one macro
 placement, because the floorplan script places macros and pins by name from
-the same tables. ``scripts/compare_floorplans.py`` compares the two placed
-databases, which has not been done yet, since the ``cond`` revision has not
-been placed.
+the same tables. ``make compare`` (``scripts/compare_floorplans.py``) found the
+placed databases of runs P10 (base) and C1 (cond) equal in outline, all 386
+pins and all 14 macros.
 
 ============ =========== ==================================================
 Revision     ``COND``    State
@@ -38,8 +38,8 @@ Revision     ``COND``    State
 ``base``     0           RTL frozen at commit c81729b. Routed in run P9,
                          not signed off
 ``cond``     1           Final drop with channel-group conditioning. Passes
-                         its bench, coverage and mutants on the RTL, not
-                         placed or routed
+                         its bench, coverage and mutants on the RTL. Placed
+                         and globally routed in run C1, not routed
 ============ =========== ==================================================
 
 
@@ -57,8 +57,7 @@ Core                2.160 to 368.658 um by 2.160 to 230.040 um
                     (366.498 x 227.880 um, 844 rows of 0.270 um)
 Macros              14, every one flush with the north or south core edge
 Utilization, base   52.35% on the routed database of P9
-Utilization, cond   about 54.8%, estimated from the synthesized area, at most
-                    56% allowed
+Utilization, cond   54.95% after the tree in run C1, at most 56% allowed
 =================== ==========================================================
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its supply
@@ -280,27 +279,30 @@ yet. Run P7 passed the sign-off IR check.
 Known Misses
 ============
 
-The block is not signed off. The misses of the last sign-off run (P7) are
-listed below, each with the state of its fix in P9.
+The block is not signed off. The misses of the last sign-off run, on the
+routed database of run P9 before its ECO, are listed below. Setup (+14.05
+ps) and hold (+2.07 ps) pass there.
 
 =========================== ======================= ============== ===================================
-Check                       Figure (P7)             Limit          State in P9
+Check                       Figure (P9)             Limit          State
 =========================== ======================= ============== ===================================
-Setup, ``func``, slow       -14.9 ps on 2 endpoints 0 ps           +20.97 ps at global route in the
-                                                                   flow, not judged by sign-off
-Hold, fast                  -42.1 ps on 77          0 ps           +10.0 ps at global route in the
-                            endpoints                              flow, not judged by sign-off
-Port register skew, slow    150 ps on 2 of 507      55.6 ps        Latent registers 67.6 ps from the
-                            registers                              mean (`Clocks`_), not judged by
+Port register skew, slow    78.0 ps on 78 of 507    55.6 ps        The tree hook moves port registers
+                            registers                              to nearer tree nets, judged only
+                                                                   at the tree
+Port register skew, typical 62.4 ps on 2            55.6 ps        As above
+Clock-pin slew, typical     68.8 ps on 1 pin        60 ps          Open, a sink on a leaf routed
+                                                                   around a CDF macro
+Signal slew, slow           2 pins, worst 326.4 ps  320 ps         Cleared by the ECO's SLVT swaps in
+                                                                   the flow's timing, not judged by
                                                                    sign-off
-Clock-pin slew, typical     205.5 ps on 5 pins      60 ps          Not judged by sign-off
-Signal slew, slow           186 pins, worst         320 ps         No pin over the limit at global
-                            423.7 ps                               route, not judged by sign-off
 =========================== ======================= ============== ===================================
 
-The detailed route of P9 ended with one violation, an M2 spacing of 13 nm at
-a pin of a CDF macro (``u_core.u_dec1.u_cdb``). All macro figures rest on the
-typical-only fakeram views and are estimates.
+Sign-off's routing check was not judged on P9, because one of its tiles was
+stopped for lack of memory. The detailed route of P9 ended with one
+violation, an M2 spacing of 13 nm at a pin of a CDF macro
+(``u_core.u_dec1.u_cdb``). The timing models leave out the 5% derates and
+are optimistic against flat timing (`Views`_). All macro figures rest on
+the typical-only fakeram views and are estimates.
 
 
 Views
@@ -326,7 +328,16 @@ SDC, ``func`` and ``shift``      Constraints of each mode
 ================================ =============================================
 
 The timing models are written without a driving cell on the inputs, so that
-the chip's own drivers are not counted twice. The detailed router peaks at
+the chip's own drivers are not counted twice. ``make views-check`` compares
+every view as an integrator uses it: the LEF's pins, size and obstructions
+against the final database, each Liberty port arc against flat timing of the
+routed block at its corner within 3 ps, and flat timing of the netlist with
+each corner's SPEF against the sign-off report within 2 ps. On P9's routed
+database before its final report the LEF check passed and the Liberty check
+failed on 1,514 of 1,516 arcs. ``write_timing_model`` leaves out the 5%
+derates, so the model is optimistic by up to 96.3 ps at slow (early
+clock-to-output of ``lat_data[43]``) and 54.5 ps at fast. The top must add
+those derates to the block's arcs until the model carries them. The detailed router peaks at
 about 46 GB, so the two revisions are built one after the other. Neither
 revision's views have been built with this target yet. The views of the
 base revision were last built from run P7 before its ECO.

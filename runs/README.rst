@@ -38,9 +38,15 @@ P8     c81729b   ECO on P7:     +9.4       0         +10.0     not read   3,047 
                  (DRT-1231)                                               pass
 P9r    c81729b   3_3 gpl, P7    not read   not read  not run   not read   not routed 150,448 syn  not measured
                  floorplan
-P9     c81729b   5_2 route;     +20.97     0         +10.0     0          1 (DRT,    162,074      52.05% (after
-                 not signed     (flow,               (flow,               M2         after the    the tree)
-                 off            grt)                 grt)                 spacing)   tree
+P9     c81729b   6_final;       +14.05     0         +2.07     0          1 (DRT,    162,074      52.05% (after
+                 sign-off FAIL  (sign-off)           sign-off             M2         after the    the tree)
+                 (3 classes)                                              spacing)   tree
+P10    36cab5a   5_2 route      +21.11     0         +10.01    0          42,364     153,043 syn  52.27% (after
+                 (running)      (flow,               (flow,               after the               the tree)
+                                grt)                 grt)                 first pass
+C1     36cab5a   5_1 grt        +21.14     0         +10.00    0          not routed 165,819 syn  54.95% (after
+       (cond)                   (flow,               (flow,                                       the tree)
+                                cts)                 cts)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -48,7 +54,8 @@ closest commit is named. P1 to P6t used the first outline (core 374.922 x
 234.360 um). Records: ``p1_first_placement.rst``, ``p2_abc_area_script.rst``,
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
 and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
-``p9_rebuild.rst`` (P9 and P9r). P6 to P9 run on the outline fixed at RTL
+``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, C1 and the
+tree trials on P10's placement). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -95,6 +102,11 @@ cc409a6   early on P6 3_3_place_gp.odb   PARTIAL, lock, placement, constrained a
           coverage (final drop)          and 20 of 20
 e487d84   ``cond_equivalence.py``        PASS, the COND = 0 netlist equivalent to the
                                          frozen one (385 s)
+014b587   full run, both modes, on P9    FAIL: routing (one tile killed for memory),
+          before its ECO (-D variant=    slack (stale pending rows only), record; open:
+          base)                          clocks, electrical; 23 groups pass
+36cab5a   ``make compare`` on P10 and    PASS: outline, 386 pins and 14 macros equal
+          C1 ``3_place.odb``             (``c1_compare_floorplans.txt``)
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs
@@ -127,6 +139,12 @@ Check                      Bad input                                        Resu
                                                                             14 macros differ
 ``cond_equivalence.py``    the COND = 0 netlist with one AND2 changed to    exit 1: networks not equivalent
                            an OR2                                           on 9 outputs
+``clock_ports.py``         P9 route without SPEF, a cut SPEF, a wrong       exit 1 each
+                           clock name
+``check_view_lef.py``      ``bs_data[3]`` moved by 0.24 um; M7 OBS removed  exit 1 each
+``check_view_liberty.tcl`` one hold arc of ``bs_data[5]`` lowered by 50 ps  exit 1 (the good model fails too)
+``check_view_netlist.tcl`` SPEF with ``*C_UNIT 2 PF``; a report without     exit 1 each
+                           the hold figure
 ========================== ================================================ ===================================
 
 ``reset_xcheck.py`` reports ``scan_out`` without judging it. On a scanned

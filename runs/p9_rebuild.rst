@@ -110,15 +110,52 @@ The counts by pass were as follows::
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0198] Complete detail routing.
 
-Not Run
-=======
+Finish and Sign-Off
+===================
 
-The final report, the ECO, the GDS and sign-off were not run on P9, so it
-has no sign-off verdict, and the pending
-rows keep the sign-off figures of P7. Hold at the typical corner was not
-read. The next base run starts from synthesis again, because the RTL now
-carries the final drop (D1), whose ``COND = 0`` netlist is equivalent to
-the frozen one but not identical.
+The final report took 1,768 s at 6.5 GB. Its own timing on the extracted
+parasitics read +14.1 ps of setup and +2.1 ps of hold, with one pin over the
+slew limit (``_220778_/B1``, 326.36 ps).
+
+The ECO of the flow commit (38bb909) moved 5 clock sinks and added 90
+slew and 14 hold buffers, and its detailed route then reached 24.0 GB by the
+router's own count and 42.5 GB resident at 10% of the first iteration, as
+much as the full first pass. The machine had 0 GB free and 1.7 GB in swap,
+so the route was stopped (Design Review, C3).
+
+Sign-off then ran on the routed database without the ECO (variant ``base``,
+with its own output folder, 2 h 26 min). Its verdict was SIGNOFF FAIL, with
+23 checks passed. The results are given below.
+
+============== ==================================================================
+Check          Result
+============== ==================================================================
+slack          Setup +14.05 ps, hold +2.07 ps. Fails only because the pending
+               rows for setup and hold match nothing
+clocks         Port skew 78.0 ps at SS on 78 of 507 port registers (55.6 ps
+               allowed), 62.4 ps at TT on 2; clock-pin slew 68.8 ps at TT on
+               ``u_core.u_dec1.c_entries[273]`` (60 ps allowed)
+electrical     2 pins over 320 ps at SS, 326.4 and 324.0 ps
+routing        Not judged. The tile of one run was killed by the kernel
+               (exit -9) when the route of P10 filled the memory, since the
+               sign-off processes had been marked first to go
+record         Figures differ from the P7 row of ``runs/signoff.csv``
+ir, drc, grid  Passed (drc on 183 of the 912 windows that the tool draws)
+gatesim, equiv Passed
+============== ==================================================================
+
+The port-register miss is new in P9. With the logic spread by C2, the
+registers of the skew-buffer inputs (west) and the latent outputs (east)
+stand on the two branches of the free-running tree that reach the south
+corners, which arrive 60 to 78 ps after the mean, while the gated leaves of
+the CDF decoders arrive up to 70 ps early. The tree option
+``-balance_levels`` changed nothing (the database was identical). The fix
+in the tree hook is described in runs/p10_rebuild.rst.
+
+The ECO was then rewritten to swap drivers to their SLVT twins first. On
+the same database it swapped 7 drivers and left no pin over 316 ps, with
+setup and hold met, so it wrote its result without a detailed route. That
+result has not been through the final report or sign-off.
 
 The summary of P9 is given below.
 
@@ -132,6 +169,9 @@ Global-route overflow          0              0
 Router violations, pass 0      57,803         52,809
 Router violations, last        0              1
 Router peak memory             45.6 GB        45.65 GB
+Sign-off setup, hold           -14.9, -42.1   +14.05, +2.07 ps
+Sign-off failing classes       5              3 (port skew, clock
+                                              slew, signal slew)
 Detailed route, wall time      2 h 11 min     3 h 1 min
                                (8 threads)    (12 threads)
 Utilization after the tree     52.00%         52.05%

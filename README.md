@@ -28,43 +28,53 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | -14.9 ps on 2 endpoints (signoff); +20.97 ps at global route with 20 ps of margin (flow) | P7; P9 |
-| Hold, fast corner | >= 0 | -42.1 ps on 77 endpoints (signoff); +10.0 ps at global route (flow) | P7; P9 |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +14.05 ps (signoff, before the ECO); +21.11 ps at global route (flow) | P9; P10 |
+| Hold, fast corner | >= 0 | +2.07 ps (signoff, before the ECO); +10.01 ps at global route (flow) | P9; P10 |
 | Throughput | <= 48 cycles per position | 48.0 (base), 48.0 (final drop, `condworkload`) | bench, commits 48ce72f and 140d058 |
 | Symbol-to-context loop | <= 40 cycles | 36 (base), 36 (final drop) | bench, commits 48ce72f and 140d058 |
 | MAC lanes | 40 to 56 | 48 | |
-| Cells | planned 160,000 placed (size bar 240,000) | 162,074 after the tree (P9); synthesized 150,448 (frozen), 153,043 (`COND = 0` of the current RTL), 165,819 (`COND = 1`) | P9, D1 |
-| Utilization | 52% at RTL freeze, final drop at most 56% | 52.05% after the tree (base); final drop about 54.8%, estimated from its synthesized area | P9, D1 |
-| Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2 | P6t |
+| Cells | planned 160,000 placed (size bar 240,000) | 162,074 after the tree (P9); synthesized 150,448 (frozen), 153,043 (`COND = 0` of the current RTL), 165,819 (`COND = 1`) | P9, P10, C1 |
+| Utilization | 52% at RTL freeze, final drop at most 56% | 52.27% after the tree (base); 54.95% after the tree (final drop) | P10, C1 |
+| Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`) | P6t; P10, C1 |
 | SLVT share | at most 28% of cells | 16.87% | P9 |
 | Port registers | next to their pins | worst 39.4 um (bound 40 um) | P6 |
-| Signal routing | M1 to M7 | routed on M2 to M7, 0 router violations; signoff routing and drc pass | P7 |
-| Static IR drop | at most 3% per rail | signoff ir PASS | P7 |
+| Signal routing | M1 to M7 | routed on M2 to M7, 1 router violation left (M2 spacing at a CDF macro pin); signoff drc pass, routing not judged (a tile was killed for memory) | P9 |
+| Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
 | Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
 | Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in both modes on P7: slack, clocks and electrical miss (signoff/pending); 24 groups pass, drc and lvs among them. P9 has not been judged | P7, runs/p7_route_memory.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on P9 before its ECO: port-register skew (78.0 ps at SS against 55.6 ps), one clock pin's slew at TT (68.8 ps against 60) and 2 signal pins' slew (326.4 ps against 320) miss; 23 groups pass | P9, runs/p9_rebuild.rst |
 
-The block is not signed off. The last sign-off ran on P7, and its misses
-stand in signoff/pending. Their causes and fixes are listed in
-doc/design_review.rst (Closure of the Base, C1 to C7). Run P9
-(runs/p9_rebuild.rst) rebuilt the base from synthesis with those fixes:
-the pinless gaps beside the macros are closed, placement is spread with
-padding, and the tree and global-route repairs keep 20 ps of setup margin
-and repair slew 20% inside the limit. Global routing had no overflow, setup
-+20.97 ps and hold +10.0 ps in the flow's timing, and no pin over the slew
-limit. The detailed route took 3 h 1 min at 12 threads and ended with one
-violation (M2 spacing at a pin of a CDF macro). P9's final report, ECO and
-sign-off have not run.
+The block is not signed off. The last sign-off ran on run P9, the rebuild
+of the frozen RTL with the closure fixes C1 to C7 (runs/p9_rebuild.rst), on
+its routed database before the ECO. Setup and hold pass there. Three
+classes miss, and they stand in signoff/pending with their causes and fixes
+(doc/design_review.rst, C8 to C10). The port registers of the skew-buffer
+inputs and the latent outputs sit on late branches of the tree, and the
+tree hook now moves them to nearer tree nets (judged at the tree only).
+Two signal pins over the slew limit are cleared by the ECO's SLVT swaps in
+the flow's timing. One clock pin behind a CDF macro is still open.
 
-The flat block routes only with the router under jemalloc, at a peak of
-46.5 GB of the machine's 48 GB in P9, as in P7. The peak follows the routed
-content of a quarter of the die (C3), so the base and the final drop route
-one after the other. The ECO stage (`make eco`) now changes only the nets of
-the cells that it adds or resizes. Its last run (P8, on P7) stopped with
-DRT-1231 after mass unrouting. Until an ECO routes, `make signoff` stops at
-that step, and `signoff run signoff/braniewo_cmd.toml -D work=build/base -D
-variant=base` judges the database before the ECO. The final drop has not
-been placed, and `make views` has run only once, on P7.
+Run P10 (runs/p10_rebuild.rst) rebuilds the base from the current RTL with
+a larger global-route adjustment on M2 and M3, which cut the router's
+first-pass violations by 20%. Its route had not ended when this was
+written. The final drop (C1) has been placed and globally routed in the
+same outline, pins and macros at 54.95% utilization, and has not been
+routed.
+
+The flat block routes only with the router under jemalloc, at a peak of 43.6
+to 46.5 GB of the machine's 48 GB. The peak follows the area of a quarter of
+the die, not the routing work: an ECO route of about 110 cells reached the
+same memory (C3). The two revisions therefore route one after the other,
+and the ECO (`make eco`) first swaps drivers to their SLVT twins and calls
+the router only when it has to buffer. A full `make signoff` takes about
+9 hours a revision on this machine (P9: 2 h 25 min to global route, 3 h 1 min
+of detailed route, 30 min of final report and 2 h 26 min of sign-off), so
+the release rebuild of both revisions does not fit one session.
+
+The hand-off views were built only from P9's routed database before its
+final report. Their LEF check passes there. The Liberty check fails,
+because `write_timing_model` leaves the 5% derates out of the model, which
+is then up to 96.3 ps optimistic at the slow corner against flat timing.
 
 ## Running
 
@@ -97,11 +107,14 @@ Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
 (runs/README.rst). Other targets: `make model`, `make bench`, `make place`,
 `make cts`, `make grt` (up to global routing), `make route`, `make finish`,
-`make eco` (clock leaf, slew and timing repair on the routed database, then
-its detailed route and GDS, in the ORFS variant `eco`), `make equivalence`
+`make eco` (SLVT swaps on the routed database, and buffering with a detailed
+route only when the swaps are not enough, in the ORFS variant `eco`),
+`make views` and `make views-check` (hand-off views in `build/REVISION/views`
+and their checks against the database, flat timing and the sign-off report), `make equivalence`
 (the `COND = 0` netlist against the frozen one, `scripts/cond_equivalence.py`),
-`scripts/compare_floorplans.py A.odb B.odb` (outline, pins and macros of two
-databases), `make do-STAGE` (one ORFS stage again, for example
+`make compare` (outline, pins and macros of the two revisions' placed
+databases, `scripts/compare_floorplans.py`), `scripts/clock_ports.py` (clock
+insertion delay and skew at the port registers), `make do-STAGE` (one ORFS stage again, for example
 `make do-5_1_grt`), `make check`, `make utilization`, `make vt-share` and
 `make picture`. Build results go to `build/`, which may be a link to a cache
 folder. `WORK_HOME` chooses another build folder.
