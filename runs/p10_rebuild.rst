@@ -66,8 +66,16 @@ Peak memory (router)       45.65 GB         43.60 GB
 
 The pass time did not fall with the count, so the adjustment does not
 shorten the first pass. The second pass ended with 5,757 violations in
-47 min 50 s at a peak of 44.1 GB, against 8,113 in 55 min for P9. The run was not finished when this record was written. Its final
-report, ECO and sign-off have not run.
+47 min 50 s at a peak of 44.1 GB, against 8,113 in 55 min for P9. The third pass left 3,584 violations and the fourth 111, and the route
+ended clean after 2 h 39 min 30 s (P9: 3 h 1 min with one violation left),
+at a peak of 45.16 GB by the stage log::
+
+    [INFO DRT-0199]   Number of violations = 3584.
+    [INFO DRT-0199]   Number of violations = 111.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report was running when this record was written. Its figures,
+the ECO and sign-off are not part of it.
 
 Port Registers at the Tree
 ==========================
@@ -110,6 +118,5 @@ the next step. None of this has been routed or judged by sign-off.
 Not Run
 =======
 
-P10's route had not ended at the time of this record, so it has no
-sign-off verdict. C1 was not routed, because the router's peak leaves no
+P10 has no final report, ECO or sign-off verdict in this record. C1 was not routed, because the router's peak leaves no
 room for a second route (C3).
