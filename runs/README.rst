@@ -41,9 +41,9 @@ P9r    c81729b   3_3 gpl, P7    not read   not read  not run   not read   not ro
 P9     c81729b   6_final;       +14.05     0         +2.07     0          1 (DRT,    162,074      52.05% (after
                  sign-off FAIL  (sign-off)           sign-off             M2         after the    the tree)
                  (3 classes)                                              spacing)   tree
-P10    36cab5a   5_2 route;     +21.11     0         +10.01    0          0 (DRT;    153,043 syn  52.27% (after
-                 not signed     (flow,               (flow,               42,364     the tree)
-                 off            grt)                 grt)                 first pass)
+P10    36cab5a   5_2 route;     +21.11     0         +10.01    0          0 (DRT),   153,043 syn  52.27% (after
+                 not signed     (flow,               (flow,               42,364                  the tree)
+                 off            grt)                 grt)                 in pass 0
 C1     36cab5a   5_1 grt        +21.14     0         +10.00    0          not routed 165,819 syn  54.95% (after
        (cond)                   (flow,               (flow,                                       the tree)
                                 cts)                 cts)

@@ -38,7 +38,7 @@ fakeram views and are estimates.
 | Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`) | P6t; P10, C1 |
 | SLVT share | at most 28% of cells | 16.87% | P9 |
 | Port registers | next to their pins | worst 39.4 um (bound 40 um) | P6 |
-| Signal routing | M1 to M7 | routed on M2 to M7, 1 router violation left (M2 spacing at a CDF macro pin); signoff drc pass, routing not judged (a tile was killed for memory) | P9 |
+| Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations (P10); 1 left in P9, where signoff drc passed and routing was not judged (a tile was killed for memory) | P10; P9 |
 | Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
 | Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
 | Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
@@ -56,8 +56,9 @@ the flow's timing. One clock pin behind a CDF macro is still open.
 
 Run P10 (runs/p10_rebuild.rst) rebuilds the base from the current RTL with
 a larger global-route adjustment on M2 and M3, which cut the router's
-first-pass violations by 20%. Its route had not ended when this was
-written. The final drop (C1) has been placed and globally routed in the
+first-pass violations by 20%. Its detailed route ended with no violation
+after 2 h 39 min (P9: 3 h 1 min, one left). Its final report, ECO and
+sign-off have not been recorded. The final drop (C1) has been placed and globally routed in the
 same outline, pins and macros at 54.95% utilization, and has not been
 routed.
 
