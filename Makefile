@@ -95,7 +95,7 @@ ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
 eco: finish
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl
+$(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl flow/port_clocks.tcl
 	@test -f $(JEMALLOC) || { echo "eco: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb

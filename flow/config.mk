@@ -116,6 +116,10 @@ export BRANIEWO_SDC           = $(SDC_FILE)
 # Chains are stitched on the built tree, leaf by leaf, ahead of the repair.
 export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 
+# Port registers move towards the mean clock arrival, after the tree and in
+# the ECO.
+export PORT_CLOCKS_TCL        = $(FLOW_DIR)/port_clocks.tcl
+
 # ----------------------------------------------------------------------------
 # Timing repair and routing
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl  Clock leaf, slew and timing repair on the routed database
+# eco_repair.tcl  Clock leaf, port register, slew and timing repair on the routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -94,7 +94,18 @@ foreach pin [slew_violators $slew_target] {
 }
 puts "eco: $swapped slew drivers swapped to SLVT"
 
-repair_timing -setup -setup_margin $setup_target -sequence vt_swap -skip_last_gasp
+# Setup is repaired only on the routing path below: repair_timing here, on a
+# database whose global routes are not loaded, crashed in the global
+# router's callback of swapMaster (P10).
+
+# Port registers more than 40 ps from the mean clock arrival at either
+# corner (sign-off's bar is 55.6 ps) move to another net of their tree, which
+# needs the router again.
+source $::env(PORT_CLOCKS_TCL)
+set port_cells [port_clocks::port_cells]
+set port_bound 40.0
+lassign [port_clocks::report core_clk $port_cells $port_bound] port_worst port_left
+puts "eco: port registers up to [format %.1f $port_worst] ps from the mean clock arrival, $port_left over $port_bound ps"
 
 set slew_left [llength [slew_violators $slew_bound]]
 set setup_left [expr {[worst_slack -max] < $setup_target}]
@@ -103,7 +114,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: after swaps $slew_left slew pins over $slew_bound ps, setup [expr {$setup_left ? "open" : "met"}], hold [expr {$hold_left ? "open" : "met"}]"
 
-if {!$slew_left && !$setup_left && !$hold_left} {
+if {!$slew_left && !$setup_left && !$hold_left && !$port_left} {
     write_db $::env(RESULTS_DIR)/5_eco_repair.odb
     exit 0
 }
@@ -222,6 +233,58 @@ dict for {root group} $leaves {
     }
 }
 puts "eco: $moved_sinks clock sinks moved"
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Nets that are not routed again keep their extracted parasitics, so each
+# round measures the arrivals at the others' wire estimates.
+lassign [port_clocks::rehang $block core_clk $port_cells $port_bound 60 8 0.5 3 {}] moved_ports port_nets
+lassign [port_clocks::shift_gates $block core_clk $port_cells $port_bound 60 0.5] moved_gates gate_nets
+dict for {name net} [dict merge $port_nets $gate_nets] {
+    dict set clock_nets $name $net
+}
+lassign [port_clocks::report core_clk $port_cells $port_bound] port_worst port_left
+puts "eco: $moved_ports port registers and $moved_gates clock gates moved; port registers up to [format %.1f $port_worst] ps from the mean, $port_left over $port_bound ps"
+
+# ----------------------------------------------------------------------------
+# Output drivers
+# ----------------------------------------------------------------------------
+
+# An output port's buffer drives the 10 fF load of the SDC over the wire to
+# its pin, and repair_design leaves a port over the bound alone (P10:
+# lat_data[37] at 326 ps from an SLVT BUFx2). Such a driver takes the next
+# larger buffer of its flavour.
+proc upsize_driver {block port} {
+    set sizes {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+    foreach driver [[[$block findBTerm $port] getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![regexp {^BUF(x[0-9]+f?)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+            return 0
+        }
+        foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+            set master [[ord::get_db] findMaster BUF$larger$flavour]
+            if {$master ne "NULL"} {
+                $inst swapMaster $master
+                puts "eco: $port driver [$inst getName] sized up to [$master getName]"
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set upsized 0
+foreach pin [slew_violators $slew_bound] {
+    if {[string first / $pin] < 0} {
+        incr upsized [upsize_driver $block $pin]
+    }
+}
+puts "eco: $upsized output drivers sized up"
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -111,121 +111,21 @@ foreach entry $::macro_clock_pins {
 # (55.6 ps) of the mean clock arrival. The branches that reach the south-west
 # and south-east of the core arrive 60 to 78 ps late, and the skew-buffer
 # inputs and the latent outputs sit on them, while some gated leaves arrive
-# 50 to 70 ps early. A port register more than 25 ps from the mean moves to
-# the net of its own tree (below the same clock gate or the port) that brings
-# it nearest to the mean within 60 um, at 0.5 ps for each micron, and no net
-# takes more than 8 of them. Three rounds are run, each on fresh arrivals.
-set port_bound  25.0
-set port_reach  [expr {60 * [$block getDbUnitsPerMicron]}]
-set port_share  8
-
-# Topmost net of a chain of clock buffers, at the clock port or a clock gate
-proc tree_top {net} {
-    if {[dict exists $::tree_tops $net]} {
-        return [dict get $::tree_tops $net]
-    }
-    set top $net
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set input [$inst findITerm A]
-        if {[string match BUF* [[$inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
-            set top [tree_top [$input getNet]]
-        }
-    }
-    dict set ::tree_tops $net $top
-    return $top
-}
-
-set ::tree_tops {}
-set tree_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend tree_nets [list $net [tree_top $net] $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-}
-
-set port_cells {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set port_cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
-}
-
-set taken {}
-for {set round 1} {$round <= 4} {incr round} {
-    estimate_parasitics -placement
-    set clock_pins [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock==1"]
-    set late_sum 0.0
-    set core_clock_pins {}
-    foreach pin $clock_pins {
-        set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
-        dict set core_clock_pins [get_full_name $pin] 1
-    }
-    set late_mean [expr {$late_sum / [llength $clock_pins]}]
-
-    set moved_ports 0
-    set port_worst 0.0
-    set port_over 0
-    foreach cell_name [dict keys $port_cells] {
-        set clock [get_pins -of_objects [get_cells $cell_name] -filter "is_clock==1"]
-        if {[llength $clock] != 1 || ![dict exists $core_clock_pins [get_full_name $clock]]} {
-            continue
-        }
-        set offset [expr {[get_property $clock arrival_max_rise] - $late_mean}]
-        set port_worst [expr {max($port_worst, abs($offset))}]
-        if {abs($offset) <= $port_bound} {
-            continue
-        }
-        incr port_over
-        if {$round == 4} {
-            continue
-        }
-        regsub -all {([][])} $cell_name {\\\1} escaped
-        set inst [$block findInst $escaped]
-        set clock_name [get_full_name $clock]
-        set iterm [$inst findITerm [string range $clock_name [expr {[string last / $clock_name] + 1}] end]]
-        set top [tree_top [$iterm getNet]]
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        set best_offset [expr {abs($offset)}]
-        foreach entry $tree_nets {
-            lassign $entry other other_top other_x other_y driver
-            if {$other_top ne $top} {
-                continue
-            }
-            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-            if {$distance > $port_reach || ([dict exists $taken $other] && [dict get $taken $other] >= $port_share)} {
-                continue
-            }
-            set arrival [get_property [get_pins $driver] arrival_max_rise]
-            set estimate [expr {abs($arrival + $ps_per_um * $distance / [$block getDbUnitsPerMicron] - $late_mean)}]
-            if {$estimate < $best_offset - 10.0} {
-                set best $other
-                set best_offset $estimate
-            }
-        }
-        if {$best ne ""} {
-            $iterm disconnect
-            $iterm connect $best
-            dict incr taken $best
-            incr moved_ports
-        }
-    }
-    puts "cts_post: round $round, port registers of core_clk up to [format %.1f $port_worst] ps from the mean, $port_over over $port_bound ps, $moved_ports moved"
-    if {!$moved_ports} {
-        break
-    }
-}
+# 50 to 70 ps early. A port register more than 25 ps from the mean, at either
+# corner and by sign-off's midway measure, moves to the net of its own tree
+# (below the same clock gate or the port) that brings it nearest to the mean
+# within 60 um, at 0.5 ps for each micron, and no net takes more than 8 of
+# them. Three rounds are run, each on fresh arrivals (flow/port_clocks.tcl).
+source $::env(PORT_CLOCKS_TCL)
+# A clock gate whose whole tree is early or late then moves on its parent
+# tree instead (the gated stage clock of u_dec1 arrived 57 to 76 ps early in
+# P10).
+set port_cells [port_clocks::port_cells]
+port_clocks::rehang $block core_clk $port_cells 25.0 60 8 0.5 3 {estimate_parasitics -placement}
+port_clocks::shift_gates $block core_clk $port_cells 25.0 60 0.5
+estimate_parasitics -placement
+lassign [port_clocks::report core_clk $port_cells 25.0] port_worst port_left
+puts "cts_post: port registers up to [format %.1f $port_worst] ps from the mean, $port_left over 25.0 ps"
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -1,0 +1,292 @@
+# ============================================================================
+# port_clocks.tcl  Port registers near the mean clock arrival
+# ============================================================================
+#
+# Sourced by the tree hook (flow/hooks/cts_post.tcl) and by the ECO
+# (flow/eco_repair.tcl), once the SDC is loaded and the clocks propagate.
+# Sign-off holds every register on a port path within 5% of the period
+# (55.6 ps) of the mean clock arrival, at every corner. Its measure is the
+# latency of the active edge midway between early and late, with macros
+# left out of the mean; ::clock_arrival::latencies from /opt/signoff/sdc.tcl,
+# which the SDC sources, gives exactly that for each corner loaded.
+
+namespace eval port_clocks {
+    variable tops {}
+}
+
+# A database's written SDC does not source sign-off's file.
+if {[info commands ::clock_arrival::latencies] eq ""} {
+    source /opt/signoff/sdc.tcl
+}
+
+# Topmost net of a chain of clock buffers, at the clock port or a clock gate.
+proc port_clocks::tree_top {net} {
+    variable tops
+    if {[dict exists $tops $net]} {
+        return [dict get $tops $net]
+    }
+    set top $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set input [$inst findITerm A]
+        if {[string match BUF* [[$inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+            set top [tree_top [$input getNet]]
+        }
+    }
+    dict set tops $net $top
+    return $top
+}
+
+# Names of the cells that end a path from an input or start one to an output.
+proc port_clocks::port_cells {} {
+    set cells {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        dict set cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        dict set cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+    }
+    return [dict keys $cells]
+}
+
+# {pins means}: each register clock pin of the clock with {corner ps}, and
+# the mean of each corner, as sign-off measures them.
+proc port_clocks::arrivals {clock} {
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set pins {}
+    set sums {}
+    dict for {pin corners} [dict get $all $clock] {
+        dict for {corner time} $corners {
+            dict set pins [sta::get_full_name $pin] $corner [expr {$time * 1e12}]
+            dict lappend sums $corner [expr {$time * 1e12}]
+        }
+    }
+    set means [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    return [list $pins $means]
+}
+
+# Largest distance from the mean over the corners, for {corner ps}.
+proc port_clocks::offset {corners means {extra 0.0}} {
+    set worst 0.0
+    dict for {corner time} $corners {
+        set worst [expr {max($worst, abs($time + $extra - [dict get $means $corner]))}]
+    }
+    return $worst
+}
+
+# {worst over}: the port registers' largest offset and how many exceed bound.
+proc port_clocks::report {clock cells bound} {
+    lassign [arrivals $clock] pins means
+    set worst 0.0
+    set over 0
+    foreach cell $cells {
+        foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock==1"] {
+            set name [get_full_name $pin]
+            if {[dict exists $pins $name]} {
+                set off [offset [dict get $pins $name] $means]
+                set worst [expr {max($worst, $off)}]
+                incr over [expr {$off > $bound}]
+            }
+        }
+    }
+    return [list $worst $over]
+}
+
+# Moves each port register of the clock that lies more than bound ps from
+# the mean (worst corner) to the net of its own tree (below the same clock
+# gate or the clock port) that brings it nearest to the mean within reach um,
+# counting ps_per_um for each micron from the net's driver, and no net takes
+# more than share of them. A move must gain 10 ps, and a register moves
+# once. refresh runs at the start of each round, which measures afresh.
+# Returns {moved nets}, the nets given or left by a register.
+# {net top x y driver} for each net of the clock trees.
+proc port_clocks::tree_nets {block} {
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend found [list $net [tree_top $net] $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $found
+}
+
+# {corner ps} of the clock's midway arrival at a pin, by name.
+proc port_clocks::pin_arrival {name clock} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    if {![dict exists $times $clock]} {
+        return {}
+    }
+    return [dict map {corner time} [dict get $times $clock] {expr {$time * 1e12}}]
+}
+
+proc port_clocks::rehang {block clock cells bound reach share ps_per_um rounds refresh} {
+    set units [$block getDbUnitsPerMicron]
+    set tree_nets [tree_nets $block]
+    set taken {}
+    set touched {}
+    set touched_cells {}
+    set moved_all 0
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
+        uplevel #0 $refresh
+        lassign [arrivals $clock] pins means
+        set moved 0
+        set worst 0.0
+        set over 0
+        set driver_times {}
+        foreach cell $cells {
+            set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock==1"]
+            if {[llength $clock_pin] != 1 || ![dict exists $pins [get_full_name $clock_pin]]} {
+                continue
+            }
+            set off [offset [dict get $pins [get_full_name $clock_pin]] $means]
+            set worst [expr {max($worst, $off)}]
+            if {$off <= $bound} {
+                continue
+            }
+            incr over
+            if {$round > $rounds || [dict exists $touched_cells $cell]} {
+                continue
+            }
+            regsub -all {([][])} $cell {\\\1} escaped
+            set inst [$block findInst $escaped]
+            set clock_name [get_full_name $clock_pin]
+            set iterm [$inst findITerm [string range $clock_name [expr {[string last / $clock_name] + 1}] end]]
+            set net [$iterm getNet]
+            set top [tree_top $net]
+            lassign [$iterm getAvgXY] found x y
+            set best ""
+            set best_off [expr {$off - 10.0}]
+            foreach entry $tree_nets {
+                lassign $entry other other_top other_x other_y driver
+                if {$other_top ne $top || $other eq $net} {
+                    continue
+                }
+                set distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $units}]
+                if {$distance > $reach || ([dict exists $taken $other] && [dict get $taken $other] >= $share)} {
+                    continue
+                }
+                if {![dict exists $driver_times $driver]} {
+                    dict set driver_times $driver [pin_arrival $driver $clock]
+                }
+                if {![dict size [dict get $driver_times $driver]]} {
+                    continue
+                }
+                set estimate [offset [dict get $driver_times $driver] $means [expr {$ps_per_um * $distance}]]
+                if {$estimate < $best_off} {
+                    set best $other
+                    set best_off $estimate
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                dict incr taken $best
+                dict set touched [$net getName] $net
+                dict set touched [$best getName] $best
+                dict set touched_cells $cell 1
+                incr moved
+            }
+        }
+        puts "port_clocks: round $round, port registers of $clock up to [format %.1f $worst] ps from the mean, $over over $bound ps, $moved moved"
+        incr moved_all $moved
+        if {!$moved} {
+            break
+        }
+    }
+    return [list $moved_all $touched]
+}
+
+# A clock gate whose whole tree arrives early or late leaves its port
+# registers no better net below it. Such a gate's clock pin moves to the net
+# of its own parent tree within reach um that brings its port registers
+# nearest to the mean, which shifts every register below it alike; the move
+# must gain 10 ps. Returns {moved nets}.
+proc port_clocks::shift_gates {block clock cells bound reach ps_per_um} {
+    set units [$block getDbUnitsPerMicron]
+    lassign [arrivals $clock] pins means
+    set groups {}
+    foreach cell $cells {
+        set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock==1"]
+        if {[llength $clock_pin] != 1 || ![dict exists $pins [get_full_name $clock_pin]]} {
+            continue
+        }
+        set corners [dict get $pins [get_full_name $clock_pin]]
+        if {[offset $corners $means] <= $bound} {
+            continue
+        }
+        regsub -all {([][])} $cell {\\\1} escaped
+        set inst [$block findInst $escaped]
+        set net [[$inst findITerm [lindex [split [get_full_name $clock_pin] /] end]] getNet]
+        dict lappend groups [tree_top $net] $corners
+    }
+    set tree_nets [tree_nets $block]
+    set moved 0
+    set touched {}
+    dict for {top registers} $groups {
+        set gate NULL
+        foreach iterm [$top getITerms] {
+            if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "NULL" || [$gate findITerm CLK] eq "NULL" || [[$gate findITerm CLK] getNet] eq "NULL"} {
+            puts "port_clocks: [llength $registers] port registers below [$top getName] have no clock gate to move"
+            continue
+        }
+        set gate_pin [$gate findITerm CLK]
+        set net [$gate_pin getNet]
+        set now [pin_arrival "[$gate getName]/CLK" $clock]
+        lassign [$gate_pin getAvgXY] ok x y
+        set worst 0.0
+        foreach corners $registers {
+            set worst [expr {max($worst, [offset $corners $means])}]
+        }
+        set best ""
+        set best_worst [expr {$worst - 10.0}]
+        foreach entry $tree_nets {
+            lassign $entry other other_top other_x other_y driver
+            if {$other_top ne [tree_top $net] || $other eq $net} {
+                continue
+            }
+            set distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $units}]
+            if {$distance > $reach} {
+                continue
+            }
+            set times [pin_arrival $driver $clock]
+            if {![dict size $times]} {
+                continue
+            }
+            set new_worst 0.0
+            foreach corners $registers {
+                dict for {corner time} $corners {
+                    set shifted [expr {$time + [dict get $times $corner] + $ps_per_um * $distance - [dict get $now $corner]}]
+                    set new_worst [expr {max($new_worst, abs($shifted - [dict get $means $corner]))}]
+                }
+            }
+            if {$new_worst < $best_worst} {
+                set best $other
+                set best_worst $new_worst
+            }
+        }
+        if {$best eq ""} {
+            puts "port_clocks: no net of its parent tree brings the gate [$gate getName] 10 ps nearer, [format %.1f $worst] ps"
+            continue
+        }
+        $gate_pin disconnect
+        $gate_pin connect $best
+        dict set touched [$net getName] $net
+        dict set touched [$best getName] $best
+        incr moved
+        puts "port_clocks: gate [$gate getName] moved from [$net getName] to [$best getName], its port registers from [format %.1f $worst] to about [format %.1f $best_worst] ps"
+    }
+    return [list $moved $touched]
+}
