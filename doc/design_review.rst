@@ -525,7 +525,14 @@ that the findings justify in one run.
        failing path leads to buffering, and then only the nets of new,
        resized or moved cells are unrouted.
      - P9 (runs/p9_rebuild.rst): 7 drivers swapped, no pin over 316 ps,
-       setup and hold met, no detailed route
+       setup and hold met, no detailed route. P10 (runs/p10_rebuild.rst):
+       the port-register moves of C8 need the router, which rerouted 632
+       nets over the whole die at up to 46.6 GB and stopped twice on
+       DRT-1231 in its third pass, after 1 h 9 min and 1 h 23 min. The
+       ECO's legalization now pads its cells by one site as the flow
+       does, which left the first pass unchanged (2,233 violations, 364 of
+       them spacing on M1 against 155 in the full route); the cause of
+       DRT-1231 is open
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.
@@ -549,26 +556,38 @@ that the findings justify in one run.
        to 78 ps late, while gated leaves of the CDF decoders arrive up to
        70 ps early.
      - High
-     - After the tree, each port register more than 25 ps from the mean
-       moves, in up to three rounds on fresh arrivals, to the net of its
-       own tree (same clock gate or the port) that brings it nearest to the
-       mean within 60 um, at most 8 to a net. ``-balance_levels`` was tried
+     - ``flow/port_clocks.tcl`` measures each port register as sign-off
+       does: the latency midway between early and late at each corner, with
+       the macros left out of the mean. After the tree (25 ps) and again in
+       the ECO on the routed database (40 ps), each port register over the
+       bound moves, in up to three rounds on fresh arrivals, to the net of
+       its own tree (same clock gate or the port) that brings it nearest to
+       the mean within 60 um, at most 8 to a net and each register once. A
+       clock gate whose whole tree is early or late moves on its parent tree
+       instead: the stage clock gate of ``u_core.u_dec1`` arrived 57 to 76 ps
+       early over all 200 of its flops in P10. ``-balance_levels`` was tried
        first and gave an identical database.
-     - Tree trials on P10's placement (runs/p10_rebuild.rst); not yet
-       judged by sign-off
+     - P10 ECO repair (runs/p10_rebuild.rst): 141 port registers over
+       40 ps (worst 90.8 ps) to none (worst 39.2 ps) in the flow's timing
+       with the extracted SPEF; not routed, not judged by sign-off. The
+       hook on P10's placement left 5 over 55.6 ps (worst 76.3 ps), which
+       its own two-corner session did not see; open
    * - C9
      - One flop of ``u_core.u_dec1.c_entries`` sat on a leaf routed around a
        CDF macro, at 68.8 ps of clock-pin slew at TT (60 ps allowed).
      - Medium
      - The ECO's leaf move for sinks behind a macro, which runs only on its
-       buffering path. Not yet moved to the tree hook.
-     - Open
+       routing path. Not yet moved to the tree hook.
+     - P10 ECO: one flop and the clock gates of both window engines moved;
+       not yet judged by sign-off
    * - C10
      - Two pins were over the 320 ps slew limit at SS after the route (326.4
        and 324.0 ps), on nets that the global-route repair had met.
      - Low
-     - The ECO's SLVT swaps (C5).
-     - P9 ECO in the flow's timing; not yet judged by sign-off
+     - The ECO's SLVT swaps (C5). An output buffer still over the bound
+       is sized up, since repair_design leaves a port alone (P10:
+       ``lat_data[37]`` at 326.2 ps from an SLVT ``BUFx2``).
+     - P9 and P10 ECO in the flow's timing; not yet judged by sign-off
 
 The router runs the workers of its first pass (C3) in batches and keeps
 each worker's routed nets until the whole batch ends. In P9 the resident

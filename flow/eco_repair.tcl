@@ -306,7 +306,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # ----------------------------------------------------------------------------
 
 # Only new and resized cells may move, so every other placed cell is locked
-# around the legalization.
+# around the legalization. The flow's stages pad each cell by one site before
+# they legalize, so that abutting cells leave room for pin access, and the
+# ECO does the same. On P10 the padding left the router's first pass as it
+# was without it (364 spacing violations on M1 in both).
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -44,6 +44,11 @@ P9     c81729b   6_final;       +14.05     0         +2.07     0          1 (DRT
 P10    36cab5a   5_2 route;     +21.11     0         +10.01    0          0 (DRT),   153,043 syn  52.27% (after
                  not signed     (flow,               (flow,               42,364                  the tree)
                  off            grt)                 grt)                 in pass 0
+P10e   36cab5a   ECO on P10:    +17.7      0         +10.0     not read   2,197      +285 hold,   not measured
+                 repair done;   (repair)             (repair)             after pass +13 repair
+                 route stopped                                            0; stopped buffers, 67
+                 (DRT-1231)                                               (DRT-1231) port regs
+                                                                                     moved
 C1     36cab5a   5_1 grt        +21.14     0         +10.00    0          not routed 165,819 syn  54.95% (after
        (cond)                   (flow,               (flow,                                       the tree)
                                 cts)                 cts)
@@ -54,7 +59,7 @@ closest commit is named. P1 to P6t used the first outline (core 374.922 x
 234.360 um). Records: ``p1_first_placement.rst``, ``p2_abc_area_script.rst``,
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
 and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
-``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, C1 and the
+``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, its ECO P10e with the flow of ea78dc2, C1 and the
 tree trials on P10's placement). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in

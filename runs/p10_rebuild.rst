@@ -115,8 +115,130 @@ at most 42.6 ps, so its measure and sign-off's disagree on exactly these
 registers. Making the hook use the midway arrival of the slow corner is
 the next step. None of this has been routed or judged by sign-off.
 
+ECO on the Routed Database
+==========================
+
+The final report of P10 was stopped by the end of its session after it had
+written ``6_final.odb`` and ``6_final.spef``, and the ECO (commit ea78dc2,
+``make`` of the ECO variant's GDS with ``WORK_HOME=build/p10``) started from
+those. Its repair step read the SPEF at both corners, at 8 threads, and
+took 8 minutes.
+
+Before any change, by sign-off's measure (midway arrival, each corner, in
+the flow's session with the extracted SPEF), 141 port registers stood more
+than 40 ps from the mean and 7 more than 55.6 ps; the worst was
+``u_core.g_engine[0].u_window.current[220]``, 90.8 ps late. All 200 flops
+of ``u_core.u_dec1``'s stage clock gate arrived 57 to 76 ps early, four of
+them port registers. Setup was -2.9 ps on one endpoint and hold -6.0 ps.
+Three output ports were over the 316 ps bound, worst ``lat_data[37]`` at
+326.2 ps from an SLVT ``BUFx2``::
+
+    eco: 12 slew drivers swapped to SLVT
+    eco: port registers up to 90.8 ps from the mean clock arrival, 141 over 40.0 ps
+    eco: 3 clock sinks moved
+    port_clocks: round 1, port registers of core_clk up to 86.0 ps from the mean, 67 over 40.0 ps, 67 moved
+    port_clocks: round 2, port registers of core_clk up to 79.3 ps from the mean, 4 over 40.0 ps, 0 moved
+    port_clocks: gate u_core.u_dec1.u_stage_gate.u_icg moved from clknet_leaf_11_core_clk to clknet_4_14_0_core_clk_regs, its port registers from 79.3 to about 7.0 ps
+    eco: 67 port registers and 1 clock gates moved; port registers up to 39.2 ps from the mean, 0 over 40.0 ps
+    eco: 3 output drivers sized up
+    eco: 302 cells changed, wires of 632 nets destroyed
+
+The leaf move for sinks behind a macro (C9) moved one flop and the clock
+gates of both window engines, each of which clocks 2,560 flops, to a leaf
+on their side of the macro. The later of the stage clock shifted the hold
+of the scan inputs of its flops (worst -36.8 ps), and the hold repair added
+285 buffers. After the repair the flow read setup +17.7 ps and hold
++10.0 ps, with no slew violator.
+
+A first attempt of the repair stopped with a crash (signal 11) inside
+``repair_timing -sequence vt_swap``, in the global router's callback of
+``swapMaster``, because the database's global routes were not loaded. Setup
+is now repaired only on the routing path.
+
+The ECO's detailed route (``flow/eco_route.tcl``, 12 threads, jemalloc)
+then rerouted the 632 nets. Its first pass took 31 min 52 s, over the whole
+die as in a full route, and its resident memory rose to 41 to 46 GB once
+every 8 minutes through all its passes (46.6 GB at most, by a sample every
+30 s)::
+
+    [INFO DRT-0199]   Number of violations = 2197.
+    Metal Spacing      364    681      0     34      0     11      0      5      0      5      0
+    [INFO DRT-0267] cpu time = 05:54:36, elapsed time = 00:31:52, memory = 7820.03 (MB), peak = 45958.16 (MB)
+
+The second pass left 1,057, and the third stopped on a pin without an
+access point, on a net that the repair had not changed::
+
+    [ERROR DRT-1231] Pin u_regs.gen_gather\[0\].dword\[13\]$_DFF_P_/D does not have access point
+
+The second try, with that net unrouted as well, repeated the first two
+passes (2,197 and 1,056) and stopped the same way on
+``u_regs.gen_thr[3].threshold[4]/SI``, after 1 h 9 min and 1 h 23 min. A
+third try was stopped, since it could not end with a final report and
+sign-off inside the session. M1 carries no signal route here (M2 to M7),
+so the 364 spacing violations on M1 (155 in the full route's first pass)
+lie between cell pins. The flow's stages pad each cell by one site before
+they legalize; the ECO's legalization did not, so its 302 new and resized
+cells could abut their neighbours. The ECO now pads as the flow does
+(commit of this record).
+
+The repair was run again with the padding (4 threads; the same moves,
+302 cells changed, total displacement 190.3 um against 153.1 um) and its
+route started again at 12 threads. The first pass ended with 2,233
+violations, and 364 of them again spacing on M1, in 45 min 12 s while other
+jobs shared the machine, at a peak of 46.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 2233.
+    Metal Spacing      364    687      0     39      0     15      0      5      0      5      0
+
+The padding therefore did not cause or cure the M1 violations, and the
+cause of DRT-1231 is not found. The route was stopped after its first
+pass, since it could not end inside the session. The padding stays,
+because it matches every other legalization of the flow.
+
+The Tree Hook with Sign-off's Measure
+=====================================
+
+The tree hook of commit ea78dc2 (``flow/port_clocks.tcl``: midway latency
+at each corner, gate moves) ran on the same copy of P10's placement
+(``4_1_cts`` only, 8 threads, 1,631 s, 3.7 GB). It printed::
+
+    port_clocks: round 1, port registers of core_clk up to 71.1 ps from the mean, 136 over 25.0 ps, 136 moved
+    port_clocks: round 2, port registers of core_clk up to 52.8 ps from the mean, 91 over 25.0 ps, 1 moved
+    cts_post: 5531 hold buffers, 234 of them in front of 2940 macro inputs
+    worst slack max 20.29
+
+On the database it wrote, a session with the slow corner alone (the same
+procedures, placement parasitics with the clock wires on M5) read 5 port
+registers over 55.6 ps, worst 76.3 ps: three flops below the stage clock
+gate of ``u_core.u_dec1`` (62 to 74 ps early) and
+``u_core.g_engine[0].u_window.current[220]`` (76.3 ps late), as after the
+earlier hook. The hook's own session, with both corners loaded, did not see
+these registers over 25 ps, so it moved neither them nor the gate. The
+ECO's session, with both corners and the extracted SPEF, saw them (the
+same 141 and 90.8 ps as the single-corner session). Why the hook's
+placement estimates differ has not been found; the ECO's repair, at 40 ps,
+is the step that fixes these registers.
+
+============================== ============ ============== ==================
+Trial                          Over 55.6 ps Worst (ps)     Setup, hold buffers
+============================== ============ ============== ==================
+Midway measure and gate moves  5            +76.3, -73.7   +20.29 ps, 5,531
+(commit ea78dc2)
+============================== ============ ============== ==================
+
+Views of the Final Database
+===========================
+
+``flow/views.tcl`` and ``flow/views_sdc.tcl`` were run on P10's
+``6_final.odb`` (the routed database before the ECO), one corner a session
+at 4 threads: 4 to 6 min a corner. The LEF check
+(``scripts/check_view_lef.py``) passed: 0 mismatches, 386 pins, 9 layers.
+The Liberty check is given in ``runs/README.rst``. The netlist check needs
+a sign-off report of the same database, which does not exist, so it was not
+run.
+
 Not Run
 =======
 
-P10 has no final report, ECO or sign-off verdict in this record. C1 was not routed, because the router's peak leaves no
-room for a second route (C3).
+P10 has no sign-off verdict, and its ECO has no routed database. C1 was not
+routed, because the router's peak leaves no room for a second route (C3).

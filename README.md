@@ -50,24 +50,32 @@ its routed database before the ECO. Setup and hold pass there. Three
 classes miss, and they stand in signoff/pending with their causes and fixes
 (doc/design_review.rst, C8 to C10). The port registers of the skew-buffer
 inputs and the latent outputs sit on late branches of the tree, and the
-tree hook now moves them to nearer tree nets (judged at the tree only).
+flops of one clock gate of the CDF decoder arrive early as a group. The
+tree hook and the ECO now move such registers, and such a gate, towards
+the mean arrival by sign-off's own measure (`flow/port_clocks.tcl`).
 Two signal pins over the slew limit are cleared by the ECO's SLVT swaps in
 the flow's timing. One clock pin behind a CDF macro is still open.
 
 Run P10 (runs/p10_rebuild.rst) rebuilds the base from the current RTL with
 a larger global-route adjustment on M2 and M3, which cut the router's
 first-pass violations by 20%. Its detailed route ended with no violation
-after 2 h 39 min (P9: 3 h 1 min, one left). Its final report, ECO and
-sign-off have not been recorded. The final drop (C1) has been placed and globally routed in the
-same outline, pins and macros at 54.95% utilization, and has not been
-routed.
+after 2 h 39 min (P9: 3 h 1 min, one left). On its routed database the
+ECO's repair took the port registers more than 40 ps from the mean from
+141 (worst 90.8 ps) to none (worst 39.2 ps) in the flow's timing, with
+setup +17.7 ps and hold +10.0 ps, but its detailed route of the 632
+changed nets stopped twice on DRT-1231 (a pin without an access point) in
+its third pass, after 1 h 9 min and 1 h 23 min. P10 therefore has no
+sign-off verdict. The final drop (C1) has been placed and globally routed
+in the same outline, pins and macros at 54.95% utilization, and has not
+been routed.
 
 The flat block routes only with the router under jemalloc, at a peak of 43.6
 to 46.5 GB of the machine's 48 GB. The peak follows the area of a quarter of
 the die, not the routing work: an ECO route of about 110 cells reached the
 same memory (C3). The two revisions therefore route one after the other,
 and the ECO (`make eco`) first swaps drivers to their SLVT twins and calls
-the router only when it has to buffer. A full `make signoff` takes about
+the router only when it has to buffer or move clock pins; such a route
+covers the whole die, and took over an hour on P10. A full `make signoff` takes about
 9 hours a revision on this machine (P9: 2 h 25 min to global route, 3 h 1 min
 of detailed route, 30 min of final report and 2 h 26 min of sign-off), so
 the release rebuild of both revisions does not fit one session.
@@ -108,8 +116,10 @@ Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
 (runs/README.rst). Other targets: `make model`, `make bench`, `make place`,
 `make cts`, `make grt` (up to global routing), `make route`, `make finish`,
-`make eco` (SLVT swaps on the routed database, and buffering with a detailed
-route only when the swaps are not enough, in the ORFS variant `eco`),
+`make eco` (SLVT swaps on the routed database; port registers more than
+40 ps from the mean clock arrival moved to other tree nets, output buffers
+over the slew bound sized up, buffering, and a detailed route only when one
+of these is needed; in the ORFS variant `eco`),
 `make views` and `make views-check` (hand-off views in `build/REVISION/views`
 and their checks against the database, flat timing and the sign-off report), `make equivalence`
 (the `COND = 0` netlist against the frozen one, `scripts/cond_equivalence.py`),
