@@ -337,7 +337,11 @@ database before its final report the LEF check passed and the Liberty check
 failed on 1,514 of 1,516 arcs. ``write_timing_model`` leaves out the 5%
 derates, so the model is optimistic by up to 96.3 ps at slow (early
 clock-to-output of ``lat_data[43]``) and 54.5 ps at fast. The top must add
-those derates to the block's arcs until the model carries them. The detailed router peaks at
-about 46 GB, so the two revisions are built one after the other. Neither
-revision's views have been built with this target yet. The views of the
-base revision were last built from run P7 before its ECO.
+those derates to the block's arcs until the model carries them. The
+scripts of ``make views`` were also run on P10's final database (before its
+ECO, runs/p10_rebuild.rst): the LEF check passed (386 pins) and the Liberty
+check failed in the same way, up to 94.9 ps at slow and 52.2 ps at fast.
+``make views`` itself reads the ECO's database, which no run has completed,
+so neither revision has views from a signed-off database. The detailed
+router peaks at about 46 GB, so the two revisions are built one after the
+other.

@@ -233,9 +233,18 @@ Views of the Final Database
 ``6_final.odb`` (the routed database before the ECO), one corner a session
 at 4 threads: 4 to 6 min a corner. The LEF check
 (``scripts/check_view_lef.py``) passed: 0 mismatches, 386 pins, 9 layers.
-The Liberty check is given in ``runs/README.rst``. The netlist check needs
-a sign-off report of the same database, which does not exist, so it was not
-run.
+The Liberty check (``scripts/check_view_liberty.tcl``, flat session then
+model session at each corner) failed as on P9, on 1,514 of 1,516 port arcs
+within 3 ps::
+
+    FAIL liberty/slow: 1514 mismatches, 1516 port arcs at slow, worst deviation 94.9 ps at output_early/lat_first/rise (tolerance 3.0)
+    FAIL liberty/fast: 1514 mismatches, 1516 port arcs at fast, worst deviation 52.2 ps at output_early/lat_data[14]/rise (tolerance 3.0)
+
+The input hold arcs are 32 to 33 ps optimistic at slow (for example
+``bs_data[0]``: flat -335.8 ps, model -302.7 ps), which is the size of the
+5% derates that ``write_timing_model`` leaves out (listed in
+doc/integration.rst). The netlist check needs a sign-off report of the
+same database, which does not exist, so it was not run.
 
 Not Run
 =======
