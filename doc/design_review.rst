@@ -578,8 +578,8 @@ that the findings justify in one run.
      - Medium
      - The ECO's leaf move for sinks behind a macro, which runs only on its
        routing path. Not yet moved to the tree hook.
-     - P10 ECO: one flop and the clock gates of both window engines moved;
-       not yet judged by sign-off
+     - Sign-off on P10's routed database before its ECO: clock-pin slew
+       passes (runs/p10_rebuild.rst)
    * - C10
      - Two pins were over the 320 ps slew limit at SS after the route (326.4
        and 324.0 ps), on nets that the global-route repair had met.
@@ -587,7 +587,8 @@ that the findings justify in one run.
      - The ECO's SLVT swaps (C5). An output buffer still over the bound
        is sized up, since repair_design leaves a port alone (P10:
        ``lat_data[37]`` at 326.2 ps from an SLVT ``BUFx2``).
-     - P9 and P10 ECO in the flow's timing; not yet judged by sign-off
+     - Sign-off on P10's routed database before its ECO: electrical passes
+       (``--only clocks,electrical,slack``, runs/p10_rebuild.rst)
 
 The router runs the workers of its first pass (C3) in batches and keeps
 each worker's routed nets until the whole batch ends. In P9 the resident

@@ -195,6 +195,37 @@ cause of DRT-1231 is not found. The route was stopped after its first
 pass, since it could not end inside the session. The padding stays,
 because it matches every other legalization of the flow.
 
+Sign-off of the Routed Database, Timing Groups
+==============================================
+
+``signoff run signoff/braniewo_cmd.toml -D work=build/p10 -D variant=base
+--only clocks,electrical,slack`` (12 cores, own output folder) judged P10's
+``6_final.odb`` before the ECO::
+
+    FAIL  electrical   13 of 14 items passed, 1575 s
+            fail pending/slew/*: nothing fails under the pending row braniewo_cmd:electrical:slew/*: remove the row
+    FAIL  slack        33 of 36 items passed, 1580 s
+            fail setup/func/SS: -0.002919 ns (at least 0), u_core.u_array.staged_slot[4]$_DFF_P_/QN to u_core.u_array.operand[2][3]$_DFF_P_/D; 1 of 47930 endpoints miss, by 0.002919 ns in all
+            fail hold/func/FF: -0.006028 ns (at least 0), u_core.u_dec0.b_channel[3]$_DFF_P_/QN to u_core.u_dec0.c_channel[3]$_DFF_P_/D; 18 of 47925 endpoints miss, by 0.05624 ns in all
+
+Every slew, capacitance and port-buffer item passed, so the pending row for
+signal slew was removed; the flow's reading of ``lat_data[37]`` at
+326.2 ps against a 316 ps bound was not a sign-off miss. Setup (-2.9 ps)
+and hold (-6.0 ps) equal the flow's figures on the same database to
+0.1 ps, and stand in signoff/pending until the ECO's database is judged.
+The clocks group ended after 2,735 s::
+
+    FAIL  clocks       13 of 17 items passed, 2735 s
+            fail pending/slew/*: nothing fails under the pending row braniewo_cmd:clocks:slew/*: remove the row
+            fail port_skew/func/SS/core_clk: 0.090755 ns (at most 0.05555), u_core.g_engine[0].u_window.current[220]$_DFFE_PP_/CLK at 0.583, mean 0.4923; 7 of 507 port registers over
+            fail port_skew/func/TT/core_clk: 0.074732 ns (at most 0.05555), ...; 1 of 507 port registers over
+            fail port_skew/func/FF/core_clk: 0.065248 ns (at most 0.05555), ...; 1 of 507 port registers over
+
+Sign-off's port skew at SS (90.8 ps, 7 over) is the figure that
+``flow/port_clocks.tcl`` read on the same database in the ECO's session
+(90.8 ps, 7 over 55.6 ps), so the ECO measures what sign-off measures. The
+clock-pin slew passed (C9), so its pending row was removed.
+
 The Tree Hook with Sign-off's Measure
 =====================================
 

@@ -28,8 +28,8 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +14.05 ps (signoff, before the ECO); +21.11 ps at global route (flow) | P9; P10 |
-| Hold, fast corner | >= 0 | +2.07 ps (signoff, before the ECO); +10.01 ps at global route (flow) | P9; P10 |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +14.05 ps (signoff, before the ECO, P9); -2.9 ps on 1 endpoint (signoff timing groups, before the ECO, P10); +17.7 ps after the ECO's repair, not routed (flow, P10e) | P9; P10; P10e |
+| Hold, fast corner | >= 0 | +2.07 ps (signoff, before the ECO, P9); -6.0 ps on 18 endpoints (signoff timing groups, before the ECO, P10); +10.0 ps after the ECO's repair, not routed (flow, P10e) | P9; P10; P10e |
 | Throughput | <= 48 cycles per position | 48.0 (base), 48.0 (final drop, `condworkload`) | bench, commits 48ce72f and 140d058 |
 | Symbol-to-context loop | <= 40 cycles | 36 (base), 36 (final drop) | bench, commits 48ce72f and 140d058 |
 | MAC lanes | 40 to 56 | 48 | |
@@ -42,7 +42,7 @@ fakeram views and are estimates.
 | Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
 | Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
 | Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on P9 before its ECO: port-register skew (78.0 ps at SS against 55.6 ps), one clock pin's slew at TT (68.8 ps against 60) and 2 signal pins' slew (326.4 ps against 320) miss; 23 groups pass | P9, runs/p9_rebuild.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on P9 before its ECO: port-register skew (78.0 ps at SS against 55.6 ps), one clock pin's slew at TT (68.8 ps against 60) and 2 signal pins' slew (326.4 ps against 320) miss; 23 groups pass. On P10 before its ECO (clocks, electrical, slack only): electrical and clock slew pass; port skew 90.8 ps at SS on 7 registers, setup -2.9 ps, hold -6.0 ps miss | P9, runs/p9_rebuild.rst; P10, runs/p10_rebuild.rst |
 
 The block is not signed off. The last sign-off ran on run P9, the rebuild
 of the frozen RTL with the closure fixes C1 to C7 (runs/p9_rebuild.rst), on
@@ -53,8 +53,8 @@ inputs and the latent outputs sit on late branches of the tree, and the
 flops of one clock gate of the CDF decoder arrive early as a group. The
 tree hook and the ECO now move such registers, and such a gate, towards
 the mean arrival by sign-off's own measure (`flow/port_clocks.tcl`).
-Two signal pins over the slew limit are cleared by the ECO's SLVT swaps in
-the flow's timing. One clock pin behind a CDF macro is still open.
+On P10's routed database sign-off found no signal or clock pin over its
+slew limit.
 
 Run P10 (runs/p10_rebuild.rst) rebuilds the base from the current RTL with
 a larger global-route adjustment on M2 and M3, which cut the router's
