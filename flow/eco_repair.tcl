@@ -94,25 +94,215 @@ foreach pin [slew_violators $slew_target] {
 }
 puts "eco: $swapped slew drivers swapped to SLVT"
 
-# Setup is repaired only on the routing path below: repair_timing here, on a
-# database whose global routes are not loaded, crashed in the global
-# router's callback of swapMaster (P10).
+# ----------------------------------------------------------------------------
+# Port registers by flavour
+# ----------------------------------------------------------------------------
 
-# Port registers more than 40 ps from the mean clock arrival at either
-# corner (sign-off's bar is 55.6 ps) move to another net of their tree, which
-# needs the router again.
+# Port registers more than 50 ps from the mean clock arrival at either
+# corner (sign-off's bar is 55.6 ps; the typical corner, not loaded here,
+# lies between the two) first take flavour swaps on their clock path. Those
+# still over the bound move to another net of their tree below, which needs
+# the router again.
 source $::env(PORT_CLOCKS_TCL)
 set port_cells [port_clocks::port_cells]
-set port_bound 40.0
+set port_bound 50.0
+# The swaps aim at port_bound; the database leaves without the router when
+# no port register is over port_accept, 3 ps inside sign-off's bar, since the
+# ECO's measure read sign-off's figures to 0.1 ps on P10.
+set port_accept 52.6
 lassign [port_clocks::report core_clk $port_cells $port_bound] port_worst port_left
 puts "eco: port registers up to [format %.1f $port_worst] ps from the mean clock arrival, $port_left over $port_bound ps"
+lassign [port_clocks::swap_paths core_clk $port_cells $port_bound] clock_swaps
+lassign [port_clocks::report core_clk $port_cells $port_bound] port_worst port_left
+puts "eco: $clock_swaps clock path cells swapped; port registers up to [format %.1f $port_worst] ps, $port_left over $port_bound ps"
 
-set slew_left [llength [slew_violators $slew_bound]]
+# ----------------------------------------------------------------------------
+# Setup and hold by flavour
+# ----------------------------------------------------------------------------
+
+# Cells that drive the data path of a timing path, launch register included,
+# as {inst stage_delay}, largest delay first.
+proc path_drivers {path} {
+    set drivers {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set name [get_full_name $pin]
+        if {[string first / $name] >= 0 && [get_property $pin direction] eq "output"} {
+            set delay [expr {$previous eq "" ? $arrival : $arrival - $previous}]
+            lappend drivers [list [[sta::sta_to_db_pin $pin] getInst] $delay]
+        }
+        set previous $arrival
+    }
+    return [lsort -real -decreasing -index 1 $drivers]
+}
+
+# The worst setup path takes the next faster flavour on one of its drivers,
+# the slowest stage first, while setup is short of target. A swap stays if
+# the endpoint gains 0.3 ps and hold stays at or above its floor.
+proc setup_swaps {target hold_floor limit} {
+    set swapped 0
+    while {$swapped < $limit && [worst_slack -max] < $target} {
+        # A path found is stale after any later timing query, so it is read
+        # at once.
+        set hold_before [worst_slack -min]
+        set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+        set endpoint [get_property $path endpoint]
+        set before [get_property $path slack]
+        set drivers [path_drivers $path]
+        set done 0
+        foreach driver $drivers {
+            set inst [lindex $driver 0]
+            set twin [port_clocks::flavour_step [$inst getMaster] 1]
+            if {$twin eq "NULL"} {
+                continue
+            }
+            set old [$inst getMaster]
+            $inst swapMaster $twin
+            if {[get_property $endpoint slack_max] >= $before + 0.3
+                && [worst_slack -min] >= min($hold_floor, $hold_before)} {
+                puts "eco: setup [get_full_name $endpoint] [format %.1f $before] ps, [$inst getName] [$old getName] -> [$twin getName]"
+                incr swapped
+                set done 1
+                break
+            }
+            $inst swapMaster $old
+        }
+        if {!$done} {
+            break
+        }
+    }
+    return $swapped
+}
+
+# Each endpoint short of the hold target takes the next slower flavour on a
+# driver of its worst hold path, launch register included; or else on one of
+# the four cells of the launch register's clock path nearest to it, which
+# moves the launch edge later; or else the next faster flavour on one of the
+# four nearest cells of the capture clock path, which moves the capture edge
+# earlier. A swap stays if the endpoint gains 0.3 ps, the total negative
+# hold slack does not grow, setup stays at or above its floor, and, for a
+# clock cell, the port registers' summed distance beyond the port bound does
+# not grow.
+proc hold_swaps {target setup_floor limit cells bound} {
+    set swapped {}
+    # Paths found are stale after any later timing query, so only names are
+    # kept.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    # The port registers' excess changes only with an accepted swap.
+    lassign [port_clocks::excess core_clk $cells $bound] excess_now
+    foreach name $endpoints {
+        set endpoint [get_pins $name]
+        set capture [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock==1"]
+        for {set round 0} {$round < 8 && [llength $swapped] < $limit} {incr round} {
+            set setup_before [worst_slack -max]
+            set tns_before [sta::total_negative_slack_cmd min]
+            set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+            set before [get_property $path slack]
+            if {$before >= $target} {
+                break
+            }
+            set candidates {}
+            foreach driver [path_drivers $path] {
+                lappend candidates [list [lindex $driver 0] 0 0]
+            }
+            set launch [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_property $path startpoint]] -filter "is_clock==1"]
+            if {[llength $launch] == 1} {
+                foreach inst [lrange [port_clocks::clock_path [get_full_name $launch]] 0 3] {
+                    lappend candidates [list $inst 0 1]
+                }
+            }
+            if {[llength $capture] == 1} {
+                foreach inst [lrange [port_clocks::clock_path [get_full_name $capture]] 0 3] {
+                    lappend candidates [list $inst 1 1]
+                }
+            }
+            set done 0
+            foreach candidate $candidates {
+                lassign $candidate inst faster on_clock
+                set twin [port_clocks::flavour_step [$inst getMaster] $faster]
+                if {$twin eq "NULL"} {
+                    continue
+                }
+                set old [$inst getMaster]
+                $inst swapMaster $twin
+                set kept [expr {[get_property $endpoint slack_min] >= $before + 0.3
+                    && [sta::total_negative_slack_cmd min] >= $tns_before
+                    && [worst_slack -max] >= min($setup_floor, $setup_before)}]
+                if {$kept && $on_clock} {
+                    lassign [port_clocks::excess core_clk $cells $bound] excess_after
+                    set kept [expr {$excess_after <= $excess_now}]
+                    if {$kept} {
+                        set excess_now $excess_after
+                    }
+                }
+                if {$kept} {
+                    puts "eco: hold $name [format %.1f $before] ps, [$inst getName] [$old getName] -> [$twin getName]"
+                    lappend swapped [list $inst $old]
+                    set done 1
+                    break
+                }
+                $inst swapMaster $old
+            }
+            if {!$done} {
+                break
+            }
+        }
+    }
+    return $swapped
+}
+
+set setup_swapped [setup_swaps $setup_target $hold_target 40]
+set hold_swapped [hold_swaps $hold_target $setup_target 120 $port_cells $port_bound]
+
+# A slower flavour drives its net with a slower edge: a hold swap whose cell
+# now drives a pin over the slew bound is taken back.
+set reverted 0
+foreach pin [slew_violators $slew_bound] {
+    foreach entry $hold_swapped {
+        lassign $entry inst old
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    set load_name [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                    if {$load_name eq $pin && [$inst getMaster] ne $old} {
+                        $inst swapMaster $old
+                        incr reverted
+                    }
+                }
+            }
+        }
+    }
+}
+puts "eco: [llength $hold_swapped] hold swaps, $reverted taken back for slew; $setup_swapped setup swaps"
+
+# Setup is repaired by buffering only on the routing path below:
+# repair_timing here, on a database whose global routes are not loaded,
+# crashed in the global router's callback of swapMaster (P10).
+
+# Sign-off judges the slew at Liberty pins. An output port's own slew, at
+# the end of its wire with the SDC's 10 fF load, is the project's own
+# bound: it is reported, and upsizing its driver waits for the routing path.
+set slew_pins {}
+set slew_ports {}
+foreach pin [slew_violators $slew_bound] {
+    if {[string first / $pin] < 0} {
+        lappend slew_ports $pin
+    } else {
+        lappend slew_pins $pin
+    }
+}
+set slew_left [llength $slew_pins]
+lassign [port_clocks::report core_clk $port_cells $port_accept] port_worst port_left
 set setup_left [expr {[worst_slack -max] < $setup_target}]
 set hold_left [expr {[worst_slack -min] < $hold_target}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-puts "eco: after swaps $slew_left slew pins over $slew_bound ps, setup [expr {$setup_left ? "open" : "met"}], hold [expr {$hold_left ? "open" : "met"}]"
+puts "eco: after swaps $slew_left slew pins over $slew_bound ps (output ports over it: [expr {[llength $slew_ports] ? $slew_ports : "none"}]), port registers up to [format %.1f $port_worst] ps with $port_left over $port_accept ps, setup [expr {$setup_left ? "open" : "met"}], hold [expr {$hold_left ? "open" : "met"}]"
 
 if {!$slew_left && !$setup_left && !$hold_left && !$port_left} {
     write_db $::env(RESULTS_DIR)/5_eco_repair.odb

@@ -290,3 +290,144 @@ proc port_clocks::shift_gates {block clock cells bound reach ps_per_um} {
     }
     return [list $moved $touched]
 }
+
+# ----------------------------------------------------------------------------
+# Flavour swaps on the clock path
+# ----------------------------------------------------------------------------
+
+# A flavour twin has the footprint and pins of the cell it replaces, so a
+# swap keeps every wire of a routed database. faster is 1 for the next faster
+# threshold voltage (RVT, LVT, SLVT) and 0 for the next slower. NULL where
+# the cell has no such twin.
+proc port_clocks::flavour_step {master faster} {
+    set order {R L SL}
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+        return NULL
+    }
+    set index [expr {[lsearch $order $flavour] + ($faster ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $stem[lindex $order $index]]
+}
+
+# Buffers, inverters and clock gates from a clock pin up to the clock port,
+# nearest first; the walk stops at a port or a macro.
+proc port_clocks::clock_path {pin_name} {
+    set path {}
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    while {[$iterm getNet] ne "NULL"} {
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input NULL
+        foreach name {A CLK} {
+            set input [$inst findITerm $name]
+            if {$input ne "NULL"} {
+                break
+            }
+        }
+        if {[[$inst getMaster] isBlock] || $input eq "NULL"} {
+            break
+        }
+        lappend path $inst
+        set iterm $input
+    }
+    return $path
+}
+
+# Signed distance from the mean at the corner where it is largest.
+proc port_clocks::signed_offset {corners means} {
+    set worst 0.0
+    dict for {corner time} $corners {
+        set off [expr {$time - [dict get $means $corner]}]
+        if {abs($off) > abs($worst)} {
+            set worst $off
+        }
+    }
+    return $worst
+}
+
+# Sum over the port registers of their distance beyond bound, in ps, and the
+# registers with their clock pin names and signed offsets.
+proc port_clocks::excess {clock cells bound} {
+    lassign [arrivals $clock] pins means
+    set total 0.0
+    set registers {}
+    foreach cell $cells {
+        foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock==1"] {
+            set name [get_full_name $pin]
+            if {[dict exists $pins $name]} {
+                set off [signed_offset [dict get $pins $name] $means]
+                set total [expr {$total + max(0.0, abs($off) - $bound)}]
+                lappend registers [list $name $off]
+            }
+        }
+    }
+    return [list $total $registers $means]
+}
+
+# Each port register more than bound ps from the mean takes the next faster
+# (late register) or slower (early register) flavour on the cells of its
+# clock path, nearest first, while it stays over the bound. A swap that
+# brings the register 0.5 ps nearer to the old means is measured again over
+# every port register, and stays only if their summed distance beyond the
+# bound falls by 0.5 ps: a swap high in the tree moves the means and other
+# port registers too. No cell moves both ways. Returns {swapped names}.
+proc port_clocks::swap_paths {clock cells bound} {
+    lassign [excess $clock $cells $bound] total registers means
+    set over {}
+    foreach register $registers {
+        if {abs([lindex $register 1]) > $bound} {
+            lappend over $register
+        }
+    }
+    set swapped {}
+    set direction {}
+    foreach register [lsort -real -decreasing -index 1 $over] {
+        lassign $register name off
+        set faster [expr {$off > 0}]
+        foreach inst [clock_path $name] {
+            # pin_arrival reads the timer as it stands: bring it up to date.
+            sta::worst_slack_cmd max
+            set now [signed_offset [pin_arrival $name $clock] $means]
+            if {abs($now) <= $bound} {
+                break
+            }
+            set key [$inst getName]
+            if {[dict exists $direction $key] && [dict get $direction $key] != $faster} {
+                continue
+            }
+            set twin [flavour_step [$inst getMaster] $faster]
+            if {$twin eq "NULL"} {
+                continue
+            }
+            set old [$inst getMaster]
+            $inst swapMaster $twin
+            sta::worst_slack_cmd max
+            set after [signed_offset [pin_arrival $name $clock] $means]
+            set kept 0
+            if {abs($after) <= abs($now) - 0.5} {
+                lassign [excess $clock $cells $bound] new_total new_registers new_means
+                set kept [expr {$new_total <= $total - 0.5}]
+            }
+            if {!$kept} {
+                $inst swapMaster $old
+                continue
+            }
+            puts "port_clocks: $key [$old getName] -> [$twin getName], $name from [format %.1f $now] ps, port registers [format %.1f $total] to [format %.1f $new_total] ps beyond the bound in all"
+            set total $new_total
+            set means $new_means
+            dict set direction $key $faster
+            lappend swapped $key
+        }
+    }
+    return [list [llength $swapped] $swapped]
+}
