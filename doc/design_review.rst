@@ -532,7 +532,11 @@ that the findings justify in one run.
        ECO's legalization now pads its cells by one site as the flow
        does, which left the first pass unchanged (2,233 violations, 364 of
        them spacing on M1 against 155 in the full route); the cause of
-       DRT-1231 is open
+       DRT-1231 is open. P10s (runs/p10_rebuild.rst): the port registers,
+       setup and hold are now also repaired by flavour swaps on clock and
+       data paths (70 cells, none added or moved), so the router did not
+       run, and sign-off's clocks, electrical and slack groups pass on the
+       result
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.
@@ -571,7 +575,13 @@ that the findings justify in one run.
        40 ps (worst 90.8 ps) to none (worst 39.2 ps) in the flow's timing
        with the extracted SPEF; not routed, not judged by sign-off. The
        hook on P10's placement left 5 over 55.6 ps (worst 76.3 ps), which
-       its own two-corner session did not see; open
+       its own two-corner session did not see; open. P10s: flavour swaps
+       on 17 clock-path cells (the register tree's trunk and three
+       branch buffers above ``current[220]`` to SLVT, six buffers of
+       ``u_dec1``'s stage tree to RVT) brought every port register within
+       51.0 ps; sign-off passes port skew at SS, TT and FF (46.3, 48.3 and
+       51.0 ps). The cause of ``current[220]``'s lateness, a branch buffer
+       driving 65.7 fF of wire, stays in the tree
    * - C9
      - One flop of ``u_core.u_dec1.c_entries`` sat on a leaf routed around a
        CDF macro, at 68.8 ps of clock-pin slew at TT (60 ps allowed).

@@ -49,6 +49,10 @@ P10e   36cab5a   ECO on P10:    +17.7      0         +10.0     not read   2,197 
                  route stopped                                            0; stopped buffers, 67
                  (DRT-1231)                                               (DRT-1231) port regs
                                                                                      moved
+P10s   36cab5a   ECO on P10 by  +15.1      0         +0.008    as P10     0 (no      70 flavour   52.55% (sign-
+                 flavour swaps; (sign-off)           (sign-    (no        route      swaps, no    off, P10
+                 timing groups                       off)      route)     needed)    cell added   before swaps)
+                 signed off
 C1     36cab5a   5_1 grt        +21.14     0         +10.00    0          not routed 165,819 syn  54.95% (after
        (cond)                   (flow,               (flow,                                       the tree)
                                 cts)                 cts)
@@ -59,8 +63,9 @@ closest commit is named. P1 to P6t used the first outline (core 374.922 x
 234.360 um). Records: ``p1_first_placement.rst``, ``p2_abc_area_script.rst``,
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
 and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
-``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, its ECO P10e with the flow of ea78dc2, C1 and the
-tree trials on P10's placement). P6 to P9 run on the outline fixed at RTL
+``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, its ECO P10e with the flow of ea78dc2, its ECO
+P10s by flavour swaps with the flow of 6f78042, C1 and the tree trials on
+P10's placement). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -112,6 +117,14 @@ e487d84   ``cond_equivalence.py``        PASS, the COND = 0 netlist equivalent t
           base)                          clocks, electrical; 23 groups pass
 36cab5a   ``make compare`` on P10 and    PASS: outline, 386 pins and 14 macros equal
           C1 ``3_place.odb``             (``c1_compare_floorplans.txt``)
+95b3fc2   clocks, electrical, slack on   FAIL: setup -2.9 ps, hold -6.0 ps, port skew
+          P10 before its ECO (-D         90.8 ps on 7; electrical PASS
+          variant=base)
+6f78042   size, placement, power,        PARTIAL, 6 of 6 groups pass (5,879 s); the
+          exceptions, constrained,       figures of ``runs/signoff.csv``
+          routing on P10 (variant=base)
+6f78042   clocks, electrical, slack on   All items pass; only the three stale pending
+          P10s (the ECO's database)      rows fail, and they were removed
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

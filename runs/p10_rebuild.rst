@@ -277,8 +277,135 @@ The input hold arcs are 32 to 33 ps optimistic at slow (for example
 doc/integration.rst). The netlist check needs a sign-off report of the
 same database, which does not exist, so it was not run.
 
+ECO by Flavour Swaps (P10s)
+===========================
+
+The routed ECO of P10e could not end (DRT-1231), and any detailed route on
+this die takes over half an hour for its first pass alone. P10's misses
+were small: 7 port registers over 55.6 ps, setup -2.9 ps on one endpoint
+and hold -6.0 ps on 18. A flavour twin (RVT, LVT, SLVT) keeps the footprint
+and pins of its cell, so a swap keeps every wire. ``flow/eco_repair.tcl``
+therefore now closes all three by swaps before it reaches its routing path
+(procedures ``swap_paths`` and ``excess`` in ``flow/port_clocks.tcl``,
+``setup_swaps`` and ``hold_swaps`` in the ECO):
+
+* Port registers: each register over 50 ps takes the next faster (late
+  register) or slower (early register) flavour on the cells of its clock
+  path, nearest first. A swap stays only if the summed distance of all port
+  registers beyond 50 ps falls by 0.5 ps, measured again with fresh means,
+  since a swap high in the tree moves the mean and other port registers.
+  The database leaves without the router when no port register is over
+  52.6 ps, 3 ps inside sign-off's bar.
+* Setup: the worst path takes the next faster flavour, slowest stage first.
+* Hold: each endpoint under 0 ps takes the next slower flavour on a driver
+  of its path (launch register included), else on the four cells of the
+  launch clock path nearest to the register, else the next faster flavour
+  on the four nearest cells of the capture clock path. A swap stays if the
+  endpoint gains 0.3 ps, the total negative hold slack does not grow, setup
+  stays at its floor and, for a clock cell, the port registers' excess does
+  not grow.
+
+The repair ran on P10's ``6_1_fill.odb`` with the final report's SPEF at
+both corners (``make build/p10/results/asap7/braniewo_cmd/eco/5_eco_repair.odb
+WORK_HOME=build/p10 NUM_CORES=8``, 28 min)::
+
+    eco: 12 slew drivers swapped to SLVT
+    eco: port registers up to 90.8 ps from the mean clock arrival, 68 over 50.0 ps
+    eco: 17 clock path cells swapped; port registers up to 51.1 ps, 1 over 50.0 ps
+    eco: 39 hold swaps, 0 taken back for slew; 2 setup swaps
+    worst slack max 8.5
+    worst slack min 0.0
+    eco: after swaps 0 slew pins over 316 ps (output ports over it: {lat_data[37]} {lat_data[45]} {lat_data[56]}), port registers up to 51.0 ps with 0 over 52.6 ps, setup met, hold met
+
+70 cells changed flavour; none was added, resized or moved, and no wire
+changed, so the detailed router did not run. The clock swaps:
+
+* ``u_core.g_engine[0].u_window.current[220]`` (90.8 ps late): its leaf,
+  its two branch buffers, and then the trunk of the register tree
+  (``clkbuf_1_0_*``, ``clkbuf_0``, ``clkbuf_regs_0`` and the four
+  ``delaybuf_55..58``) to SLVT. The register sits below a branch buffer
+  that drives 65.7 fF of wire (103.5 ps on the next stage at SS), which
+  the trunk swaps do not remove; they move the whole register tree about
+  20 ps earlier against the macro tree, which holds the stage clock gates.
+  The same move brought the late latent output registers and the early
+  flops of ``u_dec1``'s stage gate toward the mean.
+* ``u_dec1``'s stage tree (62 to 74 ps early): four leaves and two branch
+  buffers to RVT.
+
+The earlier trunk swaps cost hold where the register tree launches into
+``u_dec0``'s gated stage (``c_channel[3]`` went from -6.0 to -11.6 ps). The
+hold swaps met it with 34 launch registers to RVT and 5 launch clock
+buffers to RVT. Two earlier forms of the procedures were stopped: without
+the summed-excess rule the greedy walk went up the trunk for a 1 ps gain
+and pushed 63 other port registers over 50 ps; without launch clock cells
+the hold repair left -4.3 ps. Two tries crashed (signal 11) on timing paths
+read after a later timing query; paths are now read at once.
+
+The hold figure of 0.0 ps is at the target itself, with no margin for the
+0.1 ps by which the flow's and sign-off's timing have differed. The three
+output ports over 316 ps in the flow's own reading (their slew at the end
+of the wire with the SDC's 10 fF load, which sign-off does not judge; its
+Liberty-pin slew passed on P10) are left; the routing path would size
+their drivers up.
+
+The detailed route step (``flow/eco_route.tcl``) found every net routed
+and skipped the router; the final report and the GDS followed
+(``make build/p10/results/asap7/braniewo_cmd/eco/6_final.gds
+WORK_HOME=build/p10 NUM_CORES=12``, 22:12 to 22:48, of which the final
+report about 30 min).
+
+Sign-off of the ECO's Database (P10s)
+=====================================
+
+``signoff run signoff/braniewo_cmd.toml -D work=build/p10 -j 8 --only
+clocks,electrical,slack`` (own output folder) judged the ECO's
+``6_final.odb``::
+
+    PASS  electrical   13 of 13 items passed, 1760 s
+    FAIL  slack        36 of 38 items passed, 1766 s
+            fail pending/setup/func/SS: nothing fails under the pending row braniewo_cmd:slack:setup/func/SS: remove the row
+            fail pending/hold/*: nothing fails under the pending row braniewo_cmd:slack:hold/*: remove the row
+    FAIL  clocks       16 of 17 items passed, 2864 s
+            fail pending/port_skew/*: nothing fails under the pending row braniewo_cmd:clocks:port_skew/*: remove the row
+    figures: period_ns=1.111 setup_slack_ns=0.015054 hold_slack_ns=8e-06
+
+Every timing, port-skew and electrical item passes; the three failures are
+the pending rows that nothing fails under any more, and the rows are
+removed:
+
+============================ ============================ ============================
+Item                         P10 (before the ECO)         P10s (after the swaps)
+============================ ============================ ============================
+Setup, func, SS              -2.9 ps (1 endpoint)         +15.1 ps
+Hold, func and shift, FF     -6.0 ps (18 endpoints)       +0.008 ps
+Hold, SS and TT              +11.9, +0.5 ps               +13.0, +5.3 ps
+Port skew, core_clk, SS      90.8 ps (7 over 55.6 ps)     46.3 ps (0 over)
+Port skew, core_clk, TT      74.7 ps (1 over)             48.3 ps (0 over)
+Port skew, core_clk, FF      65.2 ps (1 over)             51.0 ps (0 over)
+Signal slew, SS              319.8 ps (limit 320 ps)      300.9 ps
+Clock-pin slew, TT           41.0 ps (limit 60 ps)        41.0 ps
+============================ ============================ ============================
+
+The worst hold at FF, 0.008 ps, is the macro write enable
+``u_core.u_array.weight_write_high`` into ``u_w1``; it passes by less than
+the 0.1 ps by which flow and sign-off have differed, with no margin left.
+The flow's own reading of port skew (51.0 ps at FF) equals sign-off's.
+
+The figures that the record check compares were taken from a run of the
+groups size, placement, power, exceptions, constrained and routing on
+P10's routed database before the swaps (``--only`` with its own output
+folder, 5,879 s), since swaps keep every footprint and wire: 153,029 cells
+after synthesis, 22,734 um2 of cells, 1,653,538 um of wire, 70.74 mW,
+96,094 timed endpoints, routing 5 of 5 items passed. The power of the
+swapped database was not measured. ``runs/signoff.csv`` holds these
+figures with the P10s slack.
+
 Not Run
 =======
 
-P10 has no sign-off verdict, and its ECO has no routed database. C1 was not
-routed, because the router's peak leaves no room for a second route (C3).
+No full sign-off run has judged P10s: the groups lock, design, bench,
+coverage, mutants, gatesim, equiv, rtl, structure, crossings, macros, grid,
+ir, drc, lvs, corners, parasitics, sdc and record have not run on it, and
+``make signoff`` from a clean checkout (about 9 hours a revision on this
+machine) has not run. C1 was not routed, because the router's peak leaves
+no room for a second route (C3).

@@ -2,16 +2,16 @@ name,figure,value
 braniewo_cmd-base,bench_cycles_per_position,48
 braniewo_cmd-base,bench_hpslow_cycles_per_position,48
 braniewo_cmd-base,bench_loop_cycles,36
-braniewo_cmd-base,cell_area_um2,22551.4
+braniewo_cmd-base,cell_area_um2,22734.2
 braniewo_cmd-base,core_area_um2,83517.6
 braniewo_cmd-base,die_area_um2,86103.9
 braniewo_cmd-base,excepted_endpoints,328
 braniewo_cmd-base,exceptions,9
-braniewo_cmd-base,hold_slack_ns,-0.042122
+braniewo_cmd-base,hold_slack_ns,8e-06
 braniewo_cmd-base,max_delays_ns,11.111
 braniewo_cmd-base,period_ns,1.111
-braniewo_cmd-base,power_mw,70.5545
-braniewo_cmd-base,setup_slack_ns,-0.014878
-braniewo_cmd-base,synth_cells,150434
+braniewo_cmd-base,power_mw,70.739
+braniewo_cmd-base,setup_slack_ns,0.015054
+braniewo_cmd-base,synth_cells,153029
 braniewo_cmd-base,timed_endpoints,96094
-braniewo_cmd-base,wire_length_um,1.61211e+06
+braniewo_cmd-base,wire_length_um,1.65354e+06

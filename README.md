@@ -28,8 +28,8 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +14.05 ps (signoff, before the ECO, P9); -2.9 ps on 1 endpoint (signoff timing groups, before the ECO, P10); +17.7 ps after the ECO's repair, not routed (flow, P10e) | P9; P10; P10e |
-| Hold, fast corner | >= 0 | +2.07 ps (signoff, before the ECO, P9); -6.0 ps on 18 endpoints (signoff timing groups, before the ECO, P10); +10.0 ps after the ECO's repair, not routed (flow, P10e) | P9; P10; P10e |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +15.1 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042); -2.9 ps on 1 endpoint before the ECO (P10) | P10s; P10 |
+| Hold, fast corner | >= 0 | +0.008 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042; no margin left); -6.0 ps on 18 endpoints before the ECO (P10) | P10s; P10 |
 | Throughput | <= 48 cycles per position | 48.0 (base), 48.0 (final drop, `condworkload`) | bench, commits 48ce72f and 140d058 |
 | Symbol-to-context loop | <= 40 cycles | 36 (base), 36 (final drop) | bench, commits 48ce72f and 140d058 |
 | MAC lanes | 40 to 56 | 48 | |
@@ -42,40 +42,39 @@ fakeram views and are estimates.
 | Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
 | Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
 | Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on P9 before its ECO: port-register skew (78.0 ps at SS against 55.6 ps), one clock pin's slew at TT (68.8 ps against 60) and 2 signal pins' slew (326.4 ps against 320) miss; 23 groups pass. On P10 before its ECO (clocks, electrical, slack only): electrical and clock slew pass; port skew 90.8 ps at SS on 7 registers, setup -2.9 ps, hold -6.0 ps miss | P9, runs/p9_rebuild.rst; P10, runs/p10_rebuild.rst |
+| Sign-off | SIGNOFF PASS | not reached: no full run on the ECO's database. Its clocks, electrical and slack groups pass every item (port skew 51.0 ps at FF against 55.6 ps), and size, placement, power, exceptions, constrained and routing pass on the same wires and footprints (P10 before the swaps); the last full run, on P9 before its ECO, failed | P10s, runs/p10_rebuild.rst; P9 |
 
-The block is not signed off. The last sign-off ran on run P9, the rebuild
-of the frozen RTL with the closure fixes C1 to C7 (runs/p9_rebuild.rst), on
-its routed database before the ECO. Setup and hold pass there. Three
-classes miss, and they stand in signoff/pending with their causes and fixes
-(doc/design_review.rst, C8 to C10). The port registers of the skew-buffer
-inputs and the latent outputs sit on late branches of the tree, and the
-flops of one clock gate of the CDF decoder arrive early as a group. The
-tree hook and the ECO now move such registers, and such a gate, towards
-the mean arrival by sign-off's own measure (`flow/port_clocks.tcl`).
-On P10's routed database sign-off found no signal or clock pin over its
-slew limit.
+The block is not signed off: no full sign-off run has judged the ECO's
+database of run P10s, and `make signoff` from a clean checkout has not run.
+signoff/pending is empty. The last full run, on P9 before its ECO, missed
+port-register skew, clock-pin slew and signal slew (doc/design_review.rst,
+C8 to C10).
 
 Run P10 (runs/p10_rebuild.rst) rebuilds the base from the current RTL with
 a larger global-route adjustment on M2 and M3, which cut the router's
 first-pass violations by 20%. Its detailed route ended with no violation
-after 2 h 39 min (P9: 3 h 1 min, one left). On its routed database the
-ECO's repair took the port registers more than 40 ps from the mean from
-141 (worst 90.8 ps) to none (worst 39.2 ps) in the flow's timing, with
-setup +17.7 ps and hold +10.0 ps, but its detailed route of the 632
-changed nets stopped twice on DRT-1231 (a pin without an access point) in
-its third pass, after 1 h 9 min and 1 h 23 min. P10 therefore has no
-sign-off verdict. The final drop (C1) has been placed and globally routed
-in the same outline, pins and macros at 54.95% utilization, and has not
-been routed.
+after 2 h 39 min. On its routed database sign-off's timing groups found
+setup -2.9 ps, hold -6.0 ps and 7 port registers up to 90.8 ps from the
+mean clock arrival, and no slew miss. The ECO's routing repair (P10e) could
+not be routed: its detailed route stopped twice on DRT-1231 (a pin without
+an access point) in its third pass. The ECO now closes these misses by
+flavour swaps first, which keep every wire (P10s): 17 clock-path cells for
+the port registers, 2 for setup and 39 for hold, 70 cells with the slew
+swaps, none added or moved. Sign-off's clocks, electrical and slack groups
+pass every item on that database: setup +15.1 ps, hold +0.008 ps at FF,
+port registers within 51.0 ps. The hold margin is nil, and the
+lateness of `current[220]`'s branch (a buffer driving 65.7 fF of wire)
+is balanced by moving the register tree's trunk, not removed. The final
+drop (C1) has been placed and globally routed in the same outline, pins
+and macros at 54.95% utilization, and has not been routed.
 
 The flat block routes only with the router under jemalloc, at a peak of 43.6
 to 46.5 GB of the machine's 48 GB. The peak follows the area of a quarter of
 the die, not the routing work: an ECO route of about 110 cells reached the
 same memory (C3). The two revisions therefore route one after the other,
-and the ECO (`make eco`) first swaps drivers to their SLVT twins and calls
-the router only when it has to buffer or move clock pins; such a route
-covers the whole die, and took over an hour on P10. A full `make signoff` takes about
+and the ECO (`make eco`) first swaps flavours on data and clock paths and
+calls the router only when swaps cannot close a miss; such a route covers
+the whole die, and took over an hour on P10. A full `make signoff` takes about
 9 hours a revision on this machine (P9: 2 h 25 min to global route, 3 h 1 min
 of detailed route, 30 min of final report and 2 h 26 min of sign-off), so
 the release rebuild of both revisions does not fit one session.
