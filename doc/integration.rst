@@ -162,23 +162,23 @@ midway between the early and the late arrival (5% derates). Its mean over
 all registers is the reference of the port budgets. The port registers are
 the flops that ``scripts/port_registers.py`` finds behind each signal port,
 with the clock, reset and scan ports left out. The figures below were measured by ``scripts/clock_ports.py``
-in ``func`` mode on the routed database of run P9 before its ECO
-(``5_route.odb``), with parasitics extracted by OpenRCX with the platform's
-rules. ASAP7 has a single set of extraction rules, so the slow and fast
-corners differ only in their cell Liberty.
+in ``func`` mode on the ECO's database of run P10s (``6_final.odb`` with
+the final report's SPEF, extracted by OpenRCX with the platform's rules).
+ASAP7 has a single set of extraction rules, so the slow and fast corners
+differ only in their cell Liberty.
 
 ========== ====== ================ ======= ======== ======== ======== ========
 Clock      Corner Registers        Count   Min (ps) Mean     Max (ps) Skew
                                                     (ps)              (ps)
 ========== ====== ================ ======= ======== ======== ======== ========
-core_clk   slow   port             475     495.6    517.0    552.8    57.2
-core_clk   slow   all              22,335  440.4    485.2    564.0    123.7
-core_clk   fast   port             475     309.8    323.8    355.8    46.0
-core_clk   fast   all              22,335  276.7    308.4    362.5    85.9
-reg_clk    slow   port             79      68.8     70.2     71.6     2.8
-reg_clk    slow   all              88      68.8     70.2     72.5     3.7
-reg_clk    fast   port             79      40.6     41.8     43.3     2.7
-reg_clk    fast   all              88      40.6     41.8     43.3     2.8
+core_clk   slow   port             475     459.5    477.7    520.6    61.1
+core_clk   slow   all              22,335  420.6    480.4    553.1    132.4
+core_clk   fast   port             475     299.0    310.4    338.0    39.0
+core_clk   fast   all              22,335  268.2    309.0    363.9    95.7
+reg_clk    slow   port             79      66.2     67.0     68.2     2.0
+reg_clk    slow   all              88      66.2     67.0     68.2     2.0
+reg_clk    fast   port             79      38.7     39.7     40.9     2.1
+reg_clk    fast   all              88      38.7     39.6     40.9     2.1
 ========== ====== ================ ======= ======== ======== ======== ========
 
 The port registers of ``core_clk`` are split by interface below, with the
@@ -188,17 +188,17 @@ largest distance of a register from the mean of all registers.
 Interface      Count   Mean, slow   Offset, slow Mean, fast   Offset, fast
                        (ps)         (ps)         (ps)         (ps)
 ============== ======= ============ ============ ============ ============
-Bitstream      137     514.4        32.0         319.6        13.4
-Hyperprior     263     509.1        32.0         317.2        14.8
-Latent         75      549.2        67.6         354.6        47.5
+Bitstream      137     463.4        20.8         302.5        9.4
+Hyperprior     263     473.8        36.7         309.3        29.0
+Latent         75      517.7        40.2         328.6        21.2
 ============== ======= ============ ============ ============ ============
 
-The latent output registers at the east edge are clocked 64 ps after the
-mean at the slow corner. Sign-off holds
-the registers on port paths to 5% of the period from the mean (55.6 ps for
-``core_clk``), so P9 is likely to miss that check at the latent port. This is
-the script's reading, not a sign-off figure.
-
+The script's set of port registers (475) is narrower than sign-off's (507
+registers on any path from or to a port, scan ports included), whose worst
+is ``u_core.g_engine[0].u_window.current[220]`` at 46.3 ps (slow) and
+51.0 ps (fast) from the mean, against 55.6 ps allowed. On P9 the latent
+registers stood 67.6 ps after the mean at the slow corner; the ECO's
+flavour swaps on the register tree's trunk brought them to 40.2 ps.
 
 Resets
 ======
@@ -279,23 +279,31 @@ yet. Run P7 passed the sign-off IR check.
 Known Misses
 ============
 
-The block is not signed off. The misses of the last sign-off run, on the
-routed database of run P9 before its ECO, are listed below. Setup (+14.05
-ps) and hold (+2.07 ps) pass there.
+The block is not signed off: no full sign-off run has judged the ECO's
+database of run P10s. On it, sign-off's clocks, electrical and slack groups
+pass every item (runs/p10_rebuild.rst):
 
 =========================== ======================= ============== ===================================
-Check                       Figure (P9)             Limit          State
+Check                       Figure (P10s)           Limit          State
 =========================== ======================= ============== ===================================
-Port register skew, slow    78.0 ps on 78 of 507    55.6 ps        The tree hook moves port registers
-                            registers                              to nearer tree nets, judged only
-                                                                   at the tree
-Port register skew, typical 62.4 ps on 2            55.6 ps        As above
-Clock-pin slew, typical     68.8 ps on 1 pin        60 ps          Open, a sink on a leaf routed
-                                                                   around a CDF macro
-Signal slew, slow           2 pins, worst 326.4 ps  320 ps         Cleared by the ECO's SLVT swaps in
-                                                                   the flow's timing, not judged by
-                                                                   sign-off
+Setup, slow                 +15.1 ps                0              Pass
+Hold, fast                  +0.008 ps               0              Pass with no margin: the macro
+                                                                   write enable into ``u_w1``
+Port register skew          46.3, 48.3 and 51.0 ps  55.6 ps        Pass; reached by flavour swaps on
+                            at SS, TT and FF                       the register tree's trunk, which
+                                                                   moved the whole register tree
+                                                                   about 20 ps earlier against the
+                                                                   macro tree and the stage gates
+Signal slew, slow           300.9 ps                320 ps         Pass
+Clock-pin slew, typical     41.0 ps                 60 ps          Pass
 =========================== ======================= ============== ===================================
+
+The output ports ``lat_data[37]``, ``lat_data[45]`` and ``lat_data[56]``
+read over 316 ps at the port, at the end of their wire with the SDC's
+10 fF load, in the flow's timing; sign-off judges the slew at Liberty pins
+only. The last full sign-off run, on the routed database of run P9 before
+its ECO, missed port-register skew (78.0 ps at SS on 78 registers),
+clock-pin slew (68.8 ps at TT) and signal slew (326.4 ps).
 
 Sign-off's routing check was not judged on P9, because one of its tiles was
 stopped for lack of memory. The detailed route of P9 ended with one
@@ -337,11 +345,14 @@ database before its final report the LEF check passed and the Liberty check
 failed on 1,514 of 1,516 arcs. ``write_timing_model`` leaves out the 5%
 derates, so the model is optimistic by up to 96.3 ps at slow (early
 clock-to-output of ``lat_data[43]``) and 54.5 ps at fast. The top must add
-those derates to the block's arcs until the model carries them. The
-scripts of ``make views`` were also run on P10's final database (before its
-ECO, runs/p10_rebuild.rst): the LEF check passed (386 pins) and the Liberty
-check failed in the same way, up to 94.9 ps at slow and 52.2 ps at fast.
-``make views`` itself reads the ECO's database, which no run has completed,
+those derates to the block's arcs until the model carries them. The views of
+the base were last built from the ECO's database of run P10s, whose
+clocks, electrical and slack groups pass sign-off (runs/p10_rebuild.rst):
+the LEF check passed (0 mismatches, 386 pins); the netlist check passed in
+all four sessions (setup at slow within 0.4 ps of sign-off in ``func`` and
+0.0 ps in ``shift``, hold at fast within 0.0 ps in both modes); and the
+Liberty check failed as before on 1,514 of 1,516 arcs, up to 93.3 ps at
+slow and 51.6 ps at fast. No full sign-off run has judged that database,
 so neither revision has views from a signed-off database. The detailed
 router peaks at about 46 GB, so the two revisions are built one after the
 other.

@@ -400,6 +400,31 @@ after synthesis, 22,734 um2 of cells, 1,653,538 um of wire, 70.74 mW,
 swapped database was not measured. ``runs/signoff.csv`` holds these
 figures with the P10s slack.
 
+Views of the ECO's Database (P10s)
+==================================
+
+The commands of ``make views`` (``flow/views.tcl`` a corner a session, then
+``flow/views_sdc.tcl`` a mode a session, 4 threads) were run on the ECO's
+``6_final.odb`` (22:50 to 23:13, 23 min), and ``make views-check
+WORK_HOME=build/p10 SIGNOFF_REPORT=build/signoff/p10s_timing/report.json
+NUM_CORES=8`` checked them (23:22 to 23:45), with exit 1::
+
+    PASS lef: 0 mismatches, 386 pins, 9 layers in use
+    FAIL liberty/slow: 1514 mismatches, 1516 port arcs at slow, worst deviation 93.3 ps at output_early/lat_first/rise (tolerance 3.0)
+    FAIL liberty/fast: 1514 mismatches, 1516 port arcs at fast, worst deviation 51.6 ps at output_early/lat_data[14]/rise (tolerance 3.0)
+    PASS setup/func/slow: worst setup slack 15.5 ps, sign-off 15.1 ps, off 0.4 ps (tolerance 2.0)
+    PASS hold/func/fast: worst hold slack 0.0 ps, sign-off 0.0 ps, off 0.0 ps (tolerance 2.0)
+    PASS setup/shift/slow: worst setup slack 698.4 ps, sign-off 698.4 ps, off -0.0 ps (tolerance 2.0)
+    PASS hold/shift/fast: worst hold slack 0.0 ps, sign-off 0.0 ps, off 0.0 ps (tolerance 2.0)
+
+The netlist with each corner's SPEF repeats sign-off's slack; the Liberty
+models miss as on P9 and P10 (the derates that ``write_timing_model``
+leaves out). ``scripts/clock_ports.py`` on the same database (slow and
+fast, 6 min each) gave the insertion delays now in doc/integration.rst:
+the latent registers 40.2 ps after the mean at slow (67.6 ps on P9). The
+placement picture of the ECO's database is ``p10s_final.png`` (``make
+picture``).
+
 Not Run
 =======
 

@@ -79,12 +79,12 @@ the whole die, and took over an hour on P10. A full `make signoff` takes about
 of detailed route, 30 min of final report and 2 h 26 min of sign-off), so
 the release rebuild of both revisions does not fit one session.
 
-The hand-off views were built from P9's routed database and from P10's
-final database before its ECO, not from a signed-off one. Their LEF check
-passes on both. The Liberty check fails on both, because
-`write_timing_model` leaves the 5% derates out of the model, which is then
-up to 96.3 ps (P9) and 94.9 ps (P10) optimistic at the slow corner against
-flat timing.
+The hand-off views of the base were last built from the ECO's database of
+P10s, which no full sign-off run has judged. Their LEF check passes, and
+the netlist with each corner's SPEF repeats sign-off's setup and hold
+within 0.4 ps. The Liberty check fails, because `write_timing_model`
+leaves the 5% derates out of the model, which is then up to 93.3 ps
+optimistic at the slow corner against flat timing (runs/p10_rebuild.rst).
 
 ## Running
 
