@@ -940,8 +940,12 @@ Port Registers
 Every port register is placed next to its pin. After global placement the
 flow moves each register that drives an output, and each register that an
 input reaches within four logic levels, to the core edge at its pin, in rows
-from the edge inward (``flow/port_placement.py``). Legalization and repair
-follow. ``scripts/port_registers.py`` holds every port to 40 um between pin
+from the edge inward (``flow/port_placement.py``). A valid input reaches
+the registers of its whole bus, whose pins span up to 31.4 um of the edge
+(the hyperprior group), so the registers farthest from any port that
+reaches them are placed first, nearest the edge, and each takes the row
+within six rows of its own pin that brings that farthest port nearest.
+Legalization and repair follow. ``scripts/port_registers.py`` holds every port to 40 um between pin
 and register on the final database.
 
 Threshold Voltage

@@ -117,10 +117,13 @@ Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
 (runs/README.rst). Other targets: `make model`, `make bench`, `make place`,
 `make cts`, `make grt` (up to global routing), `make route`, `make finish`,
-`make eco` (SLVT swaps on the routed database; port registers more than
-40 ps from the mean clock arrival moved to other tree nets, output buffers
-over the slew bound sized up, buffering, and a detailed route only when one
-of these is needed; in the ORFS variant `eco`),
+`make eco` (flavour swaps on the routed database, which keep every cell's
+place and wires: clock-path cells of port registers more than 50 ps from
+the mean clock arrival, drivers over the slew bound, the worst setup path's
+drivers, and launch and capture cells of hold paths; only when swaps leave a
+miss, clock sinks beyond a macro and port registers moved to other tree
+nets, output buffers sized up, buffering and a detailed route; in the ORFS
+variant `eco`),
 `make views` and `make views-check` (hand-off views in `build/REVISION/views`
 and their checks against the database, flat timing and the sign-off report), `make equivalence`
 (the `COND = 0` netlist against the frozen one, `scripts/cond_equivalence.py`),
