@@ -21,9 +21,23 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Inputs keep their recorded dates while their content is unchanged, so that
 # a stage is redone only when what it reads has changed.
-FLOW_INPUTS = design.json $(wildcard rtl/*.sv flow/*.mk flow/*.tcl flow/*.py flow/hooks/*.tcl flow/sdc/*.sdc)
+FLOW_INPUTS = design.json scripts/port_registers.py $(wildcard rtl/*.sv flow/*.mk flow/*.tcl flow/*.py flow/hooks/*.tcl flow/sdc/*.sdc)
+
+# ORFS knows the results each stage reads, but not the project's scripts that
+# a stage sources, so a result older than one of these is removed before ORFS
+# runs, and its stage and every later one are redone. The configuration and
+# the constraints reach every stage from synthesis on.
+LOGS = $(WORK_HOME)/logs/asap7/$(DESIGN)/base
+STAGE_INPUTS = \
+	$(RESULTS)/1_1_yosys_canonicalize.rtlil=flow/config.mk,flow/sdc/braniewo_cmd.sdc \
+	$(RESULTS)/2_1_floorplan.odb=flow/floorplan.py,flow/hooks/floorplan.tcl,flow/scan_swap.tcl \
+	$(RESULTS)/3_3_place_gp.odb=flow/hooks/global_place_post.tcl,flow/port_placement.py,scripts/port_registers.py \
+	$(RESULTS)/3_4_place_resized.odb=flow/hooks/supplies.tcl \
+	$(RESULTS)/4_1_cts.odb=flow/hooks/cts_pre.tcl,flow/hooks/cts_post.tcl,flow/scan_stitch.tcl,flow/port_clocks.tcl \
+	$(LOGS)/6_report.log=flow/hooks/final_pre.tcl
 
 ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS) && \
+	python3 scripts/stale_stages.py $(STAGE_INPUTS) && \
 	$(ORFS_ENV) $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \

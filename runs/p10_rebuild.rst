@@ -425,6 +425,37 @@ the latent registers 40.2 ps after the mean at slow (67.6 ps on P9). The
 placement picture of the ECO's database is ``p10s_final.png`` (``make
 picture``).
 
+Own Checks of the ECO's Database (P10s)
+=======================================
+
+``make own-checks WORK_HOME=build/p10`` (commit 827320e, 01:04 to 01:24)
+ended with exit 2 on one miss:
+
+============================ =============================================
+Script                       Result on P10s
+============================ =============================================
+``scan_shift.py``            PASS, 16 chains, 1,595-bit pattern
+``reset_xcheck.py``          PASS on the synthesized and the final netlist
+``port_registers.py``        FAIL: ``u_skew.u_input.entry1[3]`` at 40.3 um
+                             from ``hp_valid`` (bound 40 um)
+``utilization.py``           PASS, 52.27% after the tree
+``vt_share.py``              PASS, SLVT 16.34% of 166,390 cells
+``check_floorplan.py``       PASS, 22,411 scan flops on 16 chains
+============================ =============================================
+
+The register stood at 38.8 um after global placement and at 40.3 um from
+the legalization of ``3_place`` on, so P10 misses the bound as well; C1
+read 39.7 um on its placement. ``hp_valid`` sits at the top of the
+hyperprior pin group, 31.4 um long, and reaches the registers of every
+``hp_data`` bit, which ``flow/port_placement.py`` put at their own pins
+with the deepest rows about 6.5 um from the core edge. The script now
+places the registers farthest from any port that reaches them first,
+nearest the edge, and lets each take the row within six rows of its pin
+that brings that port nearest (commit edc65ec). On P10's placement
+snapshot (``port_placement_input.odb``) the worst distance fell from
+38.8 to 34.6 um before legalization, bitstream from 22.9 to 19.5 um and
+latent from 19.4 to 17.8 um. No database built with it has been routed.
+
 Not Run
 =======
 

@@ -132,7 +132,13 @@ databases, `scripts/compare_floorplans.py`), `scripts/clock_ports.py` (clock
 insertion delay and skew at the port registers), `make do-STAGE` (one ORFS stage again, for example
 `make do-5_1_grt`), `make check`, `make utilization`, `make vt-share` and
 `make picture`. Build results go to `build/`, which may be a link to a cache
-folder. `WORK_HOME` chooses another build folder.
+folder. `WORK_HOME` chooses another build folder. A stage is redone when
+the content of what it reads changes: `scripts/keep_dates.py` gives
+unchanged inputs their recorded dates, and `scripts/stale_stages.py`
+removes a result older than a project hook or script that its stage
+sources (the table `STAGE_INPUTS` in the Makefile), which ORFS does not
+track. `STAGE_INPUTS=` on the command line turns that removal off, for a
+database kept from an earlier flow.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
