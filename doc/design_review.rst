@@ -536,7 +536,8 @@ that the findings justify in one run.
        setup and hold are now also repaired by flavour swaps on clock and
        data paths (70 cells, none added or moved), so the router did not
        run, and sign-off's clocks, electrical and slack groups pass on the
-       result
+       result; the full run in both modes gives SIGNOFF PASS
+       (runs/p10s_signoff.txt)
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.
@@ -599,6 +600,32 @@ that the findings justify in one run.
        ``lat_data[37]`` at 326.2 ps from an SLVT ``BUFx2``).
      - Sign-off on P10's routed database before its ECO: electrical passes
        (``--only clocks,electrical,slack``, runs/p10_rebuild.rst)
+   * - C11
+     - The own port-register check failed on P10 and P10s:
+       ``u_skew.u_input.entry1[3]`` stood 40.3 um from ``hp_valid`` (bound
+       40 um). ``hp_valid`` sits at the top of the 31.4 um hyperprior pin
+       group and reaches the registers of every ``hp_data`` bit, which were
+       placed at their own pins up to about 6.5 um from the core edge;
+       legalization added 1.5 um.
+     - Low
+     - ``flow/port_placement.py`` places the registers farthest from any
+       port that reaches them first, nearest the edge, and lets each take
+       the row within six rows of its pin that brings that port nearest.
+       The pins stay where the frozen outline put them.
+     - ``make own-checks`` on P10s (FAIL, runs/p10_rebuild.rst); r1's
+       global placement: hyperprior worst 34.6 um (38.8 um in P10),
+       bitstream 19.5, latent 17.8 um; not yet routed
+   * - C12
+     - A change to a project hook or script did not redo its stage: ORFS
+       tracks the results a stage reads, not the scripts it sources, so a
+       new ``flow/port_placement.py`` left ``3_3_place_gp`` as it was.
+     - Medium
+     - ``scripts/stale_stages.py`` removes a result older than a hook of
+       its stage (``STAGE_INPUTS`` in the Makefile), after
+       ``scripts/keep_dates.py`` has restored the dates of unchanged
+       files, so ORFS redoes that stage and the later ones.
+     - Seen to remove a stale result and to fail on a missing input and a
+       malformed entry (runs/README.rst)
 
 The router runs the workers of its first pass (C3) in batches and keeps
 each worker's routed nets until the whole batch ends. In P9 the resident

@@ -279,9 +279,9 @@ yet. Run P7 passed the sign-off IR check.
 Known Misses
 ============
 
-The block is not signed off: no full sign-off run has judged the ECO's
-database of run P10s. On it, sign-off's clocks, electrical and slack groups
-pass every item (runs/p10_rebuild.rst):
+The base's ECO database of run P10s passes a full sign-off run in both
+modes (SIGNOFF PASS, runs/p10s_signoff.txt). Its timing figures and the
+misses that remain are below (runs/p10_rebuild.rst):
 
 =========================== ======================= ============== ===================================
 Check                       Figure (P10s)           Limit          State
@@ -296,19 +296,20 @@ Port register skew          46.3, 48.3 and 51.0 ps  55.6 ps        Pass; reached
                                                                    macro tree and the stage gates
 Signal slew, slow           300.9 ps                320 ps         Pass
 Clock-pin slew, typical     41.0 ps                 60 ps          Pass
+Port register to its pin    40.3 um                 40 um (the     Fail (``make own-checks``):
+                                                    project's)     ``u_skew.u_input.entry1[3]``
+                                                                   from ``hp_valid``; the port
+                                                                   placement now gives 34.6 um
+                                                                   after global placement, not
+                                                                   yet routed
 =========================== ======================= ============== ===================================
 
 The output ports ``lat_data[37]``, ``lat_data[45]`` and ``lat_data[56]``
 read over 316 ps at the port, at the end of their wire with the SDC's
 10 fF load, in the flow's timing; sign-off judges the slew at Liberty pins
-only. The last full sign-off run, on the routed database of run P9 before
+only. The sign-off run before, on the routed database of run P9 before
 its ECO, missed port-register skew (78.0 ps at SS on 78 registers),
-clock-pin slew (68.8 ps at TT) and signal slew (326.4 ps).
-
-Sign-off's routing check was not judged on P9, because one of its tiles was
-stopped for lack of memory. The detailed route of P9 ended with one
-violation, an M2 spacing of 13 nm at a pin of a CDF macro
-(``u_core.u_dec1.u_cdb``). The timing models leave out the 5% derates and
+clock-pin slew (68.8 ps at TT) and signal slew (326.4 ps). The timing models leave out the 5% derates and
 are optimistic against flat timing (`Views`_). All macro figures rest on
 the typical-only fakeram views and are estimates.
 

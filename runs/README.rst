@@ -50,12 +50,17 @@ P10e   36cab5a   ECO on P10:    +17.7      0         +10.0     not read   2,197 
                  (DRT-1231)                                               (DRT-1231) port regs
                                                                                      moved
 P10s   36cab5a   ECO on P10 by  +15.1      0         +0.008    as P10     0 (no      70 flavour   52.55% (sign-
-                 flavour swaps; (sign-off)           (sign-    (no        route      swaps, no    off, P10
-                 timing groups                       off)      route)     needed)    cell added   before swaps)
-                 signed off
+                 flavour swaps; (sign-off)           (sign-    (no        route      swaps, no    off)
+                 SIGNOFF PASS                        off)      route)     needed)    cell added
+P10t   36cab5a   ECO trial on   +8.5       not read  -3.5      as P10     not routed 52 hold      not measured
+                 P10, hold aim  (repair)             (repair)                        swaps, then
+                 2 ps; not kept                                                      routing path
 C1     36cab5a   5_1 grt        +21.14     0         +10.00    0          not routed 165,819 syn  54.95% (after
        (cond)                   (flow,               (flow,                                       the tree)
                                 cts)                 cts)
+r1     a5cd603   4_1 cts        +20.58     0         +10.00    not run    not routed 6,628 hold   not measured
+       (clean                                                                        buffers
+       clone)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -64,8 +69,8 @@ closest commit is named. P1 to P6t used the first outline (core 374.922 x
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
 and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
 ``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, its ECO P10e with the flow of ea78dc2, its ECO
-P10s by flavour swaps with the flow of 6f78042, C1 and the tree trials on
-P10's placement). P6 to P9 run on the outline fixed at RTL
+P10s by flavour swaps with the flow of 6f78042, the trial P10t, C1, the tree trials on
+P10's placement and the clean rebuild r1). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -125,6 +130,10 @@ e487d84   ``cond_equivalence.py``        PASS, the COND = 0 netlist equivalent t
           routing on P10 (variant=base)
 6f78042   clocks, electrical, slack on   All items pass; only the three stale pending
           P10s (the ECO's database)      rows fail, and they were removed
+827320e   full run, both modes, on P10s  SIGNOFF PASS braniewo_cmd-base, 29 groups pass
+          (the ECO's database)           (1 h 57 min at -j 12; ``p10s_signoff.txt``)
+827320e   ``make own-checks`` on P10s    FAIL: ``port_registers.py``, 40.3 um against
+                                         40 um; the other five pass
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs
@@ -163,6 +172,8 @@ Check                      Bad input                                        Resu
 ``check_view_liberty.tcl`` one hold arc of ``bs_data[5]`` lowered by 50 ps  exit 1 (the good model fails too)
 ``check_view_netlist.tcl`` SPEF with ``*C_UNIT 2 PF``; a report without     exit 1 each
                            the hold figure
+``stale_stages.py``        a result older than its input; an input that is  removed; exit 1 each
+                           missing; an entry without ``=``
 ========================== ================================================ ===================================
 
 ``reset_xcheck.py`` reports ``scan_out`` without judging it. On a scanned

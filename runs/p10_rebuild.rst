@@ -425,6 +425,32 @@ the latent registers 40.2 ps after the mean at slow (67.6 ps on P9). The
 placement picture of the ECO's database is ``p10s_final.png`` (``make
 picture``).
 
+Hold Swaps with a Margin (P10t, not kept)
+=========================================
+
+Hold at FF passed sign-off on P10s by 0.008 ps, because the swaps stop at
+the target of 0 ps. A trial aimed the hold swaps at +2 ps while calling the
+router only below 0 ps: ``flow/eco_repair.tcl`` with ``hold_swaps`` given
+2 ps, run on links to P10's routed database in a scratch work folder
+(``make .../eco/5_eco_repair.odb``, 4 threads, 01:45 to 02:21). The port
+and setup swaps came out as in P10s (17 clock-path cells, 2 setup swaps),
+but the hold swaps ended worse::
+
+    eco: 52 hold swaps, 0 taken back for slew; 2 setup swaps
+    worst slack min -3.5
+    eco: after swaps 0 slew pins over 316 ps (...), setup met, hold open
+    eco: 508 cells changed, wires of 1025 nets destroyed
+
+With the higher aim each endpoint keeps taking swaps until it is 2 ps
+clear. The two logs part at the sixth swap, a clock buffer of the launch
+path taken for an endpoint already at +1.3 ps; further clock-buffer swaps
+for endpoints between 0 and 2 ps followed, 52 swaps were kept against 39
+in P10s, and hold stayed at -3.5 ps, so the script took its routing path.
+Clock-path swaps for one endpoint move the edges of many others, which
+the walk does not weigh beyond the total negative slack. The change was not kept; the hold margin of P10s stays a
+listed weakness, and a margin needs another way than a higher aim for the
+same walk.
+
 Own Checks of the ECO's Database (P10s)
 =======================================
 
@@ -456,12 +482,61 @@ snapshot (``port_placement_input.odb``) the worst distance fell from
 38.8 to 34.6 um before legalization, bitstream from 22.9 to 19.5 um and
 latent from 19.4 to 17.8 um. No database built with it has been routed.
 
+Full Sign-off of the ECO's Database (P10s)
+==========================================
+
+``signoff run signoff/braniewo_cmd.toml -D revision=base -D work=build/p10
+-j 12`` (own output folder), started at commit 827320e, judged the ECO's
+``6_final.odb`` and ``6_final.gds`` from 01:00 to 02:57 (1 h 57 min; its
+largest process held 16.2 GB)::
+
+    SIGNOFF PASS braniewo_cmd-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group passed, in both modes: slack (setup +15.1 ps at SS, hold
++0.008 ps at FF, +5.3 ps at TT, +13.0 ps at SS), clocks (port skew 51.0 ps
+at most), electrical, routing (0 router violations), drc, lvs, ir (0.68%
+drop), gatesim (22 of 22), power (70.76 mW, now measured on the swapped
+database; 70.74 mW before the swaps), and record (18 of 18 figures within
+their tolerance of ``runs/signoff.csv``). The group lines and figures are
+in ``p10s_signoff.txt``. The two commits that landed during the run changed
+flow scripts, the Makefile and documents, none of which the command reads
+for a database it is given.
+
+This signs off the database of P10s, which the flow of commit 36cab5a
+built up to the route and the ECO of commit 6f78042 finished. It is not
+``make signoff`` from a clean checkout: the current flow differs from
+36cab5a in the tree hook (``flow/port_clocks.tcl``, C8) and now in the
+port placement (C11), and the own port-register check fails on P10s by
+0.3 um (above). The hold margin at FF is 0.008 ps.
+
+Clean Rebuild of the Base (r1), Started
+=======================================
+
+A clean clone of the repository (commit edc65ec, then a5cd603) rebuilds
+the base at 12 threads in its own folder. Synthesis to I/O placement ran
+at 827320e, whose content for those stages is the same, and global
+placement on ran at edc65ec. After global placement the port registers
+read 34.6 um at worst (hyperprior), 19.5 (bitstream), 17.8 (latent) and
+4.5 um (register port). The tree (24 min, 3.8 GB) printed::
+
+    port_clocks: round 1, port registers of core_clk up to 98.4 ps from the mean, 434 over 25.0 ps, 208 moved
+    port_clocks: round 2, port registers of core_clk up to 63.9 ps from the mean, 375 over 25.0 ps, 40 moved
+    port_clocks: round 3, port registers of core_clk up to 63.8 ps from the mean, 369 over 25.0 ps, 0 moved
+    port_clocks: 369 port registers below core_clk have no clock gate to move
+    cts_post: 6628 hold buffers, 308 of them in front of 2940 macro inputs
+    worst slack max 20.58
+    worst slack min 10.00
+
+Against the same hook on P10's placement (136 over 25 ps, 71.1 ps at
+worst in its first round, 5,531 hold buffers), the spread port registers
+start further from the mean and take 1,097 more hold buffers. Why the
+tree places them later has not been found. Global route, detailed route,
+the ECO and sign-off of r1 have not run; they fit no single session
+beside the route of C1.
+
 Not Run
 =======
 
-No full sign-off run has judged P10s: the groups lock, design, bench,
-coverage, mutants, gatesim, equiv, rtl, structure, crossings, macros, grid,
-ir, drc, lvs, corners, parasitics, sdc and record have not run on it, and
-``make signoff`` from a clean checkout (about 9 hours a revision on this
-machine) has not run. C1 was not routed, because the router's peak leaves
-no room for a second route (C3).
+``make signoff`` from a clean checkout has not run to its end (r1 stands
+after the tree). C1's detailed route was started after the sign-off run
+(see ``c1`` in the run table).

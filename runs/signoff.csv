@@ -10,7 +10,7 @@ braniewo_cmd-base,exceptions,9
 braniewo_cmd-base,hold_slack_ns,8e-06
 braniewo_cmd-base,max_delays_ns,11.111
 braniewo_cmd-base,period_ns,1.111
-braniewo_cmd-base,power_mw,70.739
+braniewo_cmd-base,power_mw,70.760
 braniewo_cmd-base,setup_slack_ns,0.015054
 braniewo_cmd-base,synth_cells,153029
 braniewo_cmd-base,timed_endpoints,96094

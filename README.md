@@ -8,7 +8,9 @@ the entropy parameters of each position with a 48-lane INT8 context model
 INT8 latents per position for two rows as a wavefront, and sends them out in
 raster order. Configuration, weights and CDF tables load through an
 asynchronous request/acknowledge register port. The block is flat
-(`braniewo_cmd`), with 14 fakeram macros, and is not signed off yet.
+(`braniewo_cmd`), with 14 fakeram macros. The base's routed database of
+run P10s passes sign-off (SIGNOFF PASS); a clean rebuild by `make signoff`
+and the final drop have not reached it.
 
 The base revision's RTL was frozen at commit c81729b. The final drop
 (`COND = 1`, runs/d1_final_drop_rtl.rst) has since been added under `COND`.
@@ -37,18 +39,22 @@ fakeram views and are estimates.
 | Utilization | 52% at RTL freeze, final drop at most 56% | 52.27% after the tree (base); 54.95% after the tree (final drop) | P10, C1 |
 | Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`) | P6t; P10, C1 |
 | SLVT share | at most 28% of cells | 16.87% | P9 |
-| Port registers | next to their pins | worst 39.4 um (bound 40 um) | P6 |
+| Port registers | next to their pins | 40.3 um on P10 and P10s, over the project's 40 um bound (`make own-checks` fails); 34.6 um after global placement with the current port placement | P10s; r1 |
 | Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations (P10); 1 left in P9, where signoff drc passed and routing was not judged (a tile was killed for memory) | P10; P9 |
 | Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
 | Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
 | Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
-| Sign-off | SIGNOFF PASS | not reached: no full run on the ECO's database. Its clocks, electrical and slack groups pass every item (port skew 51.0 ps at FF against 55.6 ps), and size, placement, power, exceptions, constrained and routing pass on the same wires and footprints (P10 before the swaps); the last full run, on P9 before its ECO, failed | P10s, runs/p10_rebuild.rst; P9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS braniewo_cmd-base on the ECO's database, full run in both modes (29 groups, runs/p10s_signoff.txt); not yet from a clean checkout, and not for the final drop | P10s (run at commit 827320e) |
 
-The block is not signed off: no full sign-off run has judged the ECO's
-database of run P10s, and `make signoff` from a clean checkout has not run.
-signoff/pending is empty. The last full run, on P9 before its ECO, missed
-port-register skew, clock-pin slew and signal slew (doc/design_review.rst,
-C8 to C10).
+A full sign-off run gave SIGNOFF PASS braniewo_cmd-base on the ECO's
+database of run P10s, with signoff/pending empty. What is still open for
+the base: hold at FF passes by 0.008 ps; the own port-register check fails
+on P10s by 0.3 um (fixed in the port placement, not yet routed, C11); and
+P10s was built by the flow of commit 36cab5a up to the route, so `make
+signoff` from a clean checkout, which now runs the later tree hook and port
+placement, has not run to its end (the clean rebuild r1 stands after the
+tree). The last full run before, on P9, missed port-register skew,
+clock-pin slew and signal slew (doc/design_review.rst, C8 to C10).
 
 Run P10 (runs/p10_rebuild.rst) rebuilds the base from the current RTL with
 a larger global-route adjustment on M2 and M3, which cut the router's
@@ -80,7 +86,7 @@ of detailed route, 30 min of final report and 2 h 26 min of sign-off), so
 the release rebuild of both revisions does not fit one session.
 
 The hand-off views of the base were last built from the ECO's database of
-P10s, which no full sign-off run has judged. Their LEF check passes, and
+P10s, which passes sign-off. Their LEF check passes, and
 the netlist with each corner's SPEF repeats sign-off's setup and hold
 within 0.4 ps. The Liberty check fails, because `write_timing_model`
 leaves the 5% derates out of the model, which is then up to 93.3 ps
