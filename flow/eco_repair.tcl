@@ -36,6 +36,7 @@ set slew_target 304
 set slew_bound 316
 set setup_target 5
 set hold_target 0
+set hold_aim 2
 
 proc faster_twin {master} {
     if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} {
@@ -184,8 +185,8 @@ proc setup_swaps {target hold_floor limit} {
 # earlier. A swap stays if the endpoint gains 0.3 ps, the total negative
 # hold slack does not grow, setup stays at or above its floor, and, for a
 # clock cell, the port registers' summed distance beyond the port bound does
-# not grow.
-proc hold_swaps {target setup_floor limit cells bound} {
+# not grow. With clock_paths 0 only data-path drivers are tried.
+proc hold_swaps {target setup_floor limit cells bound clock_paths} {
     set swapped {}
     # Paths found are stale after any later timing query, so only names are
     # kept.
@@ -211,6 +212,10 @@ proc hold_swaps {target setup_floor limit cells bound} {
                 lappend candidates [list [lindex $driver 0] 0 0]
             }
             set launch [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_property $path startpoint]] -filter "is_clock==1"]
+            if {!$clock_paths} {
+                set launch {}
+                set capture {}
+            }
             if {[llength $launch] == 1} {
                 foreach inst [lrange [port_clocks::clock_path [get_full_name $launch]] 0 3] {
                     lappend candidates [list $inst 0 1]
@@ -257,7 +262,11 @@ proc hold_swaps {target setup_floor limit cells bound} {
 }
 
 set setup_swapped [setup_swaps $setup_target $hold_target 40]
-set hold_swapped [hold_swaps $hold_target $setup_target 120 $port_cells $port_bound]
+set hold_swapped [hold_swaps $hold_target $setup_target 120 $port_cells $port_bound 1]
+# Then a margin: endpoints under hold_aim take data-path swaps only. A clock
+# cell swapped for an endpoint that already passes moves the edges of many
+# others, and aiming the first walk at 2 ps left -3.5 ps on P10 (P10t).
+lappend hold_swapped {*}[hold_swaps $hold_aim $setup_target 60 $port_cells $port_bound 0]
 
 # A slower flavour drives its net with a slower edge: a hold swap whose cell
 # now drives a pin over the slew bound is taken back.

@@ -55,6 +55,10 @@ P10s   36cab5a   ECO on P10 by  +15.1      0         +0.008    as P10     0 (no 
 P10t   36cab5a   ECO trial on   +8.5       not read  -3.5      as P10     not routed 52 hold      not measured
                  P10, hold aim  (repair)             (repair)                        swaps, then
                  2 ps; not kept                                                      routing path
+P10u   36cab5a   ECO trial on   +8.5       0         +0.3      as P10     not routed 58 hold      not measured
+                 P10, second    (repair)             (repair)             (no route  swaps
+                 walk, data                                               needed)
+                 only; kept
 C1     36cab5a   5_1 grt        +21.14     0         +10.00    0          not routed 165,819 syn  54.95% (after
        (cond)                   (flow,               (flow,                                       the tree)
                                 cts)                 cts)
@@ -69,7 +73,7 @@ closest commit is named. P1 to P6t used the first outline (core 374.922 x
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
 and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
 ``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, its ECO P10e with the flow of ea78dc2, its ECO
-P10s by flavour swaps with the flow of 6f78042, the trial P10t, C1, the tree trials on
+P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1, the tree trials on
 P10's placement and the clean rebuild r1). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in

@@ -451,6 +451,23 @@ the walk does not weigh beyond the total negative slack. The change was not kept
 listed weakness, and a margin needs another way than a higher aim for the
 same walk.
 
+A second trial (P10u, same scratch set-up, 3 threads, 03:00 to 03:36, beside
+C1's detailed route) kept the first walk at 0 ps and then ran it again
+aimed at +2 ps with data-path drivers only, no clock cells. The first 39
+swaps came out identical to P10s; the second walk added 19 slower launch
+flops and data drivers::
+
+    eco: 58 hold swaps, 0 taken back for slew; 2 setup swaps
+    worst slack max 8.5
+    worst slack min 0.3
+    eco: after swaps ... port registers up to 51.0 ps with 0 over 52.6 ps, setup met, hold met
+
+The flow's hold at FF rose from 0.0 to +0.3 ps, with setup unchanged; the
+remaining endpoints had no slower flavour left on their data path. This
+form is kept in ``flow/eco_repair.tcl``. P10u's database was not carried
+to a final report or judged by sign-off; P10s stays the signed-off
+database.
+
 Own Checks of the ECO's Database (P10s)
 =======================================
 
