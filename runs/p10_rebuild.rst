@@ -451,7 +451,7 @@ the walk does not weigh beyond the total negative slack. The change was not kept
 listed weakness, and a margin needs another way than a higher aim for the
 same walk.
 
-A second trial (P10u, same scratch set-up, 3 threads, 03:00 to 03:36, beside
+A second trial (P10u, same scratch set-up, 3 threads, 03:07 to 03:36, beside
 C1's detailed route) kept the first walk at 0 ps and then ran it again
 aimed at +2 ps with data-path drivers only, no clock cells. The first 39
 swaps came out identical to P10s; the second walk added 19 slower launch
