@@ -526,6 +526,51 @@ built up to the route and the ECO of commit 6f78042 finished. It is not
 port placement (C11), and the own port-register check fails on P10s by
 0.3 um (above). The hold margin at FF is 0.008 ps.
 
+Detailed Route of C1
+====================
+
+C1's global-routed database (the flow of commit 36cab5a, as P10) was
+routed by ``make route REVISION=cond WORK_HOME=build/c1 NUM_CORES=12
+STAGE_INPUTS=`` from 02:58 to 06:01, under jemalloc, after the full
+sign-off run of P10s. ``STAGE_INPUTS=`` keeps the tree and global route
+that the flow of 36cab5a made; the current tree hook would redo them.
+The ECO trial P10u (03:07 to 03:36, 3 threads) ran beside the first pass
+and r1's global route (from 04:58, 12 threads) beside the third pass on,
+so the pass times below carry their share of the cores::
+
+    [INFO DRT-0199]   Number of violations = 48742.
+    eolKeepOut           0      0  16983      0    991      0   1335      0    198      0     30      0      3
+    [INFO DRT-0267] cpu time = 09:13:23, elapsed time = 00:49:19, memory = 4282.06 (MB), peak = 46801.34 (MB)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Elapsed time: 3:00:30[h:]min:sec. CPU time: user 111802.36 sys 3092.73 (1060%). Peak memory: 48070824KB.
+
+========================== ================ ================
+Figure                     P10 (base)       C1 (cond)
+========================== ================ ================
+Violations after pass 0    42,364           48,742
+End-of-line keep-outs, M2  14,214           16,983
+Pass 0, pass 1             55 min 46 s,     49 min 19 s,
+                           47 min 50 s      61 min 55 s
+Violations after pass 1, 2 5,757, 3,584     7,033, 4,536
+Passes to 0 violations     5                17 (1 left from
+                                            the 8th to the
+                                            16th)
+Wall time                  2 h 39 min 30 s  3 h 0 min 30 s
+Peak memory (router, log)  44.10, 45.16 GB  46.94, 48.07 GB
+                           (pass 1, stage)  (pass 1, stage)
+Wire after the route       1,657,920 um     1,818,077 um
+                           (after pass 0)
+Vias                       1,772,033        1,897,581
+                           (after pass 0)
+========================== ================ ================
+
+The final drop routed clean in the base's outline, with 10% more wire
+than the base and the router's peak 1.8 GB higher: 48,070,824 KB by the
+stage log (45.8 GiB of the machine's 47 GiB). The swap file held at most
+1.2 GB meanwhile. Its final report (``make finish``) started at 06:01; its figures,
+the ECO and sign-off of C1 are not part of this record.
+
 Clean Rebuild of the Base (r1), Started
 =======================================
 
@@ -555,5 +600,4 @@ Not Run
 =======
 
 ``make signoff`` from a clean checkout has not run to its end (r1 stands
-after the tree). C1's detailed route was started after the sign-off run
-(see ``c1`` in the run table).
+at global route). C1's ECO, views and sign-off have not run.

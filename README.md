@@ -40,7 +40,7 @@ fakeram views and are estimates.
 | Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`) | P6t; P10, C1 |
 | SLVT share | at most 28% of cells | 16.87% | P9 |
 | Port registers | next to their pins | 40.3 um on P10 and P10s, over the project's 40 um bound (`make own-checks` fails); 34.6 um after global placement with the current port placement | P10s; r1 |
-| Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations (P10); 1 left in P9, where signoff drc passed and routing was not judged (a tile was killed for memory) | P10; P9 |
+| Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations: base (P10, signoff routing PASS on P10s), final drop (C1, 3 h 0 min, not yet judged by sign-off) | P10s; C1 |
 | Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
 | Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
 | Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
@@ -71,8 +71,9 @@ pass every item on that database: setup +15.1 ps, hold +0.008 ps at FF,
 port registers within 51.0 ps. The hold margin is nil, and the
 lateness of `current[220]`'s branch (a buffer driving 65.7 fF of wire)
 is balanced by moving the register tree's trunk, not removed. The final
-drop (C1) has been placed and globally routed in the same outline, pins
-and macros at 54.95% utilization, and has not been routed.
+drop (C1) has been placed and routed in the same outline, pins and macros
+at 54.95% utilization; its detailed route ended with no violation after
+3 h 0 min at a peak of 48.1 GB, and its ECO and sign-off have not run.
 
 The flat block routes only with the router under jemalloc, at a peak of 43.6
 to 46.5 GB of the machine's 48 GB. The peak follows the area of a quarter of
