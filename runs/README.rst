@@ -59,10 +59,10 @@ P10u   36cab5a   ECO trial on   +8.5       0         +0.3      as P10     not ro
                  P10, second    (repair)             (repair)             (no route  swaps
                  walk, data                                               needed)
                  only; kept
-C1     36cab5a   5_2 route;     +21.14     0         +10.00    0          0 (DRT),   165,819 syn  54.95% (after
-       (cond)    not signed     (flow,               (flow,               48,742                  the tree)
-                 off            cts)                 cts)                 in pass 0
-r1     a5cd603   4_1 cts        +20.58     0         +10.00    not run    not routed 6,628 hold   not measured
+C1     36cab5a   6_final; not   -0.37      -0.0004   -12.67    0          0 (DRT),   165,819 syn  54.95% (after
+       (cond)    signed off     (flow,               (flow,               48,742                  the tree)
+                                final)               final)               in pass 0
+r1     a5cd603   5_1 grt        +20.46     0         +10.00    0          not routed 6,628 hold   not measured
        (clean                                                                        buffers
        clone)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================

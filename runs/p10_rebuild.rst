@@ -568,8 +568,22 @@ Vias                       1,772,033        1,897,581
 The final drop routed clean in the base's outline, with 10% more wire
 than the base and the router's peak 1.8 GB higher: 48,070,824 KB by the
 stage log (45.8 GiB of the machine's 47 GiB). The swap file held at most
-1.2 GB meanwhile. Its final report (``make finish``) started at 06:01; its figures,
-the ECO and sign-off of C1 are not part of this record.
+1.2 GB meanwhile.
+
+The final report and GDS (``make finish REVISION=cond WORK_HOME=build/c1
+NUM_CORES=12 STAGE_INPUTS=``, 06:01 to 06:35; 6_report 28 min 40 s at
+6.8 GB) wrote ``6_final.odb``, ``6_final.spef`` and ``6_final.gds``. In
+the flow's own final report (one SPEF read for both corners)::
+
+    worst slack max -0.37
+    setup violation count 1
+    hold violation count 33           (worst -12.67 ps at FF, current[221] to write_data[221] of u_window in engine 1)
+    max slew violation count 1        (_240295_/B, 336.42 ps against 320 ps)
+
+These are the misses for C1's ECO on its routed database, which has not
+run, nor has sign-off of C1.
+The placement picture of C1's final database is ``c1_final.png``
+(``make picture``): standard-cell density in blue, the 14 macros in grey.
 
 Clean Rebuild of the Base (r1), Started
 =======================================
@@ -592,12 +606,24 @@ read 34.6 um at worst (hyperprior), 19.5 (bitstream), 17.8 (latent) and
 Against the same hook on P10's placement (136 over 25 ps, 71.1 ps at
 worst in its first round, 5,531 hold buffers), the spread port registers
 start further from the mean and take 1,097 more hold buffers. Why the
-tree places them later has not been found. Global route, detailed route,
-the ECO and sign-off of r1 have not run; they fit no single session
-beside the route of C1.
+tree places them later has not been found.
+
+Its global route (``make grt`` in the clone at commit eb3878c, which
+changed no stage before the ECO; 04:58 to 06:18 beside C1's detailed
+route) ended with no overflow and setup +20.46 ps in 1 h 19 min at a peak
+of 5.75 GB: 555 s of global route, 1,428 s of ``repair_design`` and
+2,104 s of ``repair_timing``. Usage was M2 49.26%, M3 40.66%, M4 37.87%,
+M5 20.50%, M6 26.48% and M7 3.73% (P10: 49.38, 40.53, 37.58, 20.57, 26.43
+and 3.59%), 1,979,623 um of global wire. The hold repair printed +10.0 ps
+at its end (1,253 hold buffers, 677 endpoints found), but the stage
+report's worst hold path reads -21.62 ps at FF, from
+``u_core.g_engine[1].u_window.write_data[60]`` into the macro
+``u_core.u_lb.u_lb2.u_mem``, where P10's same report read +4.73 ps; the
+cause has not been read. The detailed route, the ECO and sign-off of r1
+have not run.
 
 Not Run
 =======
 
 ``make signoff`` from a clean checkout has not run to its end (r1 stands
-at global route). C1's ECO, views and sign-off have not run.
+after global route). C1's ECO, views and sign-off have not run.
