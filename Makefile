@@ -91,7 +91,8 @@ grt:
 # resident memory only grew, and run P6 was stopped by the kernel at 49 GB.
 JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
-route: ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
+# The setting is private to the target, so that no prerequisite inherits it.
+route: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
 
 route:
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
@@ -118,7 +119,10 @@ $(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl flow
 	rm -f $(ECO_RESULTS)/5_eco_reroute_pins.txt
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 
-$(ECO_RESULTS)/6_1_fill.odb: ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
+# Only the router runs with jemalloc. The repair, a prerequisite, inherited it
+# before the setting was made private, and on C1 it stopped with signal 11
+# inside jemalloc's free, called from OpenSTA's filter parser.
+$(ECO_RESULTS)/6_1_fill.odb: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_repair.odb flow/eco_route.tcl
 	for attempt in 1 2 3 4 5 6; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$attempt && exit 0; \
