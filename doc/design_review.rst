@@ -537,7 +537,13 @@ that the findings justify in one run.
        data paths (70 cells, none added or moved), so the router did not
        run, and sign-off's clocks, electrical and slack groups pass on the
        result; the full run in both modes gives SIGNOFF PASS
-       (runs/p10s_signoff.txt)
+       (runs/p10s_signoff.txt). C1e: 37 swaps, no route, every sign-off group
+       that ended passes. r1e: the swaps left 10 port registers over
+       52.6 ps (62.6 ps at worst), so the ECO moved 53 port registers and
+       added 363 hold buffers, 377 cells and 787 nets, which is not the
+       small stage this finding asks for; r1's tree left its port
+       registers further from the mean than P10's did, for a cause not
+       yet found (runs/p10_rebuild.rst)
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.
@@ -626,6 +632,33 @@ that the findings justify in one run.
        files, so ORFS redoes that stage and the later ones.
      - Seen to remove a stale result and to fail on a missing input and a
        malformed entry (runs/README.rst)
+   * - C13
+     - The ECO repair of C1 stopped with signal 11 inside jemalloc's
+       ``free``, called from OpenSTA's filter parser. The repair had
+       inherited ``LD_PRELOAD`` of jemalloc from the ECO route target,
+       whose prerequisite it is, as a make target-specific setting.
+     - Medium
+     - The Makefile gives jemalloc to the router's targets alone
+       (``private``). Whether jemalloc or a heap fault that the C
+       library's allocator tolerates is the cause was not found.
+     - The same repair ran to its end without jemalloc (C1,
+       runs/p10_rebuild.rst); ``make -n`` shows ``LD_PRELOAD`` on the
+       route step only
+   * - C14
+     - Macro clock pins are hung on register-tree nets by a cost of
+       0.5 ps a micron (``flow/hooks/cts_post.tcl``), but the routed
+       wire to a macro's clock pin runs mostly on M3 and M4: at global
+       route r1 read 104.8 ps of wire from ``clkbuf_4_4_0`` to
+       ``u_lb2``'s clock pin (about 110 um of guides, 237 ps of slew at
+       FF), and P10 read 88.1 ps to ``u_ro1``. The line-buffer macros
+       then need hold buffers on their write data: r1's global-route
+       repair found 677 hold endpoints, worst -51.2 ps, on ``u_lb2``
+       and ``u_lb3``.
+     - Medium
+     - Not fixed. A fix changes the tree hook (cost by the wire's own
+       RC, or a clock rule on upper layers for those nets) and redoes
+       the tree of both revisions.
+     - Stage reports of r1 and P10 at global route (runs/p10_rebuild.rst)
 
 The router runs the workers of its first pass (C3) in batches and keeps
 each worker's routed nets until the whole batch ends. In P9 the resident

@@ -35,11 +35,15 @@ pins and all 14 macros.
 ============ =========== ==================================================
 Revision     ``COND``    State
 ============ =========== ==================================================
-``base``     0           RTL frozen at commit c81729b. Routed in run P9,
-                         not signed off
-``cond``     1           Final drop with channel-group conditioning. Passes
-                         its bench, coverage and mutants on the RTL. Placed
-                         and globally routed in run C1, not routed
+``base``     0           RTL frozen at commit c81729b. SIGNOFF PASS on
+                         the ECO's database of run P10s (flow of 36cab5a);
+                         the clean rebuild r1 by ``make signoff`` is in its
+                         ECO and not signed off
+``cond``     1           Final drop with channel-group conditioning. Routed
+                         in run C1 and finished by the ECO C1e (flavour
+                         swaps only). Its full sign-off run was stopped for
+                         memory in its routing group after 28 groups had
+                         passed; no verdict yet
 ============ =========== ==================================================
 
 
@@ -236,7 +240,9 @@ enable of every clock gate. Every flop except the 12 synchronizer stages is a
 scan flop. ASAP7 scan flops drive only an inverted output, so every link of
 a chain inverts. The chain lengths below were counted on the routed database
 of run P9 (``scripts/check_floorplan.py --chains``). The ``cond`` revision
-adds flops, so its chains will be longer.
+has more flops: on the ECO's database of run C1 its 15 ``core_clk`` chains
+hold 1,653 to 1,675 flops and chain 15 holds 81 on ``reg_clk``, 25,007
+scan flops in all, so a full load of ``cond`` takes 1,675 shift cycles.
 
 ========= ========= ======= ========= ========= =======
 Chain     Clock     Flops   Chain     Clock     Flops
@@ -304,6 +310,13 @@ Port register to its pin    40.3 um                 40 um (the     Fail (``make 
                                                                    yet routed
 =========================== ======================= ============== ===================================
 
+On the ECO's database of the ``cond`` revision (C1e) the sign-off groups
+that ended before the run was stopped gave setup +13.0 ps at SS and hold
++2.1 ps at FF, and passed clocks (port-register skew, clock-pin slew),
+electrical, lvs, drc, ir and power; its routing group has not been judged
+(runs/c1_signoff_killed.txt). The own port-register check passes on it at
+39.7 um.
+
 The output ports ``lat_data[37]``, ``lat_data[45]`` and ``lat_data[56]``
 read over 316 ps at the port, at the end of their wire with the SDC's
 10 fF load, in the flow's timing; sign-off judges the slew at Liberty pins
@@ -353,7 +366,8 @@ the LEF check passed (0 mismatches, 386 pins); the netlist check passed in
 all four sessions (setup at slow within 0.4 ps of sign-off in ``func`` and
 0.0 ps in ``shift``, hold at fast within 0.0 ps in both modes); and the
 Liberty check failed as before on 1,514 of 1,516 arcs, up to 93.3 ps at
-slow and 51.6 ps at fast. No full sign-off run has judged that database,
-so neither revision has views from a signed-off database. The detailed
+slow and 51.6 ps at fast. A full sign-off run later passed that database
+(SIGNOFF PASS, runs/p10s_signoff.txt). The views of ``cond`` were built
+from the ECO's database of run C1 (runs/p10_rebuild.rst). The detailed
 router peaks at about 46 GB, so the two revisions are built one after the
 other.

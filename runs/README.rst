@@ -62,9 +62,18 @@ P10u   36cab5a   ECO trial on   +8.5       0         +0.3      as P10     not ro
 C1     36cab5a   6_final; not   -0.37      -0.0004   -12.67    0          0 (DRT),   165,819 syn  54.95% (after
        (cond)    signed off     (flow,               (flow,               48,742                  the tree)
                                 final)               final)               in pass 0
+C1e    36cab5a   ECO on C1 by   +13.0      0         +2.1      as C1      0 (no      37 flavour   55.26%
+       (cond)    flavour swaps; (sign-off            (sign-off (no        route      swaps, no    (floorplan
+                 sign-off       slack                slack     route)     needed)    cell added   check)
+                 stopped by     group)               group)
+                 the kernel
 r1     a5cd603   5_1 grt        +20.46     0         +10.00    0          not routed 6,628 hold   not measured
        (clean                                                                        buffers
        clone)
+r1e    e19b78f   5_2 route to   -4.74      -0.005    -13.27    0          0 (DRT),   377 ECO      not measured
+       (clean    ECO repair;    (flow,               (flow,               42,537     cells, 363
+       clone)    ECO route      final)               final)               in pass 0  hold
+                 running                                                             buffers
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -73,8 +82,8 @@ closest commit is named. P1 to P6t used the first outline (core 374.922 x
 ``p3_area_cut.rst``, ``p4_shared_multiplier.rst``, ``p5_first_tree.rst`` (P5
 and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
 ``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, its ECO P10e with the flow of ea78dc2, its ECO
-P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1, the tree trials on
-P10's placement and the clean rebuild r1). P6 to P9 run on the outline fixed at RTL
+P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1 and its ECO C1e, the tree trials on
+P10's placement and the clean rebuild r1 with its ECO r1e). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -138,6 +147,11 @@ e487d84   ``cond_equivalence.py``        PASS, the COND = 0 netlist equivalent t
           (the ECO's database)           (1 h 57 min at -j 12; ``p10s_signoff.txt``)
 827320e   ``make own-checks`` on P10s    FAIL: ``port_registers.py``, 40.3 um against
                                          40 um; the other five pass
+e19b78f   full run, both modes, on C1's  No verdict: stopped by the kernel (out of
+          ECO database (-j 8)            memory) in its routing group at 8,480 s; the 28
+                                         groups that ended pass (``c1_signoff_killed.txt``)
+e19b78f   ``make own-checks`` on C1's    PASS, all six scripts; port registers 39.7 um
+          ECO database (REVISION=cond)
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

@@ -622,8 +622,183 @@ report's worst hold path reads -21.62 ps at FF, from
 cause has not been read. The detailed route, the ECO and sign-off of r1
 have not run.
 
+ECO of C1
+=========
+
+The ECO ran on C1's routed database with the flow of commit 3e49496 (the
+hold walk of c562397, aimed at +2 ps on data-path drivers after the first
+walk): ``make build/c1/results/asap7/braniewo_cmd/eco/6_final.gds
+REVISION=cond WORK_HOME=build/c1 NUM_CORES=4 STAGE_INPUTS=``, beside r1's
+detailed route at 12 threads.
+
+The first try stopped with signal 11 after the port-register report, in
+jemalloc's ``free`` called from OpenSTA's ``FilterExpr::lex`` (stack read
+with gdb on the hung process). The repair had inherited ``LD_PRELOAD`` of
+jemalloc from the ECO route target, whose prerequisite it is. The Makefile
+now gives the setting to the router's targets alone (``private``, commit
+e19b78f), and the repair ran again without jemalloc to its end. One crash
+and one clean run do not show whether jemalloc or a heap fault that the C
+library's allocator tolerates is the cause.
+
+The repair (07:49 to 07:57, 6_final.spef read at each corner)::
+
+    worst slack max -0.4
+    worst slack min -11.6
+    eco: 13 slew drivers swapped to SLVT
+    eco: port registers up to 56.8 ps from the mean clock arrival, 3 over 50.0 ps
+    eco: 5 clock path cells swapped; port registers up to 49.2 ps, 0 over 50.0 ps
+    eco: 18 hold swaps, 0 taken back for slew; 1 setup swaps
+    worst slack max 13.0
+    worst slack min 2.1
+    eco: after swaps 0 slew pins over 316 ps (output ports over it: {lat_data[52]} {lat_data[39]} {lat_data[50]}), port registers up to 49.2 ps with 0 over 52.6 ps, setup met, hold met
+    eco: every net keeps its wires, detailed route skipped
+
+37 cells changed flavour and none was added or moved: 13 slew drivers, the
+5 clock cells of the late port registers ``write_data[121..122]`` of engine
+1's window and ``u_dec1``'s ``c_entries[3]`` (leaves and branches to SLVT),
+1 setup driver and 18 hold cells (launch registers to RVT, one launch leaf
+buffer). The worst hold endpoint, ``write_data[115]`` of engine 1's window,
+went from -8.0 ps to +2.1 ps at the end. The final report and GDS took
+24 min (6_report at 6.5 GB); the flow's report, which reads one SPEF for
+both corners, gives setup +13.0 ps and one hold endpoint at -0.56 ps
+(``u_regs`` threshold into ``u_pq``, FF).
+
+Own checks of C1's ECO database (``make own-checks REVISION=cond
+WORK_HOME=build/c1``, 08:24 to 08:38, beside r1's route) all passed:
+16 chains shifted (15 of 1,653 to 1,675 flops on ``core_clk``, 81 on
+``reg_clk``, 25,007 scan flops), both four-state reset runs, port
+registers at most 39.7 um from their pins (hyperprior, ``hp_valid``;
+C1 was placed with the port placement of 36cab5a, before C11),
+utilization 54.95% after the tree (55.26% on the final database by the
+floorplan check), SLVT 14.04% of 181,702 cells, and the
+floorplan and chain check.
+
+Views of C1 (``make views REVISION=cond WORK_HOME=build/c1 NUM_CORES=4
+STAGE_INPUTS=``, 08:24 to 08:49, one corner and one mode a session) wrote
+the GDS, LEF, the slow and fast Liberty models and SPEF, both netlists and
+both modes' SDC into ``build/c1/views``. Their checks need C1's sign-off
+report (below).
+
+Sign-off of C1, Stopped in its Last Group
+=========================================
+
+``signoff run signoff/braniewo_cmd_cond.toml -D revision=cond -D
+work=build/c1 -j 8 --out build/signoff/c1_full`` ran on C1's ECO database
+from 09:15, beside the third to fifth passes of r1's detailed route, r1's
+final report and r1's ECO repair. Every group that ended passed
+(``c1_signoff_killed.txt``), among them:
+
+* slack, 36 of 36: setup +13.0 ps at SS and hold +2.1 ps at FF in
+  ``func`` (``timing/func/SS/setup.rpt``, ``timing/func/FF/hold.rpt``);
+  in ``shift``, hold +2.1 ps at FF;
+* clocks, 16 of 16 (port-register skew, clock-pin slew); electrical, 13
+  of 13;
+* lvs 7 of 7, drc 3 of 3, ir 2 of 2, power 4 of 4;
+* bench 16 of 16, gatesim 24 of 24, mutants 2 of 2, coverage, equiv and
+  rtl.
+
+At 11:53, in its routing group (the last long group; it took 2,036 s on
+P10s), the kernel's out-of-memory killer ended the run: r1's ECO route had
+started at 11:43 and its first pass was rising towards 44 GB, and the
+sign-off run, at 12.4 GB, had been given ``oom_score_adj`` 1000 so that
+the route would be the one to survive. The routing, goals and record
+groups were not judged, no report.json was written, and there is no
+verdict. The route was held (SIGSTOP) for a minute at 11:55 and let go
+when the kill was found; the sign-off run was not started again, since a full run
+takes about 2 h 20 min at 8 threads and the ECO route of r1 needs the
+machine's memory until it ends.
+
+Detailed Route of r1
+====================
+
+r1 went on in its clone (pulled to commit eb3878c, then e19b78f during
+the route; neither changes a stage before the ECO) with ``make signoff
+NUM_CORES=12 SIGNOFF_ARGS="-j 12"``, which found the global route up to
+date (``stale_stages: 6 stages, 0 removed``) and started the detailed
+route at 07:42. C1's ECO, own checks and views ran beside its first two
+passes, and C1's full sign-off (``-j 8``) from its third pass on::
+
+    [INFO DRT-0199]   Number of violations = 42537.
+    [INFO DRT-0267] cpu time = 07:07:49, elapsed time = 00:38:16, memory = 3387.25 (MB), peak = 43711.94 (MB)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Elapsed time: 2:43:39[h:]min:sec. CPU time: user 91438.23 sys 2652.70 (958%). Peak memory: 45274328KB.
+
+========================== ================ ================
+Figure                     P10              r1
+========================== ================ ================
+Violations after pass 0    42,364           42,537
+End-of-line keep-outs, M2  14,214           14,316
+Pass times, 0 to 4         55 min 46 s,     38 min 16 s,
+                           47 min 50 s,     52 min 59 s,
+                           35 min 9 s,      43 min 19 s,
+                           12 min 53 s,     20 min 54 s,
+                           3 min 11 s       3 min 26 s
+Violations after pass 1,   5,757, 3,584,    5,852, 3,692,
+2 and 3                    111              107
+Passes to 0 violations     5                5
+Wall time                  2 h 39 min 30 s  2 h 43 min 39 s
+Peak memory (router, log)  44.10, 45.16 GB  44.21, 45.27 GB
+Wire after the route       1,657,920 um     1,661,525 um
+Vias                       1,772,033        1,741,887
+========================== ================ ================
+
+The clean rebuild routes as P10 did, in the same time and memory; the
+third and fourth passes ran beside C1's sign-off.
+
+Final Report and ECO of r1
+==========================
+
+The final report and GDS (10:26 to 11:05; 6_report 32 min at 6.4 GB)
+read, with one SPEF for both corners::
+
+    worst slack max -4.74
+    setup violation count 1
+    hold violation count 5            (worst -13.27 ps at FF, write_data[60] of engine 1's window into u_lb2's macro)
+    max slew violation count 0
+
+The hold miss into ``u_lb2`` is the one that the global-route report had
+shown at -21.62 ps: the macro's clock arrives through 104.8 ps of wire
+(C14 in doc/design_review.rst). The ECO repair (11:05 to 11:43, with the
+Makefile of e19b78f, so without jemalloc) printed::
+
+    worst slack max -4.7
+    worst slack min -10.0
+    eco: 9 slew drivers swapped to SLVT
+    eco: port registers up to 114.3 ps from the mean clock arrival, 87 over 50.0 ps
+    eco: 22 clock path cells swapped; port registers up to 62.6 ps, 11 over 50.0 ps
+    eco: 24 hold swaps, 0 taken back for slew; 0 setup swaps
+    worst slack max 9.7
+    worst slack min 0.4
+    eco: after swaps 0 slew pins over 316 ps (output ports over it: {lat_data[49]} {lat_data[57]}), port registers up to 62.6 ps with 10 over 52.6 ps, setup met, hold met
+    eco: 5 clock sinks moved
+    port_clocks: round 1, port registers of core_clk up to 73.1 ps from the mean, 53 over 50.0 ps, 53 moved
+    port_clocks: round 2, port registers of core_clk up to 56.7 ps from the mean, 3 over 50.0 ps, 0 moved
+    eco: 53 port registers and 1 clock gates moved; port registers up to 46.8 ps from the mean, 0 over 50.0 ps
+    eco: 2 output drivers sized up
+    [INFO RSZ-0046] Found 373 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 363 hold buffers.
+    worst slack max 9.8
+    worst slack min 10.0
+    eco: 377 cells changed, wires of 787 nets destroyed
+
+The port registers are the miss that the swaps could not close: 114.3 ps
+at worst and 87 over 50 ps on the routed database, against 90.8 ps and 68
+in P10. The tree of r1 had left 369 port registers over 25 ps (P10's
+placement, 136; `Clean Rebuild of the Base (r1), Started`_), and the
+route widened it. The ECO therefore took its routing path: 53 port
+registers moved to other leaf nets, the clock gate of ``u_dec1``'s stage
+moved, and the moves cost 363 hold buffers. That is an ECO of 377 cells
+and 787 nets, not the small stage of tens of cells that C5 asks for; the
+cause is in the tree of r1, whose port registers start further from the
+mean than P10's did, and it has not been found.
+
 Not Run
 =======
 
-``make signoff`` from a clean checkout has not run to its end (r1 stands
-after global route). C1's ECO, views and sign-off have not run.
+``make signoff`` from a clean checkout has not run to its end: r1 stands
+in its ECO route (`Final Report and ECO of r1`_), and its sign-off has not
+run. C1 has no sign-off verdict: its full run was stopped by the kernel in
+its routing group, and the routing, goals and record groups of C1 have
+not been judged. The view checks of C1 (``make views-check``) have not
+run.

@@ -10,7 +10,8 @@ raster order. Configuration, weights and CDF tables load through an
 asynchronous request/acknowledge register port. The block is flat
 (`braniewo_cmd`), with 14 fakeram macros. The base's routed database of
 run P10s passes sign-off (SIGNOFF PASS); a clean rebuild by `make signoff`
-and the final drop have not reached it.
+(r1) stands in its ECO, and the final drop's ECO database (C1e) passed
+every sign-off group that ended before the run was stopped for memory.
 
 The base revision's RTL was frozen at commit c81729b. The final drop
 (`COND = 1`, runs/d1_final_drop_rtl.rst) has since been added under `COND`.
@@ -30,8 +31,8 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +15.1 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042); -2.9 ps on 1 endpoint before the ECO (P10) | P10s; P10 |
-| Hold, fast corner | >= 0 | +0.008 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042; no margin left); -6.0 ps on 18 endpoints before the ECO (P10) | P10s; P10 |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | base: +15.1 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042); final drop: +13.0 ps (signoff slack group on C1's ECO database, in a run stopped before its verdict, commit e19b78f) | P10s; C1e |
+| Hold, fast corner | >= 0 | base: +0.008 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042; no margin left); final drop: +2.1 ps (signoff slack group, C1e, commit e19b78f) | P10s; C1e |
 | Throughput | <= 48 cycles per position | 48.0 (base), 48.0 (final drop, `condworkload`) | bench, commits 48ce72f and 140d058 |
 | Symbol-to-context loop | <= 40 cycles | 36 (base), 36 (final drop) | bench, commits 48ce72f and 140d058 |
 | MAC lanes | 40 to 56 | 48 | |
@@ -39,12 +40,12 @@ fakeram views and are estimates.
 | Utilization | 52% at RTL freeze, final drop at most 56% | 52.27% after the tree (base); 54.95% after the tree (final drop) | P10, C1 |
 | Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`) | P6t; P10, C1 |
 | SLVT share | at most 28% of cells | 16.87% | P9 |
-| Port registers | next to their pins | 40.3 um on P10 and P10s, over the project's 40 um bound (`make own-checks` fails); 34.6 um after global placement with the current port placement | P10s; r1 |
-| Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations: base (P10, signoff routing PASS on P10s), final drop (C1, 3 h 0 min, not yet judged by sign-off) | P10s; C1 |
+| Port registers | next to their pins | base: 40.3 um on P10 and P10s, over the project's 40 um bound (`make own-checks` fails); 34.6 um after global placement with the current port placement (r1); final drop: 39.7 um (`make own-checks` passes, C1e) | P10s; r1; C1e |
+| Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations: base (P10, signoff routing PASS on P10s; r1 in 2 h 44 min), final drop (C1, 3 h 0 min; sign-off's routing group not yet judged) | P10s; r1; C1 |
 | Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
 | Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
 | Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS braniewo_cmd-base on the ECO's database, full run in both modes (29 groups, runs/p10s_signoff.txt); not yet from a clean checkout, and not for the final drop | P10s (run at commit 827320e) |
+| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS braniewo_cmd-base on the ECO's database, full run in both modes (29 groups, runs/p10s_signoff.txt), not yet from a clean checkout; final drop: no verdict, the full run on C1's ECO database was stopped by the kernel (out of memory) in its routing group after the 28 groups that ended had passed (runs/c1_signoff_killed.txt) | P10s (run at commit 827320e); C1e (commit e19b78f) |
 
 A full sign-off run gave SIGNOFF PASS braniewo_cmd-base on the ECO's
 database of run P10s, with signoff/pending empty. What is still open for
@@ -52,9 +53,22 @@ the base: hold at FF passes by 0.008 ps; the own port-register check fails
 on P10s by 0.3 um (fixed in the port placement, not yet routed, C11); and
 P10s was built by the flow of commit 36cab5a up to the route, so `make
 signoff` from a clean checkout, which now runs the later tree hook and port
-placement, has not run to its end (the clean rebuild r1 stands after the
-tree). The last full run before, on P9, missed port-register skew,
+placement, has not run to its end: the clean rebuild r1 routed clean in
+2 h 44 min, but its tree left the port registers further from the mean
+clock arrival than P10's (114.3 ps at worst after the route), so its ECO
+took the routing path with 377 changed cells, and its sign-off has not
+run. The last full run before, on P9, missed port-register skew,
 clock-pin slew and signal slew (doc/design_review.rst, C8 to C10).
+
+The final drop: the ECO closed C1's misses by 37 flavour swaps without a
+route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
+are built. Its full sign-off run passed the 28 groups that ended
+(bench, gatesim, lvs, drc, ir, power, clocks, electrical, slack and the
+rest) and was then stopped by the kernel for memory in its routing group,
+beside r1's ECO route; routing, goals and record are not yet judged, so
+there is no verdict for `braniewo_cmd-cond`. The release of both
+revisions from one clean `make signoff` has not been made: one revision
+takes about 9 hours on this machine (below).
 
 Run P10 (runs/p10_rebuild.rst) rebuilds the base from the current RTL with
 a larger global-route adjustment on M2 and M3, which cut the router's
@@ -73,9 +87,11 @@ lateness of `current[220]`'s branch (a buffer driving 65.7 fF of wire)
 is balanced by moving the register tree's trunk, not removed. The final
 drop (C1) has been placed and routed in the same outline, pins and macros
 at 54.95% utilization; its detailed route ended with no violation after
-3 h 0 min at a peak of 48.1 GB, and its ECO and sign-off have not run.
+3 h 0 min at a peak of 48.1 GB (its ECO and sign-off are above).
 
-The flat block routes only with the router under jemalloc, at a peak of 43.6
+The flat block routes only with the router under jemalloc (the Makefile
+gives it to the router's targets alone, since the ECO repair stopped with
+signal 11 inside jemalloc on C1, C13), at a peak of 43.6
 to 46.5 GB of the machine's 48 GB. The peak follows the area of a quarter of
 the die, not the routing work: an ECO route of about 110 cells reached the
 same memory (C3). The two revisions therefore route one after the other,
@@ -84,7 +100,10 @@ calls the router only when swaps cannot close a miss; such a route covers
 the whole die, and took over an hour on P10. A full `make signoff` takes about
 9 hours a revision on this machine (P9: 2 h 25 min to global route, 3 h 1 min
 of detailed route, 30 min of final report and 2 h 26 min of sign-off), so
-the release rebuild of both revisions does not fit one session.
+the release rebuild of both revisions does not fit one session. A full
+sign-off run does not fit beside a detailed route either: C1's run, whose
+main process held 12.4 GB, was stopped by the kernel when r1's ECO route
+climbed in its first pass.
 
 The hand-off views of the base were last built from the ECO's database of
 P10s, which passes sign-off. Their LEF check passes, and
