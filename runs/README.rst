@@ -192,6 +192,7 @@ Check                      Bad input                                        Resu
                            the hold figure
 ``stale_stages.py``        a result older than its input; an input that is  removed; exit 1 each
                            missing; an entry without ``=``
+``port_clock_table.tcl``   no ``PORT_TABLE`` given (a report, not a check)  error before the database is read
 ========================== ================================================ ===================================
 
 ``reset_xcheck.py`` reports ``scan_out`` without judging it. On a scanned

@@ -676,8 +676,12 @@ floorplan and chain check.
 Views of C1 (``make views REVISION=cond WORK_HOME=build/c1 NUM_CORES=4
 STAGE_INPUTS=``, 08:24 to 08:49, one corner and one mode a session) wrote
 the GDS, LEF, the slow and fast Liberty models and SPEF, both netlists and
-both modes' SDC into ``build/c1/views``. Their checks need C1's sign-off
-report (below).
+both modes' SDC into ``build/c1/views``. The LEF check
+(``scripts/check_view_lef.py``, 12:14) passed: 0 mismatches, 386 pins, 9
+layers in use. The netlist check needs C1's sign-off report, which the
+stopped run did not write (below), and the Liberty check was not run on
+C1; it fails on the base for the derates (`Views of the ECO's Database
+(P10s)`_).
 
 Sign-off of C1, Stopped in its Last Group
 =========================================
@@ -793,6 +797,31 @@ and 787 nets, not the small stage of tens of cells that C5 asks for; the
 cause is in the tree of r1, whose port registers start further from the
 mean than P10's did, and it has not been found.
 
+``scripts/port_clock_table.tcl`` (one line a port register after the
+tree: distance from the mean by sign-off's measure, place and clock
+driver) was run on the ``4_cts.odb`` of P10 and of r1, with placement
+parasitics. Of 508 port registers of ``core_clk``, 148 stand over 25 ps
+in P10 and 363 in r1. The groups that differ are the west-edge inputs:
+
+=========================== ===================== =====================
+Registers                   P10: mean, over 25 ps r1: mean, over 25 ps
+=========================== ===================== =====================
+``u_frontend.u_input``      +13.6 ps, 0 of 138    +23.2 ps, 110 of 138
+(bitstream)
+``u_skew.u_input``          +17.4 ps, 61 of 264   +18.6 ps, 205 of 264
+(hyperprior)
+``u_out.lat_data``          +45.7 ps, 64 of 64    +7.4 ps, 24 of 64
+=========================== ===================== =====================
+
+The bitstream registers sat 2.3 um on average from the driver of their
+clock net in P10 (11 leaf nets) and 13.6 um in r1 (21 nets, some on the
+trunk's ``delaynet_29`` about 38 um away, where the hook's rehang put
+them). With the port placement of C11 the input registers take rows up to
+six rows from their pins, nearest the edge first, so they spread over more
+leaves and the tree's west-edge leaves reach them later; the hook's rehang,
+within 60 um at 0.5 ps a micron, then moved them onto trunk nets rather
+than near the mean. This reading has not been tested by a run.
+
 Not Run
 =======
 
@@ -800,5 +829,4 @@ Not Run
 in its ECO route (`Final Report and ECO of r1`_), and its sign-off has not
 run. C1 has no sign-off verdict: its full run was stopped by the kernel in
 its routing group, and the routing, goals and record groups of C1 have
-not been judged. The view checks of C1 (``make views-check``) have not
-run.
+not been judged. Of C1's view checks only the LEF check has run.

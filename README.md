@@ -155,7 +155,9 @@ and their checks against the database, flat timing and the sign-off report), `ma
 (the `COND = 0` netlist against the frozen one, `scripts/cond_equivalence.py`),
 `make compare` (outline, pins and macros of the two revisions' placed
 databases, `scripts/compare_floorplans.py`), `scripts/clock_ports.py` (clock
-insertion delay and skew at the port registers), `make do-STAGE` (one ORFS stage again, for example
+insertion delay and skew at the port registers), `scripts/port_clock_table.tcl`
+(each port register's clock arrival, place and clock driver after the tree,
+run through the flow's `run` target; usage in its header), `make do-STAGE` (one ORFS stage again, for example
 `make do-5_1_grt`), `make check`, `make utilization`, `make vt-share` and
 `make picture`. Build results go to `build/`, which may be a link to a cache
 folder. `WORK_HOME` chooses another build folder. A stage is redone when
