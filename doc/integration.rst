@@ -369,7 +369,8 @@ Liberty check failed as before on 1,514 of 1,516 arcs, up to 93.3 ps at
 slow and 51.6 ps at fast. A full sign-off run later passed that database
 (SIGNOFF PASS, runs/p10s_signoff.txt). The views of ``cond`` were built
 from the ECO's database of run C1 (runs/p10_rebuild.rst); their LEF check
-passed (0 mismatches, 386 pins), and their Liberty and netlist checks have
-not run. The detailed
+passed (0 mismatches, 386 pins), their Liberty check failed as the base's
+does (up to 93.1 ps at slow and 52.2 ps at fast), and their netlist check
+has not run, since it needs a sign-off report of C1. The detailed
 router peaks at about 46 GB, so the two revisions are built one after the
 other.

@@ -152,6 +152,8 @@ e19b78f   full run, both modes, on C1's  No verdict: stopped by the kernel (out 
                                          groups that ended pass (``c1_signoff_killed.txt``)
 e19b78f   ``make own-checks`` on C1's    PASS, all six scripts; port registers 39.7 um
           ECO database (REVISION=cond)
+baf351b   view checks of C1e: LEF,       LEF PASS (386 pins); Liberty FAIL at both corners
+          Liberty (netlist not run)      (derates left out, up to 93.1 ps)
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

@@ -679,9 +679,12 @@ the GDS, LEF, the slow and fast Liberty models and SPEF, both netlists and
 both modes' SDC into ``build/c1/views``. The LEF check
 (``scripts/check_view_lef.py``, 12:14) passed: 0 mismatches, 386 pins, 9
 layers in use. The netlist check needs C1's sign-off report, which the
-stopped run did not write (below), and the Liberty check was not run on
-C1; it fails on the base for the derates (`Views of the ECO's Database
-(P10s)`_).
+stopped run did not write (below). The Liberty check (flat session, then
+model session, at each corner; 12:17 to 12:35 at 2 threads) failed as on
+the base, for the derates that ``write_timing_model`` leaves out::
+
+    FAIL liberty/slow: 1515 mismatches, 1516 port arcs at slow, worst deviation 93.1 ps at output_early/lat_data[45]/rise (tolerance 3.0)
+    FAIL liberty/fast: 1512 mismatches, 1516 port arcs at fast, worst deviation 52.2 ps at output_early/lat_data[45]/rise (tolerance 3.0)
 
 Sign-off of C1, Stopped in its Last Group
 =========================================
@@ -829,4 +832,5 @@ Not Run
 in its ECO route (`Final Report and ECO of r1`_), and its sign-off has not
 run. C1 has no sign-off verdict: its full run was stopped by the kernel in
 its routing group, and the routing, goals and record groups of C1 have
-not been judged. Of C1's view checks only the LEF check has run.
+not been judged. Of C1's view checks the LEF check passes, the Liberty
+check fails for the derates, and the netlist check has not run.
