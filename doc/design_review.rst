@@ -541,7 +541,8 @@ that the findings justify in one run.
        that ended passes. r1e: the swaps left 10 port registers over
        52.6 ps (62.6 ps at worst), so the ECO moved 53 port registers and
        added 363 hold buffers, 377 cells and 787 nets, which is not the
-       small stage this finding asks for; r1's tree left its port
+       small stage this finding asks for, and whose route stopped on
+       DRT-1231 in its third pass; r1's tree left its port
        registers further from the mean than P10's did, for a cause not
        yet found (runs/p10_rebuild.rst)
    * - C6

@@ -37,8 +37,9 @@ Revision     ``COND``    State
 ============ =========== ==================================================
 ``base``     0           RTL frozen at commit c81729b. SIGNOFF PASS on
                          the ECO's database of run P10s (flow of 36cab5a);
-                         the clean rebuild r1 by ``make signoff`` is in its
-                         ECO and not signed off
+                         the clean rebuild r1 by ``make signoff`` routed,
+                         but its ECO route stopped on DRT-1231; not signed
+                         off
 ``cond``     1           Final drop with channel-group conditioning. Routed
                          in run C1 and finished by the ECO C1e (flavour
                          swaps only). Its full sign-off run was stopped for

@@ -73,7 +73,8 @@ r1     a5cd603   5_1 grt        +20.46     0         +10.00    0          not ro
 r1e    e19b78f   5_2 route to   -4.74      -0.005    -13.27    0          0 (DRT),   377 ECO      not measured
        (clean    ECO repair;    (flow,               (flow,               42,537     cells, 363
        clone)    ECO route      final)               final)               in pass 0  hold
-                 running                                                             buffers
+                 stopped                                                             buffers
+                 (DRT-1231)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the

@@ -800,6 +800,22 @@ and 787 nets, not the small stage of tens of cells that C5 asks for; the
 cause is in the tree of r1, whose port registers start further from the
 mean than P10's did, and it has not been found.
 
+The ECO's detailed route (``flow/eco_route.tcl``, 12 threads, under
+jemalloc) started at 11:43 on the whole die, as on P10e::
+
+    [INFO DRT-0199]   Number of violations = 2082.
+    [INFO DRT-0267] cpu time = ..., elapsed time = 00:40:46, memory = 2555.84 (MB), peak = 43996.98 (MB)
+    [INFO DRT-0199]   Number of violations = 1072.
+    [INFO DRT-0267] cpu time = ..., elapsed time = 00:38:02, memory = 6047.75 (MB), peak = 44005.57 (MB)
+    [ERROR DRT-1231] Pin u_regs.gen_thr\[28\].threshold\[6\]$_DFF_P_/D does not have access point
+
+Its first pass reached 44.0 GB, as much as a full route (C3), and in its
+third pass, at 70% and 1 h 30 min in, it stopped on DRT-1231, as P10e did
+twice. The Makefile's loop destroyed that one net's wires and started the
+route again at 13:13; that second attempt was stopped at 13:27, in its
+first pass, so that the session would end between runs. The ECO's
+routed database of r1 does not exist, and r1 has not reached sign-off.
+
 ``scripts/port_clock_table.tcl`` (one line a port register after the
 tree: distance from the mean by sign-off's measure, place and clock
 driver) was run on the ``4_cts.odb`` of P10 and of r1, with placement
@@ -828,9 +844,9 @@ than near the mean. This reading has not been tested by a run.
 Not Run
 =======
 
-``make signoff`` from a clean checkout has not run to its end: r1 stands
-in its ECO route (`Final Report and ECO of r1`_), and its sign-off has not
-run. C1 has no sign-off verdict: its full run was stopped by the kernel in
+``make signoff`` from a clean checkout has not run to its end: r1's ECO
+route stopped on DRT-1231 in its third pass, its second attempt was
+stopped (`Final Report and ECO of r1`_), and its sign-off has not run. C1 has no sign-off verdict: its full run was stopped by the kernel in
 its routing group, and the routing, goals and record groups of C1 have
 not been judged. Of C1's view checks the LEF check passes, the Liberty
 check fails for the derates, and the netlist check has not run.

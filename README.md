@@ -10,8 +10,9 @@ raster order. Configuration, weights and CDF tables load through an
 asynchronous request/acknowledge register port. The block is flat
 (`braniewo_cmd`), with 14 fakeram macros. The base's routed database of
 run P10s passes sign-off (SIGNOFF PASS); a clean rebuild by `make signoff`
-(r1) stands in its ECO, and the final drop's ECO database (C1e) passed
-every sign-off group that ended before the run was stopped for memory.
+(r1) was routed, but its ECO's route stopped on DRT-1231; the final drop's
+ECO database (C1e) passed every sign-off group that ended before the run
+was stopped for memory.
 
 The base revision's RTL was frozen at commit c81729b. The final drop
 (`COND = 1`, runs/d1_final_drop_rtl.rst) has since been added under `COND`.
@@ -56,8 +57,9 @@ signoff` from a clean checkout, which now runs the later tree hook and port
 placement, has not run to its end: the clean rebuild r1 routed clean in
 2 h 44 min, but its tree left the port registers further from the mean
 clock arrival than P10's (114.3 ps at worst after the route), so its ECO
-took the routing path with 377 changed cells, and its sign-off has not
-run. The last full run before, on P9, missed port-register skew,
+took the routing path with 377 changed cells; that route reached 44 GB
+and stopped on DRT-1231 in its third pass, as P10e's did, and r1's
+sign-off has not run. The last full run before, on P9, missed port-register skew,
 clock-pin slew and signal slew (doc/design_review.rst, C8 to C10).
 
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
