@@ -19,6 +19,10 @@ PLACED_DB ?= $(RESULTS)/3_place.odb
 # list is given on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The hook after global route is named here rather than in flow/config.mk,
+# which every stage from synthesis reads: a change there redoes them all.
+POST_GLOBAL_ROUTE_TCL = flow/hooks/global_route_post.tcl
+
 # Inputs keep their recorded dates while their content is unchanged, so that
 # a stage is redone only when what it reads has changed.
 FLOW_INPUTS = design.json scripts/port_registers.py $(wildcard rtl/*.sv flow/*.mk flow/*.tcl flow/*.py flow/hooks/*.tcl flow/sdc/*.sdc)
@@ -34,6 +38,7 @@ STAGE_INPUTS = \
 	$(RESULTS)/3_3_place_gp.odb=flow/hooks/global_place_post.tcl,flow/port_placement.py,scripts/port_registers.py \
 	$(RESULTS)/3_4_place_resized.odb=flow/hooks/supplies.tcl \
 	$(RESULTS)/4_1_cts.odb=flow/hooks/cts_pre.tcl,flow/hooks/cts_post.tcl,flow/scan_stitch.tcl,flow/port_clocks.tcl \
+	$(RESULTS)/5_1_grt.odb=flow/hooks/global_route_pre.tcl,flow/hooks/global_route_post.tcl \
 	$(LOGS)/6_report.log=flow/hooks/final_pre.tcl
 
 ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS) && \
@@ -44,7 +49,8 @@ ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS
 	FLOW_VARIANT=base \
 	REVISION=$(REVISION) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	POST_GLOBAL_ROUTE_TCL=$(POST_GLOBAL_ROUTE_TCL)
 
 .PHONY: all model bench signoff ci
 .PHONY: synth floorplan gpl place cts grt route finish eco views clean-flow

@@ -8,6 +8,10 @@
 #     RUN_SCRIPT=scripts/port_clock_table.tcl RUN_LOG_NAME_STEM=port_clock_table \
 #     PORT_TABLE=FILE
 #
+# PORT_STAGE picks the database and its parasitics: 4_cts (the default,
+# placement estimates), 5_1_grt (global-route estimates) or 6_final (the
+# final report's SPEF for both corners).
+#
 # Writes one line a port register of core_clk, tab-separated: cell, largest
 # distance from the mean over the corners (ps, sign-off's measure as in
 # flow/port_clocks.tcl), signed distance at the slow corner (ps), x and y
@@ -17,12 +21,35 @@
 if {![info exists ::env(PORT_TABLE)]} {
     error "port_clock_table: PORT_TABLE is not set"
 }
+set stage 4_cts
+if {[info exists ::env(PORT_STAGE)]} {
+    set stage $::env(PORT_STAGE)
+}
+if {$stage ni {4_cts 5_1_grt 6_final}} {
+    error "port_clock_table: PORT_STAGE must be 4_cts, 5_1_grt or 6_final, not $stage"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+load_design $stage.odb $stage.sdc
 set ::clock_tree_built 1
 source $::env(BRANIEWO_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+switch $stage {
+    4_cts {
+        estimate_parasitics -placement
+    }
+    5_1_grt {
+        estimate_parasitics -global_routing
+    }
+    6_final {
+        set spef $::env(RESULTS_DIR)/6_final.spef
+        if {![file isfile $spef]} {
+            error "port_clock_table: $spef not found"
+        }
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+    }
+}
 source $::env(PORT_CLOCKS_TCL)
 
 set block [ord::get_db_block]

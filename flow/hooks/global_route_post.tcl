@@ -1,0 +1,480 @@
+# ============================================================================
+# global_route_post.tcl  Port registers near the mean clock arrival, on the
+#                        global route's parasitics
+# ============================================================================
+
+# The tree hook moves port registers by placement estimates of the clock
+# wires. On the clean rebuild r1, the port registers' distance from the mean
+# clock arrival changed by -39 to +52 ps (8.6 ps standard deviation) from
+# those estimates to the global route's, and by only -13 to +13 ps (3.7 ps)
+# from the global route's to the extracted routed block's. The global route
+# is therefore the first point at which the port registers can be set
+# reliably. Here each port register over 30 ps from the mean moves to the
+# tree net that brings it nearest to the mean, as in the tree hook, with the
+# clock wire's delay fitted on the design's own clock sinks rather than a
+# fixed figure; every round is measured after an incremental global route,
+# and a move that did not gain is taken back. Timing is then repaired again.
+
+set block [ord::get_db_block]
+
+# The stock global route and its guides are kept, so that a change of what
+# follows can be tried on them without routing again.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_stock.odb
+file copy -force $::env(RESULTS_DIR)/route.guide $::env(RESULTS_DIR)/5_1_grt_stock.guide
+
+namespace eval route_clocks {}
+
+# ----------------------------------------------------------------------------
+# Clock wire delay
+# ----------------------------------------------------------------------------
+
+# {corner {a b}}: least-squares fit of the wire delay (ps) from a clock net's
+# driver to a register clock pin, as a * d + b * d * d over the Manhattan
+# distance d (um), on the sinks 10 um or more from their driver. A negative
+# quadratic term falls back to a linear fit.
+proc route_clocks::fit_wire {block clock} {
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    lassign [port_clocks::arrivals $clock] pins means
+    set drivers {}
+    set sums {}
+    set samples 0
+    dict for {name corners} $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set key [$net getName]
+        if {![dict exists $drivers $key]} {
+            dict set drivers $key {}
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lassign [$other getAvgXY] ok x y
+                    set times [port_clocks::pin_arrival "[[$other getInst] getName]/[[$other getMTerm] getName]" $clock]
+                    if {[dict size $times]} {
+                        dict set drivers $key [list $x $y $times]
+                    }
+                }
+            }
+        }
+        set driver [dict get $drivers $key]
+        if {![llength $driver]} {
+            continue
+        }
+        lassign $driver dx dy times
+        lassign [$iterm getAvgXY] ok x y
+        set d [expr {(abs($x - $dx) + abs($y - $dy)) / $units}]
+        if {$d < 10.0} {
+            continue
+        }
+        incr samples
+        dict for {corner time} $corners {
+            set w [expr {$time - [dict get $times $corner]}]
+            if {![dict exists $sums $corner]} {
+                dict set sums $corner {0.0 0.0 0.0 0.0 0.0}
+            }
+            lassign [dict get $sums $corner] s2 s3 s4 w1 w2
+            dict set sums $corner [list [expr {$s2 + $d * $d}] [expr {$s3 + $d * $d * $d}] \
+                [expr {$s4 + $d * $d * $d * $d}] [expr {$w1 + $w * $d}] [expr {$w2 + $w * $d * $d}]]
+        }
+    }
+    if {$samples < 20} {
+        error "global_route_post.tcl: only $samples clock sinks 10 um or more from their driver, too few for a wire fit"
+    }
+    set model {}
+    dict for {corner sum} $sums {
+        lassign $sum s2 s3 s4 w1 w2
+        set det [expr {$s2 * $s4 - $s3 * $s3}]
+        set a [expr {($w1 * $s4 - $w2 * $s3) / $det}]
+        set b [expr {($s2 * $w2 - $s3 * $w1) / $det}]
+        if {$b < 0.0 || $a < 0.0} {
+            set a [expr {max(0.0, $w1 / $s2)}]
+            set b 0.0
+        }
+        dict set model $corner [list $a $b]
+        puts "route_clocks: $corner clock wire [format %.4f $a] ps/um + [format %.6f $b] ps/um2 from $samples sinks, [format %.1f [expr {50 * $a + 2500 * $b}]] ps at 50 um"
+    }
+    return $model
+}
+
+# Number of sinks of a net. A move never takes a net's last sink, since a
+# tree buffer without sinks is left unrouted and distorts the arrivals
+# around it.
+proc route_clocks::sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# {corner ps} after a wire of d um, from {corner ps} at the driver.
+proc route_clocks::through_wire {times model d} {
+    dict map {corner time} $times {
+        lassign [dict get $model $corner] a b
+        expr {$time + $a * $d + $b * $d * $d}
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+
+# The design's port registers with {pin offset}, and the means.
+proc route_clocks::measure {clock cells} {
+    lassign [port_clocks::arrivals $clock] pins means
+    set found {}
+    foreach cell $cells {
+        set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock==1"]
+        if {[llength $clock_pin] != 1 || ![dict exists $pins [get_full_name $clock_pin]]} {
+            continue
+        }
+        set corners [dict get $pins [get_full_name $clock_pin]]
+        dict set found $cell [list [get_full_name $clock_pin] [port_clocks::offset $corners $means] $corners]
+    }
+    return [list $found $means]
+}
+
+# Global route of the changed clock nets, then the global route's parasitics.
+proc route_clocks::refresh {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
+# Rounds of moves of port registers over bound ps from the mean, each
+# measured after the incremental global route. A register whose move gained
+# less than 2 ps goes back to its former net and stays there; a register may
+# move again while it is over the bound. Returns the number of moves kept.
+proc route_clocks::rehang {block clock cells bound reach share model rounds} {
+    set units [$block getDbUnitsPerMicron]
+    set tree_nets [port_clocks::tree_nets $block]
+    set taken {}
+    set last {}
+    set locked {}
+    set kept 0
+    global_route -start_incremental
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
+        if {$round > 1} {
+            refresh
+        }
+        lassign [measure $clock $cells] found means
+        # Moves of the last round that did not gain go back.
+        set undone 0
+        dict for {cell move} $last {
+            lassign $move iterm old new before
+            set after [lindex [dict get $found $cell] 1]
+            if {$after > $before - 2.0} {
+                $iterm disconnect
+                $iterm connect $old
+                dict incr taken [$new getName] -1
+                dict set locked $cell 1
+                incr undone
+            } else {
+                incr kept
+            }
+        }
+        set last {}
+        set worst 0.0
+        set over 0
+        set driver_times {}
+        set moved 0
+        dict for {cell entry} $found {
+            lassign $entry clock_name off corners
+            set worst [expr {max($worst, $off)}]
+            if {$off <= $bound} {
+                continue
+            }
+            incr over
+            if {$round > $rounds || [dict exists $locked $cell]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin [get_pins $clock_name]]
+            set net [$iterm getNet]
+            if {[sinks $net] < 2} {
+                continue
+            }
+            set top [port_clocks::tree_top $net]
+            lassign [$iterm getAvgXY] ok x y
+            set best ""
+            set best_off [expr {$off - 10.0}]
+            foreach candidate $tree_nets {
+                lassign $candidate other other_top other_x other_y driver
+                if {$other_top ne $top || $other eq $net} {
+                    continue
+                }
+                set distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $units}]
+                if {$distance > $reach || ([dict exists $taken [$other getName]] && [dict get $taken [$other getName]] >= $share)} {
+                    continue
+                }
+                if {![dict exists $driver_times $driver]} {
+                    dict set driver_times $driver [port_clocks::pin_arrival $driver $clock]
+                }
+                set times [dict get $driver_times $driver]
+                if {![dict size $times]} {
+                    continue
+                }
+                set estimate [port_clocks::offset [through_wire $times $model $distance] $means]
+                if {$estimate < $best_off} {
+                    set best $other
+                    set best_off $estimate
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                dict incr taken [$best getName]
+                dict set last $cell [list $iterm $net $best $off]
+                incr moved
+            }
+        }
+        puts "route_clocks: round $round, port registers of $clock up to [format %.1f $worst] ps from the mean, $over over $bound ps, $undone moves taken back, $moved moved"
+        if {!$moved && !$undone} {
+            break
+        }
+    }
+    # The last round's moves are measured after this route.
+    refresh
+    lassign [measure $clock $cells] found means
+    set undone 0
+    dict for {cell move} $last {
+        lassign $move iterm old new before
+        if {[lindex [dict get $found $cell] 1] > $before - 2.0} {
+            $iterm disconnect
+            $iterm connect $old
+            incr undone
+        } else {
+            incr kept
+        }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "route_clocks: $kept moves kept, $undone taken back after the last round"
+    return $kept
+}
+
+# A clock gate whose sinks are all early or late leaves its port registers no
+# better net below it. Its clock pin then moves to the net of its own parent
+# tree within reach um that brings every port register below it nearest to
+# the mean, if by the wire model the worst of them gains 10 ps, each net
+# taking at most share gates. After the incremental global route, a move
+# whose port registers gained less than 2 ps goes back. Returns the number
+# of moves kept. The same move of leaf buffers (their input pin, 4 to a net)
+# was tried on the base's global route (run b2) and left the port registers
+# at up to 56.3 ps from the mean, 193 over 30 ps, against 47.2 ps and 149
+# without it, so it is not made.
+proc route_clocks::shift_gates {block clock cells bound reach share model} {
+    set units [$block getDbUnitsPerMicron]
+    lassign [measure $clock $cells] found means
+    # Every port register below each driver, and whether one is over bound
+    set groups {}
+    set late {}
+    dict for {cell entry} $found {
+        lassign $entry clock_name off corners
+        set net [[sta::sta_to_db_pin [get_pins $clock_name]] getNet]
+        set key [port_clocks::tree_top $net]
+        dict lappend groups $key $cell
+        if {$off > $bound} {
+            dict set late $key 1
+        }
+    }
+    set tree_nets [port_clocks::tree_nets $block]
+    set taken {}
+    set moves {}
+    global_route -start_incremental
+    dict for {key group} $groups {
+        if {![dict exists $late $key]} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$key getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set input CLK
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set pin [$driver findITerm $input]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        if {[sinks $net] < 2} {
+            continue
+        }
+        set top [port_clocks::tree_top $net]
+        set now [port_clocks::pin_arrival "[$driver getName]/$input" $clock]
+        if {![dict size $now]} {
+            continue
+        }
+        lassign [$pin getAvgXY] ok x y
+        set worst 0.0
+        foreach cell $group {
+            set worst [expr {max($worst, [lindex [dict get $found $cell] 1])}]
+        }
+        set best ""
+        set best_worst [expr {$worst - 10.0}]
+        foreach candidate $tree_nets {
+            lassign $candidate other other_top other_x other_y other_driver
+            if {$other_top ne $top || $other eq $net || $other eq $key} {
+                continue
+            }
+            set distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $units}]
+            if {$distance > $reach || ([dict exists $taken [$other getName]] && [dict get $taken [$other getName]] >= $share)} {
+                continue
+            }
+            set times [port_clocks::pin_arrival $other_driver $clock]
+            if {![dict size $times]} {
+                continue
+            }
+            set times [through_wire $times $model $distance]
+            set new_worst 0.0
+            foreach cell $group {
+                dict for {corner time} [lindex [dict get $found $cell] 2] {
+                    set shifted [expr {$time + [dict get $times $corner] - [dict get $now $corner]}]
+                    set new_worst [expr {max($new_worst, abs($shifted - [dict get $means $corner]))}]
+                }
+            }
+            if {$new_worst < $best_worst} {
+                set best $other
+                set best_worst $new_worst
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        $pin disconnect
+        $pin connect $best
+        dict incr taken [$best getName]
+        lappend moves [list $pin $net $group $worst $best_worst]
+    }
+    refresh
+    lassign [measure $clock $cells] found means
+    set kept 0
+    foreach move $moves {
+        lassign $move pin old group before estimate
+        set after 0.0
+        foreach cell $group {
+            set after [expr {max($after, [lindex [dict get $found $cell] 1])}]
+        }
+        set name [[$pin getInst] getName]
+        if {$after > $before - 2.0} {
+            $pin disconnect
+            $pin connect $old
+            puts "route_clocks: gate $name taken back, its [llength $group] port registers [format %.1f $after] ps against [format %.1f $before]"
+        } else {
+            incr kept
+            puts "route_clocks: gate $name moved, its [llength $group] port registers from [format %.1f $before] to [format %.1f $after] ps (estimate [format %.1f $estimate])"
+        }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "route_clocks: [llength $moves] gates moved, $kept kept"
+    return $kept
+}
+
+# A tree buffer whose sinks all moved away drives a net without sinks, which
+# the global router leaves unrouted. Moves never take a net's last sink
+# (route_clocks::sinks), so none is expected; should one remain, it and its
+# net are removed, up the tree, and the number is returned. Before that rule,
+# trials on run b2's global route left 2 to 9 such leaf buffers, and the port
+# registers' worst distance from the mean read 18 ps lower once they were
+# removed.
+proc route_clocks::remove_dangling {block} {
+    set removed 0
+    while {1} {
+        set found {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+                continue
+            }
+            set driver NULL
+            set sinks 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } else {
+                    incr sinks
+                }
+            }
+            if {$sinks || $driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                error "global_route_post.tcl: clock net [$net getName] has no sink, and its driver [$inst getName] is not a buffer"
+            }
+            lappend found [list $inst $net]
+        }
+        if {![llength $found]} {
+            break
+        }
+        foreach pair $found {
+            lassign $pair inst net
+            puts "route_clocks: [$inst getName] drives no sink and is removed with [$net getName]"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which the global route's
+# parasitics now give afresh.
+set ::clock_tree_built 1
+source $::env(BRANIEWO_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+source $::env(PORT_CLOCKS_TCL)
+
+set port_cells [port_clocks::port_cells]
+lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
+puts "global_route_post: before the moves, port registers up to [format %.1f $port_worst] ps from the mean, $port_over over 30.0 ps"
+set wire_model [route_clocks::fit_wire $block core_clk]
+route_clocks::shift_gates $block core_clk $port_cells 30.0 60 1 $wire_model
+route_clocks::rehang $block core_clk $port_cells 30.0 60 8 $wire_model 4
+set dangling [route_clocks::remove_dangling $block]
+puts "global_route_post: $dangling tree buffers without sinks removed"
+lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
+puts "global_route_post: after the moves, port registers up to [format %.1f $port_worst] ps from the mean, $port_over over 30.0 ps"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The moves change the hold and setup of the moved registers' paths, and the
+# port budgets follow the new mean.
+source $::env(BRANIEWO_SDC)
+set_propagated_clock [all_clocks]
+# After a clock pin has moved, the resizer stopped with EST-0104
+# (inconsistent parasitics state) on global-route parasitics, whether the
+# moved nets were routed again incrementally or in full, and ran when the
+# parasitics were estimated from placement first and then from the global
+# route again (single-move trials on run b2's global route). As in the
+# flow's own repair, the incremental route follows the legalization only.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+check_placement -verbose
+lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
+puts "global_route_post: after repair, port registers up to [format %.1f $port_worst] ps from the mean, $port_over over 30.0 ps"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_guides $::env(RESULTS_DIR)/route.guide
