@@ -97,9 +97,8 @@ proc route_clocks::fit_wire {block clock} {
     return $model
 }
 
-# Number of sinks of a net. A move never takes a net's last sink, since a
-# tree buffer without sinks is left unrouted and distorts the arrivals
-# around it.
+# Number of sinks of a net. A clock gate never leaves its parent net
+# without sinks.
 proc route_clocks::sinks {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -177,6 +176,13 @@ proc route_clocks::rehang {block clock cells bound reach share model rounds} {
             }
         }
         set last {}
+        # Leaf buffers whose registers have all left lighten their parent
+        # net once removed, so the arrivals are read again.
+        if {[remove_dangling $block]} {
+            set tree_nets [port_clocks::tree_nets $block]
+            refresh
+            lassign [measure $clock $cells] found means
+        }
         set worst 0.0
         set over 0
         set driver_times {}
@@ -193,9 +199,6 @@ proc route_clocks::rehang {block clock cells bound reach share model rounds} {
             }
             set iterm [sta::sta_to_db_pin [get_pins $clock_name]]
             set net [$iterm getNet]
-            if {[sinks $net] < 2} {
-                continue
-            }
             set top [port_clocks::tree_top $net]
             lassign [$iterm getAvgXY] ok x y
             set best ""
@@ -249,6 +252,7 @@ proc route_clocks::rehang {block clock cells bound reach share model rounds} {
             incr kept
         }
     }
+    remove_dangling $block
     global_route -end_incremental
     estimate_parasitics -global_routing
     puts "route_clocks: $kept moves kept, $undone taken back after the last round"
@@ -380,13 +384,13 @@ proc route_clocks::shift_gates {block clock cells bound reach share model} {
     return $kept
 }
 
-# A tree buffer whose sinks all moved away drives a net without sinks, which
-# the global router leaves unrouted. Moves never take a net's last sink
-# (route_clocks::sinks), so none is expected; should one remain, it and its
-# net are removed, up the tree, and the number is returned. Before that rule,
-# trials on run b2's global route left 2 to 9 such leaf buffers, and the port
-# registers' worst distance from the mean read 18 ps lower once they were
-# removed.
+# A tree buffer whose registers have all moved to other nets drives a net
+# without sinks, which the global router leaves unrouted. It and its net are
+# removed, up the tree, and the number is returned. On run b2's global route
+# a trial that forbade the move of a net's last register left 144 port
+# registers over 30 ps (worst 69.0 ps) with one late register on each of
+# several west-edge leaves; removing the emptied leaf buffers in each round
+# instead left 148 (worst 61.4 ps).
 proc route_clocks::remove_dangling {block} {
     set removed 0
     while {1} {
