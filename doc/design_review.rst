@@ -660,6 +660,36 @@ that the findings justify in one run.
        RC, or a clock rule on upper layers for those nets) and redoes
        the tree of both revisions.
      - Stage reports of r1 and P10 at global route (runs/p10_rebuild.rst)
+   * - C15
+     - The tree hook sets the port registers on placement estimates of the
+       clock wires. On r1 their distance from the mean clock arrival moved
+       by -38.6 to +52.1 ps (standard deviation 8.6 ps) from those
+       estimates to the global route's parasitics, and by only -12.9 to
+       +12.5 ps (3.7 ps) from the global route's to the extracted route's.
+       r1's routed database had 87 port registers over 50 ps (worst
+       114.3 ps), more than the ECO's flavour swaps can close, so its ECO
+       needed the router (C5).
+     - High
+     - ``flow/hooks/global_route_post.tcl`` sets the port registers again
+       on the global route's parasitics: clock gates whose port registers
+       are all early or late move to a parent-tree net, then each port
+       register over 30 ps from the mean moves, in up to four rounds, to
+       the tree net within 60 um that brings it nearest to the mean by a
+       clock-wire delay fitted on the design's own sinks. Every round is
+       measured after an incremental global route, and a move that gained
+       less than 2 ps goes back. Timing is repaired after the moves.
+     - c2 (cond, runs/r2_rebuild.rst): 56.6 ps and 6 over 30 ps before,
+       29.6 ps and none over 30 ps after, setup +22.00 ps, hold
+       +10.01 ps. b2 (base): the base's tree leaves 369 port registers
+       over 25 ps against none for cond; in trials on b2's global route
+       the hook left 148 over 30 ps and 10 over 55.6 ps (worst 61.3 ps),
+       all on three late west-edge leaves, which the ECO's clock-path
+       flavour swaps must close (not yet run). A leaf buffer emptied by
+       the moves is removed with its net. Moving leaf buffers as a whole
+       was tried and not kept (runs/r2_rebuild.rst). After a clock-pin
+       move the resizer stopped with EST-0104 on global-route parasitics
+       until the parasitics were estimated from placement and then from
+       the global route again
 
 The router runs the workers of its first pass (C3) in batches and keeps
 each worker's routed nets until the whole batch ends. In P9 the resident

@@ -75,6 +75,12 @@ r1e    e19b78f   5_2 route to   -4.74      -0.005    -13.27    0          0 (DRT
        clone)    ECO route      final)               final)               in pass 0  hold
                  stopped                                                             buffers
                  (DRT-1231)
+b2     660221c   5_1 grt (hook  +21.64     0         +9.31     0          not routed 6,628 hold   not measured
+       (base)    of 660221c)    (flow,               (flow,                          buffers at
+                                grt)                 grt)                            the tree
+c2     660221c   5_1 grt        +22.00     0         +10.01    0          not routed 6,337 hold   not measured
+       (cond)                   (flow,               (flow,                          buffers at
+                                grt)                 grt)                            the tree
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -84,7 +90,8 @@ closest commit is named. P1 to P6t used the first outline (core 374.922 x
 and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
 ``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, its ECO P10e with the flow of ea78dc2, its ECO
 P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1 and its ECO C1e, the tree trials on
-P10's placement and the clean rebuild r1 with its ECO r1e). P6 to P9 run on the outline fixed at RTL
+P10's placement and the clean rebuild r1 with its ECO r1e), ``r2_rebuild.rst`` (b2 and c2, both revisions
+rebuilt from synthesis with the hook after global routing). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.

@@ -62,6 +62,18 @@ and stopped on DRT-1231 in its third pass, as P10e's did, and r1's
 sign-off has not run. The last full run before, on P9, missed port-register skew,
 clock-pin slew and signal slew (doc/design_review.rst, C8 to C10).
 
+Both revisions were rebuilt from synthesis in runs b2 and c2
+(runs/r2_rebuild.rst), with a new hook after global routing that sets the
+port registers again on the global route's parasitics (doc/design_review.rst,
+C15). The final drop (c2) ends its global route with no port register over
+30 ps from the mean (worst 29.6 ps), setup +22.00 ps and hold +10.01 ps,
+and its detailed route started from there. The base's tree leaves far more
+port registers late than the final drop's (369 against none over 25 ps);
+after the hook, trials on b2's global route leave 10 over sign-off's
+55.6 ps (worst 61.3 ps) on three late west-edge leaves, which the ECO's
+flavour swaps must close. Neither revision has been routed or signed off in
+this rebuild.
+
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
 route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
 are built. Its full sign-off run passed the 28 groups that ended
