@@ -681,10 +681,12 @@ that the findings justify in one run.
      - c2 (cond, runs/r2_rebuild.rst): 56.6 ps and 6 over 30 ps before,
        29.6 ps and none over 30 ps after, setup +22.00 ps, hold
        +10.01 ps. b2 (base): the base's tree leaves 369 port registers
-       over 25 ps against none for cond; in trials on b2's global route
-       the hook left 148 over 30 ps and 10 over 55.6 ps (worst 61.3 ps),
-       all on three late west-edge leaves, which the ECO's clock-path
-       flavour swaps must close (not yet run). A leaf buffer emptied by
+       over 25 ps against none for cond; in b2's flow the hook left 228
+       over 30 ps and 17 over 55.6 ps (worst 73.7 ps), all of the last
+       on four late west-edge leaves that no tree net within reach can
+       bring in (trials on a fresh global route: 10 over 55.6 ps, worst
+       61.3 ps). Open for the base: the cause is the tree's west-edge
+       branch. A leaf buffer emptied by
        the moves is removed with its net. Moving leaf buffers as a whole
        was tried and not kept (runs/r2_rebuild.rst). After a clock-pin
        move the resizer stopped with EST-0104 on global-route parasitics

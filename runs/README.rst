@@ -78,6 +78,9 @@ r1e    e19b78f   5_2 route to   -4.74      -0.005    -13.27    0          0 (DRT
 b2     660221c   5_1 grt (hook  +21.64     0         +9.31     0          not routed 6,628 hold   not measured
        (base)    of 660221c)    (flow,               (flow,                          buffers at
                                 grt)                 grt)                            the tree
+b2     4294428   5_1 grt again  +24.93     0         +9.31     0          not routed as above     not measured
+       (base)    (hook of       (flow,               (flow,
+                 4294428)       grt)                 grt)
 c2     660221c   5_1 grt        +22.00     0         +10.01    0          not routed 6,337 hold   not measured
        (cond)                   (flow,               (flow,                          buffers at
                                 grt)                 grt)                            the tree

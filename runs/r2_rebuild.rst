@@ -179,3 +179,46 @@ than the edit, as up to date: ``scripts/keep_dates.py`` had recorded the
 edited content with the edit's date. It now dates a changed input when it
 finds the change (commit 95e36cb), and b2's ``5_1_grt.odb`` was removed by
 hand to run the stage again with the hook of commit 4294428.
+
+b2 in the Flow with the Hook of Commit 4294428
+----------------------------------------------
+
+The third global route of b2 (8 threads, 69 min 0 s, 5.3 GB) ran the hook
+of commit 4294428. It removed 8 emptied leaf buffers in its rounds and
+ended no better than the hook of 660221c in the flow::
+
+    route_clocks: round 3, port registers of core_clk up to 72.7 ps from the mean, 228 over 30.0 ps, 0 moves taken back, 0 moved
+    global_route_post: after repair, port registers up to 73.7 ps from the mean, 228 over 30.0 ps
+    worst slack max 24.93
+    worst slack min 9.31
+    tns max 0.00
+
+``scripts/port_clock_table.tcl`` (``PORT_STAGE=5_1_grt``) on its database
+read 226 port registers over 30 ps, 19 over 40 ps and 17 over 55.6 ps, all
+of the last on four late leaves at the west edge::
+
+    clknet_leaf_81_core_clk_regs  1 register  +73.7 ps  u_core.g_engine[0].u_window.current[86]
+    clknet_leaf_79_core_clk_regs  2 registers +70.0 ps  u_frontend.u_input.entry0[43] ...
+    clknet_leaf_77_core_clk_regs  9 registers +68.7 ps  u_frontend.u_input.entry0[27] ...
+    clknet_leaf_78_core_clk_regs  5 registers +67.8 ps  u_frontend.u_input.entry0[32] ...
+
+Two hook versions and five trials have not brought these leaves in: every
+tree net within reach of the west edge arrives late. The remedy lies in the
+base's tree (the branch that feeds the west edge), which has not been
+changed; it redoes the tree stage of the base. The base has not been routed
+in this rebuild.
+
+Open
+====
+
+* Base: 17 port registers over 55.6 ps at global route (b2); the tree's
+  west-edge branch is the cause. Not routed, not signed off.
+* Final drop: c2's detailed route was running when this record was
+  written (first pass: 49,224 violations in 27 min 7 s, peak 44.3 GB by the
+  router's report; the machine's used memory reached 48.3 GB with b2's
+  global route beside it, and 4.4 GB went to swap). Finish, ECO and sign-off
+  have not run.
+* The candidate search of ``route_clocks::rehang`` repeats that of
+  ``port_clocks::rehang`` (``flow/port_clocks.tcl``) with another wire
+  model. Sharing it changes a tree-stage input and redoes the tree of both
+  revisions, so it waits for the next change to the tree.

@@ -67,12 +67,13 @@ Both revisions were rebuilt from synthesis in runs b2 and c2
 port registers again on the global route's parasitics (doc/design_review.rst,
 C15). The final drop (c2) ends its global route with no port register over
 30 ps from the mean (worst 29.6 ps), setup +22.00 ps and hold +10.01 ps,
-and its detailed route started from there. The base's tree leaves far more
+and its detailed route started from there (first pass 49,224 violations in
+27 min, 44.3 GB). The base's tree leaves far more
 port registers late than the final drop's (369 against none over 25 ps);
-after the hook, trials on b2's global route leave 10 over sign-off's
-55.6 ps (worst 61.3 ps) on three late west-edge leaves, which the ECO's
-flavour swaps must close. Neither revision has been routed or signed off in
-this rebuild.
+after the hook, b2's global route leaves 17 over sign-off's 55.6 ps (worst
+73.7 ps) on four late west-edge leaves, which no nearby tree net can
+bring in; the cause is the tree's west-edge branch. Neither revision has
+been routed to the end or signed off in this rebuild.
 
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
 route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
