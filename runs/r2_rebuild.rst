@@ -203,10 +203,19 @@ of the last on four late leaves at the west edge::
     clknet_leaf_78_core_clk_regs  5 registers +67.8 ps  u_frontend.u_input.entry0[32] ...
 
 Two hook versions and five trials have not brought these leaves in: every
-tree net within reach of the west edge arrives late. The remedy lies in the
-base's tree (the branch that feeds the west edge), which has not been
-changed; it redoes the tree stage of the base. The base has not been routed
-in this rebuild.
+tree net within reach of the west edge arrives late. A trace of b2's tree
+(``4_cts.odb``, driver by driver from each leaf buffer to the clock port)
+shows why. Leaves 77, 78 and 79 hang on ``clknet_7_10__leaf_core_clk_regs``
+(15 leaf buffers on one ``BUFx12``, ``clkbuf_7_10__f``) and leaf 81 on
+``clknet_7_11__leaf_core_clk_regs`` (16). Both are at the end of the branch
+that runs farthest from the register tree's root. That branch is root
+(x 185 um) to 150, 115, 92, 78, 47, 29 and 12 um, and then the leaves at
+x 3 to 6 um. A central leaf (``clkbuf_leaf_300``) has as many levels, but
+its fan-out buffer drives 8 leaf buffers and its branch stays within 65 um
+of the root. The remedy therefore lies in the base's tree (split those two
+fan-out nets, or hang the west-edge leaves a level higher). It has not been
+made; it redoes the tree stage of the base. The base has not been routed in
+this rebuild.
 
 Open
 ====
