@@ -212,10 +212,18 @@ that runs farthest from the register tree's root. That branch is root
 (x 185 um) to 150, 115, 92, 78, 47, 29 and 12 um, and then the leaves at
 x 3 to 6 um. A central leaf (``clkbuf_leaf_300``) has as many levels, but
 its fan-out buffer drives 8 leaf buffers and its branch stays within 65 um
-of the root. The remedy therefore lies in the base's tree (split those two
-fan-out nets, or hang the west-edge leaves a level higher). It has not been
-made; it redoes the tree stage of the base. The base has not been routed in
-this rebuild.
+of the root. A scratch trial on b2's ``4_cts.odb`` split each of the two
+nets, moving the northern half of its leaf buffers (8 of 15, 8 of 16) to a
+new ``BUFx12`` on the same parent net, then legalized. By placement
+estimates (platform clock RC, as in ``scripts/port_clock_table.tcl`` at
+4_cts), the 116 port registers below those leaves went from at most
+44.2 ps to 39.3 ps from the mean. The worst port register of the design,
+89.1 ps, and the count over 25 ps (363) stayed as they were. The split
+alone is therefore worth about 5 ps. At global route these leaves stand
+about 25 ps later than the tree's estimate, and that difference has not
+been explained. The remedy lies in the base's tree, which has not been
+changed; changing it redoes the tree stage of the base. The base has not
+been routed in this rebuild.
 
 Open
 ====
