@@ -81,9 +81,10 @@ b2     660221c   5_1 grt (hook  +21.64     0         +9.31     0          not ro
 b2     4294428   5_1 grt again  +24.93     0         +9.31     0          not routed as above     not measured
        (base)    (hook of       (flow,               (flow,
                  4294428)       grt)                 grt)
-c2     660221c   5_1 grt        +22.00     0         +10.01    0          not routed 6,337 hold   not measured
-       (cond)                   (flow,               (flow,                          buffers at
-                                grt)                 grt)                            the tree
+c2     660221c   5_2 route;     +22.00     0         +10.01    0          0 (DRT),   6,337 hold   not measured
+       (cond)    finish and     (flow,               (flow,               49,224     buffers at
+                 ECO not        grt)                 grt)                 in pass 0  the tree
+                 ended
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the

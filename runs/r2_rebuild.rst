@@ -230,11 +230,20 @@ Open
 
 * Base: 17 port registers over 55.6 ps at global route (b2); the tree's
   west-edge branch is the cause. Not routed, not signed off.
-* Final drop: c2's detailed route was running when this record was
-  written (first pass: 49,224 violations in 27 min 7 s, peak 44.3 GB by the
-  router's report; the machine's used memory reached 48.3 GB with b2's
-  global route beside it, and 4.4 GB went to swap). Finish, ECO and sign-off
-  have not run.
+* Final drop: c2's detailed route (12 threads, jemalloc, from 20:50)
+  ended clean after 12 passes, in 1 h 34 min 19 s by its stage log, at a
+  peak of 46.1 GB by the router's report (47.2 GB resident by the stage
+  log). The machine's used memory reached 48.3 GB with b2's global route
+  beside the first pass, and 4.4 GB went to swap. Finish, ECO and sign-off
+  had not ended when this record was written::
+
+      [INFO DRT-0199]   Number of violations = 49224.
+      [INFO DRT-0267] cpu time = 04:55:14, elapsed time = 00:27:07, memory = 3521.93 (MB), peak = 44291.72 (MB)
+      [INFO DRT-0199]   Number of violations = 7003.
+      [INFO DRT-0267] cpu time = 06:39:33, elapsed time = 00:36:15, memory = 3872.96 (MB), peak = 46062.46 (MB)
+      [INFO DRT-0199]   Number of violations = 4756.
+      [INFO DRT-0199]   Number of violations = 149.
+      [INFO DRT-0199]   Number of violations = 0.
 * The candidate search of ``route_clocks::rehang`` repeats that of
   ``port_clocks::rehang`` (``flow/port_clocks.tcl``) with another wire
   model. Sharing it changes a tree-stage input and redoes the tree of both

@@ -67,8 +67,8 @@ Both revisions were rebuilt from synthesis in runs b2 and c2
 port registers again on the global route's parasitics (doc/design_review.rst,
 C15). The final drop (c2) ends its global route with no port register over
 30 ps from the mean (worst 29.6 ps), setup +22.00 ps and hold +10.01 ps,
-and its detailed route started from there (first pass 49,224 violations in
-27 min, 44.3 GB). The base's tree leaves far more
+and its detailed route ended clean from there in 1 h 34 min at 12 threads
+(46.1 GB peak). The base's tree leaves far more
 port registers late than the final drop's (369 against none over 25 ps);
 after the hook, b2's global route leaves 17 over sign-off's 55.6 ps (worst
 73.7 ps) on four late west-edge leaves, which no nearby tree net can
