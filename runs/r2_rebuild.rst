@@ -234,8 +234,19 @@ Open
   ended clean after 12 passes, in 1 h 34 min 19 s by its stage log, at a
   peak of 46.1 GB by the router's report (47.2 GB resident by the stage
   log). The machine's used memory reached 48.3 GB with b2's global route
-  beside the first pass, and 4.4 GB went to swap. Finish, ECO and sign-off
-  had not ended when this record was written::
+  beside the first pass, and 4.4 GB went to swap. The final report
+  (``6_report``, 761 s) read setup -15.85 ps (TNS -24.0 ps). The ECO then
+  measured the port registers on the extracted database at 37.9 ps at worst
+  (none over 50 ps). That is 8.3 ps later than at global route, inside r1's
+  range of -12.9 to +12.5 ps. The ECO's swaps met setup and hold (3 setup
+  and 28 hold swaps, 12 slow drivers to SLVT), but 23 pins stayed over the
+  316 ps slew bound, two of them the outputs ``lat_data[39]`` and
+  ``[50]``. The ECO therefore took its routing path: 14 clock sinks moved
+  off leaves routed around macros (C9; both window gates and three gates of
+  the conditioning bank among them), two output drivers sized up, 394
+  cells changed and the wires of 807 nets destroyed. Its detailed route
+  started at 22:55 and had not ended when this record was written. Sign-off
+  has not run::
 
       [INFO DRT-0199]   Number of violations = 49224.
       [INFO DRT-0267] cpu time = 04:55:14, elapsed time = 00:27:07, memory = 3521.93 (MB), peak = 44291.72 (MB)
