@@ -245,8 +245,15 @@ Open
   off leaves routed around macros (C9; both window gates and three gates of
   the conditioning bank among them), two output drivers sized up, 394
   cells changed and the wires of 807 nets destroyed. Its detailed route
-  started at 22:55 and had not ended when this record was written. Sign-off
-  has not run::
+  (``make eco``'s loop, 12 threads) stopped 10 min into its first pass, at
+  50% with 1,134 violations and 36.8 GB, on a scan-enable pin. Whether the
+  repair had changed that pin's net was not checked. The loop's second attempt, with that net unrouted too,
+  had reached 50% of its first pass (1,147 violations) when this record was
+  written. Sign-off has not run::
+
+      [ERROR DRT-1231] Pin u_core.u_dec0.state\[2\]\[11\]$_DFFE_PP_/SE does not have access point
+
+  The route of c2 itself, before the ECO::
 
       [INFO DRT-0199]   Number of violations = 49224.
       [INFO DRT-0267] cpu time = 04:55:14, elapsed time = 00:27:07, memory = 3521.93 (MB), peak = 44291.72 (MB)
