@@ -247,11 +247,13 @@ Open
   cells changed and the wires of 807 nets destroyed. Its detailed route
   (``make eco``'s loop, 12 threads) stopped 10 min into its first pass, at
   50% with 1,134 violations and 36.8 GB, on a scan-enable pin. Whether the
-  repair had changed that pin's net was not checked. The loop's second attempt, with that net unrouted too,
-  had reached 50% of its first pass (1,147 violations) when this record was
-  written. Sign-off has not run::
+  repair had changed that pin's net was not checked. The loop's second
+  attempt, with that net unrouted too, stopped the same way at 90% of its
+  first pass (1,797 violations), again on a scan-enable pin. The third
+  attempt was running when this record was written. Sign-off has not run::
 
       [ERROR DRT-1231] Pin u_core.u_dec0.state\[2\]\[11\]$_DFFE_PP_/SE does not have access point
+      [ERROR DRT-1231] Pin u_core.g_engine\[1\].u_window.near_column\[0\]\[633\]$_DFF_P_/SE does not have access point
 
   The route of c2 itself, before the ECO::
 
