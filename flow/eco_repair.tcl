@@ -337,10 +337,26 @@ global_route -start_incremental
 
 # The tree builder clusters sinks by distance alone, so a few leaves reach
 # flops on the far side of a line-buffer macro. Their routes run around the
-# macro (34 fF on one leaf of the shift clock), which breaks the clock slew
-# and port skew limits. Each such sequential sink (flop or clock gate) moves
-# to the nearest leaf of the same clock whose straight path to it crosses no
-# macro.
+# macro (34 fF on one leaf of the shift clock), which can break the clock slew
+# and port skew limits. Such a sequential sink (flop or clock gate) moves to
+# the nearest leaf of the same clock whose straight path to it crosses no
+# macro, but only when its clock pin is over clock_slew_bound at the slow
+# corner. Sign-off holds clock pins to 60 ps at the typical corner, which
+# the ECO does not load. The tree's BUFx12 has 1.46 times the typical
+# output slew at the slow corner (Liberty tables, 46 to 92 fF), and
+# sign-off passed clock-pin slew on c2's routed database before its ECO
+# with clock gates at up to 86.5 ps at the slow corner (run so_c2_pre).
+# A move changes the arrivals of every register below a moved clock gate:
+# on c2, 14 moves of sinks at 17 to 82 ps took hold from +0.5 to -16.4 ps,
+# the repair added 379 hold buffers, and the route of the 807 nets that lost
+# their wires stopped twice with DRT-1231.
+set clock_slew_bound 87.0
+set clock_slews {}
+foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
+    if {[get_property $pin direction] eq "input"} {
+        dict set clock_slews [get_full_name $pin] [get_property $pin slew_max]
+    }
+}
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -404,6 +420,15 @@ dict for {root group} $leaves {
             }
             lassign [$iterm getAvgXY] found sink_x sink_y
             if {[macro_crossing $x $y $sink_x $sink_y] < 5000} {
+                continue
+            }
+            set pin_name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![dict exists $clock_slews $pin_name]} {
+                error "eco: no clock slew for $pin_name"
+            }
+            set slew [dict get $clock_slews $pin_name]
+            if {$slew <= $clock_slew_bound} {
+                puts "eco: [$inst getName] behind a macro, clock slew [format %.1f $slew] ps, left on [$net getName]"
                 continue
             }
             set best ""
@@ -489,9 +514,14 @@ puts "eco: $upsized output drivers sized up"
 # Repair
 # ----------------------------------------------------------------------------
 
+# The hold margin is twice the swaps' aim. The swaps leave every endpoint
+# at hold_aim or above on extracted wires, and the repair should add buffers
+# only where the new cells and moves of this path take an endpoint under
+# that. On c2, with 10 ps and after the clock moves had taken hold to
+# -16.4 ps, it added 379 hold buffers.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [expr {2 * $hold_aim}]
 
 # Hold buffers can load a net past the slew limit again.
 repair_design -slew_margin 10 -cap_margin 10
