@@ -380,8 +380,12 @@ proc port_clocks::excess {clock cells bound} {
 # brings the register 0.5 ps nearer to the old means is measured again over
 # every port register, and stays only if their summed distance beyond the
 # bound falls by 0.5 ps: a swap high in the tree moves the means and other
-# port registers too. No cell moves both ways. Returns {swapped names}.
-proc port_clocks::swap_paths {clock cells bound} {
+# port registers too. No cell moves both ways. refresh runs after each swap
+# and each take-back: on global-route parasitics the timer read a swapped
+# buffer's net without its wire (b3: a register read 27.2 ps after a swap
+# and 58.6 ps once the parasitics were estimated again). The extracted
+# parasitics of the ECO need none. Returns {swapped names}.
+proc port_clocks::swap_paths {clock cells bound {refresh {}}} {
     lassign [excess $clock $cells $bound] total registers means
     set over {}
     foreach register $registers {
@@ -411,6 +415,7 @@ proc port_clocks::swap_paths {clock cells bound} {
             }
             set old [$inst getMaster]
             $inst swapMaster $twin
+            uplevel #0 $refresh
             sta::worst_slack_cmd max
             set after [signed_offset [pin_arrival $name $clock] $means]
             set kept 0
@@ -420,6 +425,7 @@ proc port_clocks::swap_paths {clock cells bound} {
             }
             if {!$kept} {
                 $inst swapMaster $old
+                uplevel #0 $refresh
                 continue
             }
             puts "port_clocks: $key [$old getName] -> [$twin getName], $name from [format %.1f $now] ps, port registers [format %.1f $total] to [format %.1f $new_total] ps beyond the bound in all"

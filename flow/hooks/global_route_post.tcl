@@ -457,11 +457,18 @@ puts "global_route_post: after the moves, port registers up to [format %.1f $por
 # A branch whose every net near its registers is late takes faster flavours
 # on its clock path, as the ECO does on the routed database. In run b2 the
 # moves left 17 port registers over sign-off's 55.6 ps, all on west-edge
-# leaves at the end of the branch farthest from the register tree's root; a
-# trial of these swaps on b2's global route took the worst from 73.7 to
-# 41.8 ps with three swaps, in 28 s. A flavour swap keeps the cell's
-# footprint, so the global route stands.
-lassign [port_clocks::swap_paths core_clk $port_cells 30.0] path_swaps
+# leaves at the end of the branch farthest from the register tree's root.
+# Each trial swap is measured on parasitics estimated again (about 40 s):
+# without that, b3's swaps read 99.6 ps worst where a fresh estimate read
+# 68.8 ps, with the west-edge leaves untouched. The bound is 40 ps, sign-off's
+# 55.6 ps less r1's largest change from global route to the extracted route
+# (12.9 ps) and some room; at 30 ps the 184 registers over it would each walk
+# their clock paths. A flavour swap keeps the cell's footprint, so the global
+# route stands.
+lassign [port_clocks::swap_paths core_clk $port_cells 40.0 {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}] path_swaps
 lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
 puts "global_route_post: $path_swaps clock path cells swapped, port registers up to [format %.1f $port_worst] ps from the mean, $port_over over 30.0 ps"
 
