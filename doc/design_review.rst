@@ -544,7 +544,14 @@ that the findings justify in one run.
        small stage this finding asks for, and whose route stopped on
        DRT-1231 in its third pass; r1's tree left its port
        registers further from the mean than P10's did, for a cause not
-       yet found (runs/p10_rebuild.rst)
+       yet found (runs/p10_rebuild.rst). c2e2 (runs/r3_eco_and_swaps.rst):
+       clock sinks behind macros now move only over 87 ps of slow-corner
+       slew (none did; sign-off passed clock slew before the ECO) and the
+       routing path repairs hold to 4 ps: 49 cells changed and 98 nets
+       unrouted, against 394 and 807 in c2's first ECO. Its route still
+       stopped on DRT-1231 twice, on the same scan-enable pins as the first
+       ECO's and at the same points, on nets it had not unrouted; the
+       router's pin access gives both pins an access point. Cause open
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.
@@ -658,7 +665,9 @@ that the findings justify in one run.
      - Medium
      - Not fixed. A fix changes the tree hook (cost by the wire's own
        RC, or a clock rule on upper layers for those nets) and redoes
-       the tree of both revisions.
+       the tree of both revisions. ``set_routing_layers -clock M4-M7``
+       ahead of the global route left every guide unchanged on b2's tree
+       (runs/r3_eco_and_swaps.rst), so a layer range is no such rule.
      - Stage reports of r1 and P10 at global route (runs/p10_rebuild.rst)
    * - C15
      - The tree hook sets the port registers on placement estimates of the
@@ -691,7 +700,11 @@ that the findings justify in one run.
        was tried and not kept (runs/r2_rebuild.rst). After a clock-pin
        move the resizer stopped with EST-0104 on global-route parasitics
        until the parasitics were estimated from placement and then from
-       the global route again
+       the global route again. b3 and b4 (runs/r3_eco_and_swaps.rst): the
+       hook then swaps late branches' clock buffers to faster flavours
+       (``port_clocks::swap_paths``), measured on parasitics estimated
+       again after each swap, since the timer read a swapped buffer's net
+       without its wire (27.2 ps read, 58.6 ps after a new estimate)
 
 The router runs the workers of its first pass (C3) in batches and keeps
 each worker's routed nets until the whole batch ends. In P9 the resident
