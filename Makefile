@@ -108,7 +108,8 @@ finish: route
 	$(ORFS) finish
 
 # ECO on the routed database, as a variant of its own. A detailed route
-# that stops with DRT-1231 is run again with the named pins' nets unrouted.
+# that stops with DRT-1231 is run again over the whole design from the
+# repair's guides (flow/eco_route.tcl).
 ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 ECO_LOGS    = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
@@ -122,7 +123,6 @@ $(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl flow
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	rm -f $(ECO_RESULTS)/5_eco_reroute_pins.txt
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 
 # Only the router runs with jemalloc. The repair, a prerequisite, inherited it
@@ -130,14 +130,9 @@ $(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl flow
 # inside jemalloc's free, called from OpenSTA's filter parser.
 $(ECO_RESULTS)/6_1_fill.odb: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_repair.odb flow/eco_route.tcl
-	for attempt in 1 2 3 4 5 6; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$attempt && exit 0; \
-	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_eco_route_$$attempt.log \
-	    > $(ECO_RESULTS)/5_eco_found_pins.txt; \
-	  test -s $(ECO_RESULTS)/5_eco_found_pins.txt || exit 1; \
-	  cat $(ECO_RESULTS)/5_eco_found_pins.txt >> $(ECO_RESULTS)/5_eco_reroute_pins.txt; \
-	done; \
-	exit 1
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_1 && exit 0; \
+	grep -q 'ERROR DRT-1231' $(ECO_LOGS)/5_eco_route_1.log || exit 1; \
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_all ECO_ROUTE_ALL=1
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-6_final.sdc do-gds

@@ -6,30 +6,28 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_repair.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
-# Pins named by an earlier attempt that stopped with DRT-1231 (a pin without
-# an access point) have their nets' wires destroyed as well, and those nets
-# are routed again from their guides.
-set extra 0
-set pins {}
-set pin_file $::env(RESULTS_DIR)/5_eco_reroute_pins.txt
-if {[file exists $pin_file]} {
-    set channel [open $pin_file]
-    set pins [split [string trim [read $channel]] "\n"]
-    close $channel
-}
-foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "eco: no instance for $pin"
+# With ECO_ROUTE_ALL set, every signal net loses its wires and the router
+# takes the whole design again from the guides that the repair's
+# incremental global route left in the database. The Makefile runs this
+# second way when the incremental route stops with DRT-1231 (a pin without
+# an access point). On c2 the incremental route stopped so four times in a
+# row, on seven pins of scan flops whose nets it had not unrouted, each with
+# a single access point, in its first to third pass, from 12 min to about
+# 1 h 25 min into an attempt (runs/r3_eco_and_swaps.rst).
+if {[env_var_equals ECO_ROUTE_ALL 1]} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr extra
-    }
+    puts "eco: wires of all $destroyed routed signal nets destroyed"
 }
-puts "eco: wires of $extra more nets destroyed"
 
 # The detailed router holds a quarter of the die's workers at once, whatever
 # the change, so it runs only when the repair has destroyed wires. Flavour
@@ -38,7 +36,7 @@ puts "eco: wires of $extra more nets destroyed"
 if {[design_is_routed]} {
     puts "eco: every net keeps its wires, detailed route skipped"
 } else {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
     if {![design_is_routed]} {
         error "eco: the design has unrouted nets"
     }
