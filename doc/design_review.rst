@@ -548,10 +548,13 @@ that the findings justify in one run.
        clock sinks behind macros now move only over 87 ps of slow-corner
        slew (none did; sign-off passed clock slew before the ECO) and the
        routing path repairs hold to 4 ps: 49 cells changed and 98 nets
-       unrouted, against 394 and 807 in c2's first ECO. Its route still
-       stopped on DRT-1231 twice, on the same scan-enable pins as the first
-       ECO's and at the same points, on nets it had not unrouted; the
-       router's pin access gives both pins an access point. Cause open
+       unrouted, against 394 and 807 in c2's first ECO. Its incremental
+       route still stopped on DRT-1231 four times, on seven scan-flop pins
+       of nets it had not unrouted, each pin with a single access point;
+       the first two stops were on the same pins and at the same points as
+       the first ECO's. Cause open. ``make eco`` now routes the whole
+       design again from the repair's guides after such a stop (commit
+       8bc1b36); on c2 that route had not ended when recorded
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.

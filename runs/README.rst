@@ -85,6 +85,21 @@ c2     660221c   5_2 route;     +22.00     0         +10.01    0          0 (DRT
        (cond)    finish and     (flow,               (flow,               49,224     buffers at
                  ECO not        grt)                 grt)                 in pass 0  the tree
                  ended
+c2e2   c3cc53d   ECO on c2:     +7.3       0         +4.0      not read   1,738      49 ECO       not measured
+       (cond)    repair done;   (repair)             (repair)             after pass cells (34
+                 incremental                                              0 (third   hold, 13
+                 route stopped                                            attempt)   repair
+                 4 times                                                             buffers, 2
+                 (DRT-1231);                                                         resized)
+                 full route
+                 not ended
+b3     9427b4f   5_1 grt (hook  +25.79     0         +9.31     0          not routed as b2         not measured
+       (base)    with clock-    (flow,               (flow,
+                 path swaps,    grt)                 grt)
+                 stale reads)
+b4     a4e1dc1   4_1 cts, 5_1   not read   not read  not read  not read   not routed as b2         not measured
+       (base)    grt; not
+                 ended
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -95,7 +110,8 @@ and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
 ``p9_rebuild.rst`` (P9 and P9r), ``p10_rebuild.rst`` (P10, its ECO P10e with the flow of ea78dc2, its ECO
 P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1 and its ECO C1e, the tree trials on
 P10's placement and the clean rebuild r1 with its ECO r1e), ``r2_rebuild.rst`` (b2 and c2, both revisions
-rebuilt from synthesis with the hook after global routing). P6 to P9 run on the outline fixed at RTL
+rebuilt from synthesis with the hook after global routing), ``r3_eco_and_swaps.rst`` (c2's second ECO c2e2, and the base's
+global route with clock-path swaps, b3 and b4). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.

@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================================
 c2e2, b3 and b4: Small ECO of the Final Drop, Clock-Path Swaps of the Base
-=====================================================================
+==========================================================================
 
 Runs of 2026-12-26. c2's routed database (runs/r2_rebuild.rst) took a
 second ECO with the ECO script of commit c3cc53d, in the clone at commit
@@ -73,10 +73,33 @@ therefore does not come from pin access alone; its cause is open.
 
 The third attempt, with both pins' nets unrouted as well, ended its first
 pass with 1,738 violations after 35 min 12 s, at a peak of 44.8 GB by the
-router's report::
+router's report, and its second with 1,228 after 33 min 59 s; it stopped
+in its third pass. The fourth (1,754 and 1,231 violations after its first
+two passes) stopped in its third pass as well::
 
     [INFO DRT-0199]   Number of violations = 1738.
     [INFO DRT-0267] cpu time = 04:23:50, elapsed time = 00:35:12, memory = 3741.20 (MB), peak = 44780.24 (MB)
+    attempt 3: [ERROR DRT-1231] Pin u_core.u_array.g_bank\[1\].g_cluster\[0\].g_entry\[1\].entry_value\[30\]$_DFF_P_/SE does not have access point
+    attempt 3: [ERROR DRT-1231] Pin u_regs.gen_thr\[58\].threshold\[12\]$_DFF_P_/D does not have access point
+    attempt 4: [ERROR DRT-1231] Pin u_core.u_array.product_field\[1\]\[1\]$_DFF_P_/D does not have access point
+    attempt 4: [ERROR DRT-1231] Pin u_regs.gen_gather\[7\].dword\[31\]$_DFF_P_/SI does not have access point
+    attempt 4: [ERROR DRT-1231] Pin u_core.u_array.last_mult\[18\]$_DFF_P_/SI does not have access point
+
+The attempts took 12 min, 33 min, 1 h 16 min and 1 h 23 min (00:51 to
+04:15). The fifth was stopped after 5 min, since the loop did not converge
+and each attempt took longer. A scratch session read the access points of
+the first four pins on the ECO's database: each has exactly one, stored in
+the database and recomputed by ``pin_access`` alike, and
+``pin_access -min_access_points 3`` found no more. Every pin named so far
+is a pin of an ``SDFHx1`` scan flop.
+
+Commit 8bc1b36 therefore changes ``make eco``: the incremental route runs
+once, and after a DRT-1231 stop every signal net loses its wires and the
+router takes the whole design again from the repair's guides
+(``ECO_ROUTE_ALL=1`` in ``flow/eco_route.tcl``). That route of c2e2's
+repair (182,212 nets unrouted, 12 threads, jemalloc) started at 04:23 in
+the clone, with the scripts of commit 8bc1b36 copied in. It had not ended
+when this record was written; finish, GDS and sign-off of c2 have not run.
 
 b3: Clock-Path Swaps at Global Route
 ====================================

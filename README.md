@@ -75,6 +75,21 @@ after the hook, b2's global route leaves 17 over sign-off's 55.6 ps (worst
 bring in; the cause is the tree's west-edge branch. Neither revision has
 been routed to the end or signed off in this rebuild.
 
+Runs of 2026-12-26 (runs/r3_eco_and_swaps.rst): on c2's routed database,
+sign-off's clocks group passed before any ECO, and its slack and electrical
+groups missed setup by 15.8 ps, hold by 10.1 ps and the slew limit on 22
+pins (worst 332.7 ps). The ECO (c2e2, commit c3cc53d) no longer moves clock
+sinks that the clock-slew limit does not call for, and changed 49 cells and
+unrouted 98 nets, against 394 and 807 before. Its incremental route still
+stopped on DRT-1231 in four attempts, on seven scan-flop pins whose nets it
+had not touched, so `make eco` now routes the whole design again from the
+repair's guides after such a stop (commit 8bc1b36). That route of c2 was
+started and had not ended when these runs were recorded; c2 has not been
+signed off. For the base, the global-route hook now swaps late branches'
+clock buffers to faster flavours, each trial measured on parasitics
+estimated again (b4, commit a4e1dc1); b4 had not ended its global route
+either.
+
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
 route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
 are built. Its full sign-off run passed the 28 groups that ended
@@ -162,8 +177,10 @@ so no own script repeats it. Each own script was seen to fail on a bad input
 place and wires: clock-path cells of port registers more than 50 ps from
 the mean clock arrival, drivers over the slew bound, the worst setup path's
 drivers, and launch and capture cells of hold paths; only when swaps leave a
-miss, clock sinks beyond a macro and port registers moved to other tree
-nets, output buffers sized up, buffering and a detailed route; in the ORFS
+miss, clock sinks beyond a macro whose clock slew is over 87 ps at the
+slow corner and port registers moved to other tree nets, output buffers
+sized up, buffering and a detailed route, and when that route stops with
+DRT-1231, a route of the whole design from the repair's guides; in the ORFS
 variant `eco`),
 `make views` and `make views-check` (hand-off views in `build/REVISION/views`
 and their checks against the database, flat timing and the sign-off report), `make equivalence`
