@@ -707,7 +707,10 @@ that the findings justify in one run.
        hook then swaps late branches' clock buffers to faster flavours
        (``port_clocks::swap_paths``), measured on parasitics estimated
        again after each swap, since the timer read a swapped buffer's net
-       without its wire (27.2 ps read, 58.6 ps after a new estimate)
+       without its wire (27.2 ps read, 58.6 ps after a new estimate).
+       b4's global route: 43.7 ps worst, 5 over 40 ps, none over 50 ps
+       (73.7 ps and 17 over 55.6 ps in b2); setup +15.90 ps, hold
+       +9.31 ps; not yet routed
 
 The router runs the workers of its first pass (C3) in batches and keeps
 each worker's routed nets until the whole batch ends. In P9 the resident

@@ -97,9 +97,10 @@ b3     9427b4f   5_1 grt (hook  +25.79     0         +9.31     0          not ro
        (base)    with clock-    (flow,               (flow,
                  path swaps,    grt)                 grt)
                  stale reads)
-b4     a4e1dc1   4_1 cts, 5_1   not read   not read  not read  not read   not routed as b2         not measured
-       (base)    grt; not
-                 ended
+b4     a4e1dc1   4_1 cts, 5_1   +15.90     0         +9.31     0          not routed as b2         not measured
+       (base)    grt (swaps on  (flow,               (flow,
+                 fresh          grt)                 grt)
+                 parasitics)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the

@@ -148,4 +148,32 @@ Other Trials on the Base
 b4: Tree and Global Route of the Base with the Flow of a4e1dc1
 ===============================================================
 
-Running.
+``make grt REVISION=base WORK_HOME=build/b2 NUM_CORES=8`` redid the tree
+(``flow/port_clocks.tcl`` had changed) and the global route. The tree came
+out as b2's (13 min 23 s; port registers 63.8 ps, 369 over 25 ps), which
+shows the stage repeating at a fixed thread count. The global route took
+2 h 19 min 57 s at a peak of 5.9 GB; its hook took 5,322 s, most of it in
+the swaps, since each trial is measured on two new estimates (about 40 s)
+and a rejected trial costs two more. The swaps, now read on fresh
+parasitics, took the late west-edge branch in: seven buffers to SLVT, two
+of them high in the tree (``clkbuf_5_2_0`` and ``clkbuf_4_1_0``), one the
+branch buffer ``clkbuf_7_10__f`` that b3 had missed::
+
+    global_route_post: after the moves, port registers up to 72.7 ps from the mean, 228 over 30.0 ps
+    port_clocks: clkbuf_7_10__f_core_clk_regs BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL, u_frontend.u_input.entry0[43]$_DFFE_PP_/CLK from 46.3 ps, port registers 160.2 to 9.7 ps beyond the bound in all
+    global_route_post: 7 clock path cells swapped, port registers up to 43.7 ps from the mean, 219 over 30.0 ps
+    global_route_post: after repair, port registers up to 43.7 ps from the mean, 219 over 30.0 ps
+    worst slack max 15.90
+    worst slack min 9.31
+    tns max 0.00
+
+By ``scripts/port_clock_table.tcl`` (``PORT_STAGE=5_1_grt``) 219 port
+registers stand over 30 ps from the mean, 5 over 40 ps and none over 50 ps;
+the worst, ``u_skew.u_input.entry0[119]`` at 43.7 ps, is now early, on
+``clknet_5_2_0``, below a swapped branch buffer. No overflow. Setup fell
+from +25.79 ps (b3) to +15.90 ps, under the 20 ps margin the repair aims at
+but with no negative slack. With r1's spread from global route to the
+extracted route (up to 12.9 ps), b4's port registers would reach the
+routed database within about 57 ps, at sign-off's 55.6 ps bar, where the
+ECO's own swaps (50 ps) take over. b4 has not been routed.
+

@@ -87,8 +87,10 @@ repair's guides after such a stop (commit 8bc1b36). That route of c2 was
 started and had not ended when these runs were recorded; c2 has not been
 signed off. For the base, the global-route hook now swaps late branches'
 clock buffers to faster flavours, each trial measured on parasitics
-estimated again (b4, commit a4e1dc1); b4 had not ended its global route
-either.
+estimated again (b4, commit a4e1dc1). b4's global route ends with no port
+register over 50 ps from the mean (worst 43.7 ps, 5 over 40 ps, against
+73.7 ps and 17 over sign-off's 55.6 ps in b2), setup +15.90 ps, hold
++9.31 ps and no overflow; it has not been routed.
 
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
 route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
