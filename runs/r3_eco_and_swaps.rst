@@ -98,8 +98,17 @@ once, and after a DRT-1231 stop every signal net loses its wires and the
 router takes the whole design again from the repair's guides
 (``ECO_ROUTE_ALL=1`` in ``flow/eco_route.tcl``). That route of c2e2's
 repair (182,212 nets unrouted, 12 threads, jemalloc) started at 04:23 in
-the clone, with the scripts of commit 8bc1b36 copied in. It had not ended
-when this record was written; finish, GDS and sign-off of c2 have not run.
+the clone, with the scripts of commit 8bc1b36 copied in. Its first two
+passes went as the flow's own route of c2 did (49,224 and 7,003), with no
+DRT-1231::
+
+    [INFO DRT-0199]   Number of violations = 49863.
+    [INFO DRT-0267] cpu time = 05:40:39, elapsed time = 00:30:56, memory = 4923.66 (MB), peak = 47403.49 (MB)
+    [INFO DRT-0199]   Number of violations = 7184.
+    [INFO DRT-0267] cpu time = 07:12:54, elapsed time = 00:38:53, memory = 4462.98 (MB), peak = 47403.49 (MB)
+
+It was in its third pass when this record was written; its end, and
+finish, GDS and sign-off of c2, have not been recorded.
 
 b3: Clock-Path Swaps at Global Route
 ====================================
