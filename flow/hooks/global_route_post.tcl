@@ -458,15 +458,21 @@ puts "global_route_post: after the moves, port registers up to [format %.1f $por
 # on its clock path, as the ECO does on the routed database. In run b2 the
 # moves left 17 port registers over sign-off's 55.6 ps, all on west-edge
 # leaves at the end of the branch farthest from the register tree's root.
-# Each trial swap is measured on parasitics estimated again (about 40 s):
-# without that, b3's swaps read 99.6 ps worst where a fresh estimate read
-# 68.8 ps, with the west-edge leaves untouched. The bound is 40 ps, sign-off's
+# Each trial swap is measured on parasitics estimated again from the global
+# route: without that, b3's swaps read 99.6 ps worst where a fresh estimate
+# read 68.8 ps, with the west-edge leaves untouched. b4 estimated from
+# placement first as well (30 to 38 s a trial, 70 min of the hook). On b4's
+# global route, three trial swaps (two leaf buffers and clkbuf_5_3_0) read
+# the same worst port register, count over 30 ps and probe register offset
+# to 0.001 ps from the global route's estimate alone (19 to 21 s) as from
+# both; re-estimating only the swapped buffer's nets
+# (est::estimate_parasitic_net) read the worst register 3 ps off after the
+# clkbuf_5_3_0 swap, so it is not used. The bound is 40 ps, sign-off's
 # 55.6 ps less r1's largest change from global route to the extracted route
 # (12.9 ps) and some room; at 30 ps the 184 registers over it would each walk
 # their clock paths. A flavour swap keeps the cell's footprint, so the global
 # route stands.
 lassign [port_clocks::swap_paths core_clk $port_cells 40.0 {
-    estimate_parasitics -placement
     estimate_parasitics -global_routing
 }] path_swaps
 lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
