@@ -211,6 +211,9 @@ Check                      Bad input                                        Resu
                            before stitching                                 stitched
 ``check_floorplan.py``     P9r ``3_3_place_gp.odb`` (the P7 floorplan)      exit 1: 2,214 cells in 5 pinless
                                                                             macro gaps of 10 um
+``check_floorplan.py``     ``--chains`` on a copy of c2e2's ECO database    exit 1: chain 10 with 0 flops,
+                           whose hold buffer after ``scan_in[10]`` had its  23,340 of 25,007 scan flops on
+                           sink pin disconnected                            chains
 ``compare_floorplans.py``  P9 against P9r ``2_floorplan.odb``               exit 1: 116 of 386 pins and 12 of
                                                                             14 macros differ
 ``cond_equivalence.py``    the COND = 0 netlist with one AND2 changed to    exit 1: networks not equivalent

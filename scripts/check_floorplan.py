@@ -352,7 +352,7 @@ def from_port(net, port_net):
 
 
 def scan_fanout(net):
-    """SI pins and ports that a net reaches through buffers and inverters."""
+    """SI pins and ports that a net reaches through buffers, hold buffers and inverters."""
     pins, ports, pending, seen = [], set(), [net], set()
     while pending:
         current = pending.pop()
@@ -365,7 +365,7 @@ def scan_fanout(net):
             master = iterm.getInst().getMaster().getName()
             if name == "SI":
                 pins.append(iterm)
-            elif name == "A" and master.startswith(("BUF", "INV")):
+            elif name == "A" and master.startswith(("BUF", "HB", "INV")):
                 pending.append(iterm.getInst().findITerm("Y").getNet())
     return pins, ports
 
