@@ -554,7 +554,13 @@ that the findings justify in one run.
        the first two stops were on the same pins and at the same points as
        the first ECO's. Cause open. ``make eco`` now routes the whole
        design again from the repair's guides after such a stop (commit
-       8bc1b36); on c2 that route had not ended when recorded
+       8bc1b36). That route of c2e2 (runs/r4_c2_signoff.rst) ended with
+       no violation after 1 h 49 min at 12 threads (peak 47.4 GB by the
+       router), with no DRT-1231, and its database passed a full sign-off
+       run (SIGNOFF PASS braniewo_cmd-cond, setup +13.4 ps, hold +3.1 ps).
+       The ECO is then small in cells (49) but not in routing: the whole
+       die is routed again, which is what this finding asked to avoid.
+       The DRT-1231 cause stays open
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.
@@ -739,4 +745,8 @@ batch of smaller workers still covers a quarter of the die, so the
 single-step mode is not expected to help, and it was not tried. The aim of
 about 22 GB cannot be reached with this router. The two revisions route one
 after the other, and the ECO keeps out of the router wherever a flavour swap
-is enough (C5).
+is enough (C5). c2e2's full ECO route (runs/r4_c2_signoff.rst), sampled
+every 30 s, rose to 31.6 to 45.9 GB within each batch of its first two passes
+and fell to 8 to 14 GB between batches; its third and fourth passes stayed
+under 25 GB, so a second route or a sign-off run could share the machine
+only after about 75 minutes.

@@ -90,9 +90,10 @@ c2e2   c3cc53d   ECO on c2:     +7.3       0         +4.0      not read   1,738 
                  incremental                                              0 (third   hold, 13
                  route stopped                                            attempt)   repair
                  4 times                                                             buffers, 2
-                 (DRT-1231);                                                         resized)
-                 full route
-                 not ended
+                 (DRT-1231)                                                          resized)
+c2e2   8bc1b36   full ECO       +13.38     0         +3.09     not read   0 (DRT),   165,805 syn  54.89% (after
+(2)    (ECO      route, finish, (signoff)  (signoff) (signoff)            drc PASS                the tree)
+       scripts)  signoff PASS
 b3     9427b4f   5_1 grt (hook  +25.79     0         +9.31     0          not routed as b2         not measured
        (base)    with clock-    (flow,               (flow,
                  path swaps,    grt)                 grt)
@@ -112,7 +113,8 @@ and P6t), ``p6_frozen_outline.rst``, ``p7_route_memory.rst``, ``p8_eco.rst``,
 P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1 and its ECO C1e, the tree trials on
 P10's placement and the clean rebuild r1 with its ECO r1e), ``r2_rebuild.rst`` (b2 and c2, both revisions
 rebuilt from synthesis with the hook after global routing), ``r3_eco_and_swaps.rst`` (c2's second ECO c2e2, and the base's
-global route with clock-path swaps, b3 and b4). P6 to P9 run on the outline fixed at RTL
+global route with clock-path swaps, b3 and b4), ``r4_c2_signoff.rst`` (c2e2's full ECO route and sign-off, b4's
+route). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -183,6 +185,17 @@ e19b78f   ``make own-checks`` on C1's    PASS, all six scripts; port registers 3
           ECO database (REVISION=cond)
 baf351b   view checks of C1e: LEF,       LEF PASS (386 pins); Liberty FAIL at both corners
           Liberty (netlist not run)      (derates left out, up to 93.1 ps)
+660221c   clocks, electrical, slack on   clocks PASS; FAIL: setup -15.8 ps, hold
+          c2 before its ECO (so_c2_pre)  -10.1 ps, slew on 22 pins (r3_eco_and_swaps.rst)
+660221c + full run, both modes, on       SIGNOFF PASS braniewo_cmd-cond, 27 groups pass
+8bc1b36   c2e2's ECO database (-j 10,    (1 h 4 min; ``c2e2_signoff.txt``); lock N/A in
+          --record, in a clone)          the clone
+d27e644   lock, frozen on c2e2 (from     lock PASS
+          this repository)
+660221c + ``make own-checks`` on c2e2    FAIL: floorplan chain trace (stopped at hold
+8bc1b36                                  buffers); the other scripts pass. With the
+                                         tracer of d27e644: PASS, 25,007 flops on 16
+                                         chains
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

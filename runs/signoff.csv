@@ -15,3 +15,19 @@ braniewo_cmd-base,setup_slack_ns,0.015054
 braniewo_cmd-base,synth_cells,153029
 braniewo_cmd-base,timed_endpoints,96094
 braniewo_cmd-base,wire_length_um,1.65354e+06
+braniewo_cmd-cond,bench_cycles_per_position,48
+braniewo_cmd-cond,bench_hpslow_cycles_per_position,48
+braniewo_cmd-cond,bench_loop_cycles,36
+braniewo_cmd-cond,cell_area_um2,24991.7
+braniewo_cmd-cond,core_area_um2,83517.6
+braniewo_cmd-cond,die_area_um2,86103.9
+braniewo_cmd-cond,excepted_endpoints,328
+braniewo_cmd-cond,exceptions,9
+braniewo_cmd-cond,hold_slack_ns,0.003085
+braniewo_cmd-cond,max_delays_ns,11.111
+braniewo_cmd-cond,period_ns,1.111
+braniewo_cmd-cond,power_mw,71.9907
+braniewo_cmd-cond,setup_slack_ns,0.013382
+braniewo_cmd-cond,synth_cells,165805
+braniewo_cmd-cond,timed_endpoints,106492
+braniewo_cmd-cond,wire_length_um,1.82285e+06

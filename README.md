@@ -9,10 +9,9 @@ INT8 latents per position for two rows as a wavefront, and sends them out in
 raster order. Configuration, weights and CDF tables load through an
 asynchronous request/acknowledge register port. The block is flat
 (`braniewo_cmd`), with 14 fakeram macros. The base's routed database of
-run P10s passes sign-off (SIGNOFF PASS); a clean rebuild by `make signoff`
-(r1) was routed, but its ECO's route stopped on DRT-1231; the final drop's
-ECO database (C1e) passed every sign-off group that ended before the run
-was stopped for memory.
+run P10s passes sign-off (SIGNOFF PASS braniewo_cmd-base), and so does the
+final drop's ECO database of run c2e2 (SIGNOFF PASS braniewo_cmd-cond);
+neither has yet come from one clean `make signoff`.
 
 The base revision's RTL was frozen at commit c81729b. The final drop
 (`COND = 1`, runs/d1_final_drop_rtl.rst) has since been added under `COND`.
@@ -32,21 +31,21 @@ fakeram views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | base: +15.1 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042); final drop: +13.0 ps (signoff slack group on C1's ECO database, in a run stopped before its verdict, commit e19b78f) | P10s; C1e |
-| Hold, fast corner | >= 0 | base: +0.008 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042; no margin left); final drop: +2.1 ps (signoff slack group, C1e, commit e19b78f) | P10s; C1e |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | base: +15.1 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042); final drop: +13.4 ps (full sign-off run on c2e2's ECO database, SIGNOFF PASS, flow of 660221c with the ECO of 8bc1b36) | P10s; c2e2 |
+| Hold, fast corner | >= 0 | base: +0.008 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042; no margin left); final drop: +3.1 ps (full sign-off run, c2e2) | P10s; c2e2 |
 | Throughput | <= 48 cycles per position | 48.0 (base), 48.0 (final drop, `condworkload`) | bench, commits 48ce72f and 140d058 |
 | Symbol-to-context loop | <= 40 cycles | 36 (base), 36 (final drop) | bench, commits 48ce72f and 140d058 |
 | MAC lanes | 40 to 56 | 48 | |
-| Cells | planned 160,000 placed (size bar 240,000) | 162,074 after the tree (P9); synthesized 150,448 (frozen), 153,043 (`COND = 0` of the current RTL), 165,819 (`COND = 1`) | P9, P10, C1 |
-| Utilization | 52% at RTL freeze, final drop at most 56% | 52.27% after the tree (base); 54.95% after the tree (final drop) | P10, C1 |
+| Cells | planned 160,000 placed (size bar 240,000) | 162,074 after the tree (P9); synthesized 150,448 (frozen), 153,043 (`COND = 0` of the current RTL), 165,805 (`COND = 1`, sign-off's count on c2e2) | P9, P10, c2e2 |
+| Utilization | 52% at RTL freeze, final drop at most 56% | 52.27% after the tree (base); 54.89% after the tree (final drop, `scripts/utilization.py`) | P10, c2 |
 | Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`) | P6t; P10, C1 |
-| SLVT share | at most 28% of cells | 16.87% | P9 |
-| Port registers | next to their pins | base: 40.3 um on P10 and P10s, over the project's 40 um bound (`make own-checks` fails); 34.6 um after global placement with the current port placement (r1); final drop: 39.7 um (`make own-checks` passes, C1e) | P10s; r1; C1e |
-| Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations: base (P10, signoff routing PASS on P10s; r1 in 2 h 44 min), final drop (C1, 3 h 0 min; sign-off's routing group not yet judged) | P10s; r1; C1 |
+| SLVT share | at most 28% of cells | 16.87% (base); 14.05% (final drop) | P9; c2e2 |
+| Port registers | next to their pins | base: 40.3 um on P10 and P10s, over the project's 40 um bound (`make own-checks` fails); 34.6 um after global placement with the current port placement (r1); final drop: 38.0 um (`make own-checks`, c2e2) | P10s; r1; c2e2 |
+| Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations: base (P10, signoff routing PASS on P10s; r1 in 2 h 44 min), final drop (c2e2's full ECO route, 1 h 49 min at 12 threads, signoff routing PASS) | P10s; r1; c2e2 |
 | Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
 | Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
 | Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
-| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS braniewo_cmd-base on the ECO's database, full run in both modes (29 groups, runs/p10s_signoff.txt), not yet from a clean checkout; final drop: no verdict, the full run on C1's ECO database was stopped by the kernel (out of memory) in its routing group after the 28 groups that ended had passed (runs/c1_signoff_killed.txt) | P10s (run at commit 827320e); C1e (commit e19b78f) |
+| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS braniewo_cmd-base on the ECO's database, full run in both modes (29 groups, runs/p10s_signoff.txt), not yet from a clean checkout; final drop: SIGNOFF PASS braniewo_cmd-cond on c2e2's ECO database, full run in both modes (27 groups, runs/c2e2_signoff.txt), not yet from a clean checkout | P10s (run at commit 827320e); c2e2 |
 
 A full sign-off run gave SIGNOFF PASS braniewo_cmd-base on the ECO's
 database of run P10s, with signoff/pending empty. What is still open for
@@ -92,13 +91,26 @@ register over 50 ps from the mean (worst 43.7 ps, 5 over 40 ps, against
 73.7 ps and 17 over sign-off's 55.6 ps in b2), setup +15.90 ps, hold
 +9.31 ps and no overflow; it has not been routed.
 
+Runs of 2026-12-26, second session (runs/r4_c2_signoff.rst): c2e2's full
+ECO route ended with no violation after 1 h 49 min at 12 threads (peak
+47.4 GB, no DRT-1231), and a full sign-off run on its database gave
+SIGNOFF PASS braniewo_cmd-cond (setup +13.4 ps, hold +3.1 ps, port
+registers within 39.1 ps of the mean; runs/c2e2_signoff.txt). The own
+checks pass on it once the floorplan check's chain tracer follows the
+ECO's hold buffers (commit d27e644). The netlist view check found the
+hand-off SDC of the shift mode 4 ps off sign-off at the fast corner, since
+a session with both corners loaded names another port-budget reference
+pin; the SDC views are now written once a mode and corner. The base's
+route was started from b4's global route and had not ended when this was
+written.
+
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
 route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
 are built. Its full sign-off run passed the 28 groups that ended
 (bench, gatesim, lvs, drc, ir, power, clocks, electrical, slack and the
 rest) and was then stopped by the kernel for memory in its routing group,
 beside r1's ECO route; routing, goals and record are not yet judged, so
-there is no verdict for `braniewo_cmd-cond`. The release of both
+that run gave no verdict for `braniewo_cmd-cond` (c2e2's run since gave SIGNOFF PASS, above). The release of both
 revisions from one clean `make signoff` has not been made: one revision
 takes about 9 hours on this machine (below).
 
