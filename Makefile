@@ -107,9 +107,11 @@ route:
 finish: route
 	$(ORFS) finish
 
-# ECO on the routed database, as a variant of its own. A detailed route
-# that stops with DRT-1231 is run again over the whole design from the
-# repair's guides (flow/eco_route.tcl).
+# ECO on the routed database, as a variant of its own. When the repair has
+# destroyed wires, the whole design is routed again from the repair's guides
+# (flow/eco_route.tcl), since the incremental route stopped with DRT-1231 in
+# every attempt on this design (P10e, r1e and both ECOs of c2). ECO_ROUTE=incremental tries the
+# incremental route first and routes the whole design after a DRT-1231 stop.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 ECO_LOGS    = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
@@ -129,9 +131,14 @@ $(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl flow
 # before the setting was made private, and on C1 it stopped with signal 11
 # inside jemalloc's free, called from OpenSTA's filter parser.
 $(ECO_RESULTS)/6_1_fill.odb: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
+ECO_ROUTE ?= all
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_repair.odb flow/eco_route.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_1 && exit 0; \
-	grep -q 'ERROR DRT-1231' $(ECO_LOGS)/5_eco_route_1.log || exit 1; \
+	if [ "$(ECO_ROUTE)" = incremental ]; then \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_1 && exit 0; \
+	  grep -q 'ERROR DRT-1231' $(ECO_LOGS)/5_eco_route_1.log || exit 1; \
+	elif [ "$(ECO_ROUTE)" != all ]; then \
+	  echo "eco: ECO_ROUTE must be all or incremental, not $(ECO_ROUTE)"; exit 1; \
+	fi; \
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_all ECO_ROUTE_ALL=1
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
@@ -142,8 +149,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 views: eco
 	$(VIEWS_ORFS) RUN_SCRIPT=flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(VIEWS_ORFS) RUN_SCRIPT=flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(VIEWS_ORFS) RUN_SCRIPT=flow/views_sdc.tcl CORNERS="slow fast" VIEWS_MODE=func RUN_LOG_NAME_STEM=views_func
-	$(VIEWS_ORFS) RUN_SCRIPT=flow/views_sdc.tcl CORNERS="slow fast" VIEWS_MODE=shift RUN_LOG_NAME_STEM=views_shift
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(VIEWS_ORFS) RUN_SCRIPT=flow/views_sdc.tcl CORNERS=$$corner VIEWS_MODE=$$mode RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 
 VIEWS_DIR  = $(abspath $(WORK_HOME))/views

@@ -560,7 +560,11 @@ that the findings justify in one run.
        run (SIGNOFF PASS braniewo_cmd-cond, setup +13.4 ps, hold +3.1 ps).
        The ECO is then small in cells (49) but not in routing: the whole
        die is routed again, which is what this finding asked to avoid.
-       The DRT-1231 cause stays open
+       Since the incremental route stopped on DRT-1231 in every attempt,
+       ``make eco`` now routes the whole design at once when the repair
+       has destroyed wires (``ECO_ROUTE=incremental`` keeps the try), which
+       saves the 12 min to 1 h 23 min that each stop cost. The DRT-1231
+       cause stays open
    * - C6
      - The scan ports' functional budget stood in a second SDC only to
        avoid a rebuild from synthesis.

@@ -6,15 +6,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_repair.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
-# With ECO_ROUTE_ALL set, every signal net loses its wires and the router
-# takes the whole design again from the guides that the repair's
-# incremental global route left in the database. The Makefile runs this
-# second way when the incremental route stops with DRT-1231 (a pin without
-# an access point). On c2 the incremental route stopped so four times in a
-# row, on seven pins of scan flops whose nets it had not unrouted, each with
-# a single access point, in its first to third pass, from 12 min to about
-# 1 h 25 min into an attempt (runs/r3_eco_and_swaps.rst).
-if {[env_var_equals ECO_ROUTE_ALL 1]} {
+# With ECO_ROUTE_ALL set, and when the repair has destroyed any wire, every
+# signal net loses its wires and the router takes the whole design again
+# from the guides that the repair's incremental global route left in the
+# database. The incremental detailed route stopped with DRT-1231 (a pin
+# without an access point) in every attempt on this design (twice on P10e,
+# on r1e, on c2's first ECO and four times on c2e2), 12 min to 1 h 23 min
+# in, on pins of scan flops whose nets it had not unrouted, each with a
+# single access point (runs/r3_eco_and_swaps.rst). The whole route of c2e2
+# ended with no violation in 1 h 49 min (runs/r4_c2_signoff.rst). A repair
+# of flavour swaps alone destroys no wire, and nothing is routed.
+if {[env_var_equals ECO_ROUTE_ALL 1] && ![design_is_routed]} {
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {

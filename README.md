@@ -193,9 +193,9 @@ the mean clock arrival, drivers over the slew bound, the worst setup path's
 drivers, and launch and capture cells of hold paths; only when swaps leave a
 miss, clock sinks beyond a macro whose clock slew is over 87 ps at the
 slow corner and port registers moved to other tree nets, output buffers
-sized up, buffering and a detailed route, and when that route stops with
-DRT-1231, a route of the whole design from the repair's guides; in the ORFS
-variant `eco`),
+sized up, and buffering, after which the whole design is routed again
+from the repair's guides, or with `ECO_ROUTE=incremental` first the
+router's incremental route; in the ORFS variant `eco`),
 `make views` and `make views-check` (hand-off views in `build/REVISION/views`
 and their checks against the database, flat timing and the sign-off report), `make equivalence`
 (the `COND = 0` netlist against the frozen one, `scripts/cond_equivalence.py`),
