@@ -192,6 +192,8 @@ baf351b   view checks of C1e: LEF,       LEF PASS (386 pins); Liberty FAIL at bo
           --record, in a clone)          the clone
 d27e644   lock, frozen on c2e2 (from     lock PASS
           this repository)
+ad6e1c6   ``make compare`` on b2 and c2  PASS: outline, 386 pins and 14 macros equal
+          ``3_place.odb``                (``r2_compare_floorplans.txt``)
 660221c + ``make own-checks`` on c2e2    FAIL: floorplan chain trace (stopped at hold
 8bc1b36                                  buffers); the other scripts pass. With the
                                          tracer of d27e644: PASS, 25,007 flops on 16

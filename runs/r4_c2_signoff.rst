@@ -89,6 +89,15 @@ follow hold buffers. With it the check passes on c2e2's database (25,007 of
 after ``scan_in[10]`` has its sink pin disconnected (chain 10 with 0
 flops, 23,340 of 25,007 on chains).
 
+Placed Databases of b2 and c2
+=============================
+
+``make compare BASE_WORK=build/b2 COND_WORK=build/c2
+COMPARE_REPORT=runs/r2_compare_floorplans.txt`` compared the two
+revisions' ``3_place.odb`` of the rebuild r2: outline, 386 pins and 14
+macros equal (``compare_floorplans: PASS``, report committed as
+``r2_compare_floorplans.txt``).
+
 Views of c2e2
 =============
 
