@@ -347,11 +347,18 @@ Netlist                          Final netlist without fill, decap and tap
                                  cells
 Netlist with physical cells      Final netlist with every cell
 SPEF, slow and fast              Extracted parasitics of each corner
-SDC, ``func`` and ``shift``      Constraints of each mode
+SDC, ``func`` and ``shift``,     Constraints of each mode at each corner
+slow and fast                    (``braniewo_cmd_MODE_CORNER.sdc``)
 ================================ =============================================
 
 The timing models are written without a driving cell on the inputs, so that
-the chip's own drivers are not counted twice. ``make views-check`` compares
+the chip's own drivers are not counted twice. The port budgets count from
+the clock pin of the register nearest the mean clock arrival, which the
+sign-off helper picks on the routed tree one corner at a time, so the pin
+can differ between corners (on c2e2 ``u_skew.u_input.in_ready`` at slow and
+``u_core.u_array.g_bank[1].g_cluster[5].g_entry[3].entry_value[9]`` at
+fast). Each SDC names the pin of its own corner; time each corner with its
+own file. ``make views-check`` compares
 every view as an integrator uses it: the LEF's pins, size and obstructions
 against the final database, each Liberty port arc against flat timing of the
 routed block at its corner within 3 ps, and flat timing of the netlist with

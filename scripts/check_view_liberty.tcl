@@ -34,7 +34,7 @@ set tolerance_ps 3.0
 set netlist $views/$design.v
 set spef    $views/${design}_$corner.spef
 set model   $views/${design}_$corner.lib
-set sdc     $views/${design}_func.sdc
+set sdc     $views/${design}_func_$corner.sdc
 set inputs [list $netlist $sdc]
 if {$side eq "flat"} {
     lappend inputs $spef

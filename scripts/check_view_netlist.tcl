@@ -39,7 +39,7 @@ set tolerance_ps 2.0
 
 set netlist $views/$design.v
 set spef    $views/${design}_$corner.spef
-set sdc     $views/${design}_$mode.sdc
+set sdc     $views/${design}_${mode}_$corner.sdc
 foreach path [list $netlist $spef $sdc $::env(SIGNOFF_REPORT)] {
     if {![file isfile $path]} {
         fail input "$path not found"

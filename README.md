@@ -38,7 +38,7 @@ fakeram views and are estimates.
 | MAC lanes | 40 to 56 | 48 | |
 | Cells | planned 160,000 placed (size bar 240,000) | 162,074 after the tree (P9); synthesized 150,448 (frozen), 153,043 (`COND = 0` of the current RTL), 165,805 (`COND = 1`, sign-off's count on c2e2) | P9, P10, c2e2 |
 | Utilization | 52% at RTL freeze, final drop at most 56% | 52.27% after the tree (base); 54.89% after the tree (final drop, `scripts/utilization.py`) | P10, c2 |
-| Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`) | P6t; P10, C1 |
+| Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`, P10 against C1 and b2 against c2) | P6t; P10, C1; b2, c2 |
 | SLVT share | at most 28% of cells | 16.87% (base); 14.05% (final drop) | P9; c2e2 |
 | Port registers | next to their pins | base: 40.3 um on P10 and P10s, over the project's 40 um bound (`make own-checks` fails); 34.6 um after global placement with the current port placement (r1); final drop: 38.0 um (`make own-checks`, c2e2) | P10s; r1; c2e2 |
 | Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations: base (P10, signoff routing PASS on P10s; r1 in 2 h 44 min), final drop (c2e2's full ECO route, 1 h 49 min at 12 threads, signoff routing PASS) | P10s; r1; c2e2 |
