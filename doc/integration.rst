@@ -379,6 +379,12 @@ slow and 51.6 ps at fast. A full sign-off run later passed that database
 from the ECO's database of run C1 (runs/p10_rebuild.rst); their LEF check
 passed (0 mismatches, 386 pins), their Liberty check failed as the base's
 does (up to 93.1 ps at slow and 52.2 ps at fast), and their netlist check
-has not run, since it needs a sign-off report of C1. The detailed
+has not run, since it needs a sign-off report of C1. The views of ``cond``
+from c2e2's ECO database, which passes sign-off (runs/r4_c2_signoff.rst):
+the LEF check passed; the netlist check passed in all four sessions, each
+within 0.0 ps of sign-off, once the SDC was written once a corner with the
+shift file on the functional file's reference pins (before that, shift
+hold at fast read -0.9 ps against sign-off's +3.1 ps); the Liberty check
+failed as before (up to 93.9 ps at slow and 52.2 ps at fast). The detailed
 router peaks at about 46 GB, so the two revisions are built one after the
 other.

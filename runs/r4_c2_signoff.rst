@@ -103,9 +103,7 @@ Views of c2e2
 
 ``make views``' steps ran on c2e2's ECO database in the clone (4 threads,
 08:29 to 08:41). The LEF check passed (386 pins, size and obstructions).
-The Liberty check failed as on P10s and C1e, on 1,513 of 1,516 arcs at the
-fast corner, up to 52.2 ps at ``output_early/lat_data[45]/rise``. The
-netlist check, run against this sign-off's report, passed three of its
+The netlist check, run against this sign-off's report, passed three of its
 four sessions and failed shift mode at the fast corner::
 
     PASS setup/func/slow: worst setup slack 13.4 ps, sign-off 13.4 ps, off 0.0 ps (tolerance 2.0)
@@ -119,6 +117,38 @@ clock of ``u_frontend.u_input.read_slot``, which the views' SDC names,
 while sign-off's shift-mode SDC at the fast corner names
 ``u_core.u_array.g_bank[1].g_cluster[5].g_entry[3].entry_value[9]``.
 The views' SDC was written in one session with both corners loaded.
+Written once a corner, the shift file still named another pin at the fast
+corner (``u_skew.u_q0.head_data[26]``) and the check read the same
+-0.9 ps. Sign-off named the same pin in both modes at each corner (core
+clock: ``u_skew.u_input.in_ready`` at SS,
+``...g_entry[3].entry_value[9]`` at FF; register clock:
+``u_regs.reg_rdata[3]`` and ``reg_rdata[22]``). In shift mode the clock
+gates' SE is held high, and OpenSTA passes no rising edge through such a
+gate (signoff help closing, asap7), which would leave the gated registers
+out of the shift session's mean; this was not traced further. Commit
+c79c26e writes each mode's SDC once a corner and gives the shift file the
+functional file's pins, clock by clock::
+
+    views_sdc: core_clk budgets from u_core.u_array.g_bank[1].g_cluster[5].g_entry[3].entry_value[9]$_DFF_P_/CLK (this session: u_skew.u_q0.head_data[26]$_DFFE_PP_/CLK)
+
+All four files then name sign-off's pins, and the netlist check passed in
+all four sessions::
+
+    PASS setup/func/slow: worst setup slack 13.4 ps, sign-off 13.4 ps, off 0.0 ps (tolerance 2.0)
+    PASS hold/func/fast: worst hold slack 3.1 ps, sign-off 3.1 ps, off -0.0 ps (tolerance 2.0)
+    PASS setup/shift/slow: worst setup slack 657.7 ps, sign-off 657.7 ps, off -0.0 ps (tolerance 2.0)
+    PASS hold/shift/fast: worst hold slack 3.1 ps, sign-off 3.1 ps, off -0.0 ps (tolerance 2.0)
+
+The Liberty check, with the functional file of each corner, failed as on
+P10s and C1e::
+
+    FAIL liberty/slow: 1515 mismatches, 1516 port arcs at slow, worst deviation 93.9 ps at output_early/lat_data[47]/rise (tolerance 3.0)
+    FAIL liberty/fast: 1513 mismatches, 1516 port arcs at fast, worst deviation 52.2 ps at output_early/lat_data[45]/rise (tolerance 3.0)
+
+The slow model's ``lat_first`` arc holds one table, 858 to 1,091 ps over
+its load axis, while flat timing reads the early and the late arrival
+with their derates apart; ``write_timing_model`` has no option for early
+and late tables or for derates. The Liberty views stay a listed miss.
 
 b4: Route
 =========
