@@ -99,10 +99,14 @@ registers within 39.1 ps of the mean; runs/c2e2_signoff.txt). The own
 checks pass on it once the floorplan check's chain tracer follows the
 ECO's hold buffers (commit d27e644). The netlist view check found the
 hand-off SDC of the shift mode 4 ps off sign-off at the fast corner, since
-a session with both corners loaded names another port-budget reference
-pin; the SDC views are now written once a mode and corner. The base's
-route was started from b4's global route and had not ended when this was
-written.
+its port budgets named another reference pin than sign-off's; the SDC
+views are now written once a mode and corner, the shift file with the
+functional file's pins, and the check passes in all four sessions (commit
+c79c26e). The Liberty views still miss by up to 93.9 ps. `make eco` now
+routes the whole design at once when its repair destroys wires, since the
+incremental route stopped on DRT-1231 in every attempt (commit ad6e1c6).
+The base's route was started from b4's global route and had not ended
+when this was written.
 
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
 route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
