@@ -102,6 +102,9 @@ b4     a4e1dc1   4_1 cts, 5_1   +15.90     0         +9.31     0          not ro
        (base)    grt (swaps on  (flow,               (flow,
                  fresh          grt)                 grt)
                  parasitics)
+b4     91d6511   5_2 route,     -7.42      -0.0074   -2.10     0          0 (DRT),   as b2         not measured
+(2)    (base)    finish; ECO    (flow,     (flow,    (flow,               42,375
+                 not run        final)     final)    final)               in pass 0
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the

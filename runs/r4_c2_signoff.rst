@@ -1,6 +1,6 @@
-==========================================================
-c2e2 Routed, Signed Off; b4 Routed; Faster Swap Trials
-==========================================================
+=========================================================
+c2e2 Routed and Signed Off; b4 Routed; Faster Swap Trials
+=========================================================
 
 Runs of 2026-12-26, second session. c2e2's full ECO route was started
 again from c2e2's repair (the first attempt, runs/r3_eco_and_swaps.rst,
@@ -153,9 +153,35 @@ and late tables or for derates. The Liberty views stay a listed miss.
 b4: Route
 =========
 
-Started at 09:36 in the clone at 91d6511 (``make route REVISION=base
-WORK_HOME=build/b2 NUM_CORES=12``); not ended when this record was
-written.
+``make route REVISION=base WORK_HOME=build/b2 NUM_CORES=12`` in the clone
+at 91d6511 (keep_dates restored every hook's recorded date, so b4's global
+route stood), 09:36 to 10:57, then ``make finish`` at 8 threads (14 min
+6 s, 6.3 GiB). The detailed route ended with no violation after
+1 h 17 min 8 s, at a peak of 44.5 GB by the router's report (43.3 GB
+resident in the 30 s samples)::
+
+    [INFO DRT-0199]   Number of violations = 42375.
+    [INFO DRT-0267] cpu time = 04:29:32, elapsed time = 00:24:16, memory = 3684.19 (MB), peak = 44535.38 (MB)
+    [INFO DRT-0199]   Number of violations = 5935.
+    [INFO DRT-0199]   Number of violations = 3788.
+    [INFO DRT-0199]   Number of violations = 102.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 13:47:50, elapsed time = 01:17:08, memory = 3640.53 (MB), peak = 44535.38 (MB)
+
+Passes 0 to 4 took 24 min 16 s, 29 min 11 s, 14 min 38 s, 7 min 27 s and
+1 min 29 s. Its first pass left 15% fewer violations than c2's (42,375
+against 49,224 in c2's own route) and the route took 17 min less than
+c2's. Wire length 1,659,673 um, 1,743,380 vias. The final report, in the
+flow's constraints, reads setup -7.42 ps (one path group's worst, TNS
+-7.42 ps) and hold -2.10 ps at the fast corner::
+
+    tns max -7.42
+    worst slack max -7.42
+                                     -2.10   slack (VIOLATED)
+
+b4's ECO and sign-off have not run. The misses are of the size that P10s
+closed by flavour swaps alone (setup -2.9 ps, hold -6.0 ps there).
 
 Swap Trials at Global Route
 ===========================

@@ -105,8 +105,9 @@ functional file's pins, and the check passes in all four sessions (commit
 c79c26e). The Liberty views still miss by up to 93.9 ps. `make eco` now
 routes the whole design at once when its repair destroys wires, since the
 incremental route stopped on DRT-1231 in every attempt (commit ad6e1c6).
-The base's route was started from b4's global route and had not ended
-when this was written.
+The base's route from b4's global route ended with no violation after
+1 h 17 min at 12 threads (peak 44.5 GB); its final report reads setup
+-7.4 ps and hold -2.1 ps, and its ECO and sign-off have not run.
 
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
 route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
