@@ -103,8 +103,13 @@ b4     a4e1dc1   4_1 cts, 5_1   +15.90     0         +9.31     0          not ro
                  fresh          grt)                 grt)
                  parasitics)
 b4     91d6511   5_2 route,     -7.42      -0.0074   -2.10     0          0 (DRT),   as b2         not measured
-(2)    (base)    finish; ECO    (flow,     (flow,    (flow,               42,375
-                 not run        final)     final)    final)               in pass 0
+(2)    (base)    finish         (flow,     (flow,    (flow,               42,375
+                                final)     final)    final)               in pass 0
+b4e    ad6e1c6   ECO on b4      +9.41      0         +2.42     not read   no route   12 swaps      not measured
+       (ECO      (swaps only);  (signoff)  (signoff) (signoff)
+       scripts)  clock slew
+                 FAIL (112
+                 pins at TT)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -195,6 +200,9 @@ baf351b   view checks of C1e: LEF,       LEF PASS (386 pins); Liberty FAIL at bo
           --record, in a clone)          the clone
 d27e644   lock, frozen on c2e2 (from     lock PASS
           this repository)
+ad6e1c6   clocks, electrical, slack on   electrical, slack PASS (setup +9.4 ps, hold
+          b4e (so_b4e)                   +2.4 ps); clocks FAIL: clock slew at TT, 112
+                                         pins over 60 ps, worst 90.8 ps
 ad6e1c6   ``make compare`` on b2 and c2  PASS: outline, 386 pins and 14 macros equal
           ``3_place.odb``                (``r2_compare_floorplans.txt``)
 660221c + ``make own-checks`` on c2e2    FAIL: floorplan chain trace (stopped at hold

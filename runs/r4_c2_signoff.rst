@@ -180,8 +180,44 @@ flow's constraints, reads setup -7.42 ps (one path group's worst, TNS
     worst slack max -7.42
                                      -2.10   slack (VIOLATED)
 
-b4's ECO and sign-off have not run. The misses are of the size that P10s
-closed by flavour swaps alone (setup -2.9 ps, hold -6.0 ps there).
+b4e: ECO of b4
+==============
+
+The ECO ran in the same clone with the Makefile and ``flow/eco_route.tcl``
+of commit ad6e1c6 copied in (``flow/eco_repair.tcl`` is that of c3cc53d
+at both commits). Its repair (8 threads, 3 min 3 s, 4.1 GiB) closed every
+miss by flavour swaps, so no wire changed and the router did not run::
+
+    eco: 9 slew drivers swapped to SLVT
+    eco: port registers up to 45.5 ps from the mean clock arrival, 0 over 50.0 ps
+    eco: setup u_core.u_array.operand[2][3]$_DFF_P_/D -7.4 ps, u_core.u_array.staged_slot\[4\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL
+    eco: 2 hold swaps, 0 taken back for slew; 1 setup swaps
+    worst slack max 9.4
+    worst slack min 2.4
+    eco: after swaps 0 slew pins over 316 ps (output ports over it: {lat_data[49]} {lat_data[57]}), port registers up to 45.5 ps with 0 over 52.6 ps, setup met, hold met
+    eco: every net keeps its wires, detailed route skipped
+
+The rest of ``make eco`` (final report, SDC, GDS) took 14 min 25 s in all
+at 6.3 GiB; the final report reads setup +9.41 ps and no negative slack.
+
+``signoff run signoff/braniewo_cmd.toml -D revision=base -D work=build/b2
+-j 12 --only clocks,electrical,slack --out DIR``
+(run so_b4e, 11:35 to 11:59) read b4e's database: setup and hold pass in
+both modes and at every corner, the signal slew limit holds, port skew
+passes, and the clock-pin slew fails at the typical corner on 112 pins::
+
+    PASS  electrical   13 of 13 items passed, 743 s
+    PASS  slack        36 of 36 items passed, 745 s
+    FAIL  clocks       14 of 16 items passed, 1347 s
+            fail slew/func/TT: 90.763 ps (at most 60), u_skew.u_input.entry1[71]$_DFFE_PP_/CLK; 112 of 22423 pins over
+    figures: period_ns=1.111 setup_slack_ns=0.009407 hold_slack_ns=0.002415
+
+The worst pin is a port register of the skew buffer's input. The ECO's
+clock-slew measure covers only sinks behind macros (87 ps at the slow
+corner), and the global-route hook moves port registers onto other tree
+nets and swaps clock buffers without reading clock slew; which of these
+left the 112 pins slow has not been read yet. The other sign-off groups
+have not run on b4e.
 
 Swap Trials at Global Route
 ===========================

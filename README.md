@@ -107,7 +107,11 @@ routes the whole design at once when its repair destroys wires, since the
 incremental route stopped on DRT-1231 in every attempt (commit ad6e1c6).
 The base's route from b4's global route ended with no violation after
 1 h 17 min at 12 threads (peak 44.5 GB); its final report reads setup
--7.4 ps and hold -2.1 ps, and its ECO and sign-off have not run.
+-7.4 ps and hold -2.1 ps. Its ECO (b4e) closed these by 12 flavour swaps
+without a route, and sign-off's slack and electrical groups pass on it
+(setup +9.4 ps, hold +2.4 ps), while its clocks group fails the clock-pin
+slew limit at the typical corner on 112 pins (worst 90.8 ps against
+60 ps, a port register of the skew buffer); the base is not signed off.
 
 The final drop: the ECO closed C1's misses by 37 flavour swaps without a
 route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
