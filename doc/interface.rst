@@ -392,9 +392,10 @@ Event                        Outcome at the ports
                              up to the 6th ``core_clk`` rising edge after the fall. From then
                              until ``core_rst_n`` rises, ``bs_ready``, ``hp_ready`` and
                              ``lat_valid`` are low
-``core_rst_n`` rises         The ports resume after the synchronizer. The front end drops words
-                             up to a ``bs_first`` word and beats up to an ``hp_first`` beat. The
-                             latent receiver restarts its image at ``lat_first``
+``core_rst_n`` rises         ``bs_ready`` and ``hp_ready`` rise at the 6th ``core_clk`` rising
+                             edge after the rise. The front end drops words up to a
+                             ``bs_first`` word and beats up to an ``hp_first`` beat. The latent
+                             receiver restarts its image at ``lat_first``
 ``reg_rst_n`` falls          ``reg_ack`` may still rise up to the 5th ``reg_clk`` rising edge
                              after the fall. From then until ``reg_rst_n`` rises it is low
 ``reg_rst_n`` rises          The next request is taken once the core's acknowledge of any
@@ -411,13 +412,15 @@ below. Where the order is free, either outcome may occur, and no other.
 ========================================= ================================================================
 Case                                      Outcome
 ========================================= ================================================================
-Register request pending when             The request completes after the core reset ends. A write takes
-``core_rst_n`` is asserted                effect after the reset, and a read returns the value after the
-                                          reset
+Register request pending (``reg_req``     The request completes after the core reset ends. A write takes
+high, ``reg_ack`` not yet risen) when     effect after the reset, and a read returns the value after the
+``core_rst_n`` is asserted                reset
 Register request cut by ``reg_rst_n``     Order free: the write takes effect or not. The core completes
                                           its half and returns to idle
 Register request cut by both resets       Order free for a table write. Configuration registers take
-                                          their reset values in either case
+(both resets low together while           their reset values in either case
+``reg_req`` is high and ``reg_ack`` has
+not risen, in either order)
 Register access in the first cycle        Taken and completed normally, once the synchronizers have
 after a reset ends                        released the port
 Bitstream word or hyperprior beat in the  Taken once ``bs_ready`` or ``hp_ready`` rises, then dropped
