@@ -41,7 +41,8 @@ flow run that shows the case. The findings are listed below.
        the last symbol still reaches the next period at cycle 95. The base is
        built with the same split CDF path.
      - Cycle model, drop row time at 40 and 48 lanes. Bench runs of the
-       ``COND = 1`` build (not built yet)
+       ``COND = 1`` build (``condworkload``: 48.0 cycles per position, loop
+       36)
    * - R2
      - The loop budget left out the requantization of layer 2, so the loop was
        36 cycles and not 33, with 4 cycles of margin.

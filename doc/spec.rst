@@ -51,7 +51,7 @@ Standard-cell area          about 7,500 um2           21,552 um2 (first synthesi
 Flops                                                 23,987 (first synthesis)
 SRAM macros                 14                        14
 Utilization, base           52%                       52.00% after the tree (P6)
-Utilization, final drop     at most 56%               not built yet
+Utilization, final drop     at most 56%               54.89% after the tree (c2)
 =========================== ========================= ============================
 
 The first synthesis of the full RTL gave 3.4 times the planned cell count, of
@@ -700,7 +700,8 @@ Clock         Domain                   ``func``     ``shift``
 ============= ======================== ============ ============
 
 The clocks are asynchronous to each other. Setup uncertainty is 33 ps and hold
-uncertainty 8 ps for both clocks in both modes. The register port crosses into
+uncertainty 8 ps for both clocks in both modes. ``reg_clk`` may stop while no
+register request is pending. Decoding does not need it. The register port crosses into
 the core by a four-phase handshake. The request passes a two-flop
 synchronizer (``sync_2ff``), and address and data stay stable until the
 acknowledge returns, so they cross as qualified data.
@@ -763,7 +764,8 @@ Mode      Use
 ========= ==================================================================
 ``func``  Normal operation, ``scan_en`` low, clocks as above
 ``shift`` Scan shift at 100 MHz on both clocks, ``scan_en`` high, resets
-          held inactive
+          held inactive. Macro contents are not kept through a shift. Load
+          the tables again after it
 ========= ==================================================================
 
 ``scan_en`` is also the test enable of every clock gate, so all gated
@@ -961,13 +963,13 @@ more cell area. The placed design of run P4 has 17.51% SLVT cells.
 Final Drop
 ==========
 
-The final drop is not built in this revision. It is the ``COND = 1`` build of
-the same RTL and keeps the outline, pins and macro placement of the base. The
-RTL carries the ``COND`` parameter, the enable bit of COND_CTRL and the enable
-input of the decoders. The shift fields, the weight bank and the conditioning
-logic are still to be written. The drop adds about 8% of logic and no pins or macros. The plan's figure of about
-54,000 cells rested on the planned base, and against the synthesized base the
-8% is about 13,500 cells. Its row time is derived in
+The final drop is the ``COND = 1`` build of the same RTL and keeps the outline,
+pins and macro placement of the base. It adds the conditioning stage, the
+shift fields of COND_CTRL and the weight bank, and no pins or macros. The
+plan's figure of about 54,000 cells rested on the planned base, and against
+the synthesized base its 8% is about 13,500 cells. Sign-off counted 165,805
+cells on the routed database of run c2e2, against 153,043 synthesized cells
+of the ``COND = 0`` build. Its row time is derived in
 `Row Time of the Final Drop`_.
 
 Conditioning
@@ -1243,5 +1245,6 @@ Unit               Change                       Why no input reaches it
 The reference model implements the conditioning of the final drop behind its
 ``cond`` flag, which is off by default, and the encoder writes conditioned
 streams with it. The ``COND = 1`` build passes its twelve bench runs and the
-coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. It has not
-been placed.
+coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. It was
+placed and routed in the base's outline in run c2, and the full sign-off run
+on the ECO database of run c2e2 gave SIGNOFF PASS (``runs/c2e2_signoff.txt``).
