@@ -56,6 +56,7 @@ module braniewo_cmd_tb;
   localparam real REG_RESET_NS     = 60.0;
   localparam int  CORE_RESET_EDGES = 8;
   localparam int  REG_RESET_EDGES  = 6;
+  localparam int  CORE_ACK_EDGES   = 2;
 
   // Traffic profiles
   localparam int FREE    = 0;
@@ -253,7 +254,10 @@ module braniewo_cmd_tb;
   int hp_head       [IMAGE_MAX + 1];
   int lat_head      [IMAGE_MAX + 1];
 
+  // The sweeps of register requests across resets need no image of their own
   function automatic string case_file(string name);
+    if (test_name == "regcore" || test_name == "regboth")
+      return {"tests/cases/resets/", name};
     return {"tests/cases/", test_name, "/", name};
   endfunction
 
@@ -675,13 +679,33 @@ module braniewo_cmd_tb;
     core_low_edges <= core_rst_n ? 0 : core_low_edges + 1;
   end
 
-  logic        reg_ack_before   = '0;
-  logic [31:0] reg_rdata_before = '0;
+  logic        reg_ack_before     = '0;
+  logic [31:0] reg_rdata_before   = '0;
+  int          core_low_reg_edges = 0;
+
+  // Times of the last core reset and of the last rise of reg_ack
+  real core_fall_ns      = 0.0;
+  real core_rise_ns      = 0.0;
+  real core_fall_edge_ns = 0.0;
+  real reg_ack_rise_ns   = 0.0;
+
+  always @(negedge core_rst_n)
+    core_fall_ns = $realtime;
+
+  always @(posedge core_rst_n)
+    core_rise_ns = $realtime;
+
+  always @(posedge reg_ack)
+    reg_ack_rise_ns = $realtime;
 
   always @(posedge reg_clk) begin : reg_monitor
+    if (core_fall_edge_ns < core_fall_ns)
+      core_fall_edge_ns = $realtime;
     if (checking) begin
       if (reg_low_edges >= REG_RESET_EDGES && reg_ack)
         fail($sformatf("reg_ack high with reg_rst_n low for %0d cycles", reg_low_edges));
+      if (reg_ack && !reg_ack_before && core_low_reg_edges > CORE_ACK_EDGES)
+        fail($sformatf("reg_ack rose with core_rst_n low for %0d register cycles", core_low_reg_edges));
       if (reg_ack && !reg_ack_before && !reg_req && reg_rst_n)
         fail($sformatf("reg_ack rose with no request at %t", $realtime));
       if (!reg_ack && reg_ack_before && reg_req && reg_rst_n)
@@ -692,7 +716,16 @@ module braniewo_cmd_tb;
     reg_ack_before <= reg_ack;
     reg_rdata_before <= reg_rdata;
     reg_low_edges <= reg_rst_n ? 0 : reg_low_edges + 1;
+    core_low_reg_edges <= core_rst_n ? 0 : core_low_reg_edges + 1;
   end
+
+  // Register clock edge at which reg_ack rose, counted from 1 after the last
+  // fall of core_rst_n, or 0 when it rose before the fall
+  function automatic int ack_edge_after_core_fall();
+    if (reg_ack_rise_ns < core_fall_ns)
+      return 0;
+    return 1 + int'((reg_ack_rise_ns - core_fall_edge_ns) / 10.0);
+  endfunction
 
   // ==========================================================================
   // Register host
@@ -1364,13 +1397,19 @@ module braniewo_cmd_tb;
 
   task automatic reset_trial(int kind, int offset, bit last_trial);
     bit          marked_write;
+    logic [11:0] marked_address;
     logic [31:0] marked_value;
+    logic [31:0] image_before;
+    logic [31:0] shifts_after;
     logic [31:0] value;
     logic [31:0] follow_value;
     bit          marked_cut;
     bit          follow_cut;
     bit          acked_before;
+    bit          pending;
+    int          ack_edge;
     string       name;
+    string       outcome;
 
     case (kind)
       CORE_ONLY: name = "core";
@@ -1384,13 +1423,16 @@ module braniewo_cmd_tb;
     core_cycles($urandom_range(50, traffic_cycles));
     random_register_traffic($urandom_range(0, 2));
 
-    // A write to SHIFTS is only offered where the core is reset as well
+    // Where the core is reset as well, the marked request writes SHIFTS or
+    // reads IMAGE, whose value the reset changes
     marked_write = kind != REG_ONLY && offset % 2 == 1;
+    marked_address = kind == REG_ONLY ? ADDR_ID : marked_write ? ADDR_SHIFTS : ADDR_IMAGE;
     marked_value = 32'($urandom) & SHIFTS_MASK;
+    image_before = config_value(ADDR_IMAGE) & IMAGE_MASK;
     acked_before = 1'b0;
 
     fork
-      reg_access(marked_write, marked_write ? ADDR_SHIFTS : ADDR_ID, marked_value, value, marked_cut);
+      reg_access(marked_write, marked_address, marked_value, value, marked_cut);
       begin
         wait (reg_req);
         repeat (offset)
@@ -1414,11 +1456,20 @@ module braniewo_cmd_tb;
       end
     join
 
+    // Acknowledged in the first register cycles after the fall of the core
+    // reset, the request completed before it. Acknowledged later, it was
+    // pending and must complete after the reset.
+    ack_edge = ack_edge_after_core_fall();
+    pending = kind != REG_ONLY && !marked_cut && ack_edge > CORE_ACK_EDGES;
+    if (pending && reg_ack_rise_ns < core_rise_ns)
+      fail($sformatf("%s: reg_ack rose at register edge %0d after the fall of core_rst_n, before the reset ended",
+                     name, ack_edge));
+
     // Access in the first register cycle the host may use after the reset
     reg_access(1'b0, ADDR_ID, '0, follow_value, follow_cut);
     if (follow_cut || follow_value != ID_VALUE)
       fail($sformatf("%s: first read of ID after the reset returned %08h", name, follow_value));
-    if (!marked_write && !marked_cut && value != ID_VALUE)
+    if (kind == REG_ONLY && !marked_cut && value != ID_VALUE)
       fail($sformatf("%s: read of ID across the reset returned %08h", name, value));
     if (kind != CORE_ONLY && !marked_cut && !acked_before)
       fail($sformatf("%s: a request in flight was not cut by the register reset", name));
@@ -1428,25 +1479,40 @@ module braniewo_cmd_tb;
       return;
     end
 
-    // After a core reset: idle, sticky bits and configuration at reset values.
-    // The cut or pending SHIFTS write may land after the reset, unless it was
-    // acknowledged before the reset was asserted.
+    // A read of IMAGE completed before the reset returns the value then in
+    // force, or 0 when an image was running
+    if (!marked_write && !marked_cut) begin
+      if (pending && value != IMAGE_RESET)
+        fail($sformatf("%s: read of IMAGE pending at the core reset returned %08h, expected %08h",
+                       name, value, IMAGE_RESET));
+      if (!pending && value != image_before && value != 32'd0)
+        fail($sformatf("%s: read of IMAGE completed before the core reset returned %08h, expected %08h or 0",
+                       name, value, image_before));
+    end
+
+    // After a core reset: idle, sticky bits, counters and configuration at
+    // reset values
     reg_check(ADDR_STATUS, 32'd0, '1, $sformatf("%s: STATUS", name));
-    reg_check(ADDR_IMAGE, IMAGE_RESET, IMAGE_MASK, $sformatf("%s: IMAGE", name));
-    reg_check(ADDR_MEAN_MULT, 32'd0, HALF_MASK, $sformatf("%s: MEAN_MULT", name));
-    reg_check(12'(ADDR_THR + $urandom_range(0, 62)), 32'd0, HALF_MASK, $sformatf("%s: THR", name));
     reg_check(ADDR_LOOP_MAX, 32'd0, '1, $sformatf("%s: LOOP_MAX", name));
     reg_check(ADDR_POSITIONS, 32'd0, '1, $sformatf("%s: POSITIONS", name));
-    reg_read(ADDR_SHIFTS, value);
-    value = value & SHIFTS_MASK;
-    if (value != 32'd0 && !(marked_write && !acked_before && value == marked_value)) begin
-      if (!marked_write)
-        fail($sformatf("%s: SHIFTS %08h after the reset, not written since", name, value));
-      else if (acked_before)
-        fail($sformatf("%s: SHIFTS %08h after the reset, from a write acknowledged before it", name, value));
-      else
-        fail($sformatf("%s: SHIFTS %08h after the reset, pending write was %08h", name, value, marked_value));
-    end
+    reg_check(ADDR_IMAGE, IMAGE_RESET, '1, $sformatf("%s: IMAGE", name));
+    reg_check(ADDR_MEAN_MULT, 32'd0, '1, $sformatf("%s: MEAN_MULT", name));
+    reg_check(ADDR_COND_CTRL, 32'd0, '1, $sformatf("%s: COND_CTRL", name));
+    for (int index = 0; index < 63; index++)
+      reg_check(12'(ADDR_THR + index), 32'd0, '1, $sformatf("%s: THR[%0d]", name, index));
+
+    // SHIFTS holds the marked write only when it was pending at a core reset
+    // alone
+    shifts_after = kind == CORE_ONLY && marked_write && pending ? marked_value : 32'd0;
+    if (!marked_write)
+      outcome = "not written";
+    else if (marked_cut)
+      outcome = "cut by both resets";
+    else if (pending)
+      outcome = "pending at the reset";
+    else
+      outcome = "completed before the reset";
+    reg_check(ADDR_SHIFTS, shifts_after, '1, $sformatf("%s: SHIFTS after a write of %08h, %s", name, marked_value, outcome));
 
     play_registers(0, 1'b1);
     restart_image(0, !last_trial);
@@ -1484,6 +1550,176 @@ module braniewo_cmd_tb;
   endtask
 
   // ==========================================================================
+  // Register requests that meet resets
+  // ==========================================================================
+
+  localparam logic [31:0] IMAGE_BEFORE  = 32'h0005_0007;
+  localparam logic [31:0] SHIFTS_BEFORE = 32'h0101_0101;
+  localparam logic [31:0] SHIFTS_NEW    = 32'h030C_0305;
+
+  // A write of SHIFTS or a read of IMAGE on an idle slice, with core_rst_n
+  // falling 24 to 60 ns after reg_req in steps of half a core cycle. The
+  // sweep starts 50 ps late so that no fall meets a reg_clk edge.
+  task automatic run_request_core_reset();
+    logic [31:0] value;
+    logic [31:0] image_after;
+    logic [31:0] shifts_after;
+    logic [31:0] expected;
+    bit          cut;
+    bit          pending;
+    bit          ended;
+    int          ack_edge;
+    int          count;
+    int          early;
+    int          wrong;
+    real         delay_ns;
+    string       name;
+
+    count = 0;
+    early = 0;
+    wrong = 0;
+    for (int write = 1; write >= 0; write--) begin
+      for (int step = 0; step <= 64; step++) begin
+        delay_ns = 24.05 + 0.5555 * step;
+        if (write)
+          name = $sformatf("write of SHIFTS with core_rst_n falling %0.2f ns after reg_req", delay_ns);
+        else
+          name = $sformatf("read of IMAGE with core_rst_n falling %0.2f ns after reg_req", delay_ns);
+        budget(name, 5000);
+        reg_write(ADDR_IMAGE, IMAGE_BEFORE);
+        reg_write(ADDR_SHIFTS, SHIFTS_BEFORE);
+
+        fork
+          reg_access(write, write ? ADDR_SHIFTS : ADDR_IMAGE, SHIFTS_NEW, value, cut);
+          begin
+            wait (reg_req);
+            #(delay_ns);
+            core_rst_n = 1'b0;
+            #(CORE_RESET_NS);
+            core_rst_n = 1'b1;
+          end
+        join
+
+        // The outcome follows from the edge at which reg_ack rose
+        ack_edge = ack_edge_after_core_fall();
+        pending = ack_edge > CORE_ACK_EDGES;
+        ended = reg_ack_rise_ns > core_rise_ns;
+        reg_read(ADDR_IMAGE, image_after);
+        reg_read(ADDR_SHIFTS, shifts_after);
+
+        count++;
+        early += !pending;
+        if (pending && !ended) begin
+          $display("%s: reg_ack rose at register edge %0d after the fall, before the reset ended", name, ack_edge);
+          wrong++;
+        end
+        else if (!write && value != (pending ? IMAGE_RESET : IMAGE_BEFORE)) begin
+          $display("%s: returned %08h with reg_ack at register edge %0d after the fall, expected %08h",
+                   name, value, ack_edge, pending ? IMAGE_RESET : IMAGE_BEFORE);
+          wrong++;
+        end
+        else if (image_after != IMAGE_RESET || shifts_after != (write && pending ? SHIFTS_NEW : 32'd0)) begin
+          expected = write && pending ? SHIFTS_NEW : 32'd0;
+          $display("%s: IMAGE %08h and SHIFTS %08h afterwards with reg_ack at register edge %0d after the fall, expected %08h and %08h",
+                   name, image_after, shifts_after, ack_edge, IMAGE_RESET, expected);
+          wrong++;
+        end
+      end
+    end
+
+    $display("requests across a core reset: %0d, of which %0d completed before it", count, early);
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d requests across a core reset ended wrong", wrong, count));
+  endtask
+
+  // Write of MEAN_MULT that both resets meet. The host drops reg_req at the
+  // given register edge of its reset, or earlier on reg_ack.
+  task automatic write_across_both_resets(real core_delay_ns, real reg_delay_ns, int drop_edge);
+    int low_edges;
+
+    @(posedge reg_clk);
+    while (!reg_rst_n || reg_ack)
+      @(posedge reg_clk);
+    #(HOST_DELAY_NS);
+    reg_we = 1'b1;
+    reg_addr = ADDR_MEAN_MULT;
+    reg_wdata = 32'h0000_4321;
+    reg_req = 1'b1;
+
+    fork
+      begin
+        #(core_delay_ns);
+        core_rst_n = 1'b0;
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(reg_delay_ns);
+        reg_rst_n = 1'b0;
+        #(REG_RESET_NS);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        low_edges = 0;
+        while (low_edges < drop_edge) begin
+          @(posedge reg_clk);
+          if (reg_ack && reg_rst_n)
+            break;
+          if (!reg_rst_n)
+            low_edges++;
+        end
+        #(HOST_DELAY_NS);
+        reg_req = 1'b0;
+      end
+    join
+  endtask
+
+  // Both resets at the listed pairs of offsets from reg_req, and on a grid of
+  // both offsets from 0 to 40 ns where the resets overlap. The host drops its
+  // request at the first or the 4th register edge of its reset.
+  task automatic run_request_both_resets();
+    real         core_ns [$];
+    real         reg_ns  [$];
+    logic [31:0] value;
+    int          count;
+    int          wrong;
+    string       name;
+
+    core_ns = '{9.4, 7.0, 16.8, 25.4};
+    reg_ns  = '{23.0, 17.0, 12.4, 28.4};
+    for (int core_step = 0; core_step <= 16; core_step++) begin
+      for (int reg_step = 0; reg_step <= 16; reg_step++) begin
+        if (2.5 * reg_step < 2.5 * core_step + CORE_RESET_NS) begin
+          core_ns.push_back(2.5 * core_step);
+          reg_ns.push_back(2.5 * reg_step);
+        end
+      end
+    end
+
+    count = 0;
+    wrong = 0;
+    foreach (core_ns[index]) begin
+      for (int drop_edge = 1; drop_edge <= 4; drop_edge += 3) begin
+        name = $sformatf("write of MEAN_MULT with core_rst_n falling %0.1f ns and reg_rst_n %0.1f ns after reg_req, dropped at edge %0d",
+                         core_ns[index], reg_ns[index], drop_edge);
+        budget(name, 5000);
+        reg_write(ADDR_MEAN_MULT, 32'h0000_1234);
+        write_across_both_resets(core_ns[index], reg_ns[index], drop_edge);
+        reg_read(ADDR_MEAN_MULT, value);
+        count++;
+        if (value != 32'd0) begin
+          $display("%s: MEAN_MULT %08h afterwards, expected 00000000", name, value);
+          wrong++;
+        end
+      end
+    end
+
+    $display("writes cut by both resets: %0d", count);
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d writes cut by both resets took effect", wrong, count));
+  endtask
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
 
@@ -1515,6 +1751,7 @@ module braniewo_cmd_tb;
       end
       "resets": bs_profile = FREE;
       "shapes", "narrow", "requant", "regaccess", "truncated", "odd": ;
+      "regcore", "regboth": ;
       "condlimits", "condweights", "condcopy", "condctrl": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1550,6 +1787,8 @@ module braniewo_cmd_tb;
     case (test_name)
       "truncated": run_truncated();
       "resets": run_resets();
+      "regcore": run_request_core_reset();
+      "regboth": run_request_both_resets();
       "regaccess": begin
         run_images(1'b1);
         check_untouched();
