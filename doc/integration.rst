@@ -237,7 +237,7 @@ Scan
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
 runs at 100 MHz on both clocks with ``scan_en`` high, which is also the test
-enable of every clock gate. Every flop except the 12 synchronizer stages is a
+enable of every clock gate. Every flop except the 14 synchronizer stages is a
 scan flop. ASAP7 scan flops drive only an inverted output, so every link of
 a chain inverts. The chain lengths below were counted on the routed database
 of run P9 (``scripts/check_floorplan.py --chains``). The ``cond`` revision

@@ -391,17 +391,27 @@ Event                        Outcome at the ports
 ``core_rst_n`` falls         Transfers on the ``bs_``, ``hp_`` and ``lat_`` ports may complete
                              up to the 6th ``core_clk`` rising edge after the fall. From then
                              until ``core_rst_n`` rises, ``bs_ready``, ``hp_ready`` and
-                             ``lat_valid`` are low
+                             ``lat_valid`` are low. ``reg_ack`` may still rise at the first two
+                             ``reg_clk`` rising edges after the fall. From the 3rd edge it does
+                             not rise until the core reset has ended
 ``core_rst_n`` rises         ``bs_ready`` and ``hp_ready`` rise at the 6th ``core_clk`` rising
                              edge after the rise. The front end drops words up to a
                              ``bs_first`` word and beats up to an ``hp_first`` beat. The latent
-                             receiver restarts its image at ``lat_first``
+                             receiver restarts its image at ``lat_first``. The register port
+                             passes requests to the core again from the 5th ``reg_clk`` rising
+                             edge after the rise
 ``reg_rst_n`` falls          ``reg_ack`` may still rise up to the 5th ``reg_clk`` rising edge
                              after the fall. From then until ``reg_rst_n`` rises it is low
 ``reg_rst_n`` rises          The next request is taken once the core's acknowledge of any
                              earlier one has fallen. A request that is high when the reset ends
                              is taken as a new request
 ============================ ====================================================================
+
+The register side sees ``core_rst_n`` through a two-flop synchronizer in the
+``reg_clk`` domain, so an acknowledge at the first two ``reg_clk`` edges after
+the fall can't be held back. It belongs to a request that the core executed
+before the reset, so a write to a configuration register is cleared by the
+reset and a read returns the value from before it.
 
 Cut and Colliding Requests
 --------------------------
@@ -412,9 +422,11 @@ below. Where the order is free, either outcome may occur, and no other.
 ========================================= ================================================================
 Case                                      Outcome
 ========================================= ================================================================
-Register request pending (``reg_req``     The request completes after the core reset ends. A write takes
-high, ``reg_ack`` not yet risen) when     effect after the reset, and a read returns the value after the
-``core_rst_n`` is asserted                reset
+Register request pending when             The request completes after the core reset ends. A write takes
+``core_rst_n`` is asserted (``reg_req``   effect after the reset, and a read returns the value after the
+high, and ``reg_ack`` not risen by the    reset
+2nd ``reg_clk`` rising edge after the
+fall)
 Register request cut by ``reg_rst_n``     Order free: the write takes effect or not. The core completes
                                           its half and returns to idle
 Register request cut by both resets       Order free for a table write. Configuration registers take

@@ -715,7 +715,10 @@ synchronized reset as a synchronous reset. The handshake output flops
 (``bs_ready``, ``hp_ready``, ``lat_valid``, ``reg_ack``) are cleared by the
 same synchronized reset as the logic behind them, and no output is gated
 asynchronously. A port never completes a transfer while the logic behind it is
-in reset. The effect of each reset asserted alone is given below.
+in reset. The one exception is the acknowledge of a register request that the
+core completed just before its reset, which can't be held back (Braniewo-CMD
+Interface, Reset at the Ports). The effect of each reset asserted alone is
+given below.
 
 ================ ==============================================================
 Reset            Effect
@@ -726,7 +729,12 @@ Reset            Effect
                  front end then drops bitstream words up to one with
                  ``bs_first`` and hyperprior beats up to one with ``hp_first``.
                  A register request pending at assertion completes after the
-                 reset ends.
+                 reset ends. The register side sees the raw reset through a
+                 two-flop synchronizer, withdraws a request that is not yet
+                 acknowledged, and issues it again two ``reg_clk`` cycles after
+                 it sees the release. The core takes a request only once it has
+                 seen the request low after its own reset, so it never executes
+                 a request issued before the reset.
 ``reg_rst_n``    The register-port side returns to idle and ``reg_ack`` falls.
                  A request that the reset cuts may or may not take effect in
                  the core, and the core side completes its half and returns to
@@ -734,9 +742,15 @@ Reset            Effect
                  of the earlier one has fallen. Decoding continues.
 ================ ==============================================================
 
+The register side acts on the release of ``core_rst_n`` at the 5th
+``reg_clk`` rising edge after it, and on the assertion of ``reg_rst_n`` at the
+5th edge after its fall. When both resets overlap, the register reset has
+therefore taken effect before a withdrawn request could be issued again, so a
+request cut by both resets never reaches the core after its reset.
+
 The minimum low time of each reset covers the sampling of the asynchronous
-input, the synchronizer, the reset tree and one cycle of the clock on the
-other side of the register handshake. The derivation is given below.
+input, the synchronizer and the reset tree of its own domain, and the other
+side of the register handshake. The derivation is given below.
 
 ======================================= ================== ==================
 Term                                    ``core_rst_n``     ``reg_rst_n``
@@ -744,14 +758,21 @@ Term                                    ``core_rst_n``     ``reg_rst_n``
 First sampling edge after assertion     1 x 1.111 ns       1 x 10 ns
 Synchronizer stages                     3 x 1.111 ns       3 x 10 ns
 Reset-tree register stages              2 x 1.111 ns       1 x 10 ns
-One cycle of the other side             1 x 10 ns          1 x 10 ns
-Sum                                     16.7 ns            60 ns
+One cycle of the other side                                1 x 10 ns
+Own domain and handshake, sum           6.7 ns             60 ns
+Register-side synchronizer              2 x 10 ns
 Minimum low time                        20 ns              60 ns
 ======================================= ================== ==================
 
-The last term gives the other side of the register handshake one cycle to
-sample the cleared acknowledge or request. The core reset is rounded up to
-20 ns.
+For ``reg_rst_n`` the terms add up, because the core sees the reset only
+through the cleared request, and it is given one cycle to sample that
+request. The register side samples ``core_rst_n`` through its own
+two-flop synchronizer, in parallel with the core's path, and it must see the
+reset at least once. A low time of two ``reg_clk`` periods leaves one sampling
+edge at least half a period from either transition, so the larger path sets
+the core reset's minimum at 20 ns. A withdrawn request is issued again no
+earlier than 40 ns after ``core_rst_n`` rises, when the core has been out of
+reset for at least 33 ns.
 
 Modes
 -----

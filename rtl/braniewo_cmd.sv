@@ -287,6 +287,7 @@ module braniewo_cmd #(
     .reg_rdata            (reg_rdata),
     .clk                  (core_clk),
     .rst_n                (core_rst_int_n),
+    .raw_core_rst_n       (core_rst_n),
     .scan_en              (scan_en),
     .busy                 (busy),
     .err_stall            (err_stall),

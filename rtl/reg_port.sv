@@ -16,6 +16,7 @@ module reg_port #(
 
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          raw_core_rst_n,
   input  logic          scan_en,
 
   input  logic          busy,
@@ -64,6 +65,10 @@ module reg_port #(
   logic        core_ack;
   logic        core_engaged;
   logic [31:0] core_rdata;
+  logic        core_rst_reg_n;
+  logic [1:0]  core_rst_delay;
+  logic        core_ready;
+  logic        take_ack;
   logic        reg_idle;
 
   assign reg_idle = ~req_out & ~reg_ack;
@@ -101,6 +106,25 @@ module reg_port #(
     .q   (engaged_sync)
   );
 
+  // Core reset seen in reg_clk
+  sync_2ff u_core_rst_reg_sync (
+    .clk (reg_clk),
+    .d   (raw_core_rst_n),
+    .q   (core_rst_reg_n)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    core_rst_delay <= {core_rst_delay[0], core_rst_reg_n};
+  end
+
+  // A core reset withdraws the request. Its release is held two cycles longer
+  // than its assertion, so that the request returns no earlier than a reg
+  // reset that overlapped the core reset takes effect. A request cut by both
+  // resets is then never issued again.
+  assign core_ready = core_rst_reg_n & core_rst_delay[0] & core_rst_delay[1];
+
+  assign take_ack = req_out & ack_sync & core_ready;
+
   // Four-phase handshake, host side
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -108,12 +132,14 @@ module reg_port #(
       reg_ack <= 1'b0;
     end
     else begin
-      if (reg_idle & req_in & ~ack_sync & ~engaged_sync)
+      if (~core_ready)
+        req_out <= 1'b0;
+      else if (reg_idle & req_in & ~ack_sync & ~engaged_sync)
         req_out <= 1'b1;
       else if (ack_sync)
         req_out <= 1'b0;
 
-      if (req_out & ack_sync)
+      if (take_ack)
         reg_ack <= 1'b1;
       else if (~req_in)
         reg_ack <= 1'b0;
@@ -121,7 +147,7 @@ module reg_port #(
   end
 
   always_ff @(posedge reg_clk) begin
-    if (req_out & ack_sync)
+    if (take_ack)
       reg_rdata <= core_rdata;
   end
 
@@ -138,6 +164,8 @@ module reg_port #(
 
   state_t      state;
   logic        req_sync;
+  logic        req_armed;
+  logic        req_valid;
   logic        cmd_we;
   logic [11:0] cmd_addr;
   logic [31:0] cmd_wdata;
@@ -148,8 +176,20 @@ module reg_port #(
     .q   (req_sync)
   );
 
+  // After a core reset the request must be seen low once before it is taken.
+  // A request that is still high then was issued before the reset, and the
+  // register side withdraws it.
   always_ff @(posedge clk) begin
-    if ((state == STATE_IDLE) & req_sync) begin
+    if (!rst_n)
+      req_armed <= 1'b0;
+    else if (~req_sync)
+      req_armed <= 1'b1;
+  end
+
+  assign req_valid = req_sync & req_armed;
+
+  always_ff @(posedge clk) begin
+    if ((state == STATE_IDLE) & req_valid) begin
       cmd_we    <= we_in;
       cmd_addr  <= addr_in;
       cmd_wdata <= wdata_in;
@@ -218,7 +258,7 @@ module reg_port #(
 
       case (state)
         STATE_IDLE: begin
-          if (req_sync)
+          if (req_valid)
             state <= STATE_DECODE;
         end
         STATE_DECODE: begin

@@ -75,8 +75,16 @@ scheme = "qualified"
 from   = ["u_regs.we_in", "u_regs.addr_in", "u_regs.wdata_in", "u_regs.core_rdata"]
 reason = "held through the handshake and loaded only on an edge enabled by the synchronized request or acknowledge"
 
+# The raw core reset also enters the register side as a level. This entry
+# must stand ahead of the reset scheme, which would otherwise take it.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_regs.u_core_rst_reg_sync.*"]
+reason = "the register side samples the raw core reset through sync_2ff, to withdraw a pending request and issue it again after the reset"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
 stages = 3
-reason = "each raw reset enters only its own three-flop reset_sync"
+reason = "each raw reset enters its own three-flop reset_sync, and otherwise only the synchronizer listed above"

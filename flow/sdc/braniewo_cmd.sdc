@@ -154,8 +154,9 @@ if {$mode eq "flow"} {
 # Resets
 # ----------------------------------------------------------------------------
 
-# Each raw reset is asynchronous to every clock and enters only its own
-# three-flop synchronizer, so it is bounded to one period of that clock.
+# Each raw reset is asynchronous to every clock and is bounded to one period
+# of its own clock. It enters its own three-flop synchronizer, and core_rst_n
+# also the register side's two-flop synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $reg_period  -ignore_clock_latency -from [get_ports reg_rst_n]
 
