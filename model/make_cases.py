@@ -351,6 +351,46 @@ def requant_case(seed):
 
 
 # ============================================================================
+# Hyperprior order
+# ============================================================================
+
+def swapped_hyperprior_differs(params, streams, other):
+    """The image decodes to other latents on the next image's hyperprior."""
+    result = ref.decode_image(params, streams.width, streams.height, streams.words, other.beats)
+    return not np.array_equal(result.latents, streams.result.latents)
+
+
+def hporder_case(seed):
+    """Two 12 x 2 images, then three 1 x 1 images, all on one parameter set.
+
+    Each image is checked against its own hyperprior, so the images are drawn
+    again until the next image's hyperprior would give other latents.
+    """
+    rng = np.random.default_rng(seed)
+    case = Case("hporder", small_params(rng))
+    shapes = [(12, 2), (12, 2), (1, 1), (1, 1), (1, 1)]
+    images = []
+    while len(images) < len(shapes):
+        width, height = shapes[len(images)]
+        streams = clean_image(case.params, width, height, rng)
+        if images and shapes[len(images) - 1] == (width, height):
+            if not swapped_hyperprior_differs(case.params, images[-1], streams):
+                continue
+        images.append(streams)
+
+    # One boundary per image of the first shape, so that the case check gives
+    # each of them its configuration
+    case.configure(12, 2)
+    case.add(images[0])
+    case.ops.append((OP_IMAGE, 0, 0))
+    case.add(images[1])
+    case.next_shape(1, 1)
+    for streams in images[2:]:
+        case.add(streams)
+    return case
+
+
+# ============================================================================
 # Truncated row
 # ============================================================================
 
@@ -536,6 +576,7 @@ def build_cases():
         truncated_case(109),
         damaged_case(110),
         single_case("odd", 111, 15, 15),
+        hporder_case(112),
     ]
 
 

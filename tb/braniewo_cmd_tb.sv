@@ -1336,6 +1336,88 @@ module braniewo_cmd_tb;
   endtask
 
   // ==========================================================================
+  // Hyperprior ahead of and behind the bitstream
+  // ==========================================================================
+
+  localparam int HP_QUIET_CYCLES = 50;
+  localparam int READ_OFFSETS    = 32;
+
+  // Images 0 and 1. The hyperprior port sends both images for as long as the
+  // slice takes them, and the bitstream follows once the port has been quiet
+  // for 50 cycles.
+  task automatic hyperprior_ahead();
+    int quiet;
+
+    budget("hyperprior ahead of the bitstream", image_budget(0, 2));
+    hp_limit = hp_head[2];
+    quiet = 0;
+    while (quiet < HP_QUIET_CYCLES) begin
+      @(posedge core_clk);
+      if (hp_valid && hp_ready)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    bs_limit = bs_head[2];
+    lat_limit = lat_head[2];
+    wait_beats(lat_head[2]);
+  endtask
+
+  // Images 2 to 4 (A, B and C). A runs with the output held, while B's first
+  // word and the first beats of B and C wait at the inputs. A STATUS read is
+  // raised and the output is released the given number of core cycles later.
+  task automatic hyperprior_behind(int offset);
+    logic [31:0] value;
+    int          first;
+
+    budget($sformatf("hyperprior behind the bitstream, offset %0d", offset), image_budget(2, 5));
+    skip_to_image(2);
+    lat_hold_at = lat_head[2];
+    first = bs_first_taken;
+    bs_limit = bs_head[3];
+    hp_limit = hp_head[3];
+    lat_limit = lat_head[5];
+    while (!lat_valid)
+      @(posedge core_clk);
+
+    bs_limit = bs_head[5];
+    hp_limit = hp_head[5];
+    while (bs_first_taken != first + 2 || hp_index != hp_head[5])
+      @(posedge core_clk);
+    core_cycles(20);
+
+    fork
+      reg_read(ADDR_STATUS, value);
+      begin
+        wait (reg_req);
+        core_cycles(offset);
+        lat_hold_at = -1;
+      end
+    join
+    wait_beats(lat_head[5]);
+  endtask
+
+  // The read offsets span more than one register clock period, so one of them
+  // executes the read in the core as A's last beat is taken, whatever the
+  // phase of the two clocks.
+  task automatic run_hporder();
+    if (image_count != 5 || section_count != 3)
+      fail("the hporder case needs five images in three sections");
+
+    budget("register section 0", section_budget(0));
+    play_registers(0, 1'b0);
+    hyperprior_ahead();
+    check_status(status_lines[0], "images 0 and 1");
+
+    budget("register sections 1 and 2", section_budget(1) + section_budget(2));
+    play_registers(1, 1'b0);
+    play_registers(2, 1'b0);
+    for (int offset = 0; offset < READ_OFFSETS; offset++)
+      hyperprior_behind(offset);
+    check_status(status_lines[0], "images 2 to 4");
+  endtask
+
+  // ==========================================================================
   // Resets in mid-traffic
   // ==========================================================================
 
@@ -1493,7 +1575,7 @@ module braniewo_cmd_tb;
     hp_profile = LIGHT;
     lat_profile = LIGHT;
     case (test_name)
-      "workload", "damaged", "condworkload": begin
+      "workload", "damaged", "condworkload", "hporder": begin
         bs_profile = FREE;
         hp_profile = FREE;
         lat_profile = FREE;
@@ -1579,6 +1661,7 @@ module braniewo_cmd_tb;
         run_images(1'b0);
       end
       "condcopy", "condctrl": run_events();
+      "hporder": run_hporder();
       default: run_images(1'b0);
     endcase
   endtask

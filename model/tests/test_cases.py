@@ -17,7 +17,7 @@ import ref
 import schedule
 
 CASE_NAMES = ["workload", "shapes", "narrow", "worst", "requant", "regaccess", "resets", "hpslow",
-              "truncated", "damaged", "odd"]
+              "truncated", "damaged", "odd", "hporder"]
 COND_CASE_NAMES = ["condworkload", "condlimits", "condweights", "condcopy", "condctrl", "condstall"]
 DIGITS = {"regs.hex": 12, "bs.hex": 17, "hp.hex": 33, "lat.hex": 17, "status.hex": 8, "lat_mask.hex": 1}
 
