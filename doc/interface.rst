@@ -91,8 +91,8 @@ Port          The slice holds off when
               ``bs_first`` word while the slice is busy or while a register
               access executes in the core, or the core is in reset
 ``hp_``       the input register holds a beat whose row queue is full, or holds an
-              ``hp_first`` beat while the running image already has its
-              hyperprior stream, or the core is in reset
+              ``hp_first`` beat while a hyperprior stream is open (`Image Start
+              and End`_), or the core is in reset
 ``lat_``      the slice has no beat to send. When ``lat_ready`` is low the slice
               holds the beat, and decoding stalls once the line buffer or the reorder
               store would overwrite a position that has not been sent
@@ -322,13 +322,21 @@ arrives while busy waits in the input register until the image has finished.
 While idle, words without ``bs_first`` are dropped. Words left in the FIFOs
 when an image ends are discarded.
 
-Hyperprior beats are dropped up to one with ``hp_first`` after a core reset
-and after the end of each image. An ``hp_first`` beat is taken while the slice
-is idle, or while it is busy with an image that has no hyperprior stream yet.
-It waits only while the running image already has its stream. Taking it
-empties both queues and opens the stream of the new image, whose beats are
-then stored, even before its ``bs_first`` word arrives. The end of an image
-empties the queues as well, so surplus beats never reach the next image.
+The slice holds the hyperprior stream of one image at a time. Hyperprior
+beats are dropped up to one with ``hp_first`` after a core reset and after the
+end of each image. An ``hp_first`` beat is taken whenever no stream is open,
+while idle or busy, and it opens the stream of the image that is decoded next.
+That is the running image if it has no stream yet, and otherwise the image of
+the next ``bs_first`` word. The beats of an open stream are stored, even before
+its ``bs_first`` word arrives. The stream stays open until the end of the image
+that uses it, and a second ``hp_first`` beat waits in the input register until
+then, also while the slice is idle. The end of an image empties both queues
+and closes the stream, so surplus beats never reach the next image.
+
+Every image is therefore decoded with its own hyperprior in any order between
+the two ports, provided that both ports carry the same images in the same
+order. A hyperprior stream whose image never starts is used by the next image
+that does, and only the core reset removes it.
 
 
 Errors
@@ -439,6 +447,8 @@ interleaved                               written to it, and a commit writes wha
 Read of a half whose gather writes have   Returns the stored word, without the pending lanes
 not been committed
 ``bs_first`` word while busy              Waits in the input register until the image ends
-``hp_first`` beat while the running       Waits in the input register until the image ends
-image has its hyperprior stream
+``hp_first`` beat while no hyperprior     Taken, busy or idle, and opens the stream of the image that is
+stream is open                            decoded next
+``hp_first`` beat while a hyperprior      Waits in the input register until the image that uses the stream
+stream is open, busy or idle              ends
 ========================================= ================================================================

@@ -579,6 +579,13 @@ queue in arrival order, a source at the average rate of one beat per 48 cycles
 keeps both rows supplied. The dependency argument of the bitstream holds for
 the queues as well.
 
+The queues hold the stream of one image. A flag is set when an ``hp_first``
+beat is accepted and cleared by the end of the image, which also empties both
+queues. While the flag is set, a further ``hp_first`` beat waits at the head of
+the input register, and while it is clear, beats without ``hp_first`` are
+dropped. A stream accepted while idle is therefore kept for the image of the
+next ``bs_first`` word, and a second ``hp_first`` beat can not replace it.
+
 
 Weight Word Map
 ===============

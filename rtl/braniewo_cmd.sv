@@ -185,7 +185,6 @@ module braniewo_cmd #(
     .hp_first   (hp_first),
     .hp_valid   (hp_valid),
     .hp_ready   (hp_ready),
-    .busy       (busy),
     .image_done (image_done),
     .hp_avail   (hp_avail),
     .hp_head0   (hp_head0),

@@ -12,7 +12,6 @@ module skew_buffer (
   input  logic         hp_valid,
   output logic         hp_ready,
 
-  input  logic         busy,
   input  logic         image_done,
 
   output logic [1:0]   hp_avail,
@@ -61,10 +60,11 @@ module skew_buffer (
   logic       flush;
   logic [1:0] push_queue;
 
-  // An hp_first beat waits only while the running image already has its own
-  // hyperprior stream. Accepting it empties both queues, and so does the end
-  // of an image, so that surplus beats never reach the next image.
-  assign start      = beat_valid & beat_first & (~busy | ~stream_open);
+  // An hp_first beat waits while a stream is open, also while idle, because
+  // the open stream can belong to an image whose bs_first word has not come
+  // yet. Accepting it empties both queues, and so does the end of an image,
+  // so that surplus beats never reach the next image.
+  assign start      = beat_valid & beat_first & ~stream_open;
   assign push       = start | (beat_valid & ~beat_first & stream_open & ~full[beat_row]);
   assign drop       = beat_valid & ~beat_first & ~stream_open;
   assign beat_pop   = push | drop;
