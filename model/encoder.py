@@ -11,11 +11,11 @@ import ref
 # Row encoder
 # ============================================================================
 
-def encode_row(symbols, tables):
-    """Encode one row from its symbols and their CDF rows in decoding order.
+def encode_units(symbols, tables):
+    """Units of one row in decoding order, each with the column that takes it.
 
-    Returns the row's 64-bit words and, for each word, the column in which
-    the decoder takes its first unit.
+    The 8 state units come first, and the last units are those of the final
+    renormalizations, which the row's last symbols take.
     """
     assert len(symbols) % ref.CHANNELS == 0
     states = [ref.STATE_INIT] * 4
@@ -42,7 +42,16 @@ def encode_row(symbols, tables):
     for value, index in reversed(emitted):
         units.append(value)
         columns.append(index // ref.CHANNELS)
+    return units, columns
 
+
+def encode_row(symbols, tables):
+    """Encode one row from its symbols and their CDF rows in decoding order.
+
+    Returns the row's 64-bit words and, for each word, the column in which
+    the decoder takes its first unit.
+    """
+    units, columns = encode_units(symbols, tables)
     padding = -len(units) % ref.UNITS_PER_WORD
     units += [0] * padding
     words = []

@@ -240,13 +240,14 @@ def choose_rare(rng, row, column, channel, entries):
 class Case:
     """Register operations, images and expected status of one case folder."""
 
-    def __init__(self, name, params):
+    def __init__(self, name, params, per_image=False):
         self.name = name
         self.params = params
         self.registers = pack.RegisterImage()
         self.ops = []
         self.images = []
         self.status = 0
+        self.per_image = per_image
 
     def write(self, address, data):
         self.registers.write(address, data)
@@ -483,6 +484,195 @@ def damaged_case(seed):
 
 
 # ============================================================================
+# Output stalls
+# ============================================================================
+
+OUTSTALL_SHAPES = [(31, 4), (31, 4), (5, 6)]
+ENDING_SHAPE    = (12, 3)
+SURPLUS_WORDS   = 24
+
+
+def surplus_image(params, rng):
+    """Lower words beyond the last lower row hold back the upper row below them.
+
+    The lower decoder has no row left, so the words fill its FIFO for good and
+    the upper decoder starves on the word behind them until the image is
+    abandoned. Row 2 is not checked, because its latents after the damage are
+    not specified.
+    """
+    width, height = ENDING_SHAPE
+    streams = clean_image(params, width, height, rng, choose_rare)
+    end = max(index for index, word in enumerate(streams.words) if word[0] == 1) + 1
+    surplus = [(1, False, False, int(value)) for value in rng.integers(0, 1 << 63, size=SURPLUS_WORDS)]
+    upper_before = sum(1 for word in streams.words[:end] if word[0] == 0)
+    assert upper_before < sum(1 for word in streams.words if word[0] == 0)
+    streams.words = streams.words[:end] + surplus + streams.words[end:]
+
+    assert ref.surplus_limits(height, streams.words) == (upper_before, None)
+    result = ref.decode_image(params, width, height, streams.words, streams.beats, (upper_before, None))
+    assert result.substreams[0].abandoned
+    assert result.status & ref.STATUS_STALL
+    streams.outputs = ref.output_beats(result.latents)
+    streams.mask = [0 if index >= 8 * width else 1 for index in range(len(streams.outputs))]
+    streams.status = result.status
+    return streams
+
+
+def unfinished_image(params, rng):
+    """Row 1 ends on a word without bs_last, and no later word of the row is sent.
+
+    The symbols follow the peaked rows, so the stream is short and the next
+    image's first word waits at the input while row 2 is still decoded.
+    """
+    width, height = ENDING_SHAPE
+    streams = clean_image(params, width, height, rng)
+    end = max(index for index, word in enumerate(streams.words) if word[0] == 1)
+    row, last, first, data = streams.words[end]
+    assert last
+    streams.words[end] = (row, False, first, data)
+
+    result = ref.decode_image(params, width, height, streams.words, streams.beats)
+    assert np.array_equal(result.latents, streams.result.latents)
+    assert result.status == ref.STATUS_SYNC_LOWER
+    streams.status = result.status
+    return streams
+
+
+def outstall_case(seed):
+    """Dense legal images for long output stalls, then images whose rows end early."""
+    rng = np.random.default_rng(seed)
+    case = Case("outstall", worst_params(rng), per_image=True)
+    for index, (width, height) in enumerate(OUTSTALL_SHAPES):
+        if index == 0:
+            case.configure(width, height)
+        else:
+            case.next_shape(width, height)
+        case.add(clean_image(case.params, width, height, rng, choose_rare))
+    case.next_shape(*ENDING_SHAPE)
+    case.add(surplus_image(case.params, rng))
+    case.add(unfinished_image(case.params, rng))
+    case.add(clean_image(case.params, *ENDING_SHAPE, rng))
+    return case
+
+
+# ============================================================================
+# Row ends
+# ============================================================================
+
+ROWEND_NARROW = (5, 4)
+ROWEND_STOP   = (11, 2)
+ROWEND_EXTRA  = 3
+LAST_GROUP    = 28
+
+
+def final_units_choice(width, row, units):
+    """Rare symbols on the last `units` channels of the row's last position.
+
+    A symbol of frequency 1 takes a unit when its state renormalizes at the
+    end of the row, and one of frequency 2 or more does not, so the row ends
+    on exactly `units` final renormalization units.
+    """
+    def choose(rng, symbol_row, column, channel, entries):
+        if symbol_row != row or column != width - 1 or channel < LAST_GROUP:
+            return None
+        freqs = np.array(frequencies(entries))
+        if channel >= ref.CHANNELS - units:
+            candidates = np.flatnonzero(freqs == 1)
+        else:
+            candidates = np.flatnonzero(freqs >= 2)
+        if len(candidates) == 0:
+            return None
+        return int(rng.choice(candidates))
+    return choose
+
+
+def row_units(params, result, row):
+    table = params.cdf[row & 1]
+    tables = [table[int(r)] for r in result.rows[row].reshape(-1)]
+    units, _ = encoder.encode_units(result.symbols[row].reshape(-1), tables)
+    return units
+
+
+def final_units(params, result, row):
+    """Number of units that the final renormalizations of the row take."""
+    table = params.cdf[row & 1]
+    width = result.width
+    count = 0
+    for channel in reversed(range(LAST_GROUP, ref.CHANNELS)):
+        entries = table[int(result.rows[row, width - 1, channel])]
+        if ref.cdf_bounds(entries, int(result.symbols[row, width - 1, channel]))[1] != 1:
+            break
+        count += 1
+    return count
+
+
+def final_word_image(params, width, height, row, units, rng):
+    """Clean image whose row ends on a word that holds only its final units."""
+    choose = final_units_choice(width, row, units)
+    for _ in range(256):
+        streams = clean_image(params, width, height, rng, choose)
+        result = streams.result
+        if final_units(params, result, row) != units:
+            continue
+        if len(row_units(params, result, row)) % ref.UNITS_PER_WORD != units:
+            continue
+        assert streams.row_words[row][-1] == 0
+        return streams
+    raise AssertionError("no row found that ends on %d final units" % units)
+
+
+def stopped_image(params, units, rng):
+    """Row 1 ends on a word of final units, which is not sent. The next image follows."""
+    width, height = ROWEND_STOP
+    streams = final_word_image(params, width, height, 1, units, rng)
+    lost = max(index for index, word in enumerate(streams.words) if word[0] == 1)
+    assert streams.words[lost][1]
+    streams.words = streams.words[:lost] + streams.words[lost + 1:]
+
+    result = ref.decode_image(params, width, height, streams.words, streams.beats, stopped=True)
+    assert result.substreams[1].abandoned and not result.substreams[0].abandoned
+    assert result.substreams[0].word == len(result.substreams[0].words)
+    assert np.array_equal(result.latents, streams.result.latents)
+    assert result.status == ref.STATUS_STALL
+    streams.status = result.status
+    return streams
+
+
+def unmarked_image(params, rng):
+    """Row 3 ends on a word of final units without bs_last, and more words of it follow."""
+    width, height = ROWEND_NARROW
+    streams = final_word_image(params, width, height, 3, 2, rng)
+    row_words = [list(words) for words in streams.row_words]
+    row_columns = [list(columns) for columns in streams.row_columns]
+    row_words[3] += [int(value) for value in rng.integers(0, 1 << 63, size=ROWEND_EXTRA)]
+    row_columns[3] += [width - 1] * ROWEND_EXTRA
+    streams.words = encoder.stream_words(width, height, row_words, row_columns)
+    assert all(word[0] == 1 for word in streams.words[-ROWEND_EXTRA - 1:])
+
+    result = ref.decode_image(params, width, height, streams.words, streams.beats)
+    assert np.array_equal(result.latents, streams.result.latents)
+    assert result.status == ref.STATUS_SYNC_LOWER
+    streams.status = result.status
+    return streams
+
+
+def rowend_case(seed):
+    """A row end word sent late or early, then two rows that stop before their final units."""
+    rng = np.random.default_rng(seed)
+    case = Case("rowend", small_params(rng), per_image=True)
+    case.configure(*ROWEND_NARROW)
+    unmarked = unmarked_image(case.params, rng)
+    case.add(unmarked)
+    case.next_shape(*ROWEND_NARROW)
+    case.add(unmarked)
+    case.next_shape(*ROWEND_STOP)
+    case.add(stopped_image(case.params, 1, rng))
+    case.add(stopped_image(case.params, 2, rng))
+    case.add(clean_image(case.params, *ROWEND_STOP, rng))
+    return case
+
+
+# ============================================================================
 # Case files
 # ============================================================================
 
@@ -508,7 +698,11 @@ def hex_lines(case):
     hp.append("8" + "0" * 32)
     lat.append("8" + "0" * 16)
 
-    files = {"regs.hex": regs, "bs.hex": bs, "hp.hex": hp, "lat.hex": lat, "status.hex": ["%08X" % case.status]}
+    if getattr(case, "per_image", False):
+        status = ["%08X" % streams.status for streams in case.images]
+    else:
+        status = ["%08X" % case.status]
+    files = {"regs.hex": regs, "bs.hex": bs, "hp.hex": hp, "lat.hex": lat, "status.hex": status}
     if "0" in mask:
         files["lat_mask.hex"] = mask
     return files
@@ -536,6 +730,8 @@ def build_cases():
         truncated_case(109),
         damaged_case(110),
         single_case("odd", 111, 15, 15),
+        outstall_case(112),
+        rowend_case(113),
     ]
 
 

@@ -284,9 +284,10 @@ class StreamStarved(Exception):
 class Substream:
     """Words of one row parity (bs_row) as the decoder takes them."""
 
-    def __init__(self, words, limit=None):
+    def __init__(self, words, limit=None, stopped=False):
         self.words = list(words)
         self.limit = len(self.words) if limit is None else limit
+        self.stopped = stopped
         self.word = 0
         self.unit = 0
         self.current = None
@@ -307,7 +308,7 @@ class Substream:
             self.ran_out = True
             return 0
         if self.word >= self.limit:
-            if self.limit < len(self.words):
+            if self.limit < len(self.words) or self.stopped:
                 self.abandoned = True
                 return 0
             raise StreamStarved("no word left for row parity")
@@ -484,14 +485,16 @@ def hyperprior_grid(width, height, beats):
     return grid
 
 
-def decode_image(params, width, height, words, beats, limits=(None, None), cond=False):
+def decode_image(params, width, height, words, beats, limits=(None, None), cond=False, stopped=False):
     """Decode one image from its stream words and hyperprior beats.
 
     limits gives, per parity, the number of words delivered before the image is
-    abandoned. The decoder then takes zero units.
+    abandoned. The decoder then takes zero units. stopped marks a stream that
+    the next image follows at once, so a row that runs out of words is
+    abandoned there as well.
     """
     parts = split_words(words)
-    substreams = [Substream(parts[parity], limits[parity]) for parity in range(2)]
+    substreams = [Substream(parts[parity], limits[parity], stopped) for parity in range(2)]
     source = StreamSource(substreams)
     result = walk_image(params, width, height, hyperprior_grid(width, height, beats), source, cond)
     if any(substream.abandoned for substream in substreams):
@@ -548,6 +551,32 @@ def abandon_limit(params, width, height, words, beats, cond=False):
     if where is None or where[0] != 0 or where[1] > 2:
         return None
     return waiting
+
+
+def surplus_limits(height, words):
+    """Words delivered per parity when surplus words of a finished row block the other row.
+
+    Words of a parity after the bs_last word of its last row stay in its FIFO,
+    because its decoder has no row left. More of them than the FIFO holds keep
+    every later word of the other row from its decoder, which starves there
+    until the stall detector abandons the image. Returns None when the stream
+    has no such block.
+    """
+    rows = [(height + 1) // 2, height // 2]
+    ended = [0, 0]
+    surplus = [0, 0]
+    delivered = [0, 0]
+    for row, last, _, _ in words:
+        if ended[row] == rows[row]:
+            surplus[row] += 1
+            continue
+        if surplus[1 - row] > FIFO_WORDS:
+            limits = [None, None]
+            limits[row] = delivered[row]
+            return tuple(limits)
+        delivered[row] += 1
+        ended[row] += int(last)
+    return None
 
 
 class _Probe(Substream):

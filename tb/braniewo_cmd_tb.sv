@@ -1201,6 +1201,160 @@ module braniewo_cmd_tb;
   endtask
 
   // ==========================================================================
+  // Output stalls
+  // ==========================================================================
+
+  localparam int OUTSTALL_CYCLES = 3000;
+
+  // Width set by the last IMAGE write up to the image's register section
+  function automatic int image_width(int image);
+    logic [31:0] value;
+    int          last;
+
+    value = IMAGE_RESET;
+    last = image < section_count ? image : section_count - 1;
+    for (int line = section_begin[0]; line < section_end[last]; line++)
+      if (reg_lines[line][47:44] == 4'h1 && reg_lines[line][43:32] == ADDR_IMAGE)
+        value = reg_lines[line][31:0];
+    if (value[8:0] == 9'd0 || value[8:0] > 9'd256)
+      return 256;
+    return int'(value[8:0]);
+  endfunction
+
+  // Index of beat 1 of a position, where the output is held
+  function automatic int beat_after(int image, int row, int column);
+    return lat_head[image] + 4 * (row * image_width(image) + column) + 1;
+  endfunction
+
+  task automatic hold_output(int beat);
+    lat_hold_at = beat;
+    wait_beats(beat);
+    core_cycles(OUTSTALL_CYCLES);
+    lat_hold_at = -1;
+  endtask
+
+  // Images 0 to 2 run one at a time with the output held once. Image 1 has
+  // the hyperprior at one beat per 48 cycles as well, and in the narrow image
+  // 2 the lower row finishes with its last writes held. Images 3 to 5 follow
+  // each other at once. Image 3 is damaged, and in image 4 the output is held
+  // while the next image's first word waits and a finished row drops words.
+  task automatic run_outstall();
+    logic [31:0] value;
+
+    if (image_count != 6 || section_count != 4 || status_count != image_count)
+      fail("the outstall case needs six images in four sections with a status line each");
+
+    for (int image = 0; image < 3; image++) begin
+      budget($sformatf("register section %0d", image), section_budget(image));
+      play_registers(image, 1'b0);
+
+      budget($sformatf("image %0d", image), image_budget(image, image + 1) + OUTSTALL_CYCLES);
+      hp_profile = image == 1 ? SLOW : FREE;
+      release_images(image + 1);
+      case (image)
+        0: hold_output(beat_after(image, 0, 20));
+        1: hold_output(beat_after(image, 1, 10));
+        default: hold_output(beat_after(image, 1, 3));
+      endcase
+      wait_beats(lat_head[image + 1]);
+      check_status(status_for(image), $sformatf("image %0d", image));
+    end
+    hp_profile = FREE;
+
+    budget("register section 3", section_budget(3));
+    play_registers(3, 1'b0);
+    budget("images 3 to 5", image_budget(3, 6) + OUTSTALL_CYCLES);
+    release_images(6);
+    lat_hold_at = beat_after(4, 0, 6);
+    wait_beats(lat_head[4] + 1);
+    reg_read(ADDR_STATUS, value);
+    if ((value & STICKY) != status_for(3))
+      fail($sformatf("image 3: STATUS %08h once image 4 had started, expected %08h", value, status_for(3)));
+    reg_write(ADDR_STATUS, STICKY);
+    hold_output(beat_after(4, 0, 6));
+    wait_beats(lat_head[5] + 1);
+    reg_read(ADDR_STATUS, value);
+    if ((value & STICKY) != status_for(4))
+      fail($sformatf("image 4: STATUS %08h once image 5 had started, expected %08h", value, status_for(4)));
+    reg_write(ADDR_STATUS, STICKY);
+    wait_beats(lat_head[6]);
+    check_status(status_for(5), "image 5");
+  endtask
+
+  // ==========================================================================
+  // Row ends
+  // ==========================================================================
+
+  localparam int ROWEND_WAIT_CYCLES = 300;
+
+  // Word that ends the image's row 3 without bs_last. Three more words of the
+  // row follow it, the last with bs_last.
+  task automatic find_row_end_word(int image, output int word);
+    word = bs_head[image + 1] - 4;
+    if (word <= bs_head[image] || bs_lines[word][65] || !bs_lines[word + 3][65])
+      fail($sformatf("image %0d does not end on a row end word and three more words", image));
+    for (int line = word; line < bs_head[image + 1]; line++)
+      if (!bs_lines[line][64])
+        fail($sformatf("image %0d: bs.hex line %0d is not a lower-row word", image, line + 1));
+  endtask
+
+  task automatic run_rowend();
+    int          word;
+    logic [31:0] held;
+    logic [31:0] value;
+
+    if (image_count != 5 || section_count != 3 || status_count != image_count)
+      fail("the rowend case needs five images in three sections with a status line each");
+
+    // Row end word after the last beat
+    budget("register section 0", section_budget(0));
+    play_registers(0, 1'b0);
+    budget("image 0", image_budget(0, 1) + 2 * ROWEND_WAIT_CYCLES);
+    find_row_end_word(0, word);
+    bs_limit = word;
+    hp_limit = hp_head[1];
+    lat_limit = lat_head[1];
+    wait_beats(lat_head[1]);
+    core_cycles(ROWEND_WAIT_CYCLES);
+    reg_read(ADDR_STATUS, held);
+    bs_limit = bs_head[1];
+    core_cycles(ROWEND_WAIT_CYCLES);
+    check_status(status_for(0), "image 0, row end word after the last beat");
+    if ((held & BUSY) == 0)
+      fail($sformatf("image 0: STATUS %08h, not busy while its row end word was held", held));
+
+    // The same image with the row end word before the last beat
+    budget("register section 1", section_budget(1));
+    play_registers(1, 1'b0);
+    budget("image 1", image_budget(1, 2) + 2 * ROWEND_WAIT_CYCLES);
+    find_row_end_word(1, word);
+    lat_hold_at = lat_head[2] - 1;
+    release_images(2);
+    while (bs_index <= word)
+      @(posedge core_clk);
+    core_cycles(ROWEND_WAIT_CYCLES);
+    lat_hold_at = -1;
+    wait_beats(lat_head[2]);
+    check_status(status_for(1), "image 1, row end word before the last beat");
+
+    // Rows that stop before their final units, each with the next image at once
+    budget("register section 2", section_budget(2));
+    play_registers(2, 1'b0);
+    budget("images 2 to 4", image_budget(2, 5));
+    release_images(5);
+    for (int image = 2; image < 4; image++) begin
+      wait_beats(lat_head[image + 1] + 1);
+      reg_read(ADDR_STATUS, value);
+      if ((value & STICKY) != status_for(image))
+        fail($sformatf("image %0d: STATUS %08h once image %0d had started, expected %08h",
+                       image, value, image + 1, status_for(image)));
+      reg_write(ADDR_STATUS, STICKY);
+    end
+    wait_beats(lat_head[5]);
+    check_status(status_for(4), "image 4");
+  endtask
+
+  // ==========================================================================
   // Register events during an image
   // ==========================================================================
 
@@ -1514,6 +1668,11 @@ module braniewo_cmd_tb;
         lat_profile = WORST;
       end
       "resets": bs_profile = FREE;
+      "outstall", "rowend": begin
+        bs_profile = FREE;
+        hp_profile = FREE;
+        lat_profile = FREE;
+      end
       "shapes", "narrow", "requant", "regaccess", "truncated", "odd": ;
       "condlimits", "condweights", "condcopy", "condctrl": ;
       default: fail($sformatf("unknown test %s", test_name));
@@ -1550,6 +1709,8 @@ module braniewo_cmd_tb;
     case (test_name)
       "truncated": run_truncated();
       "resets": run_resets();
+      "outstall": run_outstall();
+      "rowend": run_rowend();
       "regaccess": begin
         run_images(1'b1);
         check_untouched();

@@ -17,7 +17,7 @@ import ref
 import schedule
 
 CASE_NAMES = ["workload", "shapes", "narrow", "worst", "requant", "regaccess", "resets", "hpslow",
-              "truncated", "damaged", "odd"]
+              "truncated", "damaged", "odd", "outstall", "rowend"]
 COND_CASE_NAMES = ["condworkload", "condlimits", "condweights", "condcopy", "condctrl", "condstall"]
 DIGITS = {"regs.hex": 12, "bs.hex": 17, "hp.hex": 33, "lat.hex": 17, "status.hex": 8, "lat_mask.hex": 1}
 
@@ -70,8 +70,11 @@ class CaseFiles:
             self.mask = [int(line) for line in read_lines(folder, "lat_mask.hex")]
             assert len(self.mask) == len(outputs) - 1
         status = read_lines(folder, "status.hex")
-        assert len(status) == 1
-        self.status = int(status[0], 16)
+        assert len(status) in (1, len(self.words))
+        self.statuses = [int(line, 16) for line in status]
+        self.status = 0
+        for value in self.statuses:
+            self.status |= value
 
     @staticmethod
     def word(line):
@@ -124,7 +127,14 @@ def expected_images(files):
         # An abandoned image is checked with the lower decoder taking zero units from the start
         limit = ref.abandon_limit(params, width, height, words, beats)
         limits = (None, None) if limit is None else (limit, 0)
-        results.append(ref.decode_image(params, width, height, words, beats, limits))
+        if limit is None:
+            limits = ref.surplus_limits(height, words) or limits
+        try:
+            results.append(ref.decode_image(params, width, height, words, beats, limits))
+        except ref.StreamStarved:
+            # A stream that stops within a row is abandoned once the next image follows
+            assert len(results) + 1 < len(files.words), "the last image stops within a row"
+            results.append(ref.decode_image(params, width, height, words, beats, limits, stopped=True))
     return results
 
 
@@ -169,6 +179,8 @@ def test_case_decodes_to_expected_output(name):
         position += len(outputs)
         status |= result.status
     assert status == files.status
+    if len(files.statuses) > 1:
+        assert [result.status for result in results] == files.statuses
 
 
 def test_damaged_case_masks_only_the_lower_row():
@@ -177,6 +189,43 @@ def test_damaged_case_masks_only_the_lower_row():
     assert files.mask[64:128] == [0] * 64
     assert files.mask[128:] == [1] * 128
     assert files.status == ref.STATUS_STALL | ref.STATUS_SYNC_UPPER | ref.STATUS_SYNC_LOWER
+
+
+def test_outstall_case_takes_8_words_per_position():
+    files = CaseFiles(make_cases.CASES / "outstall")
+    shapes = make_cases.OUTSTALL_SHAPES
+    assert [len(image) for image in files.words[:3]] == [height * (2 + 8 * width) for width, height in shapes]
+    assert files.statuses == [0, 0, 0, ref.STATUS_STALL, ref.STATUS_SYNC_LOWER, 0]
+
+    # Surplus lower words after the last lower row, and row 2 of that image unchecked
+    width, height = make_cases.ENDING_SHAPE
+    assert ref.surplus_limits(height, files.words[3]) is not None
+    checked = 4 * sum(w * h for w, h in make_cases.OUTSTALL_SHAPES)
+    assert files.mask[checked:checked + 12 * width] == [1] * (8 * width) + [0] * (4 * width)
+    assert files.mask[checked + 12 * width:] == [1] * (24 * width)
+
+    # Row 1 of image 4 ends on a word without bs_last, and the image fits the FIFOs
+    lower = [word for word in files.words[4] if word[0] == 1]
+    upper = [word for word in files.words[4] if word[0] == 0]
+    assert not any(word[1] for word in lower)
+    assert len(upper) <= ref.FIFO_WORDS and len(lower) <= ref.FIFO_WORDS
+
+
+def test_rowend_rows_end_on_final_units():
+    files = CaseFiles(make_cases.CASES / "rowend")
+    assert files.statuses == [ref.STATUS_SYNC_LOWER] * 2 + [ref.STATUS_STALL] * 2 + [0]
+    assert files.words[0] == files.words[1]
+
+    # Row 3 ends on a word of final units without bs_last, and three words follow
+    tail = files.words[0][-4:]
+    assert [word[0] for word in tail] == [1] * 4
+    assert [word[1] for word in tail] == [False] * 3 + [True]
+    assert tail[0][3] == 0
+
+    # Row 1 of images 2 and 3 lacks its last word, which held 1 and 2 final units
+    for image in (2, 3):
+        lower = [word for word in files.words[image] if word[0] == 1]
+        assert not any(word[1] for word in lower)
 
 
 def test_worst_case_renormalizes_every_symbol():
