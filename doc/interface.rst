@@ -167,8 +167,8 @@ writing 1. Writes to the busy bit are ignored.
 ===== ================== ======================================================
 Bit   Name               Set when
 ===== ================== ======================================================
-0     busy               (RO) from the taken ``bs_first`` word until the last
-                         latent beat of the image has been taken
+0     busy               (RO) from the taken ``bs_first`` word until the
+                         image ends (see `Image Start and End`_)
 8     err_sync_upper     an upper row ends with a state other than 0x10000,
                          needs a unit after its ``bs_last`` word, or ends on a
                          word without ``bs_last``
@@ -317,10 +317,15 @@ Image Start and End
 -------------------
 
 The slice is idle after reset. Taking a ``bs_first`` word makes it busy and
-starts the image with the configuration then in force. A ``bs_first`` word that
-arrives while busy waits in the input register until the image has finished.
-While idle, words without ``bs_first`` are dropped. Words left in the FIFOs
-when an image ends are discarded.
+starts the image with the configuration then in force. The image ends, and
+the slice is idle again, once its last latent beat has been taken and both
+decoders have made the end-of-row check of their last rows. A decoder that
+still waits for a word of its last row therefore keeps the slice busy after
+the last beat, and the check and its sync error do not depend on when the
+output finishes. A ``bs_first`` word that arrives while busy waits in the
+input register until the image has ended. While idle, words without
+``bs_first`` are dropped. Words left in the FIFOs when an image ends are
+discarded.
 
 Hyperprior beats are dropped up to one with ``hp_first`` after a core reset
 and after the end of each image. An ``hp_first`` beat is taken while the slice
@@ -351,26 +356,44 @@ The stall detector counts the cycles in which either of the following
 holds:
 
 - the input register holds a word of the running image for row r, row r's
-  FIFO is full, and the other row's decoder is starved,
+  FIFO is full, the other row's decoder is starved, and row r is stuck,
 - the input register holds a ``bs_first`` word while the slice is busy, and
   either decoder is starved.
 
-A decoder is starved when it waits for a unit, its FIFO is empty, and its row
-engine has a position open. A decoder that waits for the initial states of a
-row before its engine has opened that row's position 0 is not starved. The
-count restarts in the first cycle in which neither case holds. When it
-reaches 64, err_stall is set and the image is abandoned. Both decoders then
-take zero units without waiting, the image completes and all its beats are
-sent, its hyperprior beats are still taken to the end of the image, and the
-front end drops words up to the next ``bs_first``. The latents of an
-abandoned image are not specified after the damage. Output backpressure and a
-slow hyperprior source on a legal stream do not trip the detector.
+A decoder is starved when it waits for a unit or a word of one of the image's
+rows and its FIFO is empty. This covers the initial states of a row, a
+renormalization, also one after the last symbol of a row, and the words that
+a row drops after it has ended on a word without ``bs_last``. A decoder is no
+longer starved once it has made the end-of-row check of its last row. Row r
+is stuck while its engine waits for a column of the other row that has not
+been written and the other row's engine has no line buffer write pending. It
+is also stuck once its decoder has made the end-of-row check of its last row.
 
-A stream that stops within a row without its ``bs_last`` word leaves the
-decoder waiting. When the next image's ``bs_first`` word reaches the input
-register, the second case above holds, and the image is abandoned after 64
-cycles. Without a following ``bs_first`` word the slice waits for the missing
-words, and only the core reset ends the image.
+The count restarts in the first cycle in which neither case holds. The
+starved and stuck conditions reach the detector through a register, one
+cycle after they arise, which leaves the limit of 64 counted cycles
+unchanged. When the count reaches 64, err_stall is set and the image is
+abandoned. Both decoders then take zero units without waiting, the image
+completes and all its beats are sent, its hyperprior beats are still taken to
+the end of the image, and the front end drops words up to the next
+``bs_first``. The latents of an abandoned image are not specified after the
+damage.
+
+On a legal stream the first case never holds, because the words that a stuck
+row has ahead of the starved row's next word never fill its FIFO
+(Braniewo-CMD Specification, Decoders). The second case never holds either,
+because every word of an image precedes the next image's ``bs_first`` word,
+so no decoder still waits for one when it arrives. Output backpressure, a
+slow hyperprior source and a slow bitstream therefore never trip the detector
+on a legal stream, however long they last. A missing hyperprior beat can not
+be told from a slow source, so the slice waits for it.
+
+A stream that stops within a row leaves the decoder waiting, also when only
+the word with the row's final renormalization units is missing. The image
+does not end while the decoder waits. When the next image's ``bs_first`` word
+reaches the input register, the second case above holds, and the image is
+abandoned after 64 cycles. Without a following ``bs_first`` word the slice
+waits for the missing words, and only the core reset ends the image.
 
 
 Resets

@@ -178,7 +178,9 @@ That word must carry ``bs_last`` and all four states must equal 0x10000, else
 the row's sync error is set. A row that needs a unit after its ``bs_last``
 word sets the sync error and takes zero units for the rest of the row. A row
 that ends on a word without ``bs_last`` drops the following words of that row
-up to and including its next ``bs_last`` word.
+up to and including its next ``bs_last`` word. After a decoder's last row of
+the image, the image does not wait for that drop, and the words still to be
+dropped are discarded with the image.
 
 A CDF row must be non-decreasing, and every symbol that the encoder uses
 must have a frequency of at least 1. The decoder compares C[1] to C[31] with
@@ -389,22 +391,52 @@ row waits for the starved row's latents. The detector counts the cycles in
 which either of the following holds:
 
 - the head of the input register is a word of the running image for row r,
-  row r's FIFO is full, and the other row's decoder is starved,
+  row r's FIFO is full, the other row's decoder is starved, and row r is
+  stuck,
 - the head is a ``bs_first`` word of the next image while the slice is busy,
   and either decoder is starved.
 
-A decoder counts as starved when it waits for a unit, its FIFO is empty, and
-its engine has a position open. The count restarts at 0 in the first cycle in
-which neither case holds. At 64 cycles the detector sets ``err_stall`` and
-abandons the image (Braniewo-CMD Interface, Abandoned Image).
+A decoder counts as starved when it stalls for a unit with its FIFO empty, in
+LOAD, in a renormalization (also one after the last symbol of a row) or in
+DRAIN, until it has made the end-of-row check of its last row
+(``rows_done``). Row r is stuck when its window load waits for a column of the
+other row (``other_wait``) while the other engine has no write pending, or
+once its decoder has set ``rows_done``. The decoders register ``starved`` and
+``decode_core`` registers ``row_stuck``, so the detector sees both one cycle
+late. The count restarts at 0 in the first cycle in which neither case holds.
+At 64 cycles the detector sets ``err_stall`` and abandons the image
+(Braniewo-CMD Interface, Abandoned Image).
 
-The open position is what keeps a legal stream from tripping the detector.
-A decoder that has finished its row waits for the initial states of its next
-row, and those words may lie behind several positions of the other row. When
-the output or the hyperprior holds the other engine back, the other FIFO
-stays full for longer than 64 cycles. The waiting decoder has no open
-position, so it is not starved, and the stall clears once the other row
-moves. The ``worst`` and ``hpslow`` runs cover this case.
+The stuck condition is what keeps a legal stream from tripping the detector,
+whatever the ports do. Suppose that row r's engine is in the period of
+position P and waits for column c = P + 3 of the other row, which the window
+of P + 1 needs, and that the other decoder is starved for its word w. With no
+write pending, column c has not been decoded or its period has not closed, so
+w belongs to a position up to c, or it is a state word of the other decoder's
+next row when c is the last column. In the decoding order the words of row r
+ahead of w then belong to positions before P, or up to P in the second case.
+For a lower row r this follows from the keys 2(x + 3) + 1 and 2c, and an
+upper row of the next pair lies at least W - 6 positions further back. Row r
+has taken every word of the positions before P except the one it is reading,
+so at most the 8 words of P and that word are left, against the 17 places of
+its FIFO and the head of the input register. For W < 10 the next pair's words
+follow the whole lower row, and the first case holds only for the few cycles
+between the last symbol of a narrow row and the close of its period, which
+waits for no port. A pending write is left out because it waits for the
+output, and it lets the other decoder run one position past column c and on
+into the state words of its next row, behind up to 17 words of P and P + 1.
+A decoder with ``rows_done`` takes no word, so its FIFO is empty on a legal
+stream. The second case needs a decoder that still waits for a word of the
+image once the next image's first word has arrived, which a legal stream
+never leaves.
+
+The ports can only hold an engine in its period or keep a word away, so they
+lengthen a stall but never make the first case hold. The ``outstall`` run
+holds the output for 3,000 cycles at three points of dense images, one of
+them with the hyperprior at one beat per 48 cycles and one in a narrow image
+whose lower row ends with its writes held, and ``worst`` and ``hpslow`` add
+random and slow ports. Surplus words of a finished row, which block the
+other row for good, are abandoned through ``rows_done``.
 
 Output Reorder
 --------------
@@ -416,6 +448,16 @@ position it replaces has left the output port, and the engine stalls
 otherwise. The counts of sent positions follow the output handshake by one
 cycle, which keeps ``lat_ready`` off the counter carry chains. Output backpressure therefore
 stalls decoding and loses no data.
+
+``out_reorder`` also ends the image. It notes that the last beat has been
+taken and raises ``image_done`` for one cycle once ``decode_core`` has dropped
+``image_active`` as well, which happens when both engines are done and both
+decoders have set ``rows_done``. ``image_done`` clears busy and empties the
+hyperprior queues, and the front end pushes words into the FIFOs until
+``image_active`` falls. A decoder that still waits for the final units of its
+last row therefore keeps the image open after the last beat, so its
+end-of-row check never depends on the output, and a following ``bs_first``
+word can still make the detector abandon the image.
 
 
 Schedule and Budgets
@@ -1112,6 +1154,11 @@ Run             Contents
                 offset of a transfer, with an access in the first cycle after
                 each reset
 ``hpslow``      Hyperprior at one beat per 48 cycles
+``outstall``    Output held for 3,000 cycles in dense images, with a slow hyperprior
+                in one, surplus words of a finished row and an output stall while a
+                finished row drops words
+``rowend``      A row end word without ``bs_last`` after and before the last beat,
+                and rows whose word of final renormalization units is lost
 =============== ===================================================================
 
 The final drop has its own sign-off configuration
@@ -1223,12 +1270,9 @@ Unit               Change                       Why no input reaches it
                    (final drop only)            cycles 2 to 5, and neither engine can issue in
                                                 cycles 0 and 1. ``image_start`` needs busy low, and
                                                 busy falls only at a core reset, which leaves both
-                                                engines idle (``done``), or once the last beat of an
-                                                image is taken. Each engine is idle from the second
-                                                cycle after the grant of its last line buffer write,
-                                                and a position's last beat leaves only after it has
-                                                been written, read back and sent as four beats. An
-                                                idle engine issues nothing. The ``image_start`` edge
+                                                engines idle (``done``), or at the end of an image,
+                                                which waits for both engines to be done. An idle
+                                                engine issues nothing. The ``image_start`` edge
                                                 clears ``window_ready``, so in cycle 1 each engine
                                                 waits for the window of its first position. Its five
                                                 columns are read from cycle 2 on, one a cycle, and

@@ -115,6 +115,7 @@ module braniewo_cmd #(
   logic          fifo_last;
   logic [1:0]    fifo_full;
   logic [1:0]    dec_starved;
+  logic [1:0]    row_stuck;
 
   // Hyperprior queues
   logic [1:0]    hp_avail;
@@ -168,6 +169,7 @@ module braniewo_cmd #(
     .fifo_last    (fifo_last),
     .fifo_full    (fifo_full),
     .dec_starved  (dec_starved),
+    .row_stuck    (row_stuck),
     .image_active (image_active),
     .image_done   (image_done),
     .reg_hold     (reg_hold),
@@ -219,6 +221,7 @@ module braniewo_cmd #(
     .fifo_last            (fifo_last),
     .fifo_full            (fifo_full),
     .dec_starved          (dec_starved),
+    .row_stuck            (row_stuck),
     .hp_avail             (hp_avail),
     .hp_head0             (hp_head0),
     .hp_head1             (hp_head1),
@@ -255,6 +258,7 @@ module braniewo_cmd #(
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
     .image_start    (image_start),
+    .image_active   (image_active),
     .image_done     (image_done),
     .ro_wr          (ro_wr),
     .ro_col         (ro_col),

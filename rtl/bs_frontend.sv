@@ -18,6 +18,7 @@ module bs_frontend (
   output logic        fifo_last,
   input  logic [1:0]  fifo_full,
   input  logic [1:0]  dec_starved,
+  input  logic [1:0]  row_stuck,
 
   input  logic        image_active,
   input  logic        image_done,
@@ -93,9 +94,11 @@ module bs_frontend (
   logic       stall;
   logic [5:0] stall_count;
 
-  // A bs_first word of the next image behind a starved decoder is also a
-  // stall, because no further word of the current image can arrive.
-  assign blocked_full = want_push & fifo_full[head_row] & dec_starved[~head_row];
+  // A full row counts only while it is stuck on the starved row, which a legal
+  // stream never allows, so no wait at a port reaches the count. A bs_first
+  // word of the next image behind a starved decoder is also a stall, because
+  // no further word of the current image can arrive.
+  assign blocked_full = want_push & fifo_full[head_row] & row_stuck[head_row] & dec_starved[~head_row];
   assign blocked_next = head_valid & head_first & busy & image_active & ~first_pending & (|dec_starved);
   assign stall        = (blocked_full | blocked_next) & ~abandon;
 

@@ -23,6 +23,7 @@ module context_window #(
   input  logic [7:0]    load_x,
   input  logic [18:0]   load_index,
   output logic          window_ready,
+  output logic          other_wait,
 
   input  logic          sym_valid,
   input  logic [4:0]    sym_channel,
@@ -103,10 +104,11 @@ module context_window #(
     assign near_ready = near_zero | ($signed({2'b0, other_written}) > near_index);
   end
 
-  assign read_req  = loading & far_ready & near_ready;
-  assign read_col  = load_col[7:0];
-  assign read_zero = far_zero & near_zero;
-  assign pushed    = read_req & read_grant;
+  assign read_req   = loading & far_ready & near_ready;
+  assign other_wait = loading & ~near_ready;
+  assign read_col   = load_col[7:0];
+  assign read_zero  = far_zero & near_zero;
+  assign pushed     = read_req & read_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n || image_start) begin

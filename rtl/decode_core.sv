@@ -31,6 +31,7 @@ module decode_core #(
   input  logic          fifo_last,
   output logic [1:0]    fifo_full,
   output logic [1:0]    dec_starved,
+  output logic [1:0]    row_stuck,
 
   input  logic [1:0]    hp_avail,
   input  logic [127:0]  hp_head0,
@@ -128,8 +129,8 @@ module decode_core #(
   logic [7:0]  load_x      [2];
   logic [18:0] load_index  [2];
   logic [1:0]  engine_done;
-  logic [1:0]  position_open;
   logic [1:0]  window_ready;
+  logic [1:0]  other_wait;
   logic [1:0]  write_idle;
   logic [18:0] written     [2];
   logic [1:0]  read_req;
@@ -180,7 +181,6 @@ module decode_core #(
       .load_row      (load_row[row]),
       .load_x        (load_x[row]),
       .load_index    (load_index[row]),
-      .position_open (position_open[row]),
       .done          (engine_done[row])
     );
 
@@ -203,6 +203,7 @@ module decode_core #(
       .load_x        (load_x[row]),
       .load_index    (load_index[row]),
       .window_ready  (window_ready[row]),
+      .other_wait    (other_wait[row]),
       .sym_valid     (sym_valid[row]),
       .sym_channel   (sym_channel[row]),
       .sym_latent    (sym_latent[row]),
@@ -427,6 +428,7 @@ module decode_core #(
   logic [1:0]  unit_word_last;
   logic [1:0]  err_sync_dec;
   logic [1:0]  starved;
+  logic [1:0]  rows_done;
   logic [1:0]  states_ready;
 
   substream_fifo u_fifo0 (
@@ -495,6 +497,7 @@ module decode_core #(
     .unit_last_of_word    (unit_last_of_word[0]),
     .unit_word_last       (unit_word_last[0]),
     .starved              (starved[0]),
+    .rows_done            (rows_done[0]),
     .tbl_req              (tbl_req),
     .tbl_we               (tbl_we),
     .tbl_sel              (tbl_sel),
@@ -546,6 +549,7 @@ module decode_core #(
     .unit_last_of_word    (unit_last_of_word[1]),
     .unit_word_last       (unit_word_last[1]),
     .starved              (starved[1]),
+    .rows_done            (rows_done[1]),
     .tbl_req              (tbl_req),
     .tbl_we               (tbl_we),
     .tbl_sel              (tbl_sel),
@@ -565,12 +569,21 @@ module decode_core #(
     .row_states_ready     (states_ready[1])
   );
 
-  assign err_sync = err_sync_dec;
+  assign err_sync    = err_sync_dec;
+  assign dec_starved = starved;
 
-  // A decoder that waits for the initial states of a row whose first position
-  // has not started is not starved, because its words may lie behind the other
-  // row's words for several positions.
-  assign dec_starved = starved & position_open;
+  // Row r is stuck when its engine waits for a column of the other row that no
+  // pending write will bring, or its decoder has no row left. A pending write
+  // is left out because the output port decides how long it waits, and it
+  // lets the other decoder run one position past the unwritten column.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_stuck <= '0;
+    end else begin
+      row_stuck[0] <= (other_wait[0] & write_idle[1]) | rows_done[0];
+      row_stuck[1] <= (other_wait[1] & write_idle[0]) | rows_done[1];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Conditioning weight bank
@@ -633,7 +646,7 @@ module decode_core #(
     end else begin
       if (image_start) begin
         image_active <= 1'b1;
-      end else if (&engine_done) begin
+      end else if (&engine_done && &rows_done) begin
         image_active <= 1'b0;
       end
       positions <= positions + {31'd0, pos_done[0]} + {31'd0, pos_done[1]};

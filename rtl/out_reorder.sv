@@ -9,6 +9,7 @@ module out_reorder (
   input  logic [8:0]   cfg_width,
   input  logic [10:0]  cfg_height,
   input  logic         image_start,
+  input  logic         image_active,
   output logic         image_done,
 
   input  logic         ro_wr,
@@ -256,9 +257,11 @@ module out_reorder (
   end
 
   // Positions that have left the output. The counts follow one cycle after
-  // the beat is taken, to keep lat_ready off the counter carry chains.
+  // the beat is taken, to keep lat_ready off the counter carry chains. The
+  // image ends once its last beat has left and the decoders have finished.
   logic sent_upper;
   logic sent_lower;
+  logic image_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,12 +269,18 @@ module out_reorder (
       sent_lower     <= 1'b0;
       out_upper_sent <= 19'd0;
       out_lower_sent <= 19'd0;
+      image_sent     <= 1'b0;
       image_done     <= 1'b0;
     end
     else begin
       sent_upper <= out_accept & out_position_end & out_upper;
       sent_lower <= out_accept & out_position_end & ~out_upper;
-      image_done <= out_accept & out_image_end;
+      image_done <= image_sent & ~image_active & ~image_done;
+
+      if (image_done)
+        image_sent <= 1'b0;
+      else if (out_accept & out_image_end)
+        image_sent <= 1'b1;
 
       if (image_start) begin
         out_upper_sent <= 19'd0;

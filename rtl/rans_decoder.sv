@@ -37,6 +37,7 @@ module rans_decoder #(
   input  logic         unit_last_of_word,
   input  logic         unit_word_last,
   output logic         starved,
+  output logic         rows_done,
   input  logic         tbl_req,
   input  logic         tbl_we,
   input  logic [1:0]   tbl_sel,
@@ -780,13 +781,25 @@ module rans_decoder #(
   // Status
   // ---------------------------------------------------------------------------
 
+  // The image ends only once both decoders have checked the end of their last
+  // rows, so that check never depends on when the output finishes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_done <= 1'b1;
+    end else if (image_start) begin
+      rows_done <= 11'(ROW) >= cfg_height;
+    end else if (row_check && following_row >= cfg_height) begin
+      rows_done <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_sync <= 1'b0;
       starved  <= 1'b0;
     end else begin
       err_sync <= row_check & row_failed;
-      starved  <= ~unit_valid & ~abandon
+      starved  <= ~unit_valid & ~abandon & ~rows_done
                 & (((phase == LOAD) & ~stream_done) | (e2_valid & e2_renorm & ~stream_done) | (phase == DRAIN));
     end
   end

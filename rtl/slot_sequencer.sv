@@ -37,7 +37,6 @@ module slot_sequencer #(
   output logic [7:0]  load_x,
   output logic [18:0] load_index,
 
-  output logic        position_open,
   output logic        done
 );
 
@@ -163,8 +162,6 @@ module slot_sequencer #(
   assign hp_pop_slot = ~between & code_hp_pop & cur_n_valid;
   assign p_x         = cur_p_x;
   assign n_x         = cur_n_x;
-
-  assign position_open = (between ? closing_valid : cur_p_valid) & ~closing_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
