@@ -72,8 +72,9 @@
       "+test=truncated",
       "+test=damaged",
       "+test=odd",
-      "+test=resets",
-      "+test=hpslow"
+      "+test=resets,regcore,regboth",
+      "+test=hpslow",
+      "+test=hporder,outstall,rowend"
     ]
   },
   "spec": "doc/spec.rst",
