@@ -185,7 +185,8 @@ proc setup_swaps {target hold_floor limit} {
 # earlier. A swap stays if the endpoint gains 0.3 ps, the total negative
 # hold slack does not grow, setup stays at or above its floor, and, for a
 # clock cell, the port registers' summed distance beyond the port bound does
-# not grow. With clock_paths 0 only data-path drivers are tried.
+# not grow. A launch clock cell made slower must also leave no more clock
+# sinks below it over port_clocks::sink_slew_bound. With clock_paths 0 only data-path drivers are tried.
 proc hold_swaps {target setup_floor limit cells bound clock_paths} {
     set swapped {}
     # Paths found are stale after any later timing query, so only names are
@@ -234,10 +235,16 @@ proc hold_swaps {target setup_floor limit cells bound clock_paths} {
                     continue
                 }
                 set old [$inst getMaster]
+                if {$on_clock && !$faster} {
+                    set slow_before [llength [port_clocks::slow_sinks $inst $port_clocks::sink_slew_bound]]
+                }
                 $inst swapMaster $twin
                 set kept [expr {[get_property $endpoint slack_min] >= $before + 0.3
                     && [sta::total_negative_slack_cmd min] >= $tns_before
                     && [worst_slack -max] >= min($setup_floor, $setup_before)}]
+                if {$kept && $on_clock && !$faster} {
+                    set kept [expr {[llength [port_clocks::slow_sinks $inst $port_clocks::sink_slew_bound]] <= $slow_before}]
+                }
                 if {$kept && $on_clock} {
                     lassign [port_clocks::excess core_clk $cells $bound] excess_after
                     set kept [expr {$excess_after <= $excess_now}]
@@ -309,6 +316,13 @@ set slew_left [llength $slew_pins]
 lassign [port_clocks::report core_clk $port_cells $port_accept] port_worst port_left
 set setup_left [expr {[worst_slack -max] < $setup_target}]
 set hold_left [expr {[worst_slack -min] < $hold_target}]
+set clock_pins_slow 0
+foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $port_clocks::sink_slew_bound} {
+        incr clock_pins_slow
+    }
+}
+puts "eco: $clock_pins_slow clock pins over $port_clocks::sink_slew_bound ps at the slow corner"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: after swaps $slew_left slew pins over $slew_bound ps (output ports over it: [expr {[llength $slew_ports] ? $slew_ports : "none"}]), port registers up to [format %.1f $port_worst] ps with $port_left over $port_accept ps, setup [expr {$setup_left ? "open" : "met"}], hold [expr {$hold_left ? "open" : "met"}]"

@@ -343,6 +343,43 @@ proc port_clocks::clock_path {pin_name} {
     return $path
 }
 
+# Sign-off holds clock pins to 60 ps at the typical corner, which the flow
+# does not load. The slow corner's output slew of BUFx12 is 1.41 (SLVT) to
+# 1.53 (RVT) times the typical one in the Liberty tables, so 82 ps at the
+# slow corner keeps 2 ps inside 60 ps for every flavour.
+set port_clocks::sink_slew_bound 82.0
+
+# Clock sink pins below a clock cell, through the buffers, inverters and
+# clock gates of its tree, whose slew is over bound.
+proc port_clocks::slow_sinks {inst bound} {
+    set slow {}
+    set cells [list $inst]
+    while {[llength $cells]} {
+        set cells [lassign $cells cell]
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                set master [[$load getInst] getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                    set pin [get_pins -quiet [string map {\\ {}} $name]]
+                    if {[llength $pin] && [get_property $pin slew_max] > $bound} {
+                        lappend slow $name
+                    }
+                } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+                    lappend cells [$load getInst]
+                }
+            }
+        }
+    }
+    return $slow
+}
+
 # Signed distance from the mean at the corner where it is largest.
 proc port_clocks::signed_offset {corners means} {
     set worst 0.0
@@ -376,7 +413,8 @@ proc port_clocks::excess {clock cells bound} {
 
 # Each port register more than bound ps from the mean takes the next faster
 # (late register) or slower (early register) flavour on the cells of its
-# clock path, nearest first, while it stays over the bound. A swap that
+# clock path, nearest first, while it stays over the bound. A slower swap
+# that leaves more clock sinks below it over sink_slew_bound is taken back. A swap that
 # brings the register 0.5 ps nearer to the old means is measured again over
 # every port register, and stays only if their summed distance beyond the
 # bound falls by 0.5 ps: a swap high in the tree moves the means and other
@@ -414,11 +452,17 @@ proc port_clocks::swap_paths {clock cells bound {refresh {}}} {
                 continue
             }
             set old [$inst getMaster]
+            if {!$faster} {
+                set slow_before [llength [slow_sinks $inst $::port_clocks::sink_slew_bound]]
+            }
             $inst swapMaster $twin
             uplevel #0 $refresh
             sta::worst_slack_cmd max
             set after [signed_offset [pin_arrival $name $clock] $means]
             set kept 0
+            if {!$faster && [llength [slow_sinks $inst $::port_clocks::sink_slew_bound]] > $slow_before} {
+                set after $now
+            }
             if {abs($after) <= abs($now) - 0.5} {
                 lassign [excess $clock $cells $bound] new_total new_registers new_means
                 set kept [expr {$new_total <= $total - 0.5}]
