@@ -13,7 +13,7 @@ Findings
 The architecture plan was reviewed against the requirements before design
 work. Rows R1 to R12 come from the first review and rows S1 to S6 from a second
 review of the fixed plan. Each case was worked through the plan's own figures,
-and the plan was then changed. No requirement was eased. Rows F1 to F7 are
+and the plan was then changed. No requirement was eased. Rows F1 to F12 are
 faults that the RTL, the testbench, synthesis and placement found later, each
 with the run that showed it. The "Covered by"
 column names the testbench run (``+test=NAME``), the cycle model test or the
@@ -235,7 +235,8 @@ flow run that shows the case. The findings are listed below.
      - A decoder counts as starved only while its engine has a position
        open. A ``bs_first`` word waiting behind a starved decoder also
        counts, so a stream that stops within an image is abandoned once the
-       next image arrives.
+       next image arrives. The rule was later replaced by those of F8 and
+       F11.
      - ``worst``, ``hpslow``, ``damaged``
    * - F3
      - The FIFO argument of the plan counted at most 8 words a position.
@@ -289,6 +290,56 @@ flow run that shows the case. The findings are listed below.
        in the specification (Braniewo-CMD Specification, Verification). The
        RTL is frozen, so the terms stay.
      - Mutant check, 27 of 30 and 20 of 20 caught
+   * - F8
+     - The stall detector abandoned a legal image under a long output stall.
+       With W = 31, H = 4, 8 words a position and ``lat_ready`` low for 3,000
+       cycles from row 0, position 20, row 3's engine could not write over
+       row 1, which had not left. Row 3's words filled the lower FIFO, a lower
+       word at the input register blocked row 2's words, and row 2's decoder
+       starved with an open position, so the count reached 64.
+     - High
+     - A full FIFO counts only while its row is stuck on the starved row,
+       which a wait imposed by a port never causes. The rule replaces the
+       open-position rule of F2 (Braniewo-CMD Specification, Decoders).
+     - ``outstall``
+   * - F9
+     - The register crossing lost a request across a reset. A write pending
+       at a core reset was acknowledged and then cleared by the reset, and a
+       read returned the value from before it. A write cut by both resets
+       took effect once the core left its reset ahead of the register side.
+     - High
+     - The register side sees the core reset through its own synchronizer,
+       withdraws the request and sends it again after the reset. The core
+       takes a request only once it has seen it low after its own reset.
+     - ``resets``, ``regcore``, ``regboth``
+   * - F10
+     - An image's hyperprior was discarded when the next image's
+       ``hp_first`` beat was taken while idle before the image started. Two
+       12 x 2 images with their hyperprior sent ahead of the bitstream
+       decoded wrong and then hung.
+     - High
+     - An ``hp_first`` beat waits while a stream is open, busy or idle, so
+       each image decodes with its own hyperprior.
+     - ``hporder``
+   * - F11
+     - An image ended at its last latent beat, before the decoders had made
+       the end-of-row checks. A row whose last word (final renormalization
+       units only) was lost set no error, and a late row-end word without
+       ``bs_last`` set no sync error.
+     - Medium
+     - An image ends once its last beat has been taken and both decoders
+       have checked the end of their last rows. A decoder waiting for its
+       final units counts as starved.
+     - ``rowend``
+   * - F12
+     - The testbench's ``resets`` run accepted a lost write and a write that
+       survived both resets, because SHIFTS reading 0 passed and every read
+       across a reset targeted ID.
+     - Medium
+     - The run judges each request by its outcome at the port, reads back a
+       pending write, reads IMAGE across a core reset and checks every
+       configuration register after both resets.
+     - ``resets``
 
 Open Points
 ===========
