@@ -1183,7 +1183,13 @@ Run             Contents
                 random start, in mid-traffic and at every register clock
                 offset of a transfer, with an access in the first cycle after
                 each reset
+``regcore``     A write or a read with ``core_rst_n`` falling 24 to 60 ns after
+                ``reg_req``, in steps of half a core cycle
+``regboth``     Both resets across one request at a grid of offsets, the host
+                dropping ``reg_req`` early or late in the register reset
 ``hpslow``      Hyperprior at one beat per 48 cycles
+``hporder``     Hyperprior sent one image ahead of the bitstream, and the
+                ``hp_first`` beats of two images waiting behind a running one
 ``outstall``    Output held for 3,000 cycles in dense images, with a slow hyperprior
                 in one, surplus words of a finished row and an output stall while a
                 finished row drops words
@@ -1197,43 +1203,45 @@ parameters of the top, so its design file passes the define
 ``BRANIEWO_CMD_COND=1`` to the RTL and the testbench, and the top must take the
 default of ``COND`` from it. The cases of the drop are written by
 ``model/make_cond_cases.py``. A run may take several cases in turn, each from
-both resets, and the eleven runs above are taken two to a run on the drop, with
-``resets`` alone, because a bench has at most twelve runs. They run there with
+both resets. A bench has at most twelve runs, so the base takes ``resets``,
+``regcore`` and ``regboth`` in one run and ``hporder``, ``outstall`` and
+``rowend`` in another, and the drop takes the runs of the base two or three to
+a run. They run there with
 conditioning off and words 48 to 51 unwritten. The runs of the drop are listed
 below.
 
-============================== ======================================================
-Run                            Contents
-============================== ======================================================
-``condworkload``               ``workload`` with conditioning on, prints the same
-                               figures
-``condlimits``                 Rounding ties at a shift of 4, rows 0 and 63 moved
-                               by one and two, offsets of 127 and -128 with mean
-                               corrections of -20, +20 and beyond the latent range,
-                               weights of -128 and 127 in every byte at shifts of 0
-                               and at 31 and 13
-``condweights``                A different weight in every byte of words 48 to 51,
-                               read back, and an image that a swapped byte order
-                               would decode differently
-``condcopy``                   New weights between images, a half of word 48
-                               written during an image, the commit of word 51
-                               offered with the first word (either outcome), a
-                               core reset in mid-image and an image on the kept
-                               weights
-``condctrl``                   COND_CTRL on, off with both shifts set and on again,
-                               written during an image, read after a core reset in
-                               mid-image and left at its reset value for the next
-                               image
-``condstall``                  Every symbol but a few renormalizes, the bitstream
-                               arrives one word at a time, and the other ports
-                               pause at random
-``workload,hpslow``,           The runs of the base revision, in pairs
-``shapes,narrow``,
+================================ ======================================================
+Run                              Contents
+================================ ======================================================
+``condworkload``                 ``workload`` with conditioning on, prints the same
+                                 figures
+``condlimits``                   Rounding ties at a shift of 4, rows 0 and 63 moved
+                                 by one and two, offsets of 127 and -128 with mean
+                                 corrections of -20, +20 and beyond the latent range,
+                                 weights of -128 and 127 in every byte at shifts of 0
+                                 and at 31 and 13
+``condweights``                  A different weight in every byte of words 48 to 51,
+                                 read back, and an image that a swapped byte order
+                                 would decode differently
+``condcopy``                     New weights between images, a half of word 48
+                                 written during an image, the commit of word 51
+                                 offered with the first word (either outcome), a
+                                 core reset in mid-image and an image on the kept
+                                 weights
+``condctrl``                     COND_CTRL on, off with both shifts set and on again,
+                                 written during an image, read after a core reset in
+                                 mid-image and left at its reset value for the next
+                                 image
+``condstall``                    Every symbol but a few renormalizes, the bitstream
+                                 arrives one word at a time, and the other ports
+                                 pause at random
+``workload,hpslow,rowend``,      The runs of the base revision, two or three to a
+``shapes,narrow``,               run
 ``worst,odd``,
-``requant,regaccess``,
-``truncated,damaged``,
-``resets``
-============================== ======================================================
+``requant,regaccess,hporder``,
+``truncated,damaged,outstall``,
+``resets,regcore,regboth``
+================================ ======================================================
 
 ``cycles_per_position`` is taken at the output port, as the cycles from the
 first beat of a position early in the image to the last beat of a position
@@ -1248,7 +1256,7 @@ The results on the RTL of the base revision are given below.
 ================================= ============== =============================
 Check                             Target         Result
 ================================= ============== =============================
-Bench runs                        11 pass        11 of 11 pass
+Bench runs                        12 pass        12 of 12 pass
 Cycles per position               at most 48.0   48.0 (``hpslow`` 48.0)
 Symbol-to-context loop            at most 40     36
 Mutants, all modules              26 of 30       27 of 30
