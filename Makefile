@@ -192,10 +192,10 @@ do-%:
 # Base unchanged by the final drop
 # ----------------------------------------------------------------------------
 
-# The frozen base is this tree with the RTL of the freeze commit. Both are
-# synthesized by the same flow, and the netlists are proved equivalent with
-# their flops, clock gates and macros cut.
-FROZEN_RTL = c81729b
+# The frozen base is this tree with the RTL of the last repair after the
+# freeze. Both are synthesized by the same flow, and the netlists are proved
+# equivalent with their flops, clock gates and macros cut.
+FROZEN_RTL = af4b4ec
 FROZEN_SRC = build/frozen/src
 
 equivalence:

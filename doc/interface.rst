@@ -440,7 +440,7 @@ Event                        Outcome at the ports
 
 The register side sees ``core_rst_n`` through a two-flop synchronizer in the
 ``reg_clk`` domain, so an acknowledge at the first two ``reg_clk`` edges after
-the fall can't be held back. It belongs to a request that the core executed
+the fall cannot be held back. It belongs to a request that the core executed
 before the reset, so a write to a configuration register is cleared by the
 reset and a read returns the value from before it.
 

@@ -853,10 +853,12 @@ Core Size
 The outline is a rectangle of 1.6 : 1, wider than tall, so that data runs
 from west to east. Utilization counts standard cells, taps and macros over
 the core area, without fill or decap (``scripts/utilization.py``). The plan
-assumed 7,500 um2 of cells, which gave a core of 296 x 185 um. The RTL of the
-base revision is frozen at commit c81729b, and the outline was fixed then for
-52% on the scanned and repaired database after the clock tree of that RTL
-(run P6t), as derived below.
+assumed 7,500 um2 of cells, which gave a core of 296 x 185 um. The outline
+was fixed when the base RTL was frozen at commit c81729b, for 52% on the
+scanned and repaired database after the clock tree of that RTL (run P6t), as
+derived below. The repairs of the register crossing, the hyperprior stream
+start, the stall detector and the image end (commit af4b4ec) changed the RTL
+of both revisions after the freeze and keep the outline.
 
 ================================= ============== ==================================
 Item                              Value          Derivation
