@@ -108,8 +108,10 @@ The register port uses a four-phase handshake on ``reg_clk``:
 1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``. They stay stable until ``reg_ack`` rises.
 2. The slice raises ``reg_ack``, with ``reg_rdata`` valid for a read.
-3. The host drops ``reg_req``.
-4. The slice drops ``reg_ack``.
+3. The host drops ``reg_req``, at the earliest in the cycle in which
+   ``reg_ack`` rose.
+4. The slice drops ``reg_ack`` at the 2nd ``reg_clk`` rising edge after
+   ``reg_req`` falls.
 
 The next request may start only once ``reg_ack`` is low. The time from request
 to acknowledge is not fixed, because the request crosses into the core and the

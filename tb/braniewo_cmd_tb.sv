@@ -680,6 +680,7 @@ module braniewo_cmd_tb;
   end
 
   logic        reg_ack_before     = '0;
+  logic        reg_req_before     = '0;
   logic [31:0] reg_rdata_before   = '0;
   int          core_low_reg_edges = 0;
 
@@ -706,14 +707,15 @@ module braniewo_cmd_tb;
         fail($sformatf("reg_ack high with reg_rst_n low for %0d cycles", reg_low_edges));
       if (reg_ack && !reg_ack_before && core_low_reg_edges > CORE_ACK_EDGES)
         fail($sformatf("reg_ack rose with core_rst_n low for %0d register cycles", core_low_reg_edges));
-      if (reg_ack && !reg_ack_before && !reg_req && reg_rst_n)
+      if (reg_ack && !reg_ack_before && !reg_req_before && reg_rst_n)
         fail($sformatf("reg_ack rose with no request at %t", $realtime));
-      if (!reg_ack && reg_ack_before && reg_req && reg_rst_n)
+      if (!reg_ack && reg_ack_before && reg_req_before && reg_rst_n)
         fail("reg_ack fell while reg_req was high");
       if (reg_ack && reg_ack_before && reg_rdata != reg_rdata_before && reg_rst_n)
         fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", reg_rdata_before, reg_rdata));
     end
     reg_ack_before <= reg_ack;
+    reg_req_before <= reg_req;
     reg_rdata_before <= reg_rdata;
     reg_low_edges <= reg_rst_n ? 0 : reg_low_edges + 1;
     core_low_reg_edges <= core_rst_n ? 0 : core_low_reg_edges + 1;
@@ -753,6 +755,7 @@ module braniewo_cmd_tb;
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] value, output bit cut);
     int edges;
+    int fall_edges;
 
     cut = 1'b0;
     value = '0;
@@ -768,9 +771,12 @@ module braniewo_cmd_tb;
     reg_req = 1'b1;
     host_acked = 1'b0;
 
+    // The host reads reg_ack and reg_rdata just after each edge, so it can
+    // drop its request in the cycle in which reg_ack rose
     forever begin
       @(posedge reg_clk);
       edges++;
+      #(HOST_DELAY_NS);
       if (!reg_rst_n) begin
         cut = 1'b1;
         break;
@@ -786,20 +792,27 @@ module braniewo_cmd_tb;
     if (!cut && $urandom_range(0, 3) == 0) begin
       @(posedge reg_clk);
       edges++;
+      #(HOST_DELAY_NS);
       if (!reg_rst_n)
         cut = 1'b1;
     end
-    #(HOST_DELAY_NS);
     reg_req = 1'b0;
 
+    // reg_ack falls at the 2nd reg_clk edge after reg_req falls, so it reads
+    // low in the step of the 3rd
+    fall_edges = 0;
     while (!cut) begin
       @(posedge reg_clk);
       edges++;
+      fall_edges++;
       if (!reg_rst_n)
         cut = 1'b1;
       else if (!reg_ack)
         break;
     end
+    if (!cut && fall_edges != 3)
+      fail($sformatf("reg_ack of the access to 0x%03h fell %0d reg_clk edges after reg_req, expected at the 2nd",
+                     address, fall_edges - 1));
 
     if (!cut && edges > reg_edges_max)
       reg_edges_max = edges;
