@@ -239,27 +239,34 @@ The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
 runs at 100 MHz on both clocks with ``scan_en`` high, which is also the test
 enable of every clock gate. Every flop except the 14 synchronizer stages is a
 scan flop. ASAP7 scan flops drive only an inverted output, so every link of
-a chain inverts. The chain lengths below were counted on the routed database
-of run P9 (``scripts/check_floorplan.py --chains``). The ``cond`` revision
-has more flops: on the ECO's database of run C1 its 15 ``core_clk`` chains
-hold 1,653 to 1,675 flops and chain 15 holds 81 on ``reg_clk``, 25,007
-scan flops in all, so a full load of ``cond`` takes 1,675 shift cycles.
+a chain inverts. Macro contents are not kept through a shift, so the tables
+must be loaded again after it. The chain lengths below were counted after
+the clock tree of runs b6 (base) and c6 (``cond``) by
+``scripts/check_floorplan.py --chains``.
 
-========= ========= ======= ========= ========= =======
-Chain     Clock     Flops   Chain     Clock     Flops
-========= ========= ======= ========= ========= =======
-0         core_clk  1,492   8         core_clk  1,484
-1         core_clk  1,490   9         core_clk  1,490
-2         core_clk  1,491   10        core_clk  1,482
-3         core_clk  1,485   11        core_clk  1,494
-4         core_clk  1,487   12        core_clk  1,484
-5         core_clk  1,495   13        core_clk  1,488
-6         core_clk  1,490   14        core_clk  1,489
-7         core_clk  1,489   15        reg_clk   81
-========= ========= ======= ========= ========= =======
+========= ========= ============ ============
+Chain     Clock     Flops, base  Flops, cond
+========= ========= ============ ============
+0         core_clk  1,490        1,662
+1         core_clk  1,489        1,669
+2         core_clk  1,494        1,656
+3         core_clk  1,489        1,662
+4         core_clk  1,489        1,673
+5         core_clk  1,484        1,651
+6         core_clk  1,492        1,661
+7         core_clk  1,492        1,663
+8         core_clk  1,492        1,666
+9         core_clk  1,479        1,658
+10        core_clk  1,494        1,662
+11        core_clk  1,490        1,665
+12        core_clk  1,485        1,661
+13        core_clk  1,491        1,660
+14        core_clk  1,486        1,663
+15        reg_clk   83           83
+All                 22,419       25,015
+========= ========= ============ ============
 
-The chains hold all 22,411 scan flops of P9, so a full load takes 1,495
-shift cycles.
+A full load takes 1,494 shift cycles on the base and 1,673 on ``cond``.
 
 
 Power
