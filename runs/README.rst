@@ -110,6 +110,16 @@ b4e    ad6e1c6   ECO on b4      +9.41      0         +2.42     not read   no rou
        scripts)  clock slew
                  FAIL (112
                  pins at TT)
+b5     5f1bf49   5_1 grt (b4's  +15.90     0         +9.31     0          not routed as b2         not measured
+       (base)    RTL, clock     (flow,               (flow,
+                 slew read at   grt)                 grt)
+                 TT)
+b6     af4b4ec   5_1 grt        +20.45     0         +9.13     0          not routed 166,663 at   52.28% (after
+       (base)                   (flow,               (flow,                          grt          the tree)
+                                grt)                 grt)
+c6     af4b4ec   5_1 grt        +20.38     0         +10.01    0          not routed 181,078 at   54.88% (after
+       (cond)                   (flow,               (flow,                          grt          the tree)
+                                grt)                 grt)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -122,7 +132,7 @@ P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1 and
 P10's placement and the clean rebuild r1 with its ECO r1e), ``r2_rebuild.rst`` (b2 and c2, both revisions
 rebuilt from synthesis with the hook after global routing), ``r3_eco_and_swaps.rst`` (c2's second ECO c2e2, and the base's
 global route with clock-path swaps, b3 and b4), ``r4_c2_signoff.rst`` (c2e2's full ECO route and sign-off, b4's
-route). P6 to P9 run on the outline fixed at RTL
+route), ``r5_repaired_rtl.rst`` (b5, and b6 and c6 from the repaired RTL). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -209,6 +219,13 @@ ad6e1c6   ``make compare`` on b2 and c2  PASS: outline, 386 pins and 14 macros e
 8bc1b36                                  buffers); the other scripts pass. With the
                                          tracer of d27e644: PASS, 25,007 flops on 16
                                          chains
+af4b4ec   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 19 of 20
+          coverage (base and final drop) (base), 26 of 30 and 19 of 20 (final drop);
+                                         control survivor 91 on both
+385a524   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 20 of 20
+          coverage (base and final drop) (base), 26 of 30 and 20 of 20 (final drop)
+53a4c1c   ``make compare`` on b6 and c6  PASS: outline, 386 pins and 14 macros equal
+          ``3_place.odb``                (``r5_compare_floorplans.txt``)
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

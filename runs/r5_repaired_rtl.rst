@@ -1,0 +1,120 @@
+==========================================================
+Repaired RTL Laid Out Again: b6 and c6; Clock Slew Guard
+==========================================================
+
+Runs of 2026-12-26, third session. The RTL of both revisions was repaired
+at commit af4b4ec (register crossing across resets, hyperprior stream start,
+stall detector under output stalls, image end), so the databases signed off
+before (P10s, c2e2) no longer hold the delivered RTL. Both revisions were
+laid out again from synthesis in a clone at commit 53a4c1c, whose flow
+inputs equal those of the later commits of the session.
+
+Bench and Mutants
+=================
+
+Every bench run passes on both builds at seeds 1 to 3 (Verilator, outside
+sign-off), and sign-off's bench, coverage and mutant groups pass on both
+configurations (``--only lock,design,bench,mutants,coverage``, -j 2):
+
+============ ============ ============== =========== ================================
+Revision     Commit       Bench items    Coverage    Mutants (all, control)
+============ ============ ============== =========== ================================
+base         af4b4ec      16 of 16       3 of 3      27 of 30, 19 of 20
+base         385a524      16 of 16       3 of 3      27 of 30, 20 of 20
+cond         af4b4ec      16 of 16       3 of 3      26 of 30, 19 of 20
+cond         385a524      16 of 16       3 of 3      26 of 30, 20 of 20
+============ ============ ============== =========== ================================
+
+Throughput stays 48.0 cycles per position and the loop 36 cycles on both.
+On af4b4ec the control mutant 91 survived on both revisions (``req_out``
+stuck at 1 in ``take_ack``), which only keeps ``reg_ack`` up while the
+synchronized acknowledge is still high. The testbench's host then dropped
+``reg_req`` no earlier than one edge after ``reg_ack`` rose, which hides
+it. At 385a524 the host may drop ``reg_req`` in the cycle in which
+``reg_ack`` rose, and every access checks that ``reg_ack`` falls at the
+2nd ``reg_clk`` edge after ``reg_req`` falls, as the interface now states.
+The mutant applied by hand to a copy of the RTL fails ``regaccess``,
+``resets`` and ``workload``::
+
+    BENCH FAIL reg_ack of the access to 0x002 fell 3 reg_clk edges after reg_req, expected at the 2nd
+
+The other survivors are those of the specification's list (Verification).
+
+Clock-Pin Slew of the Base
+==========================
+
+b4e failed sign-off's clock-pin slew at the typical corner on 112 pins
+(worst 90.8 ps, runs/r4_c2_signoff.rst). Run b5 rebuilt b4's global route
+from the RTL of b4 (commit 5f1bf49, 8 threads, 1 h 44 min) to read its
+clock slew at the typical corner on global-route parasitics, in an
+OpenROAD session with the typical Liberty and the route guides loaded::
+
+    pins over 50 ps: 17
+    over 60: 1
+    62.762436 u_core.u_dec1.u_cda.u_mem/clk
+    54.259438 {u_out.lat_data[2]$_DFFE_PP_/CLK}
+
+No register clock pin is over 55 ps there, and the hook's seven swaps were
+all to faster flavours. The ECO's hold walk, in contrast, swaps the nearest
+cells of a launch register's clock path to the next slower flavour, and
+b4e's repair made two hold swaps. The Liberty tables give BUFx12 an output
+slew about 1.15 times larger in RVT than in LVT at the typical corner
+(load 23 to 92 fF), so a leaf at 54 ps goes over 60 ps on such a swap, and
+neither walk read clock-pin slew. Which cells b4e's swaps took was not kept
+(its database and log were lost with the machine), so the cause rests on
+this reasoning. From commit 53a4c1c a slower swap of a clock cell, in the
+hook's port-register walk and in the ECO's hold walk, is taken back when it
+leaves more clock sinks below it over 82 ps at the slow corner. That is
+sign-off's 60 ps at the typical corner times the smallest slow-to-typical
+slew ratio of BUFx12 in the tables (1.41, SLVT; 1.46 LVT, 1.53 RVT), less
+2 ps. The ECO also reports the clock pins over that bound.
+
+b6 and c6 to Global Route
+=========================
+
+``make grt NUM_CORES=7`` for each revision, side by side, from 21:07 to
+22:21 (b6, 1 h 14 min) and 22:36 (c6, 1 h 29 min). Both end with no
+overflow:
+
+=============================== ============ ============ ============
+Figure                          b6 (base)    c6 (cond)    b4 (base,
+                                                          old RTL)
+=============================== ============ ============ ============
+Utilization after the tree      52.28%       54.88%       not read
+Port registers, tree hook       17.6 ps      37.3 ps      98.4 ps
+Port registers before the hook  46.0 ps      67.7 ps      122.8 ps
+Port registers after the hook   28.9 ps      22.5 ps      43.7 ps
+Setup after the hook (flow)     +20.45 ps    +20.38 ps    +15.90 ps
+Hold after the hook (flow)      +9.13 ps     +10.01 ps    +9.31 ps
+Global-route overflow           0            0            0
+Hook time                       6 min        6 min        38 min
+SLVT share (``vt_share.py``)    18.45%       13.38%       not read
+Port register to its pin        36.7 um      38.4 um      not read
+=============================== ============ ============ ============
+
+The base's tree no longer leaves the west-edge port registers late: the
+tree hook's first round read 17.6 ps with no register over 25 ps, against
+98.4 ps and 434 over 25 ps on b5. The cause of the change has not been
+read; the RTL changed the netlist's names and order, and the tree builder
+clusters the sinks afresh. ``make compare`` on b6 and c6's placed
+databases passes (``r5_compare_floorplans.txt``): outline, 386 pins and
+14 macros equal. The chain lengths after the tree are listed in the
+integration notes.
+
+b6 Route Start
+==============
+
+The first ``make route`` on b6 removed b6's tree result and started the
+tree again::
+
+    keep_dates: 47 inputs, 0 dates restored, 2 changed and dated now
+    stale_stages: build/b6/results/asap7/braniewo_cmd/base/4_1_cts.odb is older than flow/port_clocks.tcl: removed
+
+``flow/port_clocks.tcl`` had changed in the clone (commit 53a4c1c) after
+b6's tree and before its global route. The tree hook calls none of what
+changed (the new ``slow_sinks`` and the guard in ``swap_paths``, which only
+the global-route hook and the ECO call), so the run was stopped, the removed
+``4_1_cts.odb`` was restored from its copy ``4_cts.odb`` (ORFS writes the
+one as a copy of the other), and the route was started again with
+``STAGE_INPUTS=``. c6 is in the same state. A clean rebuild from commit
+53a4c1c on runs the tree with the later file and gives the same tree.
