@@ -8,162 +8,69 @@ the entropy parameters of each position with a 48-lane INT8 context model
 INT8 latents per position for two rows as a wavefront, and sends them out in
 raster order. Configuration, weights and CDF tables load through an
 asynchronous request/acknowledge register port. The block is flat
-(`braniewo_cmd`), with 14 fakeram macros. The base's routed database of
-run P10s passes sign-off (SIGNOFF PASS braniewo_cmd-base), and so does the
-final drop's ECO database of run c2e2 (SIGNOFF PASS braniewo_cmd-cond);
-neither has yet come from one clean `make signoff`.
+(`braniewo_cmd`), with 14 fakeram macros. Two revisions build from one RTL:
+the base (`COND = 0`) and the final drop with channel-group conditioning
+(`COND = 1`).
 
-The base revision's RTL was frozen at commit c81729b. The final drop
-(`COND = 1`, runs/d1_final_drop_rtl.rst) has since been added under `COND`.
-The `COND = 0` build of the current RTL is not the frozen netlist (153,043
-cells against 150,448), but `make equivalence` proves the two equivalent
-with flops, clock gates and macros cut. The outline was fixed at freeze for
-52% utilization: core 366.498 x 227.880 um, die 370.818 x 232.200 um
-(86,104 um2), from run P6t (derivation in doc/spec.rst, Core Size).
+The outline was fixed when the base RTL was frozen (commit c81729b) for 52%
+utilization: core 366.498 x 227.880 um, die 370.818 x 232.200 um
+(86,104 um2), from run P6t (doc/spec.rst, Core Size). The RTL of both
+revisions was repaired after the freeze at commit af4b4ec (register
+crossing across resets, hyperprior stream start, stall detector under
+output stalls, image end; doc/design_review.rst, F8 to F12) in the same
+outline. The block is not signed off on that RTL: its layouts b6 (base)
+and c6 (final drop) have reached global routing, and b6's detailed route
+was started. The databases that passed sign-off before, P10s (base) and
+c2e2 (final drop), hold the RTL before the repairs and are not delivered.
 
-![Run P9 after global routing: standard-cell density in blue, macros in grey](runs/p9_placement.png)
+![Run c6 after the clock tree: standard-cell density in blue, macros in grey](runs/c6_placement.png)
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in
-[runs/README.rst](runs/README.rst). Macro figures rest on the typical-only
-fakeram views and are estimates.
+[runs/README.rst](runs/README.rst). Figures of the repaired RTL (af4b4ec)
+come from runs b6 and c6 and from the bench; those marked "before the
+repairs" come from the signed-off databases of the earlier RTL. Macro
+figures rest on the typical-only fakeram views and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Repaired RTL | Before the repairs |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | base: +15.1 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042); final drop: +13.4 ps (full sign-off run on c2e2's ECO database, SIGNOFF PASS, flow of 660221c with the ECO of 8bc1b36) | P10s; c2e2 |
-| Hold, fast corner | >= 0 | base: +0.008 ps (signoff timing groups on the ECO's database, P10s, commit 6f78042; no margin left); final drop: +3.1 ps (full sign-off run, c2e2) | P10s; c2e2 |
-| Throughput | <= 48 cycles per position | 48.0 (base), 48.0 (final drop, `condworkload`) | bench, commits 48ce72f and 140d058 |
-| Symbol-to-context loop | <= 40 cycles | 36 (base), 36 (final drop) | bench, commits 48ce72f and 140d058 |
-| MAC lanes | 40 to 56 | 48 | |
-| Cells | planned 160,000 placed (size bar 240,000) | 162,074 after the tree (P9); synthesized 150,448 (frozen), 153,043 (`COND = 0` of the current RTL), 165,805 (`COND = 1`, sign-off's count on c2e2) | P9, P10, c2e2 |
-| Utilization | 52% at RTL freeze, final drop at most 56% | 52.27% after the tree (base); 54.89% after the tree (final drop, `scripts/utilization.py`) | P10, c2 |
-| Outline | 1.6 : 1, die at most 86,104 um2 | core 366.498 x 227.880 um (1.608 : 1), die 86,104 um2; both revisions equal in outline, 386 pins and 14 macros (`make compare`, P10 against C1 and b2 against c2) | P6t; P10, C1; b2, c2 |
-| SLVT share | at most 28% of cells | 16.87% (base); 14.05% (final drop) | P9; c2e2 |
-| Port registers | next to their pins | base: 40.3 um on P10 and P10s, over the project's 40 um bound (`make own-checks` fails); 34.6 um after global placement with the current port placement (r1); final drop: 38.0 um (`make own-checks`, c2e2) | P10s; r1; c2e2 |
-| Signal routing | M1 to M7 | routed on M2 to M7 with 0 router violations: base (P10, signoff routing PASS on P10s; r1 in 2 h 44 min), final drop (c2e2's full ECO route, 1 h 49 min at 12 threads, signoff routing PASS) | P10s; r1; c2e2 |
-| Static IR drop | at most 3% per rail | signoff ir PASS | P9 |
-| Coverage | 90% lines and branches | pass on both revisions (`signoff --only coverage`) | commit 140d058 |
-| Mutants | bars of the lock | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop) | commit 140d058 |
-| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS braniewo_cmd-base on the ECO's database, full run in both modes (29 groups, runs/p10s_signoff.txt), not yet from a clean checkout; final drop: SIGNOFF PASS braniewo_cmd-cond on c2e2's ECO database, full run in both modes (27 groups, runs/c2e2_signoff.txt), not yet from a clean checkout | P10s (run at commit 827320e); c2e2 |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | flow's figure after global routing: +20.45 ps (b6), +20.38 ps (c6); not routed or signed off | sign-off +15.1 ps (P10s), +13.4 ps (c2e2) |
+| Hold, fast corner | >= 0 | flow's figure after global routing: +9.13 ps (b6), +10.01 ps (c6) | sign-off +0.008 ps (P10s), +3.1 ps (c2e2) |
+| Throughput | <= 48 cycles per position | 48.0 (base `workload`, final drop `condworkload`), sign-off bench at 385a524 | 48.0, 48.0 |
+| Symbol-to-context loop | <= 40 cycles | 36, 36 | 36, 36 |
+| MAC lanes | 40 to 56 | 48 | 48 |
+| Cells | planned 160,000 placed (size bar 240,000) | synthesized 153,209 (b6), 166,616 (c6) | 165,805 (sign-off's count on c2e2) |
+| Utilization | 52% at freeze, final drop at most 56% | 52.28% (b6), 54.88% (c6) after the tree, `scripts/utilization.py` | 52.27% (P10), 54.89% (c2) |
+| Outline, pins, macros | 1.6 : 1, die at most 86,104 um2, both revisions alike | 1.608 : 1, 86,104 um2; b6 and c6 placed databases equal in outline, 386 pins and 14 macros (`make compare`, runs/r5_compare_floorplans.txt) | P10 and C1, b2 and c2 equal |
+| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | 28.9 ps (b6), 22.5 ps (c6), flow's figure after global routing | 51.0 ps (P10s), 39.1 ps (c2e2) |
+| Port registers next to their pins | 40 um (the project's bound) | 36.7 um (b6), 38.4 um (c6) after global routing | 40.3 um (P10s, over), 38.0 um (c2e2) |
+| SLVT share | at most 28% of cells | 18.45% (b6), 13.38% (c6) after global routing | 16.87% (P9), 14.05% (c2e2) |
+| Signal routing | M1 to M7 | global route on M2 to M7 without overflow (b6, c6) | signoff routing PASS (P10s, c2e2) |
+| Static IR drop | at most 3% per rail | not run | signoff ir PASS (P10s, c2e2) |
+| Coverage | 90% lines and branches | PASS on both revisions (385a524) | PASS |
+| Mutants | bars of the lock (85% and 70%) | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop), 385a524 | 27 of 30 and 20 of 20, 26 of 30 and 20 of 20 |
+| Sign-off | SIGNOFF PASS | not run | SIGNOFF PASS braniewo_cmd-base (P10s, runs/p10s_signoff.txt), braniewo_cmd-cond (c2e2, runs/c2e2_signoff.txt) |
 
-A full sign-off run gave SIGNOFF PASS braniewo_cmd-base on the ECO's
-database of run P10s, with signoff/pending empty. What is still open for
-the base: hold at FF passes by 0.008 ps; the own port-register check fails
-on P10s by 0.3 um (fixed in the port placement, not yet routed, C11); and
-P10s was built by the flow of commit 36cab5a up to the route, so `make
-signoff` from a clean checkout, which now runs the later tree hook and port
-placement, has not run to its end: the clean rebuild r1 routed clean in
-2 h 44 min, but its tree left the port registers further from the mean
-clock arrival than P10's (114.3 ps at worst after the route), so its ECO
-took the routing path with 377 changed cells; that route reached 44 GB
-and stopped on DRT-1231 in its third pass, as P10e's did, and r1's
-sign-off has not run. The last full run before, on P9, missed port-register skew,
-clock-pin slew and signal slew (doc/design_review.rst, C8 to C10).
+## Open items
 
-Both revisions were rebuilt from synthesis in runs b2 and c2
-(runs/r2_rebuild.rst), with a new hook after global routing that sets the
-port registers again on the global route's parasitics (doc/design_review.rst,
-C15). The final drop (c2) ends its global route with no port register over
-30 ps from the mean (worst 29.6 ps), setup +22.00 ps and hold +10.01 ps,
-and its detailed route ended clean from there in 1 h 34 min at 12 threads
-(46.1 GB peak). The base's tree leaves far more
-port registers late than the final drop's (369 against none over 25 ps);
-after the hook, b2's global route leaves 17 over sign-off's 55.6 ps (worst
-73.7 ps) on four late west-edge leaves, which no nearby tree net can
-bring in; the cause is the tree's west-edge branch. Neither revision has
-been routed to the end or signed off in this rebuild.
-
-Runs of 2026-12-26 (runs/r3_eco_and_swaps.rst): on c2's routed database,
-sign-off's clocks group passed before any ECO, and its slack and electrical
-groups missed setup by 15.8 ps, hold by 10.1 ps and the slew limit on 22
-pins (worst 332.7 ps). The ECO (c2e2, commit c3cc53d) no longer moves clock
-sinks that the clock-slew limit does not call for, and changed 49 cells and
-unrouted 98 nets, against 394 and 807 before. Its incremental route still
-stopped on DRT-1231 in four attempts, on seven scan-flop pins whose nets it
-had not touched, so `make eco` now routes the whole design again from the
-repair's guides after such a stop (commit 8bc1b36). That route of c2 was
-started and had not ended when these runs were recorded; c2 has not been
-signed off. For the base, the global-route hook now swaps late branches'
-clock buffers to faster flavours, each trial measured on parasitics
-estimated again (b4, commit a4e1dc1). b4's global route ends with no port
-register over 50 ps from the mean (worst 43.7 ps, 5 over 40 ps, against
-73.7 ps and 17 over sign-off's 55.6 ps in b2), setup +15.90 ps, hold
-+9.31 ps and no overflow; it has not been routed.
-
-Runs of 2026-12-26, second session (runs/r4_c2_signoff.rst): c2e2's full
-ECO route ended with no violation after 1 h 49 min at 12 threads (peak
-47.4 GB, no DRT-1231), and a full sign-off run on its database gave
-SIGNOFF PASS braniewo_cmd-cond (setup +13.4 ps, hold +3.1 ps, port
-registers within 39.1 ps of the mean; runs/c2e2_signoff.txt). The own
-checks pass on it once the floorplan check's chain tracer follows the
-ECO's hold buffers (commit d27e644). The netlist view check found the
-hand-off SDC of the shift mode 4 ps off sign-off at the fast corner, since
-its port budgets named another reference pin than sign-off's; the SDC
-views are now written once a mode and corner, the shift file with the
-functional file's pins, and the check passes in all four sessions (commit
-c79c26e). The Liberty views still miss by up to 93.9 ps. `make eco` now
-routes the whole design at once when its repair destroys wires, since the
-incremental route stopped on DRT-1231 in every attempt (commit ad6e1c6).
-The base's route from b4's global route ended with no violation after
-1 h 17 min at 12 threads (peak 44.5 GB); its final report reads setup
--7.4 ps and hold -2.1 ps. Its ECO (b4e) closed these by 12 flavour swaps
-without a route, and sign-off's slack and electrical groups pass on it
-(setup +9.4 ps, hold +2.4 ps), while its clocks group fails the clock-pin
-slew limit at the typical corner on 112 pins (worst 90.8 ps against
-60 ps, a port register of the skew buffer); the base is not signed off.
-
-The final drop: the ECO closed C1's misses by 37 flavour swaps without a
-route (setup +13.0 ps, hold +2.1 ps), the own checks pass, and its views
-are built. Its full sign-off run passed the 28 groups that ended
-(bench, gatesim, lvs, drc, ir, power, clocks, electrical, slack and the
-rest) and was then stopped by the kernel for memory in its routing group,
-beside r1's ECO route; routing, goals and record are not yet judged, so
-that run gave no verdict for `braniewo_cmd-cond` (c2e2's run since gave SIGNOFF PASS, above). The release of both
-revisions from one clean `make signoff` has not been made: one revision
-takes about 9 hours on this machine (below).
-
-Run P10 (runs/p10_rebuild.rst) rebuilds the base from the current RTL with
-a larger global-route adjustment on M2 and M3, which cut the router's
-first-pass violations by 20%. Its detailed route ended with no violation
-after 2 h 39 min. On its routed database sign-off's timing groups found
-setup -2.9 ps, hold -6.0 ps and 7 port registers up to 90.8 ps from the
-mean clock arrival, and no slew miss. The ECO's routing repair (P10e) could
-not be routed: its detailed route stopped twice on DRT-1231 (a pin without
-an access point) in its third pass. The ECO now closes these misses by
-flavour swaps first, which keep every wire (P10s): 17 clock-path cells for
-the port registers, 2 for setup and 39 for hold, 70 cells with the slew
-swaps, none added or moved. Sign-off's clocks, electrical and slack groups
-pass every item on that database: setup +15.1 ps, hold +0.008 ps at FF,
-port registers within 51.0 ps. The hold margin is nil, and the
-lateness of `current[220]`'s branch (a buffer driving 65.7 fF of wire)
-is balanced by moving the register tree's trunk, not removed. The final
-drop (C1) has been placed and routed in the same outline, pins and macros
-at 54.95% utilization; its detailed route ended with no violation after
-3 h 0 min at a peak of 48.1 GB (its ECO and sign-off are above).
-
-The flat block routes only with the router under jemalloc (the Makefile
-gives it to the router's targets alone, since the ECO repair stopped with
-signal 11 inside jemalloc on C1, C13), at a peak of 43.6
-to 46.5 GB of the machine's 48 GB. The peak follows the area of a quarter of
-the die, not the routing work: an ECO route of about 110 cells reached the
-same memory (C3). The two revisions therefore route one after the other,
-and the ECO (`make eco`) first swaps flavours on data and clock paths and
-calls the router only when swaps cannot close a miss; such a route covers
-the whole die, and took over an hour on P10. A full `make signoff` takes about
-9 hours a revision on this machine (P9: 2 h 25 min to global route, 3 h 1 min
-of detailed route, 30 min of final report and 2 h 26 min of sign-off), so
-the release rebuild of both revisions does not fit one session. A full
-sign-off run does not fit beside a detailed route either: C1's run, whose
-main process held 12.4 GB, was stopped by the kernel when r1's ECO route
-climbed in its first pass.
-
-The hand-off views of the base were last built from the ECO's database of
-P10s, which passes sign-off. Their LEF check passes, and
-the netlist with each corner's SPEF repeats sign-off's setup and hold
-within 0.4 ps. The Liberty check fails, because `write_timing_model`
-leaves the 5% derates out of the model, which is then up to 93.3 ps
-optimistic at the slow corner against flat timing (runs/p10_rebuild.rst).
+- Both revisions of the repaired RTL must be routed, taken through the ECO
+  and signed off, and the release built from one clean `make signoff`.
+  One revision takes about 5 to 7 hours here (1 h 15 min to 1 h 30 min to
+  global route at 7 threads, 1 h 20 min to 1 h 50 min of detailed route,
+  15 min of finish, 20 min to 2 h of ECO, 1 h 5 min of sign-off), and the
+  detailed router peaks at 44 to 47 GB of the machine's 48 GB, so the two
+  revisions route one after the other (doc/design_review.rst, C3).
+- The base's last ECO database (b4e, before the repairs) failed sign-off's
+  clock-pin slew at the typical corner on 112 pins. Slower clock-cell swaps
+  of the ECO's hold walk are the cause found by reasoning
+  (runs/r5_repaired_rtl.rst); the guard against them (commit 53a4c1c) has
+  not yet run on a routed database.
+- The Liberty views miss flat timing by up to 93.9 ps, because
+  `write_timing_model` writes no derates and no separate early and late
+  tables (doc/integration.rst, Views).
+- The cause of the router's DRT-1231 stops on ECO routes (C5) is not known;
+  `make eco` routes the whole design again when the repair destroys wires.
 
 ## Running
 
@@ -199,7 +106,9 @@ so no own script repeats it. Each own script was seen to fail on a bad input
 `make eco` (flavour swaps on the routed database, which keep every cell's
 place and wires: clock-path cells of port registers more than 50 ps from
 the mean clock arrival, drivers over the slew bound, the worst setup path's
-drivers, and launch and capture cells of hold paths; only when swaps leave a
+drivers, and launch and capture cells of hold paths, where a slower clock
+cell that leaves more clock sinks over 82 ps at the slow corner is taken
+back; only when swaps leave a
 miss, clock sinks beyond a macro whose clock slew is over 87 ps at the
 slow corner and port registers moved to other tree nets, output buffers
 sized up, and buffering, after which the whole design is routed again
