@@ -23,29 +23,33 @@ order to the synthesis network on the east edge. Configuration, weights and
 CDF tables load through an asynchronous register port on the north edge. The
 block is a flat ASAP7 hard block with 14 fakeram macros, clocked by
 ``core_clk`` at 900 MHz and ``reg_clk`` at 100 MHz, in the modes ``func`` and
-``shift``. Run P9 of the base revision has 162,074 cells after the clock
-tree, 22,423 of them flops.
+``shift``. Run b6 of the base revision has 166,663 cells after global
+routing, 22,433 of them flops.
 
 Both revisions below share one outline, one pin placement and one macro
 placement, because the floorplan script places macros and pins by name from
 the same tables. ``make compare`` (``scripts/compare_floorplans.py``) found the
-placed databases of runs P10 (base) and C1 (cond) equal in outline, all 386
-pins and all 14 macros.
+placed databases of runs b6 (base) and c6 (``cond``), both of the RTL of
+commit af4b4ec, equal in outline, all 386 pins and all 14 macros.
 
 ============ =========== ==================================================
 Revision     ``COND``    State
 ============ =========== ==================================================
-``base``     0           RTL frozen at commit c81729b. SIGNOFF PASS on
-                         the ECO's database of run P10s (flow of 36cab5a);
-                         the clean rebuild r1 by ``make signoff`` routed,
-                         but its ECO route stopped on DRT-1231; not signed
-                         off
-``cond``     1           Final drop with channel-group conditioning. Routed
-                         in run C1 and finished by the ECO C1e (flavour
-                         swaps only). Its full sign-off run was stopped for
-                         memory in its routing group after 28 groups had
-                         passed; no verdict yet
+``base``     0           RTL of commit af4b4ec. Run b6 reached global
+                         routing with no overflow (setup +20.45 ps, hold
+                         +9.13 ps in the flow's timing), and its detailed
+                         route was started. Not signed off
+``cond``     1           Final drop with channel-group conditioning, RTL of
+                         commit af4b4ec. Run c6 reached global routing with
+                         no overflow (setup +20.38 ps, hold +10.01 ps in the
+                         flow's timing). Not routed, not signed off
 ============ =========== ==================================================
+
+The RTL before commit af4b4ec, which lacks the repairs of the register
+crossing, the hyperprior stream start, the stall detector and the image end
+(Braniewo-CMD Design Review, F8 to F12), passed sign-off on the ECO
+databases of runs P10s (base) and c2e2 (``cond``). Those databases are not
+delivered.
 
 
 Outline
@@ -293,46 +297,28 @@ yet. Run P7 passed the sign-off IR check.
 Known Misses
 ============
 
-The base's ECO database of run P10s passes a full sign-off run in both
-modes (SIGNOFF PASS, runs/p10s_signoff.txt). Its timing figures and the
-misses that remain are below (runs/p10_rebuild.rst):
+Neither revision of the RTL of commit af4b4ec has been routed to the end or
+signed off, so every sign-off figure of the delivered databases is still
+open. What is known of them is listed below (runs/r5_repaired_rtl.rst).
 
 =========================== ======================= ============== ===================================
-Check                       Figure (P10s)           Limit          State
+Check                       Figure (b6, c6)         Limit          State
 =========================== ======================= ============== ===================================
-Setup, slow                 +15.1 ps                0              Pass
-Hold, fast                  +0.008 ps               0              Pass with no margin: the macro
-                                                                   write enable into ``u_w1``
-Port register skew          46.3, 48.3 and 51.0 ps  55.6 ps        Pass; reached by flavour swaps on
-                            at SS, TT and FF                       the register tree's trunk, which
-                                                                   moved the whole register tree
-                                                                   about 20 ps earlier against the
-                                                                   macro tree and the stage gates
-Signal slew, slow           300.9 ps                320 ps         Pass
-Clock-pin slew, typical     41.0 ps                 60 ps          Pass
-Port register to its pin    40.3 um                 40 um (the     Fail (``make own-checks``):
-                                                    project's)     ``u_skew.u_input.entry1[3]``
-                                                                   from ``hp_valid``; the port
-                                                                   placement now gives 34.6 um
-                                                                   after global placement, not
-                                                                   yet routed
+Setup, slow                 +20.45 ps, +20.38 ps    0              Flow's figure after global
+                                                                   routing; not extracted
+Hold, fast                  +9.13 ps, +10.01 ps     0              Flow's figure after global routing
+Port register skew          28.9 ps, 22.5 ps        55.6 ps        Flow's figure after global routing
+Port register to its pin    36.7 um, 38.4 um        40 um (the     Pass after global routing
+                                                    project's)
+Clock-pin slew, typical     not read                60 ps          Open. The base's last ECO database
+                                                                   before the repairs (b4e) failed
+                                                                   with 90.8 ps on 112 pins
+Global-route overflow       0, 0                    0              Pass
 =========================== ======================= ============== ===================================
 
-On the ECO's database of the ``cond`` revision (C1e) the sign-off groups
-that ended before the run was stopped gave setup +13.0 ps at SS and hold
-+2.1 ps at FF, and passed clocks (port-register skew, clock-pin slew),
-electrical, lvs, drc, ir and power; its routing group has not been judged
-(runs/c1_signoff_killed.txt). The own port-register check passes on it at
-39.7 um.
-
-The output ports ``lat_data[37]``, ``lat_data[45]`` and ``lat_data[56]``
-read over 316 ps at the port, at the end of their wire with the SDC's
-10 fF load, in the flow's timing; sign-off judges the slew at Liberty pins
-only. The sign-off run before, on the routed database of run P9 before
-its ECO, missed port-register skew (78.0 ps at SS on 78 registers),
-clock-pin slew (68.8 ps at TT) and signal slew (326.4 ps). The timing models leave out the 5% derates and
-are optimistic against flat timing (`Views`_). All macro figures rest on
-the typical-only fakeram views and are estimates.
+The timing models leave out the 5% derates and are optimistic against flat
+timing (`Views`_). All macro figures rest on the typical-only fakeram views
+and are estimates.
 
 
 Views
@@ -369,29 +355,14 @@ own file. ``make views-check`` compares
 every view as an integrator uses it: the LEF's pins, size and obstructions
 against the final database, each Liberty port arc against flat timing of the
 routed block at its corner within 3 ps, and flat timing of the netlist with
-each corner's SPEF against the sign-off report within 2 ps. On P9's routed
-database before its final report the LEF check passed and the Liberty check
-failed on 1,514 of 1,516 arcs. ``write_timing_model`` leaves out the 5%
-derates, so the model is optimistic by up to 96.3 ps at slow (early
-clock-to-output of ``lat_data[43]``) and 54.5 ps at fast. The top must add
-those derates to the block's arcs until the model carries them. The views of
-the base were last built from the ECO's database of run P10s, whose
-clocks, electrical and slack groups pass sign-off (runs/p10_rebuild.rst):
-the LEF check passed (0 mismatches, 386 pins); the netlist check passed in
-all four sessions (setup at slow within 0.4 ps of sign-off in ``func`` and
-0.0 ps in ``shift``, hold at fast within 0.0 ps in both modes); and the
-Liberty check failed as before on 1,514 of 1,516 arcs, up to 93.3 ps at
-slow and 51.6 ps at fast. A full sign-off run later passed that database
-(SIGNOFF PASS, runs/p10s_signoff.txt). The views of ``cond`` were built
-from the ECO's database of run C1 (runs/p10_rebuild.rst); their LEF check
-passed (0 mismatches, 386 pins), their Liberty check failed as the base's
-does (up to 93.1 ps at slow and 52.2 ps at fast), and their netlist check
-has not run, since it needs a sign-off report of C1. The views of ``cond``
-from c2e2's ECO database, which passes sign-off (runs/r4_c2_signoff.rst):
-the LEF check passed; the netlist check passed in all four sessions, each
-within 0.0 ps of sign-off, once the SDC was written once a corner with the
-shift file on the functional file's reference pins (before that, shift
-hold at fast read -0.9 ps against sign-off's +3.1 ps); the Liberty check
-failed as before (up to 93.9 ps at slow and 52.2 ps at fast). The detailed
-router peaks at about 46 GB, so the two revisions are built one after the
-other.
+each corner's SPEF against the sign-off report within 2 ps.
+
+No views have been built yet from the databases of the RTL of commit
+af4b4ec. On the last databases of the earlier RTL (P10s and c2e2) the LEF
+check passed (386 pins), the netlist check passed in all four sessions
+within 0.4 ps of sign-off, and the Liberty check failed by up to 93.9 ps at
+slow and 52.2 ps at fast (runs/p10_rebuild.rst, runs/r4_c2_signoff.rst).
+``write_timing_model`` leaves out the 5% derates and has no separate early
+and late tables, so the top must add those derates to the block's arcs until
+the model carries them. The detailed router peaks at about 46 GB, so the two
+revisions are built one after the other.
