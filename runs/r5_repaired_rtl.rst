@@ -118,3 +118,27 @@ the global-route hook and the ECO call), so the run was stopped, the removed
 one as a copy of the other), and the route was started again with
 ``STAGE_INPUTS=``. c6 is in the same state. A clean rebuild from commit
 53a4c1c on runs the tree with the later file and gives the same tree.
+
+b6: Route
+=========
+
+``make route REVISION=base NUM_CORES=12 WORK_HOME=build/b6 STAGE_INPUTS=``,
+22:31 to 23:28, with jemalloc. The detailed route ended with no violation
+after 56 min 7 s, at a peak of 46.0 GB by the router's report and 47.1 GB
+resident (``/usr/bin/time``), of the machine's 48 GB::
+
+    [INFO DRT-0199]   Number of violations = 42504.
+    [INFO DRT-0267] cpu time = 02:46:14, elapsed time = 00:15:13, memory = 6589.39 (MB), peak = 45919.93 (MB)
+    [INFO DRT-0199]   Number of violations = 6122.
+    [INFO DRT-0199]   Number of violations = 3745.
+    [INFO DRT-0199]   Number of violations = 99.
+    [INFO DRT-0199]   Number of violations = 8.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:58:33, elapsed time = 00:56:07, memory = 5942.88 (MB), peak = 46015.38 (MB)
+
+Passes 0 to 3 took 15 min 13 s, 21 min 52 s, 11 min 4 s and 5 min 14 s,
+against 24 min 16 s, 29 min 11 s, 14 min 38 s and 7 min 27 s on b4. Wire
+length 1,648,516 um, 1,743,443 vias. No DRT-1231 was raised. Nothing else
+ran beside the router, because the 30 s samples of the machine's used
+memory reached 46.5 GB in pass 1.
