@@ -140,5 +140,7 @@ resident (``/usr/bin/time``), of the machine's 48 GB::
 Passes 0 to 3 took 15 min 13 s, 21 min 52 s, 11 min 4 s and 5 min 14 s,
 against 24 min 16 s, 29 min 11 s, 14 min 38 s and 7 min 27 s on b4. Wire
 length 1,648,516 um, 1,743,443 vias. No DRT-1231 was raised. Nothing else
-ran beside the router, because the 30 s samples of the machine's used
-memory reached 46.5 GB in pass 1.
+ran beside the router in passes 0 and 1, whose batches took the machine's
+used memory to 46.5 GB in the 30 s samples. ``signoff run --early`` on b6's
+global placement (PARTIAL, 4 groups pass) and the floorplan check (PASS)
+ran during pass 2.
