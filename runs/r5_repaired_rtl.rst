@@ -144,3 +144,23 @@ ran beside the router in passes 0 and 1, whose batches took the machine's
 used memory to 46.5 GB in the 30 s samples. ``signoff run --early`` on b6's
 global placement (PARTIAL, 4 groups pass) and the floorplan check (PASS)
 ran during pass 2.
+
+b6e: Finish and ECO
+===================
+
+``make finish`` and ``make eco`` at 8 threads, 23:28 to 23:49. The final
+report of the route reads setup +21.58 ps and hold -5.84 ps at the fast
+corner, on ``u_core.g_engine[0].u_window.far_column[0][1124]``. The ECO's
+repair (b6e) closed hold by 24 data-path swaps to RVT, made no clock-cell
+swap and routed nothing::
+
+    eco: 11 slew drivers swapped to SLVT
+    eco: port registers up to 24.3 ps from the mean clock arrival, 0 over 50.0 ps
+    eco: 24 hold swaps, 0 taken back for slew; 0 setup swaps
+    eco: 14 clock pins over 82.0 ps at the slow corner
+    eco: after swaps 0 slew pins over 316 ps (output ports over it: {lat_data[49]} {lat_data[18]} {lat_data[36]} {lat_data[24]} {lat_data[43]}), port registers up to 24.3 ps with 0 over 52.6 ps, setup met, hold met
+    eco: every net keeps its wires, detailed route skipped
+
+Its final report reads setup +21.58 ps and hold +0.96 ps in the flow's
+constraints. The 14 clock pins over 82 ps at the slow corner were not
+listed by name. The layout picture is ``b6e_final.png``.
