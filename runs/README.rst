@@ -120,6 +120,12 @@ b6     af4b4ec   5_1 grt        +20.45     0         +9.13     0          not ro
 c6     af4b4ec   5_1 grt        +20.38     0         +10.01    0          not routed 181,078 at   54.88% (after
        (cond)                   (flow,               (flow,                          grt          the tree)
                                 grt)                 grt)
+b6     af4b4ec   5_2 route,     +21.58     0         -5.84     0          0 (DRT),   as above     52.28%
+(2)    (base)    finish         (flow,               (flow,               42,504
+                                final)               final)               in pass 0
+b6e    53a4c1c   ECO on b6      +21.58     0         +0.96     not read   no route   24 hold      52.28%
+       (ECO      (swaps only)   (flow,               (flow,                          swaps, 11
+       scripts)                 final)               final)                          slew swaps
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -226,6 +232,10 @@ af4b4ec   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 19 o
           coverage (base and final drop) (base), 26 of 30 and 20 of 20 (final drop)
 53a4c1c   ``make compare`` on b6 and c6  PASS: outline, 386 pins and 14 macros equal
           ``3_place.odb``                (``r5_compare_floorplans.txt``)
+53a4c1c   early on b6 3_3_place_gp.odb   PARTIAL, 4 groups pass
+53a4c1c   ``make own-checks`` on b6e     PASS, all six scripts: 16 chains shifted, no
+                                         control output unknown, port registers
+                                         36.7 um, 52.28%, SLVT 18.45%, floorplan
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs
