@@ -123,9 +123,9 @@ c6     af4b4ec   5_1 grt        +20.38     0         +10.01    0          not ro
 b6     af4b4ec   5_2 route,     +21.58     0         -5.84     0          0 (DRT),   as above     52.28%
 (2)    (base)    finish         (flow,               (flow,               42,504
                                 final)               final)               in pass 0
-b6e    53a4c1c   ECO on b6      +21.58     0         +0.96     not read   no route   24 hold      52.28%
-       (ECO      (swaps only)   (flow,               (flow,                          swaps, 11
-       scripts)                 final)               final)                          slew swaps
+b6e    53a4c1c   ECO on b6      +21.58     0         +2.26     not read   0 (DRT),   24 hold      52.28%
+       (ECO      (swaps only),  (signoff)  (signoff) (signoff)            drc PASS   swaps, 11
+       scripts)  signoff PASS                                                        slew swaps
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -236,6 +236,9 @@ af4b4ec   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 19 o
 53a4c1c   ``make own-checks`` on b6e     PASS, all six scripts: 16 chains shifted, no
                                          control output unknown, port registers
                                          36.7 um, 52.28%, SLVT 18.45%, floorplan
+b28f968   full run, both modes, on b6e's SIGNOFF PASS braniewo_cmd-base, 28 groups pass
+          ECO database (-j 12, --record) (39 min; ``b6e_signoff.txt``); clock-pin slew
+                                         at TT 36.8 ps
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

@@ -164,3 +164,36 @@ swap and routed nothing::
 Its final report reads setup +21.58 ps and hold +0.96 ps in the flow's
 constraints. The 14 clock pins over 82 ps at the slow corner were not
 listed by name. The layout picture is ``b6e_final.png``.
+
+b6e: Sign-off
+=============
+
+``signoff run signoff/braniewo_cmd.toml -D revision=base -D work=<clone>/build/b6
+-j 12 --record`` from this repository (commit b28f968, whose RTL, bench and
+sign-off files are those of the later commits), 23:53 to 00:32, gave
+SIGNOFF PASS braniewo_cmd-base with 28 groups (``b6e_signoff.txt``). The
+clock-pin slew at the typical corner reads 36.8 ps, against 90.8 ps on b4e::
+
+    clocks slew/func/TT pass 36.773 ps (at most 60), u_core.u_dec0.d_frequency[7]$_DFF_P_/CLK; 0 of 22433 pins over
+    clocks port_skew/func/SS/core_clk pass 0.024279 ns (at most 0.05555)
+    slack setup/func/SS pass 0.021581 ns (at least 0)
+    slack hold/func/FF pass 0.002256 ns (at least 0)
+
+========================== ============ ============
+Figure                     b6e          b4e (old
+                                        RTL)
+========================== ============ ============
+Setup, SS                  +21.58 ps    +9.41 ps
+Hold, FF                   +2.26 ps     +2.42 ps
+Port registers, SS         24.3 ps      not kept
+Clock-pin slew, TT         36.8 ps      90.8 ps
+Signal slew, SS            299.4 ps     not kept
+Static IR drop, VDD        0.56%        not run
+Power (TT, workload)       71.19 mW     not run
+========================== ============ ============
+
+The ECO made no clock-cell swap on b6e, so the guard of 53a4c1c was not
+exercised there, and the lower clock slew also follows from b6's tree,
+whose port registers needed no swaps. The own checks pass on b6e
+(``make own-checks``). b6e was built in a clone, not by one clean ``make
+signoff``, and its tree was restored from its copy (above).

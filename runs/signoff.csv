@@ -2,19 +2,19 @@ name,figure,value
 braniewo_cmd-base,bench_cycles_per_position,48
 braniewo_cmd-base,bench_hpslow_cycles_per_position,48
 braniewo_cmd-base,bench_loop_cycles,36
-braniewo_cmd-base,cell_area_um2,22734.2
+braniewo_cmd-base,cell_area_um2,22771.3
 braniewo_cmd-base,core_area_um2,83517.6
 braniewo_cmd-base,die_area_um2,86103.9
-braniewo_cmd-base,excepted_endpoints,328
+braniewo_cmd-base,excepted_endpoints,332
 braniewo_cmd-base,exceptions,9
-braniewo_cmd-base,hold_slack_ns,8e-06
+braniewo_cmd-base,hold_slack_ns,0.002256
 braniewo_cmd-base,max_delays_ns,11.111
 braniewo_cmd-base,period_ns,1.111
-braniewo_cmd-base,power_mw,70.760
-braniewo_cmd-base,setup_slack_ns,0.015054
-braniewo_cmd-base,synth_cells,153029
-braniewo_cmd-base,timed_endpoints,96094
-braniewo_cmd-base,wire_length_um,1.65354e+06
+braniewo_cmd-base,power_mw,71.1942
+braniewo_cmd-base,setup_slack_ns,0.021581
+braniewo_cmd-base,synth_cells,153195
+braniewo_cmd-base,timed_endpoints,96130
+braniewo_cmd-base,wire_length_um,1.64852e+06
 braniewo_cmd-cond,bench_cycles_per_position,48
 braniewo_cmd-cond,bench_hpslow_cycles_per_position,48
 braniewo_cmd-cond,bench_loop_cycles,36
