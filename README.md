@@ -18,12 +18,15 @@ utilization: core 366.498 x 227.880 um, die 370.818 x 232.200 um
 revisions was repaired after the freeze at commit af4b4ec (register
 crossing across resets, hyperprior stream start, stall detector under
 output stalls, image end; doc/design_review.rst, F8 to F12) in the same
-outline. The block is not signed off on that RTL: its layouts b6 (base)
-and c6 (final drop) have reached global routing, and b6's detailed route
-was started. The databases that passed sign-off before, P10s (base) and
-c2e2 (final drop), hold the RTL before the repairs and are not delivered.
+outline. On that RTL the base's ECO database of run b6e passes a full
+sign-off run (SIGNOFF PASS braniewo_cmd-base, runs/b6e_signoff.txt), built
+in a clone and not yet by one clean `make signoff`. The final drop's layout
+c6 has reached global routing and is not routed or signed off, so the
+block is not signed off. The databases that passed sign-off before, P10s
+(base) and c2e2 (final drop), hold the RTL before the repairs and are not
+delivered.
 
-![Run c6 after the clock tree: standard-cell density in blue, macros in grey](runs/c6_placement.png)
+![Run b6e, the base's routed ECO database: standard-cell density in blue, macros in grey](runs/b6e_final.png)
 
 ## Targets and results
 
@@ -35,37 +38,39 @@ figures rest on the typical-only fakeram views and are estimates.
 
 | Target | Specification | Repaired RTL | Before the repairs |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | flow's figure after global routing: +20.45 ps (b6), +20.38 ps (c6); not routed or signed off | sign-off +15.1 ps (P10s), +13.4 ps (c2e2) |
-| Hold, fast corner | >= 0 | flow's figure after global routing: +9.13 ps (b6), +10.01 ps (c6) | sign-off +0.008 ps (P10s), +3.1 ps (c2e2) |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | base: sign-off +21.58 ps (b6e); final drop: flow's figure after global routing +20.38 ps (c6), not routed | sign-off +15.1 ps (P10s), +13.4 ps (c2e2) |
+| Hold, fast corner | >= 0 | base: sign-off +2.26 ps (b6e); final drop: flow's figure after global routing +10.01 ps (c6) | sign-off +0.008 ps (P10s), +3.1 ps (c2e2) |
 | Throughput | <= 48 cycles per position | 48.0 (base `workload`, final drop `condworkload`), sign-off bench at 385a524 | 48.0, 48.0 |
 | Symbol-to-context loop | <= 40 cycles | 36, 36 | 36, 36 |
 | MAC lanes | 40 to 56 | 48 | 48 |
 | Cells | planned 160,000 placed (size bar 240,000) | synthesized 153,209 (b6), 166,616 (c6) | 165,805 (sign-off's count on c2e2) |
 | Utilization | 52% at freeze, final drop at most 56% | 52.28% (b6), 54.88% (c6) after the tree, `scripts/utilization.py` | 52.27% (P10), 54.89% (c2) |
 | Outline, pins, macros | 1.6 : 1, die at most 86,104 um2, both revisions alike | 1.608 : 1, 86,104 um2; b6 and c6 placed databases equal in outline, 386 pins and 14 macros (`make compare`, runs/r5_compare_floorplans.txt) | P10 and C1, b2 and c2 equal |
-| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | 28.9 ps (b6), 22.5 ps (c6), flow's figure after global routing | 51.0 ps (P10s), 39.1 ps (c2e2) |
-| Port registers next to their pins | 40 um (the project's bound) | 36.7 um (b6), 38.4 um (c6) after global routing | 40.3 um (P10s, over), 38.0 um (c2e2) |
-| SLVT share | at most 28% of cells | 18.45% (b6), 13.38% (c6) after global routing | 16.87% (P9), 14.05% (c2e2) |
-| Signal routing | M1 to M7 | global route on M2 to M7 without overflow (b6, c6) | signoff routing PASS (P10s, c2e2) |
-| Static IR drop | at most 3% per rail | not run | signoff ir PASS (P10s, c2e2) |
+| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | base: sign-off 24.3 ps (b6e); final drop: 22.5 ps, flow's figure after global routing (c6) | 51.0 ps (P10s), 39.1 ps (c2e2) |
+| Port registers next to their pins | 40 um (the project's bound) | 36.7 um (b6e, `make own-checks`), 38.4 um (c6 after global routing) | 40.3 um (P10s, over), 38.0 um (c2e2) |
+| SLVT share | at most 28% of cells | 18.45% (b6e), 13.38% (c6 after global routing) | 16.87% (P9), 14.05% (c2e2) |
+| Signal routing | M1 to M7 | base: 0 router violations in 56 min at 12 threads, signoff routing PASS (b6e); final drop: global route without overflow (c6) | signoff routing PASS (P10s, c2e2) |
+| Static IR drop | at most 3% per rail | base: 0.56% (b6e, signoff ir PASS); final drop: not run | signoff ir PASS (P10s, c2e2) |
 | Coverage | 90% lines and branches | PASS on both revisions (385a524) | PASS |
 | Mutants | bars of the lock (85% and 70%) | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop), 385a524 | 27 of 30 and 20 of 20, 26 of 30 and 20 of 20 |
-| Sign-off | SIGNOFF PASS | not run | SIGNOFF PASS braniewo_cmd-base (P10s, runs/p10s_signoff.txt), braniewo_cmd-cond (c2e2, runs/c2e2_signoff.txt) |
+| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS braniewo_cmd-base (b6e, 28 groups, runs/b6e_signoff.txt); final drop: not run | SIGNOFF PASS braniewo_cmd-base (P10s, runs/p10s_signoff.txt), braniewo_cmd-cond (c2e2, runs/c2e2_signoff.txt) |
 
 ## Open items
 
-- Both revisions of the repaired RTL must be routed, taken through the ECO
-  and signed off, and the release built from one clean `make signoff`.
+- The final drop of the repaired RTL (c6) must be routed, taken through
+  the ECO and signed off, and both revisions built by one clean `make
+  signoff` for the release.
   One revision takes about 5 to 7 hours here (1 h 15 min to 1 h 30 min to
   global route at 7 threads, 1 h 20 min to 1 h 50 min of detailed route,
   15 min of finish, 20 min to 2 h of ECO, 1 h 5 min of sign-off), and the
   detailed router peaks at 44 to 47 GB of the machine's 48 GB, so the two
   revisions route one after the other (doc/design_review.rst, C3).
-- The base's last ECO database (b4e, before the repairs) failed sign-off's
+- The base's last ECO database before the repairs (b4e) failed sign-off's
   clock-pin slew at the typical corner on 112 pins. Slower clock-cell swaps
   of the ECO's hold walk are the cause found by reasoning
-  (runs/r5_repaired_rtl.rst); the guard against them (commit 53a4c1c) has
-  not yet run on a routed database.
+  (runs/r5_repaired_rtl.rst). b6e passes with 36.8 ps, but its ECO made no
+  clock-cell swap, so the guard against them (commit 53a4c1c) has not yet
+  acted on a routed database.
 - The Liberty views miss flat timing by up to 93.9 ps, because
   `write_timing_model` writes no derates and no separate early and late
   tables (doc/integration.rst, Views).
