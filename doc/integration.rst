@@ -35,10 +35,10 @@ commit af4b4ec, equal in outline, all 386 pins and all 14 macros.
 ============ =========== ==================================================
 Revision     ``COND``    State
 ============ =========== ==================================================
-``base``     0           RTL of commit af4b4ec. Run b6 reached global
-                         routing with no overflow (setup +20.45 ps, hold
-                         +9.13 ps in the flow's timing), and its detailed
-                         route was started. Not signed off
+``base``     0           RTL of commit af4b4ec. SIGNOFF PASS on the ECO's
+                         database of run b6e (runs/b6e_signoff.txt), built
+                         in a clone and not yet by one clean ``make
+                         signoff``
 ``cond``     1           Final drop with channel-group conditioning, RTL of
                          commit af4b4ec. Run c6 reached global routing with
                          no overflow (setup +20.38 ps, hold +10.01 ps in the
@@ -297,28 +297,30 @@ yet. Run P7 passed the sign-off IR check.
 Known Misses
 ============
 
-Neither revision of the RTL of commit af4b4ec has been routed to the end or
-signed off, so every sign-off figure of the delivered databases is still
-open. What is known of them is listed below (runs/r5_repaired_rtl.rst).
+The base's ECO database of run b6e passes a full sign-off run in both modes
+(SIGNOFF PASS, runs/b6e_signoff.txt). The final drop of the same RTL (c6) has
+reached global routing only, so its sign-off figures are still open. The
+figures are listed below (runs/r5_repaired_rtl.rst).
 
-=========================== ======================= ============== ===================================
-Check                       Figure (b6, c6)         Limit          State
-=========================== ======================= ============== ===================================
-Setup, slow                 +20.45 ps, +20.38 ps    0              Flow's figure after global
-                                                                   routing; not extracted
-Hold, fast                  +9.13 ps, +10.01 ps     0              Flow's figure after global routing
-Port register skew          28.9 ps, 22.5 ps        55.6 ps        Flow's figure after global routing
-Port register to its pin    36.7 um, 38.4 um        40 um (the     Pass after global routing
-                                                    project's)
-Clock-pin slew, typical     not read                60 ps          Open. The base's last ECO database
-                                                                   before the repairs (b4e) failed
-                                                                   with 90.8 ps on 112 pins
-Global-route overflow       0, 0                    0              Pass
-=========================== ======================= ============== ===================================
+=========================== ======================= ======================= ============== =====================
+Check                       Base (b6e, sign-off)    Cond (c6, global route) Limit          State
+=========================== ======================= ======================= ============== =====================
+Setup, slow                 +21.58 ps               +20.38 ps (flow)        0              Pass; cond open
+Hold, fast                  +2.26 ps                +10.01 ps (flow)        0              Pass; cond open
+Port register skew          24.3 ps                 22.5 ps (flow)          55.6 ps        Pass; cond open
+Clock-pin slew, typical     36.8 ps                 not read                60 ps          Pass; cond open
+Signal slew, slow           299.4 ps                not read                320 ps         Pass; cond open
+Static IR drop              0.56%                   not run                 3%             Pass; cond open
+Port register to its pin    36.7 um                 38.4 um                 40 um (the     Pass
+                                                                            project's)
+=========================== ======================= ======================= ============== =====================
 
-The timing models leave out the 5% derates and are optimistic against flat
-timing (`Views`_). All macro figures rest on the typical-only fakeram views
-and are estimates.
+The output ports ``lat_data[18]``, ``lat_data[24]``, ``lat_data[36]``,
+``lat_data[43]`` and ``lat_data[49]`` read over 316 ps at the port on b6e,
+at the end of their wire with the SDC's 10 fF load, in the flow's timing;
+sign-off judges the slew at Liberty pins only. The timing models leave out
+the 5% derates and are optimistic against flat timing (`Views`_). All macro
+figures rest on the typical-only fakeram views and are estimates.
 
 
 Views
