@@ -51,7 +51,7 @@ Standard-cell area          about 7,500 um2           21,552 um2 (first synthesi
 Flops                                                 23,987 (first synthesis)
 SRAM macros                 14                        14
 Utilization, base           52%                       52.00% after the tree (P6)
-Utilization, final drop     at most 56%               54.89% after the tree (c2)
+Utilization, final drop     at most 56%               54.88% after the tree (c6)
 =========================== ========================= ============================
 
 The first synthesis of the full RTL gave 3.4 times the planned cell count, of
@@ -1039,9 +1039,9 @@ The final drop is the ``COND = 1`` build of the same RTL and keeps the outline,
 pins and macro placement of the base. It adds the conditioning stage, the
 shift fields of COND_CTRL and the weight bank, and no pins or macros. The
 plan's figure of about 54,000 cells rested on the planned base, and against
-the synthesized base its 8% is about 13,500 cells. Sign-off counted 165,805
-cells on the routed database of run c2e2, against 153,043 synthesized cells
-of the ``COND = 0`` build. Its row time is derived in
+the synthesized base its 8% is about 13,500 cells. The synthesized netlists
+of the RTL of commit af4b4ec have 166,616 cells for ``COND = 1`` (run c6)
+and 153,209 for ``COND = 0`` (run b6). Its row time is derived in
 `Row Time of the Final Drop`_.
 
 Conditioning
@@ -1327,6 +1327,7 @@ Unit               Change                       Why no input reaches it
 The reference model implements the conditioning of the final drop behind its
 ``cond`` flag, which is off by default, and the encoder writes conditioned
 streams with it. The ``COND = 1`` build passes its twelve bench runs and the
-coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. It was
-placed and routed in the base's outline in run c2, and the full sign-off run
-on the ECO database of run c2e2 gave SIGNOFF PASS (``runs/c2e2_signoff.txt``).
+coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. The RTL
+of commit af4b4ec was placed in the base's outline in run c6 and has reached
+global routing. The RTL before that commit passed a full sign-off run on the
+ECO database of run c2e2 (``runs/c2e2_signoff.txt``).
