@@ -554,7 +554,8 @@ that the findings justify in one run.
        needs two routes one after the other.
      - High
      - See the text below the table.
-     - P9 route (runs/p9_rebuild.rst)
+     - P9 route (runs/p9_rebuild.rst); c6 route, stopped at 49.0 GB, routed
+       with swap (runs/r5_repaired_rtl.rst)
    * - C4
      - P6 closed setup at +0.36 ps at global route, and sign-off read
        -14.9 ps after the route. The flow repaired slew only to the library
@@ -805,4 +806,8 @@ is enough (C5). c2e2's full ECO route (runs/r4_c2_signoff.rst), sampled
 every 30 s, rose to 31.6 to 45.9 GB within each batch of its first two passes
 and fell to 8 to 14 GB between batches; its third and fourth passes stayed
 under 25 GB, so a second route or a sign-off run could share the machine
-only after about 75 minutes.
+only after about 75 minutes. The route of the final drop's repaired RTL
+(c6) was stopped by the kernel at 49.0 GB resident in the last batch of its
+first pass. With a 24 GB swap file it routed in 1 h 4 min, and at most
+0.4 GB went to swap (runs/r5_repaired_rtl.rst), so a machine of 48 GB needs
+swap for a route of the final drop.

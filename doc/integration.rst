@@ -65,8 +65,8 @@ Die                 370.818 x 232.200 um (86,104 um2), origin at the lower left
 Core                2.160 to 368.658 um by 2.160 to 230.040 um
                     (366.498 x 227.880 um, 844 rows of 0.270 um)
 Macros              14, every one flush with the north or south core edge
-Utilization, base   52.35% on the routed database of P9
-Utilization, cond   54.95% after the tree in run C1, at most 56% allowed
+Utilization, base   52.28% after the tree in run b6
+Utilization, cond   54.88% after the tree in run c6, at most 56% allowed
 =================== ==========================================================
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its supply
@@ -79,7 +79,7 @@ Pins
 
 Pins are grouped by interface on three edges, and the south edge has none.
 Each group is listed below with the range of its pin centres, as read from
-the routed database of P9. Within a group the ports run in name order from
+the ECO's database of run b6e. Within a group the ports run in name order from
 the low coordinate, buses in bit order, and each north group begins with its
 clock and its reset.
 
@@ -170,24 +170,24 @@ The insertion delay at each register is its clock arrival at the CK pin,
 midway between the early and the late arrival (5% derates). Its mean over
 all registers is the reference of the port budgets. The port registers are
 the flops that ``scripts/port_registers.py`` finds behind each signal port,
-with the clock, reset and scan ports left out. The figures below were measured by ``scripts/clock_ports.py``
-in ``func`` mode on the ECO's database of run P10s (``6_final.odb`` with
-the final report's SPEF, extracted by OpenRCX with the platform's rules).
-ASAP7 has a single set of extraction rules, so the slow and fast corners
-differ only in their cell Liberty.
+with the clock, reset and scan ports left out. The figures below were
+measured by ``scripts/clock_ports.py`` in ``func`` mode on the ECO's
+database of run b6e (base), with the final report's SPEF, extracted by
+OpenRCX with the platform's rules. ASAP7 has a single set of extraction
+rules, so the slow and fast corners differ only in their cell Liberty.
 
 ========== ====== ================ ======= ======== ======== ======== ========
 Clock      Corner Registers        Count   Min (ps) Mean     Max (ps) Skew
                                                     (ps)              (ps)
 ========== ====== ================ ======= ======== ======== ======== ========
-core_clk   slow   port             475     459.5    477.7    520.6    61.1
-core_clk   slow   all              22,335  420.6    480.4    553.1    132.4
-core_clk   fast   port             475     299.0    310.4    338.0    39.0
-core_clk   fast   all              22,335  268.2    309.0    363.9    95.7
-reg_clk    slow   port             79      66.2     67.0     68.2     2.0
-reg_clk    slow   all              88      66.2     67.0     68.2     2.0
-reg_clk    fast   port             79      38.7     39.7     40.9     2.1
-reg_clk    fast   all              88      38.7     39.6     40.9     2.1
+core_clk   slow   port             475     472.8    476.2    482.5    9.8
+core_clk   slow   all              22,341  423.5    474.7    568.0    144.5
+core_clk   fast   port             475     295.4    299.8    304.9    9.5
+core_clk   fast   all              22,341  263.4    299.4    353.9    90.6
+reg_clk    slow   port             79      70.4     71.8     74.1     3.7
+reg_clk    slow   all              92      70.4     71.7     74.1     3.7
+reg_clk    fast   port             79      41.4     42.7     45.1     3.7
+reg_clk    fast   all              92      41.4     42.6     45.1     3.7
 ========== ====== ================ ======= ======== ======== ======== ========
 
 The port registers of ``core_clk`` are split by interface below, with the
@@ -197,17 +197,15 @@ largest distance of a register from the mean of all registers.
 Interface      Count   Mean, slow   Offset, slow Mean, fast   Offset, fast
                        (ps)         (ps)         (ps)         (ps)
 ============== ======= ============ ============ ============ ============
-Bitstream      137     463.4        20.8         302.5        9.4
-Hyperprior     263     473.8        36.7         309.3        29.0
-Latent         75      517.7        40.2         328.6        21.2
+Bitstream      137     475.7        3.8          300.6        4.0
+Hyperprior     263     476.4        7.8          300.4        5.5
+Latent         75      476.5        2.9          296.3        4.0
 ============== ======= ============ ============ ============ ============
 
-The script's set of port registers (475) is narrower than sign-off's (507
-registers on any path from or to a port, scan ports included), whose worst
-is ``u_core.g_engine[0].u_window.current[220]`` at 46.3 ps (slow) and
-51.0 ps (fast) from the mean, against 55.6 ps allowed. On P9 the latent
-registers stood 67.6 ps after the mean at the slow corner; the ECO's
-flavour swaps on the register tree's trunk brought them to 40.2 ps.
+The script's set of port registers (475) is narrower than sign-off's, which
+counts every register on a path from or to a port, scan ports included.
+Sign-off's worst port register on b6e stands 24.3 ps from the mean at the
+slow corner, against 55.6 ps allowed.
 
 Resets
 ======
@@ -288,10 +286,10 @@ pins, at the power of the workload run on the final netlist. Each macro is
 counted at its Liberty power for that activity. Clocked in every cycle the
 Liberty gives 2.55 mW per macro (an estimate from a typical-only view), which
 is above the specification's 1.5 mW per CDF macro and 0.8 mW per other
-macro, so no macro power is added. The sign-off power analysis of P9
-before its ECO (typical corner, workload activity) gives each macro 2.55 to
-2.75 mW, 36.5 mW for all 14. The block's own IR drop on P9 has not been read
-yet. Run P7 passed the sign-off IR check.
+macro, so no macro power is added. Sign-off's power analysis of b6e
+(typical corner, workload activity) gives 71.19 mW for the block, of which
+the 14 macros take 36.57 mW (2.55 to 2.77 mW each), and static drops of
+0.56% (3.95 mV) on VDD and 0.51% (3.59 mV) on VSS.
 
 
 Known Misses

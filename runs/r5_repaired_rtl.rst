@@ -197,3 +197,95 @@ exercised there, and the lower clock slew also follows from b6's tree,
 whose port registers needed no swaps. The own checks pass on b6e
 (``make own-checks``). b6e was built in a clone, not by one clean ``make
 signoff``, and its tree was restored from its copy (above).
+
+c6: Route
+=========
+
+The first ``make route REVISION=cond NUM_CORES=12 WORK_HOME=build/c6
+STAGE_INPUTS=`` (2026-12-27, 01:21) was stopped by the kernel's
+out-of-memory killer 15 min into the first pass, at 90% of its last batch::
+
+    Completing 90% with 27883 violations.
+    elapsed time = 00:13:14, memory = 37438.64 (MB).
+    Out of memory: Killed process 29279 (openroad.bin) total-vm:60426700kB, anon-rss:48986028kB
+
+The final drop's last batch needs about 1 GB more than the machine's 48 GB
+(Design Review, C3). A 24 GB swap file was switched on by hand as a guard,
+and the same command was started again at 02:04. It repeated the first
+attempt's batches exactly and ended with no violation after 1 h 4 min of
+detailed routing (1 h 7 min in all), at a peak of 47.6 GB by the router's
+report and 48.8 GB resident, of which at most 0.4 GB went to swap::
+
+    [INFO DRT-0199]   Number of violations = 48877.
+    [INFO DRT-0267] cpu time = 03:12:15, elapsed time = 00:17:22, memory = 6017.33 (MB), peak = 47640.29 (MB)
+    [INFO DRT-0199]   Number of violations = 7104.
+    [INFO DRT-0199]   Number of violations = 4638.
+    [INFO DRT-0199]   Number of violations = 180.
+    [INFO DRT-0199]   Number of violations = 7.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 11:27:17, elapsed time = 01:04:06, memory = 8477.73 (MB), peak = 47645.20 (MB)
+
+Passes 0 to 3 took 17 min 22 s, 23 min 58 s, 14 min 22 s and 6 min 16 s,
+against 33 min 29 s, 40 min 59 s, 21 min 42 s and 9 min 15 s for c2e2's
+full route. Wire length 1,819,095 um, 1,939,491 vias. No DRT-1231 was
+raised. The views of b6e were built beside passes 2 to 7 (below).
+
+c6e: Finish and ECO
+===================
+
+The final report of the route reads setup +4.61 ps, 16 ps less than at
+global route, and one slew miss::
+
+    _242121_/B1                           320.00  348.95  -28.95 (VIOLATED)
+
+The ECO's swaps (``make eco``, 8 threads) took setup to +22.2 ps and hold
+to +2.3 ps in the flow's timing, but left one pin over its 316 ps bound, so
+the repair went on to its routing path::
+
+    eco: 10 slew drivers swapped to SLVT
+    eco: 2 hold swaps, 0 taken back for slew; 1 setup swaps
+    eco: 12 clock pins over 82.0 ps at the slow corner
+    eco: after swaps 1 slew pins over 316 ps (output ports over it: {lat_data[42]}), port registers up to 25.5 ps with 0 over 52.6 ps, setup met, hold met
+    eco: u_core.g_engine\[1\].u_window.u_window_gate.u_icg moved from clknet_leaf_7_core_clk to clknet_leaf_8_core_clk
+    eco: lat_data[42] driver output316 sized up to BUFx3_ASAP7_75t_SL
+    [INFO RSZ-0038] Inserted 11 buffers in 16 nets.
+    [INFO RSZ-0046] Found 233 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 247 hold buffers.
+    eco: 259 cells changed, wires of 519 nets destroyed
+    eco: wires of all 181770 routed signal nets destroyed
+
+The repair's hold step, with its margin of 4 ps, found 233 endpoints under
+it (worst -37.5 ps with the margin, on scan inputs of
+``u_core.g_engine[0].u_window``), although the swaps had left hold met on
+the extracted parasitics, and it inserted 247 hold buffers. Which of the
+path's changes (the clock gate's move to the next leaf, the sink move, the
+11 slew buffers) took those endpoints down has not been read. The
+repair ended at +14.9 ps of setup and +4.0 ps of hold in its own timing.
+The route of the whole design from the repair's guides started at 8
+threads while a clean rebuild of the base was building its tree. Both were
+stopped, the route 6 minutes in, because the router's memory leaves no room
+for a second flow, and the route was started again alone at 12 threads
+(03:32).
+
+
+Views of b6e
+============
+
+``make views REVISION=base WORK_HOME=build/b6 NUM_CORES=4 STAGE_INPUTS=``
+wrote the views of b6e in 10 min, and ``make views-check`` with b6e's
+sign-off report compared them::
+
+    PASS lef: 0 mismatches, 386 pins, 9 layers in use
+    FAIL liberty/slow: 1514 mismatches, 1516 port arcs at slow, worst deviation 91.2 ps at output_early/lat_data[6]/rise (tolerance 3.0)
+    FAIL liberty/fast: 1514 mismatches, 1516 port arcs at fast, worst deviation 50.7 ps at output_early/lat_data[18]/rise (tolerance 3.0)
+    PASS setup/func/slow: worst setup slack 21.6 ps, sign-off 21.6 ps, off -0.0 ps (tolerance 2.0)
+    PASS hold/func/fast: worst hold slack 2.3 ps, sign-off 2.3 ps, off 0.0 ps (tolerance 2.0)
+    PASS setup/shift/slow: worst setup slack 606.9 ps, sign-off 606.9 ps, off -0.0 ps (tolerance 2.0)
+    PASS hold/shift/fast: worst hold slack 2.3 ps, sign-off 2.3 ps, off 0.0 ps (tolerance 2.0)
+
+The LEF and the netlists with their SPEF pass, and the Liberty models miss
+flat timing as on the earlier databases (Integration Notes, Views).
+``scripts/clock_ports.py`` on b6e's ECO database and SPEF gave the clock
+figures of the integration notes (Clocks): the 475 port registers of
+``core_clk`` within 9.8 ps of each other at slow and 9.5 ps at fast.
