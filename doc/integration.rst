@@ -337,7 +337,9 @@ View                             Contents
 ================================ =============================================
 GDS                              Layout with the macros merged
 Abstract LEF                     Outline, pins and obstructions
-Liberty, slow and fast           Timing model of each corner
+Liberty, early and late,         Timing models of each corner
+slow and fast                    (``braniewo_cmd_CORNER_early.lib`` and
+                                 ``braniewo_cmd_CORNER_late.lib``)
 Netlist                          Final netlist without fill, decap and tap
                                  cells
 Netlist with physical cells      Final netlist with every cell
@@ -346,25 +348,59 @@ SDC, ``func`` and ``shift``,     Constraints of each mode at each corner
 slow and fast                    (``braniewo_cmd_MODE_CORNER.sdc``)
 ================================ =============================================
 
+A Liberty cell holds one delay for each arc, so each corner has two timing
+models. The late model carries the latest clock-to-output of each output and
+the early model the earliest, and both carry the same setup and hold checks
+at the inputs. Every figure already contains the sign-off derates of the
+block (5% on cells and nets, 10% on the macros), so the top must not derate
+the block's arcs again. The models are read as the minimum and maximum
+library of their corner, in OpenSTA as shown below.
+
+.. code-block:: tcl
+
+   read_liberty -min braniewo_cmd_slow_early.lib
+   read_liberty -max braniewo_cmd_slow_late.lib
+
+The checks and clock-to-output delays count from the block's clock pins and
+include its clock tree, so the block's clocks must be propagated at the top.
+An output table is indexed by the total load on the pin, which is the pin's
+own capacitance (the port wire inside the block) plus the load outside.
+
+``write_timing_model`` ignores ``set_timing_derate`` and writes the late
+clock-to-output alone. The views script therefore keeps its file only for the
+pins, arcs and load points, and times every value again on the routed block
+with the derates on. The output arcs are timed at each load point with the
+parasitics read again, because OpenSTA kept the delays of the first load on
+the annotated port nets when only the load changed.
+
 The timing models are written without a driving cell on the inputs, so that
 the chip's own drivers are not counted twice. The port budgets count from
 the clock pin of the register nearest the mean clock arrival, which the
 sign-off helper picks on the routed tree one corner at a time, so the pin
 can differ between corners (on c2e2 ``u_skew.u_input.in_ready`` at slow and
 ``u_core.u_array.g_bank[1].g_cluster[5].g_entry[3].entry_value[9]`` at
-fast). Each SDC names the pin of its own corner; time each corner with its
-own file. ``make views-check`` compares
-every view as an integrator uses it: the LEF's pins, size and obstructions
-against the final database, each Liberty port arc against flat timing of the
-routed block at its corner within 3 ps, and flat timing of the netlist with
-each corner's SPEF against the sign-off report within 2 ps.
+fast). Each SDC names the pin of its own corner, so each corner must be
+timed with its own file. ``make views-check`` compares every view as an
+integrator uses it: the LEF's pins, size and obstructions against the final
+database, each Liberty port arc, with the early and late models read as the
+minimum and maximum library, against flat timing of the routed block at its
+corner within 3 ps, and flat timing of the netlist with each corner's SPEF
+against the sign-off report within 2 ps.
 
-No views have been built yet from the databases of the RTL of commit
-af4b4ec. On the last databases of the earlier RTL (P10s and c2e2) the LEF
-check passed (386 pins), the netlist check passed in all four sessions
-within 0.4 ps of sign-off, and the Liberty check failed by up to 93.9 ps at
-slow and 52.2 ps at fast (runs/p10_rebuild.rst, runs/r4_c2_signoff.rst).
-``write_timing_model`` leaves out the 5% derates and has no separate early
-and late tables, so the top must add those derates to the block's arcs until
-the model carries them. The detailed router peaks at about 46 GB, so the two
-revisions are built one after the other.
+The Liberty check on b6 is summarized below. The first views of b6 held one
+``write_timing_model`` library for each corner, and their LEF and netlist
+checks passed. The early and late models were then written from the same
+final database by ``flow/views.tcl`` run on its own, outside ``make views``,
+and checked against the same flat figures.
+
+=========== ============================== ===================================
+Corner      One library for each corner    Early and late models
+=========== ============================== ===================================
+slow        1,514 of 1,516 arcs fail,      1,516 arcs pass, worst 0.6 ps
+            worst 91.2 ps                  (``lat_data[17]`` late, fall)
+fast        1,514 of 1,516 arcs fail,      1,516 arcs pass, worst 0.4 ps
+            worst 50.7 ps                  (``lat_data[17]`` late, fall)
+=========== ============================== ===================================
+
+The detailed router peaks at about 46 GB, so the two revisions are built one
+after the other.

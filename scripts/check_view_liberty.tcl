@@ -33,14 +33,15 @@ set tolerance_ps 3.0
 
 set netlist $views/$design.v
 set spef    $views/${design}_$corner.spef
-set model   $views/${design}_$corner.lib
+set early   $views/${design}_${corner}_early.lib
+set late    $views/${design}_${corner}_late.lib
 set sdc     $views/${design}_func_$corner.sdc
 set inputs [list $netlist $sdc]
 if {$side eq "flat"} {
     lappend inputs $spef
     file delete $figures
 } elseif {$side eq "model"} {
-    lappend inputs $model $figures
+    lappend inputs $early $late $figures
 } else {
     fail input "SIDE must be flat or model"
 }
@@ -99,7 +100,8 @@ if {[catch {
             error "$missing drivers without parasitics in $spef"
         }
     } else {
-        read_liberty $model
+        read_liberty -min $early
+        read_liberty -max $late
         set wrapper $work/wrapper_$corner.v
         write_wrapper $netlist $wrapper $design
         read_verilog $wrapper
