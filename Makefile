@@ -53,7 +53,7 @@ ORFS = python3 scripts/keep_dates.py $(WORK_HOME)/input_dates.json $(FLOW_INPUTS
 	POST_GLOBAL_ROUTE_TCL=$(POST_GLOBAL_ROUTE_TCL)
 
 .PHONY: all model bench signoff ci
-.PHONY: synth floorplan gpl place cts grt route finish eco views clean-flow
+.PHONY: synth floorplan gpl place cts grt route finish eco eco2 views clean-flow
 .PHONY: early check utilization vt-share picture place-repair own-checks equivalence compare
 
 all: place
@@ -144,9 +144,40 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_repair.odb flow/eco_route.tcl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-6_final.sdc do-gds
 
+# A second round of the repair on the first round's routed database, in the
+# variant eco2. A route of the whole design moves every wire, so the first
+# round can end with small misses that its repair did not see (c6e: hold
+# -3.38 ps on 11 endpoints in its final report). The second round reads the
+# first round's extraction, and its swaps keep every wire. Where it still
+# changes cells, the whole design is routed again as in the first round.
+ECO2_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco2
+ECO2_ORFS    = $(ORFS) FLOW_VARIANT=eco2
+
+eco2: eco
+	$(MAKE) $(ECO2_RESULTS)/6_final.gds
+
+$(ECO2_RESULTS)/5_eco_repair.odb: $(ECO_RESULTS)/6_final.odb flow/eco_repair.tcl flow/port_clocks.tcl
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_0_routed.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_0_routed.sdc
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(ECO2_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef)
+
+$(ECO2_RESULTS)/6_1_fill.odb: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/5_eco_repair.odb flow/eco_route.tcl
+	$(ECO2_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_all ECO_ROUTE_ALL=1
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	$(ECO2_ORFS) do-6_report do-6_final.sdc do-gds
+
+# The database that is delivered and signed off
+FINAL_VARIANT = eco2
+FINAL_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/$(FINAL_VARIANT)
+FINAL_ORFS    = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
+
 # Hand-off views of the revision, gathered in $(VIEWS_DIR) under fixed names.
 # Each corner and each mode is written in an OpenROAD session of its own.
-views: eco
+views: eco2
 	$(VIEWS_ORFS) RUN_SCRIPT=flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(VIEWS_ORFS) RUN_SCRIPT=flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	for mode in func shift; do \
@@ -154,10 +185,10 @@ views: eco
 	    $(VIEWS_ORFS) RUN_SCRIPT=flow/views_sdc.tcl CORNERS=$$corner VIEWS_MODE=$$mode RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
 	  done; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 
 VIEWS_DIR  = $(abspath $(WORK_HOME))/views
-VIEWS_ORFS = $(ECO_ORFS) run VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ORFS = $(FINAL_ORFS) run VIEWS_DIR=$(VIEWS_DIR)
 
 # The views against the final database, flat timing and the sign-off report.
 # Every check runs, so that one run gives every miss.
@@ -249,15 +280,15 @@ picture:
 
 # The own checks run even when the command fails, so that one run gives every
 # miss.
-signoff: eco
-	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) $(SIGNOFF_ARGS); status=$$?; \
+signoff: eco2
+	signoff run $(SIGNOFF) -D revision=$(REVISION) -D work=$(WORK_HOME) -D variant=$(FINAL_VARIANT) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-FINAL_DB = $(ECO_RESULTS)/6_final.odb
+FINAL_DB = $(FINAL_RESULTS)/6_final.odb
 CTS_DB   = $(RESULTS)/4_cts.odb
 
-FINAL_V  = $(ECO_RESULTS)/6_final.v
+FINAL_V  = $(FINAL_RESULTS)/6_final.v
 SYNTH_V  = $(RESULTS)/1_2_yosys.v
 
 own-checks:
