@@ -13,13 +13,13 @@ set corner $::env(CORNERS)
 read_spef $views/${name}_$corner.spef
 
 # The port budgets name the register clock pin nearest the mean arrival,
-# which the sign-off helper finds on the routed tree. Sign-off times one
+# which sign-off's at_mean_arrival finds on the routed tree. Sign-off times one
 # corner a session, and on c2e2 named u_skew.u_input.in_ready at the slow
 # corner and u_core.u_array.g_bank[1].g_cluster[5].g_entry[3].entry_value[9]
 # at the fast one, in both modes; a session with both corners loaded named a
 # third register. Each mode is therefore written once a corner, with that
 # corner alone loaded. write_sdc keeps the pin, so the written file needs
-# neither the helper nor the mode variable.
+# neither at_mean_arrival nor the mode variable.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(BRANIEWO_SDC)
