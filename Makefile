@@ -116,15 +116,20 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 ECO_LOGS    = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
 
+# The routed database and its constraints, copied into an ECO variant
+define routed_copy
+mkdir -p $(2)
+cp $(1)/6_1_fill.odb $(2)/6_0_routed.odb
+cp $(1)/6_1_fill.sdc $(2)/6_0_routed.sdc
+cp $(1)/5_route.sdc $(2)/5_route.sdc
+endef
+
 eco: finish
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl flow/port_clocks.tcl
 	@test -f $(JEMALLOC) || { echo "eco: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call routed_copy,$(RESULTS),$(ECO_RESULTS))
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 
 # Only the router runs with jemalloc. The repair, a prerequisite, inherited it
@@ -157,10 +162,7 @@ eco2: eco
 	$(MAKE) $(ECO2_RESULTS)/6_final.gds
 
 $(ECO2_RESULTS)/5_eco_repair.odb: $(ECO_RESULTS)/6_final.odb flow/eco_repair.tcl flow/port_clocks.tcl
-	mkdir -p $(ECO2_RESULTS)
-	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_0_routed.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_0_routed.sdc
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(call routed_copy,$(ECO_RESULTS),$(ECO2_RESULTS))
 	$(ECO2_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef)
 
 $(ECO2_RESULTS)/6_1_fill.odb: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)

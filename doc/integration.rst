@@ -36,14 +36,18 @@ commit af4b4ec, equal in outline, all 386 pins and all 14 macros.
 Revision     ``COND``    State
 ============ =========== ==================================================
 ``base``     0           RTL of commit af4b4ec. SIGNOFF PASS on the ECO's
-                         database of run b6e (runs/b6e_signoff.txt), built
-                         in a clone and not yet by one clean ``make
-                         signoff``
+                         database of run b6e (runs/b6e_signoff.txt)
 ``cond``     1           Final drop with channel-group conditioning, RTL of
-                         commit af4b4ec. Run c6 reached global routing with
-                         no overflow (setup +20.38 ps, hold +10.01 ps in the
-                         flow's timing). Not routed, not signed off
+                         commit af4b4ec. Second ECO database c6e2: every
+                         sign-off group passes but hold (-1.14 ps on one
+                         scan input path) and the match against the RTL,
+                         both listed in ``signoff/pending``
 ============ =========== ==================================================
+
+Both databases were built in a clone of this repository and not yet by one
+clean ``make signoff``. The placed databases of b6 and c6 and the final
+databases of b6e and c6e are equal in outline, pins and macros
+(runs/r5_compare_floorplans.txt, runs/r5_compare_final.txt).
 
 The RTL before commit af4b4ec, which lacks the repairs of the register
 crossing, the hyperprior stream start, the stall detector and the image end
@@ -295,30 +299,37 @@ the 14 macros take 36.57 mW (2.55 to 2.77 mW each), and static drops of
 Known Misses
 ============
 
-The base's ECO database of run b6e passes a full sign-off run in both modes
-(SIGNOFF PASS, runs/b6e_signoff.txt). The final drop of the same RTL (c6) has
-reached global routing only, so its sign-off figures are still open. The
-figures are listed below (runs/r5_repaired_rtl.rst).
+The sign-off figures of the two delivered databases are listed below
+(runs/r5_repaired_rtl.rst).
 
-=========================== ======================= ======================= ============== =====================
-Check                       Base (b6e, sign-off)    Cond (c6, global route) Limit          State
-=========================== ======================= ======================= ============== =====================
-Setup, slow                 +21.58 ps               +20.38 ps (flow)        0              Pass; cond open
-Hold, fast                  +2.26 ps                +10.01 ps (flow)        0              Pass; cond open
-Port register skew          24.3 ps                 22.5 ps (flow)          55.6 ps        Pass; cond open
-Clock-pin slew, typical     36.8 ps                 not read                60 ps          Pass; cond open
-Signal slew, slow           299.4 ps                not read                320 ps         Pass; cond open
-Static IR drop              0.56%                   not run                 3%             Pass; cond open
-Port register to its pin    36.7 um                 38.4 um                 40 um (the     Pass
-                                                                            project's)
-=========================== ======================= ======================= ============== =====================
+=========================== ================== ================== ============== ============
+Check                       Base (b6e)         Cond (c6e2)        Limit          State
+=========================== ================== ================== ============== ============
+Setup, slow                 +21.58 ps          +19.58 ps          0              Pass
+Hold, fast                  +2.26 ps           -1.14 ps           0              Cond pending
+Port register skew          24.3 ps            32.5 ps            55.6 ps        Pass
+Clock-pin slew, typical     36.8 ps            49.7 ps            60 ps          Pass
+Signal slew, slow           299.4 ps           302.0 ps           320 ps         Pass
+Static IR drop              0.56%              0.54%              3%             Pass
+Netlist against the RTL     match              3,652 registers    match          Cond pending
+Port register to its pin    36.7 um            38.4 um            40 um, project Pass
+=========================== ================== ================== ============== ============
+
+The hold miss of c6e2 lies on the scan input path from ``scan_in[10]``.
+Sign-off counts that port's budget from the register nearest the mean clock
+arrival that it finds at the fast corner alone
+(``u_core.u_dec0.c_entries[436]``), while the ECO's repair times the port
+from the flow's reference pin and read the path as met. The rtl mismatch
+follows from synthesis, which widens the eight-word ``product`` and ``sum``
+arrays of the conditioning stage into two words of four, so that their flop
+names point at other RTL registers. The final netlist is proved equal to the
+synthesized one, and the bench passes on both netlists.
 
 The output ports ``lat_data[18]``, ``lat_data[24]``, ``lat_data[36]``,
 ``lat_data[43]`` and ``lat_data[49]`` read over 316 ps at the port on b6e,
 at the end of their wire with the SDC's 10 fF load, in the flow's timing;
-sign-off judges the slew at Liberty pins only. The timing models leave out
-the 5% derates and are optimistic against flat timing (`Views`_). All macro
-figures rest on the typical-only fakeram views and are estimates.
+sign-off judges the slew at Liberty pins only. All macro figures rest on
+the typical-only fakeram views and are estimates.
 
 
 Views
@@ -374,10 +385,10 @@ the annotated port nets when only the load changed.
 The timing models are written without a driving cell on the inputs, so that
 the chip's own drivers are not counted twice. The port budgets count from
 the clock pin of the register nearest the mean clock arrival, which the
-sign-off helper picks on the routed tree one corner at a time, so the pin
-can differ between corners (on c2e2 ``u_skew.u_input.in_ready`` at slow and
-``u_core.u_array.g_bank[1].g_cluster[5].g_entry[3].entry_value[9]`` at
-fast). Each SDC names the pin of its own corner, so each corner must be
+procedure ``at_mean_arrival`` of sign-off picks on the routed tree one corner at a time, so the pin
+can differ between corners (on b6e, for ``core_clk``,
+``u_core.g_engine[1].u_window.current[31]`` at slow and
+``u_regs.gen_thr[50].threshold[7]`` at fast). Each SDC names the pin of its own corner, so each corner must be
 timed with its own file. ``make views-check`` compares every view as an
 integrator uses it: the LEF's pins, size and obstructions against the final
 database, each Liberty port arc, with the early and late models read as the
@@ -385,20 +396,21 @@ minimum and maximum library, against flat timing of the routed block at its
 corner within 3 ps, and flat timing of the netlist with each corner's SPEF
 against the sign-off report within 2 ps.
 
-The Liberty check on b6 is summarized below. The first views of b6 held one
-``write_timing_model`` library for each corner, and their LEF and netlist
-checks passed. The early and late models were then written from the same
-final database by ``flow/views.tcl`` run on its own, outside ``make views``,
-and checked against the same flat figures.
+``make views`` and ``make views-check`` were run on b6e and c6e2. Their
+results are listed below (runs/r5_repaired_rtl.rst). The first views of b6e
+held one ``write_timing_model`` library for each corner, which failed the
+Liberty check on 1,514 of 1,516 arcs, by up to 91.2 ps at slow and 50.7 ps
+at fast.
 
-=========== ============================== ===================================
-Corner      One library for each corner    Early and late models
-=========== ============================== ===================================
-slow        1,514 of 1,516 arcs fail,      1,516 arcs pass, worst 0.6 ps
-            worst 91.2 ps                  (``lat_data[17]`` late, fall)
-fast        1,514 of 1,516 arcs fail,      1,516 arcs pass, worst 0.4 ps
-            worst 50.7 ps                  (``lat_data[17]`` late, fall)
-=========== ============================== ===================================
+=========================== ============================ ============================
+Check                       b6e                          c6e2
+=========================== ============================ ============================
+LEF                         386 pins, 0 mismatches       386 pins, 0 mismatches
+Liberty, slow               1,516 arcs, worst 0.6 ps     1,516 arcs, worst 0.6 ps
+Liberty, fast               1,516 arcs, worst 0.4 ps     1,516 arcs, worst 0.4 ps
+Netlist and SPEF, 4 modes   within 0.0 ps of sign-off    within 0.0 ps of sign-off
+and corners
+=========================== ============================ ============================
 
-The detailed router peaks at about 46 GB, so the two revisions are built one
-after the other.
+The detailed router peaks at about 46 GB for the base and 48.8 GB for the
+final drop, so the two revisions are built one after the other.

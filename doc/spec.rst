@@ -1328,6 +1328,9 @@ The reference model implements the conditioning of the final drop behind its
 ``cond`` flag, which is off by default, and the encoder writes conditioned
 streams with it. The ``COND = 1`` build passes its twelve bench runs and the
 coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. The RTL
-of commit af4b4ec was placed in the base's outline in run c6 and has reached
-global routing. The RTL before that commit passed a full sign-off run on the
-ECO database of run c2e2 (``runs/c2e2_signoff.txt``).
+of commit af4b4ec was laid out in the base's outline in run c6 and taken
+through two ECO rounds (c6e2). Sign-off on c6e2 passes every group but two,
+a hold miss of 1.14 ps on one scan input path and the match of the netlist
+against the RTL, which are listed in ``signoff/pending``. The RTL before
+that commit passed a full sign-off run on the ECO database of run c2e2
+(``runs/c2e2_signoff.txt``).

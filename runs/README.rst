@@ -126,6 +126,26 @@ b6     af4b4ec   5_2 route,     +21.58     0         -5.84     0          0 (DRT
 b6e    53a4c1c   ECO on b6      +21.58     0         +2.26     not read   0 (DRT),   24 hold      52.28%
        (ECO      (swaps only),  (signoff)  (signoff) (signoff)            drc PASS   swaps, 11
        scripts)  signoff PASS                                                        slew swaps
+c6     af4b4ec   5_2 route      not run    not run   not run   0          stopped    as above     54.88%
+(2)    (cond)    (out of                                                  (kernel,
+                 memory)                                                  49.0 GB)
+c6     af4b4ec   5_2 route,     +4.61      0         +1.3      0          0 (DRT),   as above     54.88%
+(3)    (cond)    finish (with   (flow,               (flow,               48,877
+                 swap)          final)               ECO's                in pass 0
+                                                     first
+                                                     read)
+c6e    53a4c1c   ECO on c6      +19.58     0         -1.96     not read   0 (DRT),   247 hold     54.88% before
+       (ECO      (13 swaps, 1   (signoff)  (signoff) (signoff)            drc PASS   buffers, 11  the ECO
+       scripts)  slew pin                                                            slew
+                 left), full                                                         buffers, 13
+                 route, signoff                                                      swaps
+                 FAIL (rtl,
+                 hold)
+c6e2   334e3ee   second ECO     +19.58     0         -1.14     not read   0 (DRT),   11 hold      54.88% before
+       (ECO      round (swaps   (signoff)  (signoff) (signoff)            drc PASS   swaps        the ECO
+       scripts)  only), signoff
+                 FAIL (rtl,
+                 hold, pending)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -138,7 +158,7 @@ P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1 and
 P10's placement and the clean rebuild r1 with its ECO r1e), ``r2_rebuild.rst`` (b2 and c2, both revisions
 rebuilt from synthesis with the hook after global routing), ``r3_eco_and_swaps.rst`` (c2's second ECO c2e2, and the base's
 global route with clock-path swaps, b3 and b4), ``r4_c2_signoff.rst`` (c2e2's full ECO route and sign-off, b4's
-route), ``r5_repaired_rtl.rst`` (b5, and b6 and c6 from the repaired RTL). P6 to P9 run on the outline fixed at RTL
+route), ``r5_repaired_rtl.rst`` (b5, and b6, c6 and their ECOs from the repaired RTL). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -239,6 +259,25 @@ af4b4ec   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 19 o
 b28f968   full run, both modes, on b6e's SIGNOFF PASS braniewo_cmd-base, 28 groups pass
           ECO database (-j 12, --record) (39 min; ``b6e_signoff.txt``); clock-pin slew
                                          at TT 36.8 ps
+8f3fbf0   full run on c6e's ECO database SIGNOFF FAIL braniewo_cmd-cond, 26 groups pass;
+          (-j 12, --record)              rtl (3,652 registers) and slack (hold -1.96 ps
+                                         on 7 endpoints) fail
+8f3fbf0   rtl alone on c6e               FAIL, the same counts
+334e3ee   full run on c6e2 (-j 12,       SIGNOFF FAIL braniewo_cmd-cond, 26 groups pass;
+          --record)                      rtl (3,652 registers) and slack (hold -1.14 ps
+                                         on 1 endpoint) fail (``c6e2_signoff.txt``)
+afad436   rtl alone on c6e2, with the    OPEN: the rtl row of ``signoff/pending``
+          pending rows                   matches
+afad436   rtl alone on c6e2, with a      still fails, 3,516 registers; the entry was
+          trial [[retimed]] entry for    not kept
+          cond_stage's product and sum
+334e3ee   ``make own-checks`` on c6e2    PASS, all six scripts: 16 chains shifted, no
+                                         control output unknown, port registers
+                                         38.4 um, 54.88%, SLVT 13.36%, floorplan
+8f3fbf0   ``make views-check`` on b6e    PASS: LEF, Liberty 1,516 arcs within 0.6 ps
+                                         (slow) and 0.4 ps (fast), netlist in 4 sessions
+334e3ee   ``make views-check`` on c6e2   PASS: LEF, Liberty within 0.6 and 0.4 ps,
+                                         netlist in 4 sessions within 0.0 ps
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

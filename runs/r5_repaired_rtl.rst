@@ -289,3 +289,119 @@ flat timing as on the earlier databases (Integration Notes, Views).
 ``scripts/clock_ports.py`` on b6e's ECO database and SPEF gave the clock
 figures of the integration notes (Clocks): the 475 port registers of
 ``core_clk`` within 9.8 ps of each other at slow and 9.5 ps at fast.
+
+c6e: Route and Sign-Off
+=======================
+
+The route of the whole design ended with no violation after 1 h 4 min (12
+threads, peak 45.9 GB by the router's report, up to 2.6 GB in swap while
+another OpenROAD session ran beside it), and no DRT-1231 was raised::
+
+    [INFO DRT-0199]   Number of violations = 48466.
+    [INFO DRT-0199]   Number of violations = 6898.
+    [INFO DRT-0199]   Number of violations = 4648.
+    [INFO DRT-0199]   Number of violations = 140.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 11:11:29, elapsed time = 01:04:27, memory = 3598.68 (MB), peak = 45854.54 (MB)
+
+Its final report read setup +19.58 ps and hold -3.38 ps on 11 endpoints.
+A full sign-off run on c6e (``signoff run signoff/braniewo_cmd_cond.toml
+-D revision=cond -D work=<clone>/build/c6 -j 12 --record``, 04:50 to 05:35)
+gave SIGNOFF FAIL with 26 groups passed::
+
+    FAIL  slack        34 of 36 items passed, 1336 s
+    FAIL  rtl          4 of 6 items passed, 1560 s
+            fail registers: 3652 of 25077 registers' next states differ from the RTL: u_core.u_array.g_bank[0].g_cluster[0].g_entry[0].entry_value[0], ...
+            fail macros: 2 of 2954 macro inputs differ from the RTL: u_core.u_lb.u_lb3.u_mem/we_in, u_core.u_lb.u_lb2.u_mem/we_in
+    SIGNOFF FAIL braniewo_cmd-cond (not signed off): 26 passed; failed: rtl, slack
+
+The hold miss was -1.96 ps at the fast corner on 7 of 53,141 endpoints, all
+``u_core.g_engine[0].u_window.write_data`` bits fed from ``current`` of the
+same window. The rtl group failed again alone (``--only rtl``, its own
+output folder), with the same counts and these notes::
+
+    note: 321 registers of the RTL have no partner: u_core.u_dec1.gen_cond.u_cond.product[4][11], ...
+    note: 149 registers of the final netlist have no partner: _298312_, _298313_, ...
+
+The equivalence of the final netlist with the synthesized one passed
+(equiv, 6 of 6), and the bench passed on both netlists (gatesim, 24 of 24).
+
+c6e2: Second ECO Round
+======================
+
+The whole-design route had moved every wire after the repair, so the
+repair's own timing no longer held. ``make eco2`` (commit 334e3ee on)
+repeats the repair on the first round's routed database, with its
+extraction. On c6e it made 11 hold swaps to RVT on the launching
+``current`` registers and routed nothing::
+
+    eco: hold u_core.g_engine[0].u_window.write_data[122]$_DFF_P_/D -2.0 ps, u_core.g_engine\[0\].u_window.current\[122\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+    eco: 11 hold swaps, 0 taken back for slew; 0 setup swaps
+    eco: 11 clock pins over 82.0 ps at the slow corner
+    eco: after swaps 0 slew pins over 316 ps (output ports over it: none), port registers up to 32.5 ps with 0 over 52.6 ps, setup met, hold met
+    eco: every net keeps its wires, detailed route skipped
+
+Its final report reads setup +19.58 ps, no hold and no slew violation. The
+layout picture is ``c6e2_final.png``.
+
+c6e2: Sign-Off
+==============
+
+A full sign-off run on c6e2 (``-D variant=eco2 -j 12 --record``, 05:50 to
+06:38) passed 26 groups and failed two (``c6e2_signoff.txt``)::
+
+    FAIL  slack        34 of 36 items passed, 1248 s
+            fail hold/func/FF: -0.001136 ns (at least 0), scan_in[10] to u_core.u_dec1.c_entries[391]$_DFF_P_/SI; 1 of 53141 endpoints miss, by 0.001136 ns in all
+    FAIL  rtl          4 of 6 items passed, 1531 s
+    SIGNOFF FAIL braniewo_cmd-cond (not signed off): 26 passed; failed: rtl, slack
+
+The second round closed every hold miss of c6e but left one on an input
+path. In its report sign-off counts the budget of ``scan_in[10]`` from
+``u_core.u_dec0.c_entries[436]``, the register that it finds nearest the
+mean clock arrival with the fast corner alone loaded. The ECO's repair times
+the port from the reference pin of the flow's constraints, and its walk did
+not list the path. The repair must time the port paths with each corner's
+own reference pin, which has not been written.
+
+Setup reads +19.58 ps, port registers within 32.5 ps of the mean (SS),
+clock-pin slew 49.7 ps (TT), signal slew 302.0 ps (SS), static IR drop
+0.53% on VDD and 0.54% on VSS, and 72.76 mW (TT, workload).
+
+The rtl group was read in its own folder (``points.txt``, the scripts and
+the Yosys logs). The synthesis log runs ``OPT_MEM_WIDEN``, and Yosys's
+synth flow on ``rtl/cond_stage.sv`` alone prints::
+
+    Widening base width of memory sum in module cond_stage by factor 4.
+    Widening base width of memory product in module cond_stage by factor 4.
+
+The eight-word arrays ``product`` and ``sum`` thus become two words of four,
+and the netlist's ``product[1][0]`` holds the RTL's ``product[4][0]``. The
+check pairs registers by name first, so it paired ``product[1]`` with the
+wrong word, and once one behavioural match is refuted it makes none, which
+leaves every register that only behaviour can pair without a partner (for
+example the flop that synthesis merged from ``u_lb.odd_write`` and
+``u_core.ro_wr``, named ``ro_wr`` in c6 and ``odd_write`` in b6). In a
+Yosys harness with the flops renamed by that mapping, ``equiv_simple -seq
+2`` proved 386 of 387 points of each conditioning stage, both ``we_in``
+pins of u_lb2 and u_lb3, and 768 of the ``entry_value`` points before it
+stopped; the requant and window cones were not decided there. A trial
+``[[retimed]]`` entry for the two arrays still left 3,516 registers
+unmatched, so it was not kept. Declaring the arrays packed keeps Yosys from
+widening them, which is an RTL change for the next build. Both misses stand
+in ``signoff/pending``; with the rows there, ``--only rtl`` reads OPEN.
+
+``make own-checks`` passes on c6e2. ``make views`` and ``make
+views-check`` on c6e2 (views from commit 8f3fbf0 on, with the early and late
+Liberty models)::
+
+    PASS lef: 0 mismatches, 386 pins, 9 layers in use
+    PASS liberty/slow: 1516 port arcs at slow, worst deviation 0.6 ps at output_late/lat_data[36]/fall (tolerance 3.0)
+    PASS liberty/fast: 1516 port arcs at fast, worst deviation 0.4 ps at output_late/lat_data[36]/fall (tolerance 3.0)
+    PASS setup/func/slow: worst setup slack 19.6 ps, sign-off 19.6 ps, off -0.0 ps (tolerance 2.0)
+    PASS hold/func/fast: worst hold slack -1.1 ps, sign-off -1.1 ps, off 0.0 ps (tolerance 2.0)
+
+The views of b6e, rebuilt with the same models, pass every check (LEF,
+Liberty within 0.6 ps at slow and 0.4 ps at fast, netlist in all four
+sessions within 0.0 ps of sign-off). The second ECO round was not run on
+b6e, whose sign-off passed on the first round's database.

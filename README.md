@@ -18,10 +18,13 @@ utilization: core 366.498 x 227.880 um, die 370.818 x 232.200 um
 revisions was repaired after the freeze at commit af4b4ec (register
 crossing across resets, hyperprior stream start, stall detector under
 output stalls, image end; doc/design_review.rst, F8 to F12) in the same
-outline. On that RTL the base's ECO database of run b6e passes a full
-sign-off run (SIGNOFF PASS braniewo_cmd-base, runs/b6e_signoff.txt), built
-in a clone and not yet by one clean `make signoff`. The final drop's layout
-c6 has reached global routing and is not routed or signed off, so the
+outline, and both revisions were laid out again from it. The base's ECO
+database b6e passes a full sign-off run (SIGNOFF PASS braniewo_cmd-base,
+runs/b6e_signoff.txt). The final drop's database c6e2
+passes every sign-off group but two, a hold miss of 1.14 ps on one scan
+input path and the match of the netlist against the RTL, which stand in
+`signoff/pending`.
+Both were built in a clone, not yet by one clean `make signoff`, so the
 block is not signed off. The databases that passed sign-off before, P10s
 (base) and c2e2 (final drop), hold the RTL before the repairs and are not
 delivered.
@@ -32,50 +35,56 @@ delivered.
 
 Each figure names the run that made it; the runs are described in
 [runs/README.rst](runs/README.rst). Figures of the repaired RTL (af4b4ec)
-come from runs b6 and c6 and from the bench; those marked "before the
-repairs" come from the signed-off databases of the earlier RTL. Macro
-figures rest on the typical-only fakeram views and are estimates.
+come from the sign-off runs of b6e and c6e2 and from the bench; those
+marked "before the repairs" come from the signed-off databases of the
+earlier RTL. Macro figures rest on the typical-only fakeram views and are
+estimates.
 
-| Target | Specification | Repaired RTL | Before the repairs |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | base: sign-off +21.58 ps (b6e); final drop: flow's figure after global routing +20.38 ps (c6), not routed | sign-off +15.1 ps (P10s), +13.4 ps (c2e2) |
-| Hold, fast corner | >= 0 | base: sign-off +2.26 ps (b6e); final drop: flow's figure after global routing +10.01 ps (c6) | sign-off +0.008 ps (P10s), +3.1 ps (c2e2) |
-| Throughput | <= 48 cycles per position | 48.0 (base `workload`, final drop `condworkload`), sign-off bench at 385a524 | 48.0, 48.0 |
-| Symbol-to-context loop | <= 40 cycles | 36, 36 | 36, 36 |
-| MAC lanes | 40 to 56 | 48 | 48 |
-| Cells | planned 160,000 placed (size bar 240,000) | synthesized 153,209 (b6), 166,616 (c6) | 165,805 (sign-off's count on c2e2) |
-| Utilization | 52% at freeze, final drop at most 56% | 52.28% (b6), 54.88% (c6) after the tree, `scripts/utilization.py` | 52.27% (P10), 54.89% (c2) |
-| Outline, pins, macros | 1.6 : 1, die at most 86,104 um2, both revisions alike | 1.608 : 1, 86,104 um2; b6 and c6 placed databases equal in outline, 386 pins and 14 macros (`make compare`, runs/r5_compare_floorplans.txt) | P10 and C1, b2 and c2 equal |
-| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | base: sign-off 24.3 ps (b6e); final drop: 22.5 ps, flow's figure after global routing (c6) | 51.0 ps (P10s), 39.1 ps (c2e2) |
-| Port registers next to their pins | 40 um (the project's bound) | 36.7 um (b6e, `make own-checks`), 38.4 um (c6 after global routing) | 40.3 um (P10s, over), 38.0 um (c2e2) |
-| SLVT share | at most 28% of cells | 18.45% (b6e), 13.38% (c6 after global routing) | 16.87% (P9), 14.05% (c2e2) |
-| Signal routing | M1 to M7 | base: 0 router violations in 56 min at 12 threads, signoff routing PASS (b6e); final drop: global route without overflow (c6) | signoff routing PASS (P10s, c2e2) |
-| Static IR drop | at most 3% per rail | base: 0.56% (b6e, signoff ir PASS); final drop: not run | signoff ir PASS (P10s, c2e2) |
-| Coverage | 90% lines and branches | PASS on both revisions (385a524) | PASS |
-| Mutants | bars of the lock (85% and 70%) | 27 of 30 and 20 of 20 (base), 26 of 30 and 20 of 20 (final drop), 385a524 | 27 of 30 and 20 of 20, 26 of 30 and 20 of 20 |
-| Sign-off | SIGNOFF PASS | base: SIGNOFF PASS braniewo_cmd-base (b6e, 28 groups, runs/b6e_signoff.txt); final drop: not run | SIGNOFF PASS braniewo_cmd-base (P10s, runs/p10s_signoff.txt), braniewo_cmd-cond (c2e2, runs/c2e2_signoff.txt) |
+| Target | Specification | Repaired RTL, base (b6e) | Repaired RTL, final drop (c6e2) | Before the repairs |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +21.58 ps | +19.58 ps | +15.1 ps (P10s), +13.4 ps (c2e2) |
+| Hold, fast corner | >= 0 | +2.26 ps | -1.14 ps on 1 of 53,141 endpoints (`scan_in[10]`), pending | +0.008 ps (P10s), +3.1 ps (c2e2) |
+| Throughput | <= 48 cycles per position | 48.0 (`workload`) | 48.0 (`condworkload`) | 48.0, 48.0 |
+| Symbol-to-context loop | <= 40 cycles | 36 | 36 | 36, 36 |
+| MAC lanes | 40 to 56 | 48 | 48 | 48 |
+| Cells | planned 160,000 placed (size bar 240,000) | synthesized 153,209 | synthesized 166,616 | 165,805 (c2e2) |
+| Utilization | 52% at freeze, final drop at most 56% | 52.28% after the tree (b6) | 54.88% after the tree (c6) | 52.27% (P10), 54.89% (c2) |
+| Outline, pins, macros | 1.6 : 1, die at most 86,104 um2, both revisions alike | 1.608 : 1, 86,104 um2 | equal to the base in outline, 386 pins and 14 macros (`make compare` on b6 and c6, runs/r5_compare_floorplans.txt; b6e and c6e final databases, runs/r5_compare_final.txt) | P10 and C1, b2 and c2 equal |
+| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | 24.3 ps | 32.5 ps | 51.0 ps (P10s), 39.1 ps (c2e2) |
+| Port registers next to their pins | 40 um (the project's bound) | 36.7 um (`make own-checks`) | 38.4 um (`make own-checks`) | 40.3 um (P10s, over), 38.0 um (c2e2) |
+| SLVT share | at most 28% of cells | 18.45% | 13.36% | 16.87% (P9), 14.05% (c2e2) |
+| Clock-pin slew, typical corner | at most 60 ps (sign-off) | 36.8 ps | 49.7 ps | 90.8 ps (b4e, failed) |
+| Signal routing | M1 to M7 | 0 router violations, signoff routing PASS | 0 router violations, signoff routing PASS | signoff routing PASS (P10s, c2e2) |
+| Static IR drop | at most 3% per rail | 0.56% | 0.54% | signoff ir PASS (P10s, c2e2) |
+| Power, typical corner, workload | not specified | 71.19 mW | 72.76 mW | 71.99 mW (c2e2) |
+| Coverage | 90% lines and branches | PASS | PASS | PASS |
+| Mutants | bars of the lock (85% and 70%) | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | 27 of 30 and 20 of 20, 26 of 30 and 20 of 20 |
+| Views | LEF, Liberty, netlist, SPEF match the database (`make views-check`) | all pass; Liberty within 0.6 ps of flat timing | all pass; Liberty within 0.6 ps of flat timing | Liberty failed by up to 93.9 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS braniewo_cmd-base (28 groups, runs/b6e_signoff.txt) | SIGNOFF FAIL braniewo_cmd-cond, 26 groups pass; hold and rtl pending (runs/c6e2_signoff.txt) | SIGNOFF PASS (P10s, c2e2) |
 
 ## Open items
 
-- The final drop of the repaired RTL (c6) must be routed, taken through
-  the ECO and signed off, and both revisions built by one clean `make
-  signoff` for the release.
-  One revision takes about 5 to 7 hours here (1 h 15 min to 1 h 30 min to
-  global route at 7 threads, 1 h 20 min to 1 h 50 min of detailed route,
-  15 min of finish, 20 min to 2 h of ECO, 1 h 5 min of sign-off), and the
-  detailed router peaks at 44 to 47 GB of the machine's 48 GB, so the two
-  revisions route one after the other (doc/design_review.rst, C3).
-- The base's last ECO database before the repairs (b4e) failed sign-off's
-  clock-pin slew at the typical corner on 112 pins. Slower clock-cell swaps
-  of the ECO's hold walk are the cause found by reasoning
-  (runs/r5_repaired_rtl.rst). b6e passes with 36.8 ps, but its ECO made no
-  clock-cell swap, so the guard against them (commit 53a4c1c) has not yet
-  acted on a routed database.
-- The Liberty views miss flat timing by up to 93.9 ps, because
-  `write_timing_model` writes no derates and no separate early and late
-  tables (doc/integration.rst, Views).
-- The cause of the router's DRT-1231 stops on ECO routes (C5) is not known;
-  `make eco` routes the whole design again when the repair destroys wires.
+- The final drop's database c6e2 misses two sign-off checks, listed in
+  `signoff/pending`. Hold at the fast corner misses by 1.14 ps on one scan
+  input path (`scan_in[10]`), because sign-off counts the port budget from
+  the register that it finds nearest the mean clock arrival at the fast
+  corner alone, while the ECO's repair times ports from the flow's
+  reference pin. The rtl check finds 3,652 registers whose next states do
+  not match the RTL, although the final netlist is proved equal to the
+  synthesized one and the bench passes on both netlists; its cause has not
+  been found (runs/r5_repaired_rtl.rst).
+- Neither revision has yet been built by one clean `make signoff`, which
+  now includes the second ECO round (`make eco2`). One revision takes about
+  5 to 7 hours here, and the detailed router of the final drop needs
+  48.8 GB, so the two revisions route one after the other
+  (doc/design_review.rst, C3).
+- The slower clock-cell swaps that made the base's old database b4e fail
+  the clock-pin slew check are now taken back when they leave clock sinks
+  over 82 ps at the slow corner. Neither ECO of b6e and c6e2 made such a
+  swap, so that guard has not yet acted on a routed database.
+- The cause of the router's DRT-1231 stops on incremental ECO routes (C5)
+  is not known; `make eco` routes the whole design again when the repair
+  destroys wires.
 
 ## Running
 
@@ -91,7 +100,8 @@ and the project's floorplan and scan check (`scripts/check_floorplan.py`).
 `REVISION=cond` selects the final drop for the flow and sign-off targets.
 
 `make signoff` runs the flow from synthesis to GDS, the ECO on the routed
-database, the whole sign-off in both modes on the ECO's database, and the
+database and its second round (`make eco2`), the whole sign-off in both
+modes on the second round's database, and the
 project's own checks (`make own-checks`), which cover what the command does
 not measure:
 
@@ -118,9 +128,13 @@ miss, clock sinks beyond a macro whose clock slew is over 87 ps at the
 slow corner and port registers moved to other tree nets, output buffers
 sized up, and buffering, after which the whole design is routed again
 from the repair's guides, or with `ECO_ROUTE=incremental` first the
-router's incremental route; in the ORFS variant `eco`),
-`make views` and `make views-check` (hand-off views in `build/REVISION/views`
-and their checks against the database, flat timing and the sign-off report), `make equivalence`
+router's incremental route; in the ORFS variant `eco`), `make eco2` (the
+same repair again on the first round's routed database and extraction, in
+the variant `eco2`, which is the database that is delivered and signed
+off),
+`make views` and `make views-check` (hand-off views in `build/REVISION/views`,
+with early and late Liberty models at each corner, and their checks against
+the database, flat timing and the sign-off report), `make equivalence`
 (the `COND = 0` netlist against the frozen one, `scripts/cond_equivalence.py`),
 `make compare` (outline, pins and macros of the two revisions' placed
 databases, `scripts/compare_floorplans.py`), `scripts/clock_ports.py` (clock
@@ -143,6 +157,9 @@ platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, and
 Python 3 with NumPy and pytest (pytest is installed from PyPI by `.ci/run`).
 `make route`, `make finish`, `make eco` and `make signoff` also need Debian's
 libjemalloc2, which the detailed router runs with (runs/p7_route_memory.rst).
+The detailed route of the final drop reaches 48.8 GB resident, so a machine
+of 48 GB needs swap space for it; run c6 used at most 2.6 GB of a 24 GB
+swap file (doc/design_review.rst, C3).
 
 ## Contents
 
