@@ -403,5 +403,11 @@ Liberty models)::
 
 The views of b6e, rebuilt with the same models, pass every check (LEF,
 Liberty within 0.6 ps at slow and 0.4 ps at fast, netlist in all four
-sessions within 0.0 ps of sign-off). The second ECO round was not run on
-b6e, whose sign-off passed on the first round's database.
+sessions within 0.0 ps of sign-off). On b6e the second round (``make
+eco2``) swapped nothing and routed nothing::
+
+    eco: 0 slew drivers swapped to SLVT
+    eco: 0 hold swaps, 0 taken back for slew; 0 setup swaps
+    eco: every net keeps its wires, detailed route skipped
+
+so b6e2 holds b6e's cells and wires. Sign-off was not run again on b6e2.

@@ -20,7 +20,7 @@ crossing across resets, hyperprior stream start, stall detector under
 output stalls, image end; doc/design_review.rst, F8 to F12) in the same
 outline, and both revisions were laid out again from it. The base's ECO
 database b6e passes a full sign-off run (SIGNOFF PASS braniewo_cmd-base,
-runs/b6e_signoff.txt). The final drop's database c6e2
+runs/b6e_signoff.txt), and the second ECO round changed nothing on it. The final drop's database c6e2
 passes every sign-off group but two, a hold miss of 1.14 ps on one scan
 input path and the match of the netlist against the RTL, which stand in
 `signoff/pending`.
