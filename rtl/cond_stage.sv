@@ -71,10 +71,12 @@ module cond_stage (
   // Products
   // --------------------------------------------------------------------------
 
-  logic        product_valid;
-  logic        product_last;
-  logic [2:0]  product_group;
-  logic [12:0] product [TERMS];
+  // The terms are packed, because synthesis widens an unpacked array of
+  // registers into memory words and the netlist then names each bit by word.
+  logic                   product_valid;
+  logic                   product_last;
+  logic [2:0]             product_group;
+  logic [TERMS-1:0][12:0] product;
 
   always_ff @(posedge clk) begin
     if (!rst_n || image_start) begin
@@ -99,10 +101,10 @@ module cond_stage (
   // Term j is the mean (even j) or scale (odd j) of member j >> 1. A cleared
   // sum starts at its rounding constant, so a completed sum is already rounded
   // before the shift.
-  logic        group_complete;
-  logic [15:0] sum      [TERMS];
-  logic [15:0] complete [TERMS];
-  logic [15:0] shifted  [TERMS];
+  logic                   group_complete;
+  logic [TERMS-1:0][15:0] sum;
+  logic [15:0]            complete [TERMS];
+  logic [15:0]            shifted  [TERMS];
 
   assign group_complete = product_valid & product_last;
 
