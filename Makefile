@@ -116,6 +116,10 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 ECO_LOGS    = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
 
+# Each round first takes the port budgets' reference pin that sign-off names
+# at the fast corner (flow/eco_sdc.tcl), then repairs.
+ECO_SCRIPTS = flow/eco_sdc.tcl flow/reference_pins.tcl flow/eco_repair.tcl flow/port_clocks.tcl
+
 # The routed database and its constraints, copied into an ECO variant
 define routed_copy
 mkdir -p $(2)
@@ -127,9 +131,10 @@ endef
 eco: finish
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb flow/eco_repair.tcl flow/port_clocks.tcl
+$(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	@test -f $(JEMALLOC) || { echo "eco: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
 	$(call routed_copy,$(RESULTS),$(ECO_RESULTS))
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_sdc.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_eco_sdc ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 
 # Only the router runs with jemalloc. The repair, a prerequisite, inherited it
@@ -161,8 +166,9 @@ ECO2_ORFS    = $(ORFS) FLOW_VARIANT=eco2
 eco2: eco
 	$(MAKE) $(ECO2_RESULTS)/6_final.gds
 
-$(ECO2_RESULTS)/5_eco_repair.odb: $(ECO_RESULTS)/6_final.odb flow/eco_repair.tcl flow/port_clocks.tcl
+$(ECO2_RESULTS)/5_eco_repair.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call routed_copy,$(ECO_RESULTS),$(ECO2_RESULTS))
+	$(ECO2_ORFS) run RUN_SCRIPT=flow/eco_sdc.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_eco_sdc ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef)
 	$(ECO2_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef)
 
 $(ECO2_RESULTS)/6_1_fill.odb: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)

@@ -37,38 +37,16 @@ write_sdc -no_timestamp $path
 # the gated registers, named the same pin in both modes at each corner. The
 # shift file therefore takes the pins of the functional file of its corner,
 # written before it, clock by clock.
-proc reference_pins {text} {
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-            dict set pins $clock $pin 1
-        }
-    }
-    return $pins
-}
+source [file join [file dirname [info script]] reference_pins.tcl]
 if {$mode eq "shift"} {
     set func_path $views/${name}_func_$corner.sdc
     if {![file isfile $func_path]} {
         error "views_sdc: $func_path is needed before the shift file"
     }
-    set source [open $func_path]
-    set func_pins [reference_pins [read $source]]
-    close $source
     set source [open $path]
     set text [read $source]
     close $source
-    set map {}
-    dict for {clock pins} [reference_pins $text] {
-        if {![dict exists $func_pins $clock] || [dict size [dict get $func_pins $clock]] != 1} {
-            error "views_sdc: $func_path names no single reference pin of $clock"
-        }
-        set func_pin [lindex [dict keys [dict get $func_pins $clock]] 0]
-        foreach pin [dict keys $pins] {
-            lappend map "-reference_pin \[get_pins {$pin}\]" "-reference_pin \[get_pins {$func_pin}\]"
-            puts "views_sdc: $clock budgets from $func_pin (this session: $pin)"
-        }
-    }
     set output [open $path w]
-    puts -nonewline $output [string map $map $text]
+    puts -nonewline $output [take_reference_pins $text $func_path views_sdc]
     close $output
 }
