@@ -29,25 +29,27 @@ routing, 22,433 of them flops.
 Both revisions below share one outline, one pin placement and one macro
 placement, because the floorplan script places macros and pins by name from
 the same tables. ``make compare`` (``scripts/compare_floorplans.py``) found the
-placed databases of runs b6 (base) and c6 (``cond``), both of the RTL of
-commit af4b4ec, equal in outline, all 386 pins and all 14 macros.
+placed databases of runs b6 (base, RTL of commit af4b4ec) and c7
+(``cond``, RTL of commit 2432c50) equal in outline, all 386 pins and all
+14 macros.
 
 ============ =========== ==================================================
 Revision     ``COND``    State
 ============ =========== ==================================================
-``base``     0           RTL of commit af4b4ec. SIGNOFF PASS on the ECO's
-                         database of run b6e (runs/b6e_signoff.txt)
+``base``     0           RTL of commit af4b4ec. SIGNOFF PASS on the second
+                         ECO database b6e2, which equals b6e
+                         (runs/b6e2_signoff.txt)
 ``cond``     1           Final drop with channel-group conditioning, RTL of
-                         commit af4b4ec. Second ECO database c6e2: every
-                         sign-off group passes but hold (-1.14 ps on one
-                         scan input path) and the match against the RTL,
-                         both listed in ``signoff/pending``
+                         commit 2432c50. SIGNOFF PASS on the second
+                         ECO database c7e2 (runs/c7e2_signoff.txt)
 ============ =========== ==================================================
 
 Both databases were built in a clone of this repository and not yet by one
-clean ``make signoff``. The placed databases of b6 and c6 and the final
-databases of b6e and c6e are equal in outline, pins and macros
-(runs/r5_compare_floorplans.txt, runs/r5_compare_final.txt).
+clean ``make signoff``. The placed databases of b6 and c7 and the delivered
+databases b6e2 and c7e2 are equal in outline, pins and macros
+(runs/r6_compare_placed.txt, runs/r6_compare_final.txt). The RTL of commit
+2432c50 differs from that of af4b4ec only in the declaration of two register
+arrays of ``cond_stage``, which the base does not build.
 
 The RTL before commit af4b4ec, which lacks the repairs of the register
 crossing, the hyperprior stream start, the stall detector and the image end
@@ -70,7 +72,7 @@ Core                2.160 to 368.658 um by 2.160 to 230.040 um
                     (366.498 x 227.880 um, 844 rows of 0.270 um)
 Macros              14, every one flush with the north or south core edge
 Utilization, base   52.28% after the tree in run b6
-Utilization, cond   54.88% after the tree in run c6, at most 56% allowed
+Utilization, cond   55.00% after the tree in run c7, at most 56% allowed
 =================== ==========================================================
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its supply
@@ -300,35 +302,32 @@ Known Misses
 ============
 
 The sign-off figures of the two delivered databases are listed below
-(runs/r5_repaired_rtl.rst).
+(runs/r5_repaired_rtl.rst, runs/r6_packed_cond_registers.rst).
 
 =========================== ================== ================== ============== ============
-Check                       Base (b6e)         Cond (c6e2)        Limit          State
+Check                       Base (b6e2)        Cond (c7e2)        Limit          State
 =========================== ================== ================== ============== ============
-Setup, slow                 +21.58 ps          +19.58 ps          0              Pass
-Hold, fast                  +2.26 ps           -1.14 ps           0              Cond pending
-Port register skew          24.3 ps            32.5 ps            55.6 ps        Pass
-Clock-pin slew, typical     36.8 ps            49.7 ps            60 ps          Pass
-Signal slew, slow           299.4 ps           302.0 ps           320 ps         Pass
-Static IR drop              0.56%              0.54%              3%             Pass
-Netlist against the RTL     match              3,652 registers    match          Cond pending
-Port register to its pin    36.7 um            38.4 um            40 um, project Pass
+Setup, slow                 +21.58 ps          +21.63 ps          0              Pass
+Hold, fast                  +2.26 ps           +2.51 ps           0              Pass
+Port register skew          24.3 ps            49.2 ps            55.6 ps        Pass
+Clock-pin slew, typical     36.8 ps            47.5 ps            60 ps          Pass
+Signal slew, slow           299.4 ps           297.9 ps           320 ps         Pass
+Static IR drop              0.56%              0.53%              3%             Pass
+Netlist against the RTL     match              match              match          Pass
+Port register to its pin    36.7 um            39.0 um            40 um, project Pass
 =========================== ================== ================== ============== ============
 
-The hold miss of c6e2 lies on the scan input path from ``scan_in[10]``.
-Sign-off counts that port's budget from the register nearest the mean clock
-arrival that it finds at the fast corner alone
-(``u_core.u_dec0.c_entries[436]``), while the ECO's repair times the port
-from the flow's reference pin and read the path as met. The rtl mismatch
-follows from synthesis, which widens the eight-word ``product`` and ``sum``
-arrays of the conditioning stage into two words of four, so that their flop
-names point at other RTL registers. The final netlist is proved equal to the
-synthesized one, and the bench passes on both netlists.
+Neither delivered database misses a sign-off check. Both were built in a
+clone of this repository, not by one clean ``make signoff``, so the block
+is not signed off. The port register skew of c7e2 (49.2 ps, at the slow
+corner) is the figure nearest its limit.
 
 The output ports ``lat_data[18]``, ``lat_data[24]``, ``lat_data[36]``,
-``lat_data[43]`` and ``lat_data[49]`` read over 316 ps at the port on b6e,
+``lat_data[43]`` and ``lat_data[49]`` read over 316 ps at the port on b6e2,
 at the end of their wire with the SDC's 10 fF load, in the flow's timing;
-sign-off judges the slew at Liberty pins only. All macro figures rest on
+sign-off judges the slew at Liberty pins only. On c7 the first ECO round
+sized up the drivers of ``lat_data[41]`` and ``lat_data[57]``, and no output
+port of c7e2 reads over 316 ps. All macro figures rest on
 the typical-only fakeram views and are estimates.
 
 
@@ -396,17 +395,17 @@ minimum and maximum library, against flat timing of the routed block at its
 corner within 3 ps, and flat timing of the netlist with each corner's SPEF
 against the sign-off report within 2 ps.
 
-``make views`` and ``make views-check`` were run on b6e and c6e2. Their
-results are listed below (runs/r5_repaired_rtl.rst). The first views of b6e
-held one ``write_timing_model`` library for each corner, which failed the
-Liberty check on 1,514 of 1,516 arcs, by up to 91.2 ps at slow and 50.7 ps
-at fast.
+``make views`` and ``make views-check`` were run on b6e2 and c7e2. Their
+results are listed below (runs/r6_packed_cond_registers.rst). The first
+views of b6e held one ``write_timing_model`` library for each corner, which
+failed the Liberty check on 1,514 of 1,516 arcs, by up to 91.2 ps at slow
+and 50.7 ps at fast (runs/r5_repaired_rtl.rst).
 
 =========================== ============================ ============================
-Check                       b6e                          c6e2
+Check                       b6e2                         c7e2
 =========================== ============================ ============================
 LEF                         386 pins, 0 mismatches       386 pins, 0 mismatches
-Liberty, slow               1,516 arcs, worst 0.6 ps     1,516 arcs, worst 0.6 ps
+Liberty, slow               1,516 arcs, worst 0.6 ps     1,516 arcs, worst 0.5 ps
 Liberty, fast               1,516 arcs, worst 0.4 ps     1,516 arcs, worst 0.4 ps
 Netlist and SPEF, 4 modes   within 0.0 ps of sign-off    within 0.0 ps of sign-off
 and corners

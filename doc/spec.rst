@@ -51,7 +51,7 @@ Standard-cell area          about 7,500 um2           21,552 um2 (first synthesi
 Flops                                                 23,987 (first synthesis)
 SRAM macros                 14                        14
 Utilization, base           52%                       52.00% after the tree (P6)
-Utilization, final drop     at most 56%               54.88% after the tree (c6)
+Utilization, final drop     at most 56%               55.00% after the tree (c7)
 =========================== ========================= ============================
 
 The first synthesis of the full RTL gave 3.4 times the planned cell count, of
@@ -1040,8 +1040,8 @@ pins and macro placement of the base. It adds the conditioning stage, the
 shift fields of COND_CTRL and the weight bank, and no pins or macros. The
 plan's figure of about 54,000 cells rested on the planned base, and against
 the synthesized base its 8% is about 13,500 cells. The synthesized netlists
-of the RTL of commit af4b4ec have 166,616 cells for ``COND = 1`` (run c6)
-and 153,209 for ``COND = 0`` (run b6). Its row time is derived in
+have 166,886 cells for ``COND = 1`` (RTL of commit 2432c50, run c7) and
+153,209 for ``COND = 0`` (RTL of commit af4b4ec, run b6). Its row time is derived in
 `Row Time of the Final Drop`_.
 
 Conditioning
@@ -1328,9 +1328,7 @@ The reference model implements the conditioning of the final drop behind its
 ``cond`` flag, which is off by default, and the encoder writes conditioned
 streams with it. The ``COND = 1`` build passes its twelve bench runs and the
 coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. The RTL
-of commit af4b4ec was laid out in the base's outline in run c6 and taken
-through two ECO rounds (c6e2). Sign-off on c6e2 passes every group but two,
-a hold miss of 1.14 ps on one scan input path and the match of the netlist
-against the RTL, which are listed in ``signoff/pending``. The RTL before
-that commit passed a full sign-off run on the ECO database of run c2e2
-(``runs/c2e2_signoff.txt``).
+of commit 2432c50 was laid out in the base's outline in run c7 and taken
+through two ECO rounds (c7e2). A full sign-off run on c7e2 gives SIGNOFF PASS (``runs/c7e2_signoff.txt``). The RTL before
+the repairs of commit af4b4ec passed a full sign-off run on the ECO
+database of run c2e2 (``runs/c2e2_signoff.txt``).

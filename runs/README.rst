@@ -146,6 +146,31 @@ c6e2   334e3ee   second ECO     +19.58     0         -1.14     not read   0 (DRT
        scripts)  only), signoff
                  FAIL (rtl,
                  hold, pending)
+b6e2   0fbb595   both ECO       +21.58     0         +2.26     not read   0 (DRT),   as b6e       52.28%
+       (ECO      rounds again   (signoff)  (signoff) (signoff)            drc PASS
+       scripts)  on b6, fast
+                 corner's
+                 reference
+                 pin; equals
+                 b6e; signoff
+                 PASS
+c7     2432c50   5_1 grt (tree  +20.43     0         +10.01    0          not routed 191,935 at   55.00% (after
+       (cond)    stage and      (flow,               (flow,                          grt, taps    the tree)
+                 grt hook each  grt)                 grt)                            included
+                 stopped once,
+                 signal 11)
+c7     2432c50   5_2 route,     +3.13      0         -12.05    0          0 (DRT),   as above     55.00%
+(2)    (cond)    finish         (flow,               (flow,               48,523
+                                final)               final)               in pass 0
+c7e    0fbb595   ECO on c7 (90  +21.23     0         +1.29     not read   0 (DRT)    83 hold      55.00% before
+       (ECO      swaps, hold    (flow,               (flow,                          buffers, 26  the ECO
+       scripts)  left), full    final)               final)                          slew
+                 route                                                               buffers, 90
+                                                                                     swaps
+c7e2   0fbb595   second ECO     +21.63     0         +2.51     not read   0 (DRT),   2 hold swaps 55.00% before
+       (ECO      round,         (signoff)  (signoff) (signoff)            drc PASS              the ECO
+       scripts)  signoff
+                 PASS
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -158,7 +183,8 @@ P10s by flavour swaps with the flow of 6f78042, the trials P10t and P10u, C1 and
 P10's placement and the clean rebuild r1 with its ECO r1e), ``r2_rebuild.rst`` (b2 and c2, both revisions
 rebuilt from synthesis with the hook after global routing), ``r3_eco_and_swaps.rst`` (c2's second ECO c2e2, and the base's
 global route with clock-path swaps, b3 and b4), ``r4_c2_signoff.rst`` (c2e2's full ECO route and sign-off, b4's
-route), ``r5_repaired_rtl.rst`` (b5, and b6, c6 and their ECOs from the repaired RTL). P6 to P9 run on the outline fixed at RTL
+route), ``r5_repaired_rtl.rst`` (b5, and b6, c6 and their ECOs from the repaired RTL),
+``r6_packed_cond_registers.rst`` (b6e2, and c7 and its ECOs from the RTL with packed conditioning registers). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -277,6 +303,30 @@ afad436   rtl alone on c6e2, with a      still fails, 3,516 registers; the entry
 8f3fbf0   ``make views-check`` on b6e    PASS: LEF, Liberty 1,516 arcs within 0.6 ps
                                          (slow) and 0.4 ps (fast), netlist in 4 sessions
 334e3ee   ``make views-check`` on c6e2   PASS: LEF, Liberty within 0.6 and 0.4 ps,
+                                         netlist in 4 sessions within 0.0 ps
+2432c50   lock, design, bench, mutants,  PASS; mutants 27 of 30 and 20 of 20
+          coverage (final drop, -j 2)
+2432c50   rtl alone on c7's tree         all 6 items pass; fails only on the pending
+          database (4_cts.odb as the     row, under which nothing fails any more
+          final database)
+0fbb595   full run, both modes, on b6e2  SIGNOFF PASS braniewo_cmd-base, 28 groups pass
+          (-D variant=eco2, -j 8,        (45 min; ``b6e2_signoff.txt``)
+          --record)
+0fbb595   ``make views-check`` on b6e2   PASS: LEF, Liberty within 0.6 and 0.4 ps,
+                                         netlist in 4 sessions within 0.0 ps
+0fbb595   ``make own-checks`` on b6e2    PASS, all six scripts, figures of b6e
+0fbb595   ``make compare`` on b6 and c7  PASS: outline, 386 pins and 14 macros equal
+          ``3_place.odb``                (``r6_compare_placed.txt``)
+0fbb595   full run, both modes, on c7e2  SIGNOFF PASS braniewo_cmd-cond, 28 groups pass
+          (-D variant=eco2, -j 12,       (43 min; ``c7e2_signoff.txt``)
+          --record), without
+          ``signoff/pending``
+0fbb595   ``make own-checks`` on c7e2    PASS, all six scripts: 16 chains shifted, no
+                                         control output unknown, port registers
+                                         39.0 um, 55.00%, SLVT 12.48%, floorplan
+0fbb595   ``make compare`` on b6e2 and   PASS: outline, 386 pins and 14 macros equal
+          c7e2 ``6_final.odb``           (``r6_compare_final.txt``)
+0fbb595   ``make views-check`` on c7e2   PASS: LEF, Liberty within 0.5 and 0.4 ps,
                                          netlist in 4 sessions within 0.0 ps
 ========= ============================== =================================================
 

@@ -18,16 +18,16 @@ braniewo_cmd-base,wire_length_um,1.64852e+06
 braniewo_cmd-cond,bench_cycles_per_position,48
 braniewo_cmd-cond,bench_hpslow_cycles_per_position,48
 braniewo_cmd-cond,bench_loop_cycles,36
-braniewo_cmd-cond,cell_area_um2,24989.5
+braniewo_cmd-cond,cell_area_um2,25099.2
 braniewo_cmd-cond,core_area_um2,83517.6
 braniewo_cmd-cond,die_area_um2,86103.9
 braniewo_cmd-cond,excepted_endpoints,332
 braniewo_cmd-cond,exceptions,9
-braniewo_cmd-cond,hold_slack_ns,-0.001136
+braniewo_cmd-cond,hold_slack_ns,0.002515
 braniewo_cmd-cond,max_delays_ns,11.111
 braniewo_cmd-cond,period_ns,1.111
-braniewo_cmd-cond,power_mw,72.7643
-braniewo_cmd-cond,setup_slack_ns,0.019577
-braniewo_cmd-cond,synth_cells,166602
+braniewo_cmd-cond,power_mw,72.435
+braniewo_cmd-cond,setup_slack_ns,0.021628
+braniewo_cmd-cond,synth_cells,166872
 braniewo_cmd-cond,timed_endpoints,106528
-braniewo_cmd-cond,wire_length_um,1.81895e+06
+braniewo_cmd-cond,wire_length_um,1.82195e+06

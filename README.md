@@ -18,12 +18,13 @@ utilization: core 366.498 x 227.880 um, die 370.818 x 232.200 um
 revisions was repaired after the freeze at commit af4b4ec (register
 crossing across resets, hyperprior stream start, stall detector under
 output stalls, image end; doc/design_review.rst, F8 to F12) in the same
-outline, and both revisions were laid out again from it. The base's ECO
-database b6e passes a full sign-off run (SIGNOFF PASS braniewo_cmd-base,
-runs/b6e_signoff.txt), and the second ECO round changed nothing on it. The final drop's database c6e2
-passes every sign-off group but two, a hold miss of 1.14 ps on one scan
-input path and the match of the netlist against the RTL, which stand in
-`signoff/pending`.
+outline, and both revisions were laid out again from it. The final drop was
+laid out once more (run c7) after its conditioning registers were declared
+packed (commit 2432c50), because synthesis had widened them into memory
+words and the netlist no longer matched the RTL by name. The base's second
+ECO database b6e2, which equals b6e, passes a full sign-off run (SIGNOFF
+PASS braniewo_cmd-base, runs/b6e2_signoff.txt), and so does the final
+drop's second ECO database c7e2 (SIGNOFF PASS braniewo_cmd-cond, runs/c7e2_signoff.txt).
 Both were built in a clone, not yet by one clean `make signoff`, so the
 block is not signed off. The databases that passed sign-off before, P10s
 (base) and c2e2 (final drop), hold the RTL before the repairs and are not
@@ -34,54 +35,53 @@ delivered.
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in
-[runs/README.rst](runs/README.rst). Figures of the repaired RTL (af4b4ec)
-come from the sign-off runs of b6e and c6e2 and from the bench; those
-marked "before the repairs" come from the signed-off databases of the
-earlier RTL. Macro figures rest on the typical-only fakeram views and are
-estimates.
+[runs/README.rst](runs/README.rst). Figures of the repaired RTL come from
+the sign-off runs of b6e2 (RTL of af4b4ec) and c7e2 (RTL of 2432c50) and
+from the bench; those marked "before the repairs" come from the signed-off
+databases of the earlier RTL. Macro figures rest on the typical-only
+fakeram views and are estimates.
 
-| Target | Specification | Repaired RTL, base (b6e) | Repaired RTL, final drop (c6e2) | Before the repairs |
+| Target | Specification | Repaired RTL, base (b6e2) | Repaired RTL, final drop (c7e2) | Before the repairs |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +21.58 ps | +19.58 ps | +15.1 ps (P10s), +13.4 ps (c2e2) |
-| Hold, fast corner | >= 0 | +2.26 ps | -1.14 ps on 1 of 53,141 endpoints (`scan_in[10]`), pending | +0.008 ps (P10s), +3.1 ps (c2e2) |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +21.58 ps | +21.63 ps | +15.1 ps (P10s), +13.4 ps (c2e2) |
+| Hold, fast corner | >= 0 | +2.26 ps | +2.51 ps | +0.008 ps (P10s), +3.1 ps (c2e2) |
 | Throughput | <= 48 cycles per position | 48.0 (`workload`) | 48.0 (`condworkload`) | 48.0, 48.0 |
 | Symbol-to-context loop | <= 40 cycles | 36 | 36 | 36, 36 |
 | MAC lanes | 40 to 56 | 48 | 48 | 48 |
-| Cells | planned 160,000 placed (size bar 240,000) | synthesized 153,209 | synthesized 166,616 | 165,805 (c2e2) |
-| Utilization | 52% at freeze, final drop at most 56% | 52.28% after the tree (b6) | 54.88% after the tree (c6) | 52.27% (P10), 54.89% (c2) |
-| Outline, pins, macros | 1.6 : 1, die at most 86,104 um2, both revisions alike | 1.608 : 1, 86,104 um2 | equal to the base in outline, 386 pins and 14 macros (`make compare` on b6 and c6, runs/r5_compare_floorplans.txt; b6e and c6e final databases, runs/r5_compare_final.txt) | P10 and C1, b2 and c2 equal |
-| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | 24.3 ps | 32.5 ps | 51.0 ps (P10s), 39.1 ps (c2e2) |
-| Port registers next to their pins | 40 um (the project's bound) | 36.7 um (`make own-checks`) | 38.4 um (`make own-checks`) | 40.3 um (P10s, over), 38.0 um (c2e2) |
-| SLVT share | at most 28% of cells | 18.45% | 13.36% | 16.87% (P9), 14.05% (c2e2) |
-| Clock-pin slew, typical corner | at most 60 ps (sign-off) | 36.8 ps | 49.7 ps | 90.8 ps (b4e, failed) |
+| Cells | planned 160,000 placed (size bar 240,000) | synthesized 153,209 | synthesized 166,886 | 165,805 (c2e2) |
+| Utilization | 52% at freeze, final drop at most 56% | 52.28% after the tree (b6) | 55.00% after the tree (c7) | 52.27% (P10), 54.89% (c2) |
+| Outline, pins, macros | 1.6 : 1, die at most 86,104 um2, both revisions alike | 1.608 : 1, 86,104 um2 | equal to the base in outline, 386 pins and 14 macros (`make compare` on b6 and c7, runs/r6_compare_placed.txt; b6e2 and c7e2 final databases, runs/r6_compare_final.txt) | P10 and C1, b2 and c2 equal |
+| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | 24.3 ps | 49.2 ps | 51.0 ps (P10s), 39.1 ps (c2e2) |
+| Port registers next to their pins | 40 um (the project's bound) | 36.7 um (`make own-checks`) | 39.0 um (`make own-checks`) | 40.3 um (P10s, over), 38.0 um (c2e2) |
+| SLVT share | at most 28% of cells | 18.45% | 12.48% | 16.87% (P9), 14.05% (c2e2) |
+| Clock-pin slew, typical corner | at most 60 ps (sign-off) | 36.8 ps | 47.5 ps | 90.8 ps (b4e, failed) |
 | Signal routing | M1 to M7 | 0 router violations, signoff routing PASS | 0 router violations, signoff routing PASS | signoff routing PASS (P10s, c2e2) |
-| Static IR drop | at most 3% per rail | 0.56% | 0.54% | signoff ir PASS (P10s, c2e2) |
-| Power, typical corner, workload | not specified | 71.19 mW | 72.76 mW | 71.99 mW (c2e2) |
+| Static IR drop | at most 3% per rail | 0.56% | 0.53% | signoff ir PASS (P10s, c2e2) |
+| Power, typical corner, workload | not specified | 71.19 mW | 72.44 mW | 71.99 mW (c2e2) |
 | Coverage | 90% lines and branches | PASS | PASS | PASS |
-| Mutants | bars of the lock (85% and 70%) | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | 27 of 30 and 20 of 20, 26 of 30 and 20 of 20 |
-| Views | LEF, Liberty, netlist, SPEF match the database (`make views-check`) | all pass; Liberty within 0.6 ps of flat timing | all pass; Liberty within 0.6 ps of flat timing | Liberty failed by up to 93.9 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS braniewo_cmd-base (28 groups, runs/b6e_signoff.txt) | SIGNOFF FAIL braniewo_cmd-cond, 26 groups pass; hold and rtl pending (runs/c6e2_signoff.txt) | SIGNOFF PASS (P10s, c2e2) |
+| Mutants | bars of the lock (85% and 70%) | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30 and 20 of 20, 26 of 30 and 20 of 20 |
+| Views | LEF, Liberty, netlist, SPEF match the database (`make views-check`) | all pass; Liberty within 0.6 ps of flat timing | all pass; Liberty within 0.5 ps of flat timing | Liberty failed by up to 93.9 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS braniewo_cmd-base (28 groups, runs/b6e2_signoff.txt) | SIGNOFF PASS braniewo_cmd-cond (28 groups, runs/c7e2_signoff.txt) | SIGNOFF PASS (P10s, c2e2) |
 
 ## Open items
 
-- The final drop's database c6e2 misses two sign-off checks, listed in
-  `signoff/pending`. Hold at the fast corner misses by 1.14 ps on one scan
-  input path (`scan_in[10]`), because sign-off counts the port budget from
-  the register that it finds nearest the mean clock arrival at the fast
-  corner alone, while the ECO's repair times ports from the flow's
-  reference pin. The rtl check finds 3,652 registers whose next states do
-  not match the RTL, although the final netlist is proved equal to the
-  synthesized one and the bench passes on both netlists; its cause has not
-  been found (runs/r5_repaired_rtl.rst).
 - Neither revision has yet been built by one clean `make signoff`, which
   now includes the second ECO round (`make eco2`). One revision takes about
   5 to 7 hours here, and the detailed router of the final drop needs
   48.8 GB, so the two revisions route one after the other
   (doc/design_review.rst, C3).
 - The slower clock-cell swaps that made the base's old database b4e fail
-  the clock-pin slew check are now taken back when they leave clock sinks
-  over 82 ps at the slow corner. Neither ECO of b6e and c6e2 made such a
-  swap, so that guard has not yet acted on a routed database.
+  the clock-pin slew check are taken back when they leave more clock sinks
+  over 82 ps at the slow corner. The first ECO round of c7 made such swaps
+  and kept them, and the guard has not yet taken one back.
+- The ECO rounds count every port budget from the reference pin that
+  sign-off names at the fast corner, so the setup of port paths at the slow
+  corner, which sign-off counts from another pin, is judged by sign-off
+  alone.
+- Two stages of c7 stopped once with signal 11 at 12 threads while clock
+  pins were moved (the tree stage and the hook after global routing). Each
+  ran through when started again, the global route at 7 threads. The cause
+  is not known (runs/r6_packed_cond_registers.rst).
 - The cause of the router's DRT-1231 stops on incremental ECO routes (C5)
   is not known; `make eco` routes the whole design again when the repair
   destroys wires.
@@ -118,8 +118,9 @@ Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
 (runs/README.rst). Other targets: `make model`, `make bench`, `make place`,
 `make cts`, `make grt` (up to global routing), `make route`, `make finish`,
-`make eco` (flavour swaps on the routed database, which keep every cell's
-place and wires: clock-path cells of port registers more than 50 ps from
+`make eco` (port budgets counted from the reference pin that sign-off names
+at the fast corner alone, `flow/eco_sdc.tcl`, then flavour swaps on the
+routed database, which keep every cell's place and wires: clock-path cells of port registers more than 50 ps from
 the mean clock arrival, drivers over the slew bound, the worst setup path's
 drivers, and launch and capture cells of hold paths, where a slower clock
 cell that leaves more clock sinks over 82 ps at the slow corner is taken
