@@ -69,7 +69,7 @@
       "+test=worst",
       "+test=requant",
       "+test=regaccess",
-      "+test=truncated",
+      "+test=truncated,rowcut,paircut",
       "+test=damaged",
       "+test=odd",
       "+test=resets,regcore,regboth",

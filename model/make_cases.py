@@ -524,6 +524,91 @@ def damaged_case(seed):
 
 
 # ============================================================================
+# Cut lower row in a wide image
+# ============================================================================
+
+ROWCUT_WIDTH  = 186
+ROWCUT_COLUMN = 40
+ROWCUT_SURE   = 128
+
+
+def cut_image(params, width, height, row, column, rng):
+    """Row `row` keeps its first word and the words of columns before `column`.
+
+    The hyperprior and the other rows are complete, and the next image follows
+    at once. The lower decoder starves, so its hyperprior queue fills and holds
+    the upper row, whose words then fill its FIFO until the image is abandoned.
+    The upper row is checked only where every word limit of the abandonment
+    gives the same latents, which covers at least ROWCUT_SURE positions beyond
+    the start of the cut pair.
+    """
+    streams = clean_image(params, width, height, rng)
+    row_words = streams.row_words
+    row_columns = streams.row_columns
+    keep = max(1, sum(1 for value in row_columns[row] if value < column))
+    assert keep + 1 < len(row_words[row])
+
+    # The words of the row from `keep` on are dropped, its bs_last word with them
+    start = sum(len(row_words[other]) for other in range(row & 1, row, 2)) + keep
+    end = start + len(row_words[row]) - keep
+    kept = []
+    seen = 0
+    for word in streams.words:
+        if word[0] == row & 1:
+            seen += 1
+            if start < seen <= end:
+                continue
+        kept.append(word)
+    assert sum(1 for word in kept if word[0] == row & 1 and word[1]) == len(range(row & 1, row, 2))
+    streams.words = kept
+
+    # Every upper word count from the end of the sure positions to the count
+    # that leaves the FIFO and the input register full
+    before = sum(len(row_words[upper_row]) for upper_row in range(0, row - 1, 2))
+    sure = sum(1 for value in row_columns[row - 1] if value < ROWCUT_SURE)
+    most = before + len(row_words[row - 1]) - ref.FIFO_WORDS - 1
+    assert most > before + sure
+    limits = [(count, None) for count in range(before + sure, most + 1)]
+    outcomes = [ref.decode_image(params, width, height, streams.words, streams.beats, limit, stopped=True)
+                for limit in limits]
+    assert len(set(result.status for result in outcomes)) == 1
+    result = outcomes[0]
+    assert result.status & ref.STATUS_STALL
+
+    streams.outputs = ref.output_beats(result.latents)
+    same = np.all([(other.latents == result.latents).all(axis=2) for other in outcomes], axis=0)
+    checked = np.zeros((height, width), dtype=bool)
+    checked[:row - 1] = True
+    checked[row - 1] = same[row - 1]
+    assert checked[row - 1, :ROWCUT_SURE].all()
+    assert np.array_equal(result.latents[checked], streams.result.latents[checked])
+    streams.mask = [int(checked[r, c]) for r, c in ref.raster_order(width, height) for _ in range(4)]
+    streams.status = result.status
+    return streams
+
+
+def rowcut_case(seed):
+    """Row 1 of a wide image cut after its first word and after column 40, then a clean image."""
+    rng = np.random.default_rng(seed)
+    case = Case("rowcut", small_params(rng))
+    case.configure(ROWCUT_WIDTH, 2)
+    case.add(cut_image(case.params, ROWCUT_WIDTH, 2, 1, 0, rng))
+    case.add(cut_image(case.params, ROWCUT_WIDTH, 2, 1, ROWCUT_COLUMN, rng))
+    case.add(clean_image(case.params, ROWCUT_WIDTH, 2, rng))
+    return case
+
+
+def paircut_case(seed):
+    """Row 3 of a wide image cut after its first word, then a clean image."""
+    rng = np.random.default_rng(seed)
+    case = Case("paircut", small_params(rng))
+    case.configure(ROWCUT_WIDTH, 4)
+    case.add(cut_image(case.params, ROWCUT_WIDTH, 4, 3, 0, rng))
+    case.add(clean_image(case.params, ROWCUT_WIDTH, 4, rng))
+    return case
+
+
+# ============================================================================
 # Output stalls
 # ============================================================================
 
@@ -773,6 +858,8 @@ def build_cases():
         hporder_case(112),
         outstall_case(112),
         rowend_case(113),
+        rowcut_case(114),
+        paircut_case(115),
     ]
 
 

@@ -119,6 +119,7 @@ module braniewo_cmd #(
 
   // Hyperprior queues
   logic [1:0]    hp_avail;
+  logic [1:0]    hp_blocked;
   logic [127:0]  hp_head0;
   logic [127:0]  hp_head1;
   logic [1:0]    hp_pop;
@@ -189,6 +190,7 @@ module braniewo_cmd #(
     .hp_ready   (hp_ready),
     .image_done (image_done),
     .hp_avail   (hp_avail),
+    .hp_blocked (hp_blocked),
     .hp_head0   (hp_head0),
     .hp_head1   (hp_head1),
     .hp_pop     (hp_pop)
@@ -222,6 +224,7 @@ module braniewo_cmd #(
     .dec_starved          (dec_starved),
     .row_stuck            (row_stuck),
     .hp_avail             (hp_avail),
+    .hp_blocked           (hp_blocked),
     .hp_head0             (hp_head0),
     .hp_head1             (hp_head1),
     .hp_pop               (hp_pop),

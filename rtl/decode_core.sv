@@ -34,6 +34,7 @@ module decode_core #(
   output logic [1:0]    row_stuck,
 
   input  logic [1:0]    hp_avail,
+  input  logic [1:0]    hp_blocked,
   input  logic [127:0]  hp_head0,
   input  logic [127:0]  hp_head1,
   output logic [1:0]    hp_pop,
@@ -131,6 +132,7 @@ module decode_core #(
   logic [1:0]  engine_done;
   logic [1:0]  window_ready;
   logic [1:0]  other_wait;
+  logic [1:0]  hp_wait;
   logic [1:0]  write_idle;
   logic [18:0] written     [2];
   logic [1:0]  read_req;
@@ -171,6 +173,7 @@ module decode_core #(
       .window_ready  (window_ready[row]),
       .write_idle    (write_idle[row]),
       .hp_avail      (hp_avail[row]),
+      .hp_wait       (hp_wait[row]),
       .shift         (shift[row]),
       .shift_write   (shift_write[row]),
       .shift_x       (shift_x[row]),
@@ -572,16 +575,18 @@ module decode_core #(
   assign err_sync    = err_sync_dec;
   assign dec_starved = starved;
 
-  // Row r is stuck when its engine waits for a column of the other row that no
-  // pending write will bring, or its decoder has no row left. A pending write
-  // is left out because the output port decides how long it waits, and it
-  // lets the other decoder run one position past the unwritten column.
+  // Row r is stuck when its engine waits on the other row while the other
+  // engine has no write pending, either for a column that no write will bring
+  // or for its own hyperprior beat, which sits behind a beat of the other row
+  // at a full queue. A pending write is left out because the output port
+  // decides how long it waits, and it lets the other decoder run one position
+  // past the unwritten column. A row whose decoder has no row left is stuck too.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_stuck <= '0;
     end else begin
-      row_stuck[0] <= (other_wait[0] & write_idle[1]) | rows_done[0];
-      row_stuck[1] <= (other_wait[1] & write_idle[0]) | rows_done[1];
+      row_stuck[0] <= ((other_wait[0] | (hp_wait[0] & hp_blocked[1])) & write_idle[1]) | rows_done[0];
+      row_stuck[1] <= ((other_wait[1] | (hp_wait[1] & hp_blocked[0])) & write_idle[0]) | rows_done[1];
     end
   end
 

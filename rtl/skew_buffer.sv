@@ -15,6 +15,7 @@ module skew_buffer (
   input  logic         image_done,
 
   output logic [1:0]   hp_avail,
+  output logic [1:0]   hp_blocked,
   output logic [127:0] hp_head0,
   output logic [127:0] hp_head1,
   input  logic [1:0]   hp_pop
@@ -70,6 +71,7 @@ module skew_buffer (
   assign beat_pop   = push | drop;
   assign flush      = start | image_done;
   assign push_queue = {2{push & (start | ~image_done)}} & {beat_row, ~beat_row};
+  assign hp_blocked = {2{beat_valid & ~beat_first & stream_open}} & full & {beat_row, ~beat_row};
 
   always_ff @(posedge clk) begin
     if (!rst_n)

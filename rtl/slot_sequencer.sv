@@ -24,6 +24,7 @@ module slot_sequencer #(
   input  logic        window_ready,
   input  logic        write_idle,
   input  logic        hp_avail,
+  output logic        hp_wait,
 
   output logic        shift,
   output logic        shift_write,
@@ -160,6 +161,7 @@ module slot_sequencer #(
   assign p_valid     = between ? next_p_valid : cur_p_valid;
   assign n_valid     = between ? next_n_valid : cur_n_valid;
   assign hp_pop_slot = ~between & code_hp_pop & cur_n_valid;
+  assign hp_wait     = ~between & code_hp_wait & cur_n_valid & ~hp_avail;
   assign p_x         = cur_p_x;
   assign n_x         = cur_n_x;
 

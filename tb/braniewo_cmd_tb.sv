@@ -1978,7 +1978,7 @@ module braniewo_cmd_tb;
     hp_profile = LIGHT;
     lat_profile = LIGHT;
     case (test_name)
-      "workload", "damaged", "condworkload", "hporder": begin
+      "workload", "damaged", "condworkload", "hporder", "rowcut", "paircut": begin
         bs_profile = FREE;
         hp_profile = FREE;
         lat_profile = FREE;
