@@ -13,7 +13,7 @@ Findings
 The architecture plan was reviewed against the requirements before design
 work. Rows R1 to R12 come from the first review and rows S1 to S6 from a second
 review of the fixed plan. Each case was worked through the plan's own figures,
-and the plan was then changed. No requirement was eased. Rows F1 to F12 are
+and the plan was then changed. No requirement was eased. Rows F1 to F13 are
 faults that the RTL, the testbench, synthesis and placement found later, each
 with the run that showed it. The "Covered by"
 column names the testbench run (``+test=NAME``), the cycle model test or the
@@ -340,6 +340,21 @@ flow run that shows the case. The findings are listed below.
        pending write, reads IMAGE across a core reset and checks every
        configuration register after both resets.
      - ``resets``
+   * - F13
+     - A wide image whose lower row was cut hung the slice until a core
+       reset. With W = 186, H = 2 and row 1 cut after its first word, the
+       lower decoder starved in LOAD, SK1 filled with 128 lower beats, and a
+       lower beat at the hyperprior input register held back the upper row's
+       beats. The upper row waited for its beat, which did not count as
+       stuck, so its words filled FIFO 0, the next image's ``bs_first`` word
+       never reached the input register and the count stayed at 0.
+     - High
+     - Row r also counts as stuck while its engine waits for its own
+       hyperprior beat behind a beat of the other row at a full queue, and
+       the other engine has no write pending. A legal stream never leaves
+       the other decoder starved then (Braniewo-CMD Specification,
+       Decoders).
+     - ``rowcut``, ``paircut``
 
 Open Points
 ===========

@@ -375,9 +375,11 @@ rows and its FIFO is empty. This covers the initial states of a row, a
 renormalization, also one after the last symbol of a row, and the words that
 a row drops after it has ended on a word without ``bs_last``. A decoder is no
 longer starved once it has made the end-of-row check of its last row. Row r
-is stuck while its engine waits for a column of the other row that has not
-been written and the other row's engine has no line buffer write pending. It
-is also stuck once its decoder has made the end-of-row check of its last row.
+is stuck while the other row's engine has no line buffer write pending and row
+r's engine waits on the other row, either for a column of the other row that
+has not been written, or for its own hyperprior beat while the hyperprior
+input register holds a beat of the other row whose queue is full. It is also
+stuck once its decoder has made the end-of-row check of its last row.
 
 The count restarts in the first cycle in which neither case holds. The
 starved and stuck conditions reach the detector through a register, one
@@ -402,8 +404,13 @@ A stream that stops within a row leaves the decoder waiting, also when only
 the word with the row's final renormalization units is missing. The image
 does not end while the decoder waits. When the next image's ``bs_first`` word
 reaches the input register, the second case above holds, and the image is
-abandoned after 64 cycles. Without a following ``bs_first`` word the slice
-waits for the missing words, and only the core reset ends the image.
+abandoned after 64 cycles. The other row can instead come to wait on the
+stopped row, for a column or for its own hyperprior beat behind the stopped
+row's full queue, while its words fill its FIFO and the input register. The
+first case then holds and the image is abandoned in the same way, whether or
+not a next image follows. Otherwise, without a following ``bs_first`` word,
+the slice waits for the missing words, and only the core reset ends the
+image.
 
 
 Resets

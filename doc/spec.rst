@@ -399,9 +399,12 @@ which either of the following holds:
 A decoder counts as starved when it stalls for a unit with its FIFO empty, in
 LOAD, in a renormalization (also one after the last symbol of a row) or in
 DRAIN, until it has made the end-of-row check of its last row
-(``rows_done``). Row r is stuck when its window load waits for a column of the
-other row (``other_wait``) while the other engine has no write pending, or
-once its decoder has set ``rows_done``. The decoders register ``starved`` and
+(``rows_done``). Row r is stuck while the other engine has no write pending
+and row r waits on the other row, either in its window load for a column of
+the other row (``other_wait``) or in a slot for its own hyperprior beat
+(``hp_wait``) while the hyperprior input register holds a beat of the other
+row that the other row's full queue can not take (``hp_blocked``). Row r is
+also stuck once its decoder has set ``rows_done``. The decoders register ``starved`` and
 ``decode_core`` registers ``row_stuck``, so the detector sees both one cycle
 late. The count restarts at 0 in the first cycle in which neither case holds.
 At 64 cycles the detector sets ``err_stall`` and abandons the image
@@ -426,7 +429,25 @@ waits for no port. A pending write is left out because it waits for the
 output, and it lets the other decoder run one position past column c and on
 into the state words of its next row, behind up to 17 words of P and P + 1.
 A decoder with ``rows_done`` takes no word, so its FIFO is empty on a legal
-stream. The second case needs a decoder that still waits for a word of the
+stream.
+
+A wait for a hyperprior beat leads to the same bound with a wide margin.
+Suppose that the other row's engine is at position q. Its queue holds 128
+beats behind the head register, so beats q to q + 128 are queued and beat
+q + 129 waits in the input register. Row r has taken every beat of its own
+that precedes that beat in the decoding order. For a lower other row this
+puts the upper row at position q + 133 or later, and an upper other row
+can not be that far behind the lower row at all. The other decoder can be
+starved only for a word of position q or q + 1, or for a state word of its
+next row, which lies at most three positions after that row's start. Every
+such word comes more than 120 positions before the words of row r that wait
+in its FIFO, so a legal stream has delivered it and the other decoder is not
+starved. When a decoder starves on a damaged or cut substream, its row stops
+taking beats, its queue fills once the other row is 129 positions ahead, and
+the other row then waits for its own beat behind the full queue and counts as
+stuck. The ``rowcut`` and ``paircut`` cases cut a lower row of a 186-wide
+image in the first and the second pair, with the next image following at
+once, and check that the image is abandoned and the next one decodes. The second case needs a decoder that still waits for a word of the
 image once the next image's first word has arrived, which a legal stream
 never leaves.
 
@@ -1197,6 +1218,9 @@ Run             Contents
                 finished row drops words
 ``rowend``      A row end word without ``bs_last`` after and before the last beat,
                 and rows whose word of final renormalization units is lost
+``rowcut``      A lower row of 186-wide images cut after its first word and
+                after column 40, the next image following at once
+``paircut``     The lower row of the second pair cut after its first word
 =============== ===================================================================
 
 The final drop has its own sign-off configuration
@@ -1206,9 +1230,9 @@ parameters of the top, so its design file passes the define
 default of ``COND`` from it. The cases of the drop are written by
 ``model/make_cond_cases.py``. A run may take several cases in turn, each from
 both resets. A bench has at most twelve runs, so the base takes ``resets``,
-``regcore`` and ``regboth`` in one run and ``hporder``, ``outstall`` and
-``rowend`` in another, and the drop takes the runs of the base two or three to
-a run. They run there with
+``regcore`` and ``regboth`` in one run, ``hporder``, ``outstall`` and
+``rowend`` in another and ``truncated``, ``rowcut`` and ``paircut`` in a
+third, and the drop takes the runs of the base two to five to a run. They run there with
 conditioning off and words 48 to 51 unwritten. The runs of the drop are listed
 below.
 

@@ -17,7 +17,8 @@ import ref
 import schedule
 
 CASE_NAMES = ["workload", "shapes", "narrow", "worst", "requant", "regaccess", "resets", "hpslow",
-              "truncated", "damaged", "odd", "hporder", "outstall", "rowend"]
+              "truncated", "damaged", "odd", "hporder", "outstall", "rowend", "rowcut", "paircut"]
+CUT_CASE_NAMES = ["rowcut", "paircut"]
 COND_CASE_NAMES = ["condworkload", "condlimits", "condweights", "condcopy", "condctrl", "condstall"]
 DIGITS = {"regs.hex": 12, "bs.hex": 17, "hp.hex": 33, "lat.hex": 17, "status.hex": 8, "lat_mask.hex": 1}
 
@@ -164,7 +165,7 @@ def test_files_match_generator(name, generated):
         assert (folder / file_name).read_text() == "\n".join(lines) + "\n", file_name
 
 
-@pytest.mark.parametrize("name", CASE_NAMES)
+@pytest.mark.parametrize("name", [name for name in CASE_NAMES if name not in CUT_CASE_NAMES])
 def test_case_decodes_to_expected_output(name):
     files = CaseFiles(make_cases.CASES / name)
     results = expected_images(files)
@@ -189,6 +190,55 @@ def test_damaged_case_masks_only_the_lower_row():
     assert files.mask[64:128] == [0] * 64
     assert files.mask[128:] == [1] * 128
     assert files.status == ref.STATUS_STALL | ref.STATUS_SYNC_UPPER | ref.STATUS_SYNC_LOWER
+
+
+@pytest.mark.parametrize("name,cut_rows", [("rowcut", [1, 1, None]), ("paircut", [3, None])])
+def test_cut_cases_stop_the_lower_row_without_bs_last(name, cut_rows):
+    """A cut image is checked on the rows above the cut pair and the sure upper positions.
+
+    The upper row is decoded with the word limit that leaves its FIFO and the
+    input register full, the last limit at which the RTL can abandon it.
+    """
+    files = CaseFiles(make_cases.CASES / name)
+    results = expected_images_cut(files, cut_rows)
+    width = make_cases.ROWCUT_WIDTH
+    position = 0
+    for result, outputs, row in zip(results, files.outputs, cut_rows):
+        mask = files.mask[position:position + len(outputs)]
+        beats = ref.output_beats(result.latents)
+        assert all(beat == value for beat, (_, value), check in zip(beats, outputs, mask) if check)
+        if row is None:
+            assert mask == [1] * len(outputs)
+            assert result.status == 0
+        else:
+            upper = 4 * width * (row - 1)
+            assert mask[:upper + 4 * make_cases.ROWCUT_SURE] == [1] * (upper + 4 * make_cases.ROWCUT_SURE)
+            assert mask[upper + 4 * width:] == [0] * (len(outputs) - upper - 4 * width)
+            assert result.status == ref.STATUS_STALL | ref.STATUS_SYNC_UPPER | ref.STATUS_SYNC_LOWER
+        position += len(outputs)
+    assert files.status == ref.STATUS_STALL | ref.STATUS_SYNC_UPPER | ref.STATUS_SYNC_LOWER
+
+
+def expected_images_cut(files, cut_rows):
+    program = schedule.load_program()
+    registers = pack.RegisterImage()
+    for op, address, data in files.ops:
+        if op == make_cases.OP_WRITE:
+            registers.write(address, data)
+    width, height = registers.image_shape()
+    params = registers.params(program)
+
+    results = []
+    for words, beats, row in zip(files.words, files.beats, cut_rows):
+        if row is None:
+            results.append(ref.decode_image(params, width, height, words, beats))
+            continue
+        lower = [word for word in words if word[0] == 1]
+        assert sum(1 for word in lower if word[1]) == row // 2
+        upper = sum(1 for word in words if word[0] == 0)
+        limits = (upper - ref.FIFO_WORDS - 1, None)
+        results.append(ref.decode_image(params, width, height, words, beats, limits, stopped=True))
+    return results
 
 
 def test_outstall_case_takes_8_words_per_position():
