@@ -69,7 +69,7 @@
       "+test=worst",
       "+test=requant",
       "+test=regaccess",
-      "+test=truncated,rowcut,paircut",
+      "+test=truncated,rowcut,paircut,hpmissing",
       "+test=damaged",
       "+test=odd",
       "+test=resets,regcore,regboth",

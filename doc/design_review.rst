@@ -354,7 +354,7 @@ flow run that shows the case. The findings are listed below.
        the other engine has no write pending. A legal stream never leaves
        the other decoder starved then (Braniewo-CMD Specification,
        Decoders).
-     - ``rowcut``, ``paircut``
+     - ``rowcut``, ``paircut``, ``hpmissing``
 
 Open Points
 ===========

@@ -1221,6 +1221,9 @@ Run             Contents
 ``rowcut``      A lower row of 186-wide images cut after its first word and
                 after column 40, the next image following at once
 ``paircut``     The lower row of the second pair cut after its first word
+``hpmissing``   No lower hyperprior beat, with the next image's ``hp_first``
+                beat behind a full upper queue, so the slice waits until a core
+                reset, then a clean image
 =============== ===================================================================
 
 The final drop has its own sign-off configuration
@@ -1231,8 +1234,9 @@ default of ``COND`` from it. The cases of the drop are written by
 ``model/make_cond_cases.py``. A run may take several cases in turn, each from
 both resets. A bench has at most twelve runs, so the base takes ``resets``,
 ``regcore`` and ``regboth`` in one run, ``hporder``, ``outstall`` and
-``rowend`` in another and ``truncated``, ``rowcut`` and ``paircut`` in a
-third, and the drop takes the runs of the base two to five to a run. They run there with
+``rowend`` in another and ``truncated``, ``rowcut``, ``paircut`` and
+``hpmissing`` in a third, and the drop takes the runs of the base two to five
+to a run. They run there with
 conditioning off and words 48 to 51 unwritten. The runs of the drop are listed
 below.
 

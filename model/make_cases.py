@@ -609,6 +609,65 @@ def paircut_case(seed):
 
 
 # ============================================================================
+# Missing lower hyperprior
+# ============================================================================
+
+HPMISSING_COLUMN = 8
+HPMISSING_QUEUE  = 130
+
+
+def hpmissing_image(params, width, rng):
+    """Row 0 cut before column 8, and a hyperprior of upper beats only.
+
+    The upper decoder starves at position s, and the lower row waits at
+    position 0 for its first beat, which is never sent. The lower words ahead
+    of the cut fit FIFO 1, so they never hold back an upper word. The upper
+    queue then takes the beats of positions s + 1 to s + HPMISSING_QUEUE - 1,
+    so the next image's hp_first beat waits at the input register behind a
+    full queue, and the rest of the lower words fill FIFO 1. The slice must
+    wait for the missing beat until the core reset. Row 0 is checked up to the
+    starved position.
+    """
+    streams = clean_image(params, width, 2, rng)
+    keep = sum(1 for value in streams.row_columns[0] if value < HPMISSING_COLUMN)
+    row, starved = ref.starve_position(params, width, 2, streams.words, streams.beats, keep)
+    assert row == 0 and 4 <= starved <= HPMISSING_COLUMN
+
+    kept = []
+    upper = 0
+    lower_ahead = 0
+    for word in streams.words:
+        if word[0] == 0:
+            upper += 1
+            if upper > keep:
+                continue
+        elif upper < keep:
+            lower_ahead += 1
+        kept.append(word)
+    streams.words = kept
+    assert lower_ahead <= ref.FIFO_WORDS
+    assert len(streams.row_words[1]) - lower_ahead > 2 * ref.FIFO_WORDS
+
+    upper_beats = [beat for beat in streams.beats if beat[0] == 0]
+    streams.beats = upper_beats[:starved + HPMISSING_QUEUE]
+    assert len(streams.beats) < width
+
+    streams.mask = [1 if r == 0 and c < starved else 0 for r, c in ref.raster_order(width, 2) for _ in range(4)]
+    streams.status = ref.STATUS_BUSY
+    return streams
+
+
+def hpmissing_case(seed):
+    """Image A waits for a lower beat behind the next image's first beat, then a clean image."""
+    rng = np.random.default_rng(seed)
+    case = Case("hpmissing", small_params(rng), per_image=True)
+    case.configure(ROWCUT_WIDTH, 2)
+    case.add(hpmissing_image(case.params, ROWCUT_WIDTH, rng))
+    case.add(clean_image(case.params, ROWCUT_WIDTH, 2, rng))
+    return case
+
+
+# ============================================================================
 # Output stalls
 # ============================================================================
 
@@ -860,6 +919,7 @@ def build_cases():
         rowend_case(113),
         rowcut_case(114),
         paircut_case(115),
+        hpmissing_case(116),
     ]
 
 

@@ -1247,6 +1247,50 @@ module braniewo_cmd_tb;
   endtask
 
   // ==========================================================================
+  // Missing hyperprior beat behind the next image's first beat
+  // ==========================================================================
+
+  // Image A's lower row waits for a beat that is never sent, while the next
+  // image's hp_first beat waits at the input behind the full upper queue and
+  // A's lower words fill their FIFO. The slice must wait until the core reset.
+  task automatic run_hpmissing();
+    int quiet;
+
+    if (image_count != 2 || status_count != 2)
+      fail("the hpmissing case needs two images with a status line each");
+
+    budget("register section 0", section_budget(0));
+    play_registers(0, 1'b0);
+
+    budget("image 0 up to quiet ports", image_budget(0, 2));
+    release_images(2);
+    while (bs_first_taken == case_first)
+      @(posedge core_clk);
+    quiet = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge core_clk);
+      if ((bs_valid && bs_ready) || (hp_valid && hp_ready) || (lat_valid && lat_ready))
+        quiet = 0;
+      else
+        quiet++;
+    end
+    core_cycles(QUIET_CYCLES);
+    reg_check(ADDR_STATUS, status_lines[0], '1, "image 0 waiting for its lower beat");
+
+    // Core reset, the configuration again and image B
+    core_cycles($urandom_range(0, 3));
+    pulse_core_reset(CORE_RESET_NS);
+    budget("checks after the core reset", 20000);
+    reg_check(ADDR_STATUS, 32'd0, '1, "STATUS after the core reset");
+    budget("register section 0 again", section_budget(0));
+    play_registers(0, 1'b0);
+    budget("image 1", image_budget(1, 2));
+    restart_image(1, 1'b0);
+    wait_beats(lat_head[2]);
+    check_status(status_lines[1], "image 1");
+  endtask
+
+  // ==========================================================================
   // Output stalls
   // ==========================================================================
 
@@ -1978,7 +2022,7 @@ module braniewo_cmd_tb;
     hp_profile = LIGHT;
     lat_profile = LIGHT;
     case (test_name)
-      "workload", "damaged", "condworkload", "hporder", "rowcut", "paircut": begin
+      "workload", "damaged", "condworkload", "hporder", "rowcut", "paircut", "hpmissing": begin
         bs_profile = FREE;
         hp_profile = FREE;
         lat_profile = FREE;
@@ -2040,6 +2084,7 @@ module braniewo_cmd_tb;
 
     case (test_name)
       "truncated": run_truncated();
+      "hpmissing": run_hpmissing();
       "resets": run_resets();
       "regcore": run_request_core_reset();
       "regboth": run_request_both_resets();

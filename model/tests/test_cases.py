@@ -17,8 +17,9 @@ import ref
 import schedule
 
 CASE_NAMES = ["workload", "shapes", "narrow", "worst", "requant", "regaccess", "resets", "hpslow",
-              "truncated", "damaged", "odd", "hporder", "outstall", "rowend", "rowcut", "paircut"]
-CUT_CASE_NAMES = ["rowcut", "paircut"]
+              "truncated", "damaged", "odd", "hporder", "outstall", "rowend", "rowcut", "paircut",
+              "hpmissing"]
+CUT_CASE_NAMES = ["rowcut", "paircut", "hpmissing"]
 COND_CASE_NAMES = ["condworkload", "condlimits", "condweights", "condcopy", "condctrl", "condstall"]
 DIGITS = {"regs.hex": 12, "bs.hex": 17, "hp.hex": 33, "lat.hex": 17, "status.hex": 8, "lat_mask.hex": 1}
 
@@ -217,6 +218,46 @@ def test_cut_cases_stop_the_lower_row_without_bs_last(name, cut_rows):
             assert result.status == ref.STATUS_STALL | ref.STATUS_SYNC_UPPER | ref.STATUS_SYNC_LOWER
         position += len(outputs)
     assert files.status == ref.STATUS_STALL | ref.STATUS_SYNC_UPPER | ref.STATUS_SYNC_LOWER
+
+
+def test_hpmissing_waits_behind_the_next_first_beat():
+    """Image A sends upper beats only, up to the upper queue's capacity past the starved position."""
+    files = CaseFiles(make_cases.CASES / "hpmissing")
+    assert files.statuses == [ref.STATUS_BUSY, 0]
+    words, beats = files.words[0], files.beats[0]
+    assert all(beat[0] == 0 for beat in beats)
+
+    program = schedule.load_program()
+    registers = pack.RegisterImage()
+    for op, address, data in files.ops:
+        if op == make_cases.OP_WRITE:
+            registers.write(address, data)
+    width, height = registers.image_shape()
+    params = registers.params(program)
+    assert (width, height) == (make_cases.ROWCUT_WIDTH, 2)
+
+    # The upper row stops at the starved position, and the lower words ahead of that fit FIFO 1
+    upper = [index for index, word in enumerate(words) if word[0] == 0]
+    assert sum(1 for word in words[:upper[-1]] if word[0] == 1) <= ref.FIFO_WORDS
+    starved = sum(files.mask[:4 * width]) // 4
+    assert files.mask[:4 * starved] == [1] * (4 * starved)
+    assert files.mask[4 * starved:len(files.outputs[0])] == [0] * (len(files.outputs[0]) - 4 * starved)
+    assert len(beats) == starved + make_cases.HPMISSING_QUEUE
+
+    # Row 0 up to the starved position, decoded with the upper words alone and
+    # zero features where no beat was sent
+    padded = []
+    upper_beats = iter(beats)
+    for row, _ in ref.decoding_order(width, height):
+        blank = (row, False, [0] * ref.FEATURES)
+        padded.append(next(upper_beats, blank) if row == 0 else blank)
+    result = ref.decode_image(params, width, height, words, padded, (None, 0), stopped=True)
+    expected = ref.output_beats(result.latents)[:4 * starved]
+    assert expected == [value for _, value in files.outputs[0][:4 * starved]]
+
+    clean = ref.decode_image(params, width, height, files.words[1], files.beats[1])
+    assert clean.status == 0
+    assert ref.output_beats(clean.latents) == [value for _, value in files.outputs[1]]
 
 
 def expected_images_cut(files, cut_rows):
