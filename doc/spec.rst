@@ -878,8 +878,9 @@ assumed 7,500 um2 of cells, which gave a core of 296 x 185 um. The outline
 was fixed when the base RTL was frozen at commit c81729b, for 52% on the
 scanned and repaired database after the clock tree of that RTL (run P6t), as
 derived below. The repairs of the register crossing, the hyperprior stream
-start, the stall detector and the image end (commit af4b4ec) changed the RTL
-of both revisions after the freeze and keep the outline.
+start, the stall detector and the image end (commit af4b4ec), and the stuck
+condition of the hyperprior queues (commit cbc8d6e), changed the RTL of both
+revisions after the freeze and keep the outline.
 
 ================================= ============== ==================================
 Item                              Value          Derivation

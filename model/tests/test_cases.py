@@ -220,6 +220,16 @@ def test_cut_cases_stop_the_lower_row_without_bs_last(name, cut_rows):
     assert files.status == ref.STATUS_STALL | ref.STATUS_SYNC_UPPER | ref.STATUS_SYNC_LOWER
 
 
+def written_configuration(files):
+    """Image shape and parameters after every register write of a case."""
+    registers = pack.RegisterImage()
+    for op, address, data in files.ops:
+        if op == make_cases.OP_WRITE:
+            registers.write(address, data)
+    width, height = registers.image_shape()
+    return width, height, registers.params(schedule.load_program())
+
+
 def test_hpmissing_waits_behind_the_next_first_beat():
     """Image A sends upper beats only, up to the upper queue's capacity past the starved position."""
     files = CaseFiles(make_cases.CASES / "hpmissing")
@@ -227,13 +237,7 @@ def test_hpmissing_waits_behind_the_next_first_beat():
     words, beats = files.words[0], files.beats[0]
     assert all(beat[0] == 0 for beat in beats)
 
-    program = schedule.load_program()
-    registers = pack.RegisterImage()
-    for op, address, data in files.ops:
-        if op == make_cases.OP_WRITE:
-            registers.write(address, data)
-    width, height = registers.image_shape()
-    params = registers.params(program)
+    width, height, params = written_configuration(files)
     assert (width, height) == (make_cases.ROWCUT_WIDTH, 2)
 
     # The upper row stops at the starved position, and the lower words ahead of that fit FIFO 1
@@ -261,13 +265,7 @@ def test_hpmissing_waits_behind_the_next_first_beat():
 
 
 def expected_images_cut(files, cut_rows):
-    program = schedule.load_program()
-    registers = pack.RegisterImage()
-    for op, address, data in files.ops:
-        if op == make_cases.OP_WRITE:
-            registers.write(address, data)
-    width, height = registers.image_shape()
-    params = registers.params(program)
+    width, height, params = written_configuration(files)
 
     results = []
     for words, beats, row in zip(files.words, files.beats, cut_rows):
