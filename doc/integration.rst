@@ -23,39 +23,37 @@ order to the synthesis network on the east edge. Configuration, weights and
 CDF tables load through an asynchronous register port on the north edge. The
 block is a flat ASAP7 hard block with 14 fakeram macros, clocked by
 ``core_clk`` at 900 MHz and ``reg_clk`` at 100 MHz, in the modes ``func`` and
-``shift``. Run b6 of the base revision has 166,663 cells after global
+``shift``. Run b7 of the base revision has 173,309 cells after global
 routing, 22,433 of them flops.
 
 Both revisions below share one outline, one pin placement and one macro
 placement, because the floorplan script places macros and pins by name from
 the same tables. ``make compare`` (``scripts/compare_floorplans.py``) found the
-placed databases of runs b6 (base, RTL of commit af4b4ec) and c7
-(``cond``, RTL of commit 2432c50) equal in outline, all 386 pins and all
-14 macros.
+placed databases of runs b7 (base) and c8 (``cond``), both from the RTL of
+commit cbc8d6e, equal in outline, all 386 pins and all 14 macros
+(runs/r7_compare_placed.txt), and so are the delivered databases b7e2 and
+c8e2 (runs/r7_compare_final.txt).
 
 ============ =========== ==================================================
 Revision     ``COND``    State
 ============ =========== ==================================================
-``base``     0           RTL of commit af4b4ec. SIGNOFF PASS on the second
-                         ECO database b6e2, which equals b6e
-                         (runs/b6e2_signoff.txt)
+``base``     0           RTL of commit cbc8d6e. SIGNOFF PASS on the second
+                         ECO database b7e2 (runs/b7e2_signoff.txt)
 ``cond``     1           Final drop with channel-group conditioning, RTL of
-                         commit 2432c50. SIGNOFF PASS on the second
-                         ECO database c7e2 (runs/c7e2_signoff.txt)
+                         commit cbc8d6e. SIGNOFF FAIL on the second ECO
+                         database c8e2, in clocks alone: clock-pin slew
+                         84.1 ps at the typical corner on 87 pins against
+                         60 ps (runs/c8e2_signoff.txt)
 ============ =========== ==================================================
 
-Both databases were built in a clone of this repository and not yet by one
-clean ``make signoff``. The placed databases of b6 and c7 and the delivered
-databases b6e2 and c7e2 are equal in outline, pins and macros
-(runs/r6_compare_placed.txt, runs/r6_compare_final.txt). The RTL of commit
-2432c50 differs from that of af4b4ec only in the declaration of two register
-arrays of ``cond_stage``, which the base does not build.
+Both databases were built in clones of this repository and not yet by one
+clean ``make signoff``.
 
-The RTL before commit af4b4ec, which lacks the repairs of the register
-crossing, the hyperprior stream start, the stall detector and the image end
-(Braniewo-CMD Design Review, F8 to F12), passed sign-off on the ECO
-databases of runs P10s (base) and c2e2 (``cond``). Those databases are not
-delivered.
+The databases of the earlier RTL passed sign-off and are not delivered:
+b6e2 (base, RTL of commit af4b4ec) and c7e2 (``cond``, RTL of commit
+2432c50), which hang on a wide image whose lower row is cut
+(Braniewo-CMD Design Review, F13), and before them P10s and c2e2, which
+also lack the repairs of F8 to F12.
 
 
 Outline
@@ -71,8 +69,8 @@ Die                 370.818 x 232.200 um (86,104 um2), origin at the lower left
 Core                2.160 to 368.658 um by 2.160 to 230.040 um
                     (366.498 x 227.880 um, 844 rows of 0.270 um)
 Macros              14, every one flush with the north or south core edge
-Utilization, base   52.28% after the tree in run b6
-Utilization, cond   55.00% after the tree in run c7, at most 56% allowed
+Utilization, base   51.96% after the tree in run b7
+Utilization, cond   54.90% after the tree in run c8, at most 56% allowed
 =================== ==========================================================
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its supply
@@ -85,7 +83,7 @@ Pins
 
 Pins are grouped by interface on three edges, and the south edge has none.
 Each group is listed below with the range of its pin centres, as read from
-the ECO's database of run b6e. Within a group the ports run in name order from
+the ECO's database of run b6e, whose pins equal those of b7e2. Within a group the ports run in name order from
 the low coordinate, buses in bit order, and each north group begins with its
 clock and its reset.
 
@@ -177,8 +175,8 @@ midway between the early and the late arrival (5% derates). Its mean over
 all registers is the reference of the port budgets. The port registers are
 the flops that ``scripts/port_registers.py`` finds behind each signal port,
 with the clock, reset and scan ports left out. The figures below were
-measured by ``scripts/clock_ports.py`` in ``func`` mode on the ECO's
-database of run b6e (base), with the final report's SPEF, extracted by
+measured by ``scripts/clock_ports.py`` in ``func`` mode on the delivered
+database b7e2 (base), with the final report's SPEF, extracted by
 OpenRCX with the platform's rules. ASAP7 has a single set of extraction
 rules, so the slow and fast corners differ only in their cell Liberty.
 
@@ -186,14 +184,14 @@ rules, so the slow and fast corners differ only in their cell Liberty.
 Clock      Corner Registers        Count   Min (ps) Mean     Max (ps) Skew
                                                     (ps)              (ps)
 ========== ====== ================ ======= ======== ======== ======== ========
-core_clk   slow   port             475     472.8    476.2    482.5    9.8
-core_clk   slow   all              22,341  423.5    474.7    568.0    144.5
-core_clk   fast   port             475     295.4    299.8    304.9    9.5
-core_clk   fast   all              22,341  263.4    299.4    353.9    90.6
-reg_clk    slow   port             79      70.4     71.8     74.1     3.7
-reg_clk    slow   all              92      70.4     71.7     74.1     3.7
-reg_clk    fast   port             79      41.4     42.7     45.1     3.7
-reg_clk    fast   all              92      41.4     42.6     45.1     3.7
+core_clk   slow   port             475     464.4    497.8    511.0    46.6
+core_clk   slow   all              22,341  423.1    496.6    554.9    131.7
+core_clk   fast   port             475     296.9    313.3    323.8    26.9
+core_clk   fast   all              22,341  266.4    313.5    365.2    98.8
+reg_clk    slow   port             79      67.3     68.7     70.0     2.7
+reg_clk    slow   all              92      67.3     68.6     70.0     2.7
+reg_clk    fast   port             79      39.9     41.1     42.5     2.6
+reg_clk    fast   all              92      39.9     41.1     42.5     2.7
 ========== ====== ================ ======= ======== ======== ======== ========
 
 The port registers of ``core_clk`` are split by interface below, with the
@@ -203,14 +201,14 @@ largest distance of a register from the mean of all registers.
 Interface      Count   Mean, slow   Offset, slow Mean, fast   Offset, fast
                        (ps)         (ps)         (ps)         (ps)
 ============== ======= ============ ============ ============ ============
-Bitstream      137     475.7        3.8          300.6        4.0
-Hyperprior     263     476.4        7.8          300.4        5.5
-Latent         75      476.5        2.9          296.3        4.0
+Bitstream      137     499.2        6.2          312.1        4.6
+Hyperprior     263     498.2        32.3         314.5        16.5
+Latent         75      494.2        7.2          311.1        8.6
 ============== ======= ============ ============ ============ ============
 
 The script's set of port registers (475) is narrower than sign-off's, which
 counts every register on a path from or to a port, scan ports included.
-Sign-off's worst port register on b6e stands 24.3 ps from the mean at the
+Sign-off's worst port register on b7e2 stands 37.2 ps from the mean at the
 slow corner, against 55.6 ps allowed.
 
 Resets
@@ -292,43 +290,46 @@ pins, at the power of the workload run on the final netlist. Each macro is
 counted at its Liberty power for that activity. Clocked in every cycle the
 Liberty gives 2.55 mW per macro (an estimate from a typical-only view), which
 is above the specification's 1.5 mW per CDF macro and 0.8 mW per other
-macro, so no macro power is added. Sign-off's power analysis of b6e
-(typical corner, workload activity) gives 71.19 mW for the block, of which
-the 14 macros take 36.57 mW (2.55 to 2.77 mW each), and static drops of
-0.56% (3.95 mV) on VDD and 0.51% (3.59 mV) on VSS.
+macro, so no macro power is added. Sign-off's power analysis of b7e2
+(typical corner, workload activity) gives 71.25 mW for the block, of which
+the 14 macros take 36.57 mW, and static drops of 0.76% (5.32 mV) on VDD and
+0.78% (5.48 mV) on VSS.
 
 
 Known Misses
 ============
 
 The sign-off figures of the two delivered databases are listed below
-(runs/r5_repaired_rtl.rst, runs/r6_packed_cond_registers.rst).
+(runs/r7_stall_detector_hyperprior.rst).
 
 =========================== ================== ================== ============== ============
-Check                       Base (b6e2)        Cond (c7e2)        Limit          State
+Check                       Base (b7e2)        Cond (c8e2)        Limit          State
 =========================== ================== ================== ============== ============
-Setup, slow                 +21.58 ps          +21.63 ps          0              Pass
-Hold, fast                  +2.26 ps           +2.51 ps           0              Pass
-Port register skew          24.3 ps            49.2 ps            55.6 ps        Pass
-Clock-pin slew, typical     36.8 ps            47.5 ps            60 ps          Pass
-Signal slew, slow           299.4 ps           297.9 ps           320 ps         Pass
-Static IR drop              0.56%              0.53%              3%             Pass
-Netlist against the RTL     match              match              match          Pass
-Port register to its pin    36.7 um            39.0 um            40 um, project Pass
+Setup, slow                 +19.75 ps          +8.69 ps          0              Pass
+Hold, fast                  +2.08 ps           +1.99 ps           0              Pass
+Port register skew          37.2 ps            30.9 ps           55.6 ps        Pass
+Clock-pin slew, typical     59.9 ps            84.1 ps          60 ps          Miss, c8e2
+Signal slew, slow           303.9 ps           302.5 ps          320 ps         Pass
+Static IR drop              0.78%              0.52%             3%             Pass
+Netlist against the RTL     match              match            match          Pass
+Port register to its pin    35.0 um            39.5 um        40 um, project Pass
 =========================== ================== ================== ============== ============
 
-Neither delivered database misses a sign-off check. Both were built in a
-clone of this repository, not by one clean ``make signoff``, so the block
-is not signed off. The port register skew of c7e2 (49.2 ps, at the slow
-corner) is the figure nearest its limit.
+c8e2 misses the clock-pin slew at the typical corner on 87 pins, worst at
+``u_frontend.u_input.entry0[59]``, whose leaf net carries 23 west-edge port
+registers spread over 50 um of height. The miss stands in
+``signoff/pending``, and every other sign-off group of c8e2 passes. b7e2
+misses no check. Both were built in clones of this repository, not by one clean
+``make signoff``, so the block is not signed off. The clock-pin slew of
+b7e2 (59.9 ps at the typical corner, at
+``u_skew.u_input.entry0[36]``) is the figure nearest its limit.
 
-The output ports ``lat_data[18]``, ``lat_data[24]``, ``lat_data[36]``,
-``lat_data[43]`` and ``lat_data[49]`` read over 316 ps at the port on b6e2,
-at the end of their wire with the SDC's 10 fF load, in the flow's timing;
-sign-off judges the slew at Liberty pins only. On c7 the first ECO round
-sized up the drivers of ``lat_data[41]`` and ``lat_data[57]``, and no output
-port of c7e2 reads over 316 ps. All macro figures rest on
-the typical-only fakeram views and are estimates.
+The output ports ``lat_data[42]``, ``lat_data[61]`` and ``lat_data[63]`` of
+b7e2, and ``lat_data[40]``, ``lat_data[46]``, ``lat_data[48]``,
+``lat_data[52]``, ``lat_data[54]`` and ``lat_data[59]`` of c8e2, read over
+316 ps at the port, at the end of their wire with the SDC's 10 fF load, in
+the flow's timing; sign-off judges the slew at Liberty pins only. All macro
+figures rest on the typical-only fakeram views and are estimates.
 
 
 Views
@@ -387,7 +388,8 @@ the clock pin of the register nearest the mean clock arrival, which the
 procedure ``at_mean_arrival`` of sign-off picks on the routed tree one corner at a time, so the pin
 can differ between corners (on b6e, for ``core_clk``,
 ``u_core.g_engine[1].u_window.current[31]`` at slow and
-``u_regs.gen_thr[50].threshold[7]`` at fast). Each SDC names the pin of its own corner, so each corner must be
+``u_regs.gen_thr[50].threshold[7]`` at fast; on b7e2,
+``u_out.mem_wdata[13]`` at fast). Each SDC names the pin of its own corner, so each corner must be
 timed with its own file. ``make views-check`` compares every view as an
 integrator uses it: the LEF's pins, size and obstructions against the final
 database, each Liberty port arc, with the early and late models read as the
@@ -395,21 +397,22 @@ minimum and maximum library, against flat timing of the routed block at its
 corner within 3 ps, and flat timing of the netlist with each corner's SPEF
 against the sign-off report within 2 ps.
 
-``make views`` and ``make views-check`` were run on b6e2 and c7e2. Their
-results are listed below (runs/r6_packed_cond_registers.rst). The first
-views of b6e held one ``write_timing_model`` library for each corner, which
-failed the Liberty check on 1,514 of 1,516 arcs, by up to 91.2 ps at slow
-and 50.7 ps at fast (runs/r5_repaired_rtl.rst).
+``make views`` and ``make views-check`` were run on b7e2, and their results
+are listed below beside those of b6e2 and c7e2, the databases of the earlier
+RTL (runs/r6_packed_cond_registers.rst). The views of c8e2 have not been
+checked. The first views of b6e held one ``write_timing_model`` library for
+each corner, which failed the Liberty check on 1,514 of 1,516 arcs, by up to
+91.2 ps at slow and 50.7 ps at fast (runs/r5_repaired_rtl.rst).
 
-=========================== ============================ ============================
-Check                       b6e2                         c7e2
-=========================== ============================ ============================
-LEF                         386 pins, 0 mismatches       386 pins, 0 mismatches
-Liberty, slow               1,516 arcs, worst 0.6 ps     1,516 arcs, worst 0.5 ps
-Liberty, fast               1,516 arcs, worst 0.4 ps     1,516 arcs, worst 0.4 ps
-Netlist and SPEF, 4 modes   within 0.0 ps of sign-off    within 0.0 ps of sign-off
+=========================== ========================== ========================== ==========================
+Check                       b7e2                       b6e2                       c7e2
+=========================== ========================== ========================== ==========================
+LEF                         386 pins, 0 mismatches     386 pins, 0 mismatches     386 pins, 0 mismatches
+Liberty, slow               1,516 arcs, worst 0.5 ps   1,516 arcs, worst 0.6 ps   1,516 arcs, worst 0.5 ps
+Liberty, fast               1,516 arcs, worst 0.4 ps   1,516 arcs, worst 0.4 ps   1,516 arcs, worst 0.4 ps
+Netlist and SPEF, 4 modes   within 0.0 ps of sign-off  within 0.0 ps of sign-off  within 0.0 ps of sign-off
 and corners
-=========================== ============================ ============================
+=========================== ========================== ========================== ==========================
 
 The detailed router peaks at about 46 GB for the base and 48.8 GB for the
 final drop, so the two revisions are built one after the other.

@@ -171,6 +171,34 @@ c7e2   0fbb595   second ECO     +21.63     0         +2.51     not read   0 (DRT
        (ECO      round,         (signoff)  (signoff) (signoff)            drc PASS              the ECO
        scripts)  signoff
                  PASS
+b7     cbc8d6e   5_1 grt (7     +23.72     0         +8.70     0          not routed 173,309 at   51.96% (after
+       (base)    threads)       (flow,               (flow,                          grt          the tree)
+                                grt)                 grt)
+c8     cbc8d6e   5_1 grt (7     +20.37     0         +1.80     0          not routed 191,699 at   54.90% (after
+       (cond)    threads)       (flow,               (flow,                          grt          the tree)
+                                grt)                 grt)
+b7     cbc8d6e   5_2 route (12  +19.75     0         -5.05     0          0 (DRT),   174,090      51.96%
+(2)    (base)    threads),      (flow,               (flow,               43,374
+                 finish         final)               final)               in pass 0
+c8     cbc8d6e   5_2 route (12  -11.24     -0.016    -12.10    0          0 (DRT),   192,240      54.90%
+(2)    (cond)    threads),      (flow,               (flow,               49,453
+                 finish         final)               final)               in pass 0
+b7e    cbc8d6e   ECO on b7 (13  +19.75     0         +2.08     not read   0 (DRT),   13 slew      51.96%
+       (ECO      slew and 9     (signoff)  (signoff) (signoff)            drc PASS   swaps, 9
+       scripts)  hold swaps),                                                        hold swaps
+                 no route
+b7e2   cbc8d6e   second ECO     as b7e     0         as b7e    not read   as b7e     no change    51.96%
+       (ECO      round (no
+       scripts)  change),
+                 signoff PASS
+c8e    cbc8d6e   ECO on c8 (12  +8.69      0         -0.96     not read   0 (DRT)    12 hold      54.90%
+       (ECO      hold and 4     (flow,               (flow,                          swaps, 4
+       scripts)  setup swaps),  final)               final)                          setup swaps
+                 no route
+c8e2   cbc8d6e   second ECO     +8.69      0         +1.99     not read   0 (DRT),   1 hold swap  54.90%
+       (ECO      round, signoff (signoff)  (signoff) (signoff)            drc PASS
+       scripts)  FAIL (clock
+                 slew at TT)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -184,7 +212,8 @@ P10's placement and the clean rebuild r1 with its ECO r1e), ``r2_rebuild.rst`` (
 rebuilt from synthesis with the hook after global routing), ``r3_eco_and_swaps.rst`` (c2's second ECO c2e2, and the base's
 global route with clock-path swaps, b3 and b4), ``r4_c2_signoff.rst`` (c2e2's full ECO route and sign-off, b4's
 route), ``r5_repaired_rtl.rst`` (b5, and b6, c6 and their ECOs from the repaired RTL),
-``r6_packed_cond_registers.rst`` (b6e2, and c7 and its ECOs from the RTL with packed conditioning registers). P6 to P9 run on the outline fixed at RTL
+``r6_packed_cond_registers.rst`` (b6e2, and c7 and its ECOs from the RTL with packed conditioning registers),
+``r7_stall_detector_hyperprior.rst`` (b7, c8 and their ECOs from the RTL with the stuck condition of the hyperprior queues). P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.
@@ -328,6 +357,36 @@ afad436   rtl alone on c6e2, with a      still fails, 3,516 registers; the entry
           c7e2 ``6_final.odb``           (``r6_compare_final.txt``)
 0fbb595   ``make views-check`` on c7e2   PASS: LEF, Liberty within 0.5 and 0.4 ps,
                                          netlist in 4 sessions within 0.0 ps
+cbc8d6e   bench (base) with ``rowcut``   FAIL on the RTL of 3eaf6cf: watchdog in
+          and ``paircut``, on the RTL    ``rowcut`` and in ``paircut``; PASS on the RTL
+          before and after the fix       of cbc8d6e, 16 of 16 items
+cbc8d6e   lock, design, bench, mutants,  PASS; mutants 26 of 30 with survivor 16
+          coverage (base)                (``hp_blocked`` without ``~beat_first``)
+f59e3dc   bench, ``hpmissing`` alone,    PASS on the RTL; FAIL on the copy, STATUS
+          on the RTL and on a copy with  0x00000801 where 0x00000001 was expected
+          survivor 16 written in
+f59e3dc   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 20 of 20
+          coverage (base and final drop) (base), 26 of 30 and 20 of 20 (final drop)
+721af99   ``make compare`` on b7 and c8  PASS: outline, 386 pins and 14 macros equal
+          ``3_place.odb``                (``r7_compare_placed.txt``)
+721af99   full run, both modes, on b7e2  SIGNOFF PASS braniewo_cmd-base, 28 groups pass
+          (-D variant=eco2, -j 12,       (45 min; ``b7e2_signoff.txt``)
+          --record)
+721af99   ``make own-checks`` on b7e2    PASS, all six scripts: 16 chains shifted, no
+                                         control output unknown, port registers
+                                         35.0 um, 51.96%, SLVT 19.47%, floorplan
+721af99   ``make compare`` on b7e2 and   PASS: outline, 386 pins and 14 macros equal
+          c8e2 ``6_final.odb``           (``r7_compare_final.txt``)
+721af99   full run, both modes, on c8e2  SIGNOFF FAIL braniewo_cmd-cond, 27 groups pass;
+          (-D variant=eco2, -j 8,        clocks fails: slew 84.1 ps at TT on 87 pins
+          --record)                      (62 min; ``c8e2_signoff.txt``)
+721af99   ``make own-checks`` on c8e2    PASS, all six scripts: port registers 39.5 um,
+                                         54.90%, SLVT 12.94%, floorplan
+721af99   ``make views-check`` on b7e2   PASS: LEF, Liberty within 0.5 and 0.4 ps,
+                                         netlist in 4 sessions within 0.0 ps
+721af99   .ci/run in a clean clone       exit 0 (model, lock, design, bench, coverage,
+                                         mutants, flow to global placement, early,
+                                         check)
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs

@@ -15,73 +15,86 @@ the base (`COND = 0`) and the final drop with channel-group conditioning
 The outline was fixed when the base RTL was frozen (commit c81729b) for 52%
 utilization: core 366.498 x 227.880 um, die 370.818 x 232.200 um
 (86,104 um2), from run P6t (doc/spec.rst, Core Size). The RTL of both
-revisions was repaired after the freeze at commit af4b4ec (register
-crossing across resets, hyperprior stream start, stall detector under
-output stalls, image end; doc/design_review.rst, F8 to F12) in the same
-outline, and both revisions were laid out again from it. The final drop was
-laid out once more (run c7) after its conditioning registers were declared
-packed (commit 2432c50), because synthesis had widened them into memory
-words and the netlist no longer matched the RTL by name. The base's second
-ECO database b6e2, which equals b6e, passes a full sign-off run (SIGNOFF
-PASS braniewo_cmd-base, runs/b6e2_signoff.txt), and so does the final
-drop's second ECO database c7e2 (SIGNOFF PASS braniewo_cmd-cond, runs/c7e2_signoff.txt).
-Both were built in a clone, not yet by one clean `make signoff`, so the
-block is not signed off. The databases that passed sign-off before, P10s
-(base) and c2e2 (final drop), hold the RTL before the repairs and are not
-delivered.
+revisions was repaired after the freeze in the same outline: at commit
+af4b4ec (register crossing across resets, hyperprior stream start, stall
+detector under output stalls, image end; doc/design_review.rst, F8 to F12),
+at commit 2432c50 (packed conditioning registers, final drop only) and at
+commit cbc8d6e (a row that waits for its hyperprior beat behind the other
+row's full queue counts as stuck, so a wide image whose lower row is cut is
+abandoned instead of hanging the slice; F13). Both revisions were laid out
+again from synthesis with the RTL of cbc8d6e, as runs b7 (base) and c8
+(final drop), and each took two ECO rounds of flavour swaps without new
+routing. The delivered databases are b7e2 and c8e2. The base's b7e2 passes a full sign-off run (SIGNOFF PASS
+braniewo_cmd-base, runs/b7e2_signoff.txt). The final drop's c8e2 passes
+every group but clocks: 87 clock pins read up to 84.1 ps of slew at the
+typical corner against 60 ps (SIGNOFF FAIL braniewo_cmd-cond,
+runs/c8e2_signoff.txt), and the miss stands in `signoff/pending`.
+Neither was built by one clean `make signoff`, so the block is not signed
+off. The databases of the earlier RTL (b6e2 and c7e2, and before them P10s
+and c2e2) passed sign-off and are not delivered.
 
-![Run b6e, the base's routed ECO database: standard-cell density in blue, macros in grey](runs/b6e_final.png)
+![Run b7e2, the base's delivered database: standard-cell density in blue, macros in grey](runs/b7e2_final.png)
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in
-[runs/README.rst](runs/README.rst). Figures of the repaired RTL come from
-the sign-off runs of b6e2 (RTL of af4b4ec) and c7e2 (RTL of 2432c50) and
-from the bench; those marked "before the repairs" come from the signed-off
-databases of the earlier RTL. Macro figures rest on the typical-only
-fakeram views and are estimates.
+[runs/README.rst](runs/README.rst). Figures of the delivered databases come
+from the sign-off runs of b7e2 and c8e2 (RTL of cbc8d6e) and from the
+bench; the last column gives those of the databases of the earlier RTL.
+Macro figures rest on the typical-only fakeram views and are estimates.
 
-| Target | Specification | Repaired RTL, base (b6e2) | Repaired RTL, final drop (c7e2) | Before the repairs |
+| Target | Specification | Base (b7e2) | Final drop (c8e2) | Earlier RTL (b6e2, c7e2) |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +21.58 ps | +21.63 ps | +15.1 ps (P10s), +13.4 ps (c2e2) |
-| Hold, fast corner | >= 0 | +2.26 ps | +2.51 ps | +0.008 ps (P10s), +3.1 ps (c2e2) |
+| Core clock, slow corner, 5% OCV | 1.111 ns, WNS >= 0 | +19.75 ps | +8.69 ps | +21.58 ps, +21.63 ps |
+| Hold, fast corner | >= 0 | +2.08 ps | +1.99 ps | +2.26 ps, +2.51 ps |
 | Throughput | <= 48 cycles per position | 48.0 (`workload`) | 48.0 (`condworkload`) | 48.0, 48.0 |
 | Symbol-to-context loop | <= 40 cycles | 36 | 36 | 36, 36 |
 | MAC lanes | 40 to 56 | 48 | 48 | 48 |
-| Cells | planned 160,000 placed (size bar 240,000) | synthesized 153,209 | synthesized 166,886 | 165,805 (c2e2) |
-| Utilization | 52% at freeze, final drop at most 56% | 52.28% after the tree (b6) | 55.00% after the tree (c7) | 52.27% (P10), 54.89% (c2) |
-| Outline, pins, macros | 1.6 : 1, die at most 86,104 um2, both revisions alike | 1.608 : 1, 86,104 um2 | equal to the base in outline, 386 pins and 14 macros (`make compare` on b6 and c7, runs/r6_compare_placed.txt; b6e2 and c7e2 final databases, runs/r6_compare_final.txt) | P10 and C1, b2 and c2 equal |
-| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | 24.3 ps | 49.2 ps | 51.0 ps (P10s), 39.1 ps (c2e2) |
-| Port registers next to their pins | 40 um (the project's bound) | 36.7 um (`make own-checks`) | 39.0 um (`make own-checks`) | 40.3 um (P10s, over), 38.0 um (c2e2) |
-| SLVT share | at most 28% of cells | 18.45% | 12.48% | 16.87% (P9), 14.05% (c2e2) |
-| Clock-pin slew, typical corner | at most 60 ps (sign-off) | 36.8 ps | 47.5 ps | 90.8 ps (b4e, failed) |
-| Signal routing | M1 to M7 | 0 router violations, signoff routing PASS | 0 router violations, signoff routing PASS | signoff routing PASS (P10s, c2e2) |
-| Static IR drop | at most 3% per rail | 0.56% | 0.53% | signoff ir PASS (P10s, c2e2) |
-| Power, typical corner, workload | not specified | 71.19 mW | 72.44 mW | 71.99 mW (c2e2) |
-| Coverage | 90% lines and branches | PASS | PASS | PASS |
-| Mutants | bars of the lock (85% and 70%) | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30 and 20 of 20, 26 of 30 and 20 of 20 |
-| Views | LEF, Liberty, netlist, SPEF match the database (`make views-check`) | all pass; Liberty within 0.6 ps of flat timing | all pass; Liberty within 0.5 ps of flat timing | Liberty failed by up to 93.9 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS braniewo_cmd-base (28 groups, runs/b6e2_signoff.txt) | SIGNOFF PASS braniewo_cmd-cond (28 groups, runs/c7e2_signoff.txt) | SIGNOFF PASS (P10s, c2e2) |
+| Cells | planned 160,000 placed (size bar 240,000) | synthesized 150,369 | synthesized 166,567 | 153,209, 166,886 |
+| Utilization | 52% at freeze, final drop at most 56% | 51.96% after the tree (b7) | 54.90% after the tree (c8) | 52.28% (b6), 55.00% (c7) |
+| Outline, pins, macros | 1.6 : 1, die at most 86,104 um2, both revisions alike | 1.608 : 1, 86,104 um2 | equal to the base in outline, 386 pins and 14 macros (`make compare` on b7 and c8, runs/r7_compare_placed.txt; b7e2 and c8e2, runs/r7_compare_final.txt) | b6 and c7 equal |
+| Port registers at the mean clock arrival | within 55.6 ps (sign-off) | 37.2 ps | 30.9 ps | 24.3 ps, 49.2 ps |
+| Port registers next to their pins | 40 um (the project's bound) | 35.0 um (`make own-checks`) | 39.5 um (`make own-checks`) | 36.7 um, 39.0 um |
+| SLVT share | at most 28% of cells | 19.47% | 12.94% | 18.45%, 12.48% |
+| Clock-pin slew, typical corner | at most 60 ps (sign-off) | 59.9 ps | 84.1 ps on 87 pins, FAIL (pending) | 36.8 ps, 47.5 ps |
+| Signal routing | M1 to M7 | 0 router violations, signoff routing PASS | 0 router violations, signoff routing PASS | signoff routing PASS |
+| Static IR drop | at most 3% per rail | 0.78% | 0.52% | 0.56%, 0.53% |
+| Power, typical corner, workload | not specified | 71.25 mW | 72.70 mW | 71.19 mW, 72.44 mW |
+| Coverage | 90% lines and branches | PASS, lines 100%, branches 99.7% | PASS, lines 100%, branches 99.5% | PASS |
+| Mutants | bars of the lock (85% and 70%) | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | 27 of 30 and 20 of 20 each |
+| Views | LEF, Liberty, netlist, SPEF match the database (`make views-check`) | all pass; Liberty within 0.5 ps of flat timing | not run on c8e2 | all pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS braniewo_cmd-base (28 groups, runs/b7e2_signoff.txt) | SIGNOFF FAIL braniewo_cmd-cond, 27 groups pass, clocks fails (runs/c8e2_signoff.txt) | SIGNOFF PASS, both |
 
 ## Open items
 
+- The clock-pin slew of c8e2 is over its limit: 84.1 ps at the typical
+  corner on 87 clock pins, against 60 ps. The worst pins hang on one leaf
+  net of the west edge, whose BUFx12 drives 23 port registers spread over
+  50 um of height after the port-register moves of the hook after global
+  routing. The ECO's clock guard reads only the slow corner's 82 ps bound,
+  so it did not see the miss. The row stands in `signoff/pending`, and the
+  views of c8e2 have not been checked.
+- The clock-pin slew of b7e2 passes by 0.1 ps (59.9 ps at the typical
+  corner).
 - Neither revision has yet been built by one clean `make signoff`, which
   now includes the second ECO round (`make eco2`). One revision takes about
-  5 to 7 hours here, and the detailed router of the final drop needs
+  4 to 7 hours here, and the detailed router of the final drop needs up to
   48.8 GB, so the two revisions route one after the other
-  (doc/design_review.rst, C3).
+  (doc/design_review.rst, C3). b7 and c8 ran up to global routing at 7
+  threads side by side and routed at the Makefile's 12, so a rebuild at 12
+  threads throughout may not repeat them exactly.
 - The slower clock-cell swaps that made the base's old database b4e fail
   the clock-pin slew check are taken back when they leave more clock sinks
-  over 82 ps at the slow corner. The first ECO round of c7 made such swaps
-  and kept them, and the guard has not yet taken one back.
+  over 82 ps at the slow corner. No ECO round has yet taken one back.
 - The ECO rounds count every port budget from the reference pin that
   sign-off names at the fast corner, so the setup of port paths at the slow
   corner, which sign-off counts from another pin, is judged by sign-off
   alone.
 - Two stages of c7 stopped once with signal 11 at 12 threads while clock
   pins were moved (the tree stage and the hook after global routing). Each
-  ran through when started again, the global route at 7 threads. The cause
-  is not known (runs/r6_packed_cond_registers.rst).
+  ran through when started again, the global route at 7 threads. b7 and c8
+  ran those stages at 7 threads without a stop. The cause is not known
+  (runs/r6_packed_cond_registers.rst).
 - The cause of the router's DRT-1231 stops on incremental ECO routes (C5)
   is not known; `make eco` routes the whole design again when the repair
   destroys wires.
