@@ -397,22 +397,21 @@ minimum and maximum library, against flat timing of the routed block at its
 corner within 3 ps, and flat timing of the netlist with each corner's SPEF
 against the sign-off report within 2 ps.
 
-``make views`` and ``make views-check`` were run on b7e2, and their results
-are listed below beside those of b6e2 and c7e2, the databases of the earlier
-RTL (runs/r6_packed_cond_registers.rst). The views of c8e2 have not been
-checked. The first views of b6e held one ``write_timing_model`` library for
-each corner, which failed the Liberty check on 1,514 of 1,516 arcs, by up to
-91.2 ps at slow and 50.7 ps at fast (runs/r5_repaired_rtl.rst).
+``make views`` and ``make views-check`` were run on b7e2 and c8e2, and their
+results are listed below (runs/r7_stall_detector_hyperprior.rst). The first
+views of b6e held one ``write_timing_model`` library for each corner, which
+failed the Liberty check on 1,514 of 1,516 arcs, by up to 91.2 ps at slow
+and 50.7 ps at fast (runs/r5_repaired_rtl.rst).
 
-=========================== ========================== ========================== ==========================
-Check                       b7e2                       b6e2                       c7e2
-=========================== ========================== ========================== ==========================
-LEF                         386 pins, 0 mismatches     386 pins, 0 mismatches     386 pins, 0 mismatches
-Liberty, slow               1,516 arcs, worst 0.5 ps   1,516 arcs, worst 0.6 ps   1,516 arcs, worst 0.5 ps
-Liberty, fast               1,516 arcs, worst 0.4 ps   1,516 arcs, worst 0.4 ps   1,516 arcs, worst 0.4 ps
-Netlist and SPEF, 4 modes   within 0.0 ps of sign-off  within 0.0 ps of sign-off  within 0.0 ps of sign-off
+=========================== ============================ ============================
+Check                       b7e2                         c8e2
+=========================== ============================ ============================
+LEF                         386 pins, 0 mismatches       386 pins, 0 mismatches
+Liberty, slow               1,516 arcs, worst 0.5 ps     1,516 arcs, worst 0.6 ps
+Liberty, fast               1,516 arcs, worst 0.4 ps     1,516 arcs, worst 0.4 ps
+Netlist and SPEF, 4 modes   within 0.0 ps of sign-off    within 0.0 ps of sign-off
 and corners
-=========================== ========================== ========================== ==========================
+=========================== ============================ ============================
 
 The detailed router peaks at about 46 GB for the base and 48.8 GB for the
 final drop, so the two revisions are built one after the other.

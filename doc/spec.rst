@@ -1062,8 +1062,8 @@ pins and macro placement of the base. It adds the conditioning stage, the
 shift fields of COND_CTRL and the weight bank, and no pins or macros. The
 plan's figure of about 54,000 cells rested on the planned base, and against
 the synthesized base its 8% is about 13,500 cells. The synthesized netlists
-have 166,886 cells for ``COND = 1`` (RTL of commit 2432c50, run c7) and
-153,209 for ``COND = 0`` (RTL of commit af4b4ec, run b6). Its row time is derived in
+have 166,567 cells for ``COND = 1`` and 150,369 for ``COND = 0`` (RTL of
+commit cbc8d6e, runs c8 and b7). Its row time is derived in
 `Row Time of the Final Drop`_.
 
 Conditioning
@@ -1357,7 +1357,9 @@ The reference model implements the conditioning of the final drop behind its
 ``cond`` flag, which is off by default, and the encoder writes conditioned
 streams with it. The ``COND = 1`` build passes its twelve bench runs and the
 coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. The RTL
-of commit 2432c50 was laid out in the base's outline in run c7 and taken
-through two ECO rounds (c7e2). A full sign-off run on c7e2 gives SIGNOFF PASS (``runs/c7e2_signoff.txt``). The RTL before
-the repairs of commit af4b4ec passed a full sign-off run on the ECO
-database of run c2e2 (``runs/c2e2_signoff.txt``).
+of commit cbc8d6e was laid out in the base's outline in run c8 and taken
+through two ECO rounds (c8e2). A full sign-off run on c8e2 passes every
+group but clocks, whose clock-pin slew at the typical corner is over its
+limit on 87 pins (``runs/c8e2_signoff.txt``). The RTL of commit 2432c50
+passed a full sign-off run on c7e2 (``runs/c7e2_signoff.txt``), and the RTL
+before the repairs of commit af4b4ec on c2e2 (``runs/c2e2_signoff.txt``).

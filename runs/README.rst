@@ -384,6 +384,8 @@ f59e3dc   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 20 o
                                          54.90%, SLVT 12.94%, floorplan
 721af99   ``make views-check`` on b7e2   PASS: LEF, Liberty within 0.5 and 0.4 ps,
                                          netlist in 4 sessions within 0.0 ps
+721af99   ``make views-check`` on c8e2   PASS: LEF, Liberty within 0.6 and 0.4 ps,
+                                         netlist in 4 sessions within 0.0 ps
 721af99   .ci/run in a clean clone       exit 0 (model, lock, design, bench, coverage,
                                          mutants, flow to global placement, early,
                                          check)

@@ -139,10 +139,10 @@ Own checks                  PASS, port         PASS, port
 The clock-pin slew of b7e2 passes by 0.1 ps, at the clock pin of
 ``u_skew.u_input.entry0[36]``. The ECO's guard looks at clock sinks over
 82 ps at the slow corner, not at the typical corner that sign-off reads, so
-the margin there is not held by the flow. ``make views`` and ``make views-check`` pass on b7e2: the LEF
-(386 pins), the Liberty models within 0.5 and 0.4 ps of flat timing, and the
-netlist with each corner's SPEF within 0.0 ps of sign-off. The views of c8e2
-were not checked.
+the margin there is not held by the flow. ``make views`` and ``make views-check`` pass on both: the LEF (386
+pins), the Liberty models within 0.5 and 0.4 ps (b7e2) and 0.6 and 0.4 ps
+(c8e2) of flat timing, and the netlist with each corner's SPEF within
+0.0 ps of sign-off.
 
 c8e2 fails sign-off's clocks group alone::
 

@@ -62,7 +62,7 @@ Macro figures rest on the typical-only fakeram views and are estimates.
 | Power, typical corner, workload | not specified | 71.25 mW | 72.70 mW | 71.19 mW, 72.44 mW |
 | Coverage | 90% lines and branches | PASS, lines 100%, branches 99.7% | PASS, lines 100%, branches 99.5% | PASS |
 | Mutants | bars of the lock (85% and 70%) | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | 27 of 30 and 20 of 20 each |
-| Views | LEF, Liberty, netlist, SPEF match the database (`make views-check`) | all pass; Liberty within 0.5 ps of flat timing | not run on c8e2 | all pass |
+| Views | LEF, Liberty, netlist, SPEF match the database (`make views-check`) | all pass; Liberty within 0.5 ps of flat timing | all pass; Liberty within 0.6 ps of flat timing | all pass |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS braniewo_cmd-base (28 groups, runs/b7e2_signoff.txt) | SIGNOFF FAIL braniewo_cmd-cond, 27 groups pass, clocks fails (runs/c8e2_signoff.txt) | SIGNOFF PASS, both |
 
 ## Open items
@@ -72,8 +72,7 @@ Macro figures rest on the typical-only fakeram views and are estimates.
   net of the west edge, whose BUFx12 drives 23 port registers spread over
   50 um of height after the port-register moves of the hook after global
   routing. The ECO's clock guard reads only the slow corner's 82 ps bound,
-  so it did not see the miss. The row stands in `signoff/pending`, and the
-  views of c8e2 have not been checked.
+  so it did not see the miss. The row stands in `signoff/pending`.
 - The clock-pin slew of b7e2 passes by 0.1 ps (59.9 ps at the typical
   corner).
 - Neither revision has yet been built by one clean `make signoff`, which
