@@ -1277,7 +1277,9 @@ Run                              Contents
 ``cycles_per_position`` is taken at the output port, as the cycles from the
 first beat of a position early in the image to the last beat of a position
 late in the image, divided by the positions in between. ``loop_cycles`` is
-LOOP_MAX read after the workload. The cycle model checks, for 48 and 40 lanes,
+LOOP_MAX read after the workload, and the run fails unless it equals the
+steady-state loop at 48 lanes (`Symbol-to-Context Loop`_), because with every
+port free no position waits longer. The cycle model checks, for 48 and 40 lanes,
 that no slot idles in steady state except the last partial slot at 40 lanes,
 the throughput, the loop and the final drop's row time, and that the weight
 map fits 64 words.

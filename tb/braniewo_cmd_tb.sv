@@ -70,8 +70,9 @@ module braniewo_cmd_tb;
   // Cycles without an input transfer after which a held output is released
   localparam int QUIET_CYCLES = 1000;
 
-  // Symbol-to-context loop limit of the sustained workload
-  localparam int LOOP_LIMIT = 40;
+  // Symbol-to-context loop of the sustained workload
+  localparam int LOOP_LIMIT  = 40;
+  localparam int LOOP_STEADY = 36;
 
   // Host output delay after the register clock edge
   localparam real HOST_DELAY_NS = 1.0;
@@ -2106,8 +2107,11 @@ module braniewo_cmd_tb;
           reg_read(ADDR_LOOP_MAX, value);
           $display("FIGURE cycles_per_position %0.1f", figure);
           $display("FIGURE loop_cycles %0d", value);
-          if (value == 0 || value > LOOP_LIMIT)
-            fail($sformatf("LOOP_MAX %0d after the workload, expected 1 to %0d", value, LOOP_LIMIT));
+          if (value > LOOP_LIMIT)
+            fail($sformatf("LOOP_MAX %0d after the workload, over the limit of %0d", value, LOOP_LIMIT));
+          if (value != LOOP_STEADY)
+            fail($sformatf("LOOP_MAX %0d after the workload, expected the steady-state loop of %0d",
+                           value, LOOP_STEADY));
         end
         else
           $display("FIGURE hpslow_cycles_per_position %0.1f", figure);
