@@ -389,6 +389,18 @@ f59e3dc   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 20 o
 721af99   .ci/run in a clean clone       exit 0 (model, lock, design, bench, coverage,
                                          mutants, flow to global placement, early,
                                          check)
+00098ef   ``workload`` and               bench of d71447b, ``workload``: PASS with
+          ``condworkload`` alone on a    ``FIGURE loop_cycles 1``; bench of 00098ef:
+          copy of the RTL with           FAIL, ``LOOP_MAX 1 after the workload,
+          ``rans_decoder`` line 823      expected the steady-state loop of 36`` in
+          changed (``!=`` to ``==``)     both
+00098ef   lock, design, bench (base and  PASS, 16 of 16 items each, loop 36; the runs
+          final drop)                    take 63 s and 68 s together, over the 40 s
+                                         that the command asks for
+00098ef   .ci/run in a clean clone       exit 0 in 37 min; mutants 27 of 30 and 20 of
+                                         20 (base), 26 of 30 and 20 of 20 (final
+                                         drop), lines 100% each, branches 99.7% and
+                                         99.5%
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs
