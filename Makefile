@@ -90,8 +90,16 @@ place-repair:
 cts:
 	$(ORFS) cts
 
+# Sign-off bounds the clock-pin slew at the typical corner, so the sessions
+# whose guards read that slew load it as a third corner (flow/config.mk):
+# the global route, whose hook moves port registers between tree nets, and
+# the ECO rounds. The tree is built first with the flow's two corners, so
+# that no earlier stage reads the third.
+GUARD_CORNERS = slow fast typ
+
 grt:
-	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS) cts
+	$(ORFS) CORNERS="$(GUARD_CORNERS)" $(RESULTS)/5_1_grt.odb
 
 # The detailed router runs with jemalloc. With the C library's allocator its
 # resident memory only grew, and run P6 was stopped by the kernel at 49 GB.
@@ -100,7 +108,7 @@ JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 # The setting is private to the target, so that no prerequisite inherits it.
 route: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
 
-route:
+route: grt
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
 	$(ORFS) route
 
@@ -135,7 +143,7 @@ $(ECO_RESULTS)/5_eco_repair.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	@test -f $(JEMALLOC) || { echo "eco: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
 	$(call routed_copy,$(RESULTS),$(ECO_RESULTS))
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_sdc.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_eco_sdc ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
-	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS="$(GUARD_CORNERS)" RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 
 # Only the router runs with jemalloc. The repair, a prerequisite, inherited it
 # before the setting was made private, and on C1 it stopped with signal 11
@@ -169,7 +177,7 @@ eco2: eco
 $(ECO2_RESULTS)/5_eco_repair.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call routed_copy,$(ECO_RESULTS),$(ECO2_RESULTS))
 	$(ECO2_ORFS) run RUN_SCRIPT=flow/eco_sdc.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_eco_sdc ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef)
-	$(ECO2_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef)
+	$(ECO2_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS="$(GUARD_CORNERS)" RUN_LOG_NAME_STEM=5_eco_repair ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef)
 
 $(ECO2_RESULTS)/6_1_fill.odb: private ORFS_ENV = LD_PRELOAD=$(JEMALLOC)
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/5_eco_repair.odb flow/eco_route.tcl

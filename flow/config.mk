@@ -41,6 +41,12 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Sign-off bounds the clock-pin slew at the typical corner alone. The
+# sessions that check that bound, the hook after global routing and the ECO
+# rounds, load the typical corner as a third one (GUARD_CORNERS in the
+# Makefile); the other stages time the slow and fast corners.
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
