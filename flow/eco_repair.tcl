@@ -11,9 +11,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so the final report's SPEF serves
-# both corners. Nets that the ECO changes get placement estimates, and every
-# other net keeps its extracted parasitics.
-foreach corner {slow fast} {
+# every corner: slow, fast and the typical one, at which the clock-pin slew
+# is checked (GUARD_CORNERS in the Makefile). Nets that the ECO changes get
+# placement estimates, and every other net keeps its extracted parasitics.
+foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_propagated_clock [all_clocks]
@@ -96,6 +97,46 @@ foreach pin [slew_violators $slew_target] {
 puts "eco: $swapped slew drivers swapped to SLVT"
 
 # ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps at the typical corner. The driver of
+# each clock pin over port_clocks::sink_slew_bound (58 ps) there takes the
+# next faster flavour, nearest the pin first, while the pin stays over; a
+# swap that does not take the worst sink of the driver's net down by 0.3 ps
+# goes back. The port register and hold swaps below see the new arrivals.
+source $::env(PORT_CLOCKS_TCL)
+lassign [port_clocks::clock_pins_over $port_clocks::sink_slew_bound] clock_slew_worst clock_slew_over
+puts "eco: clock pins up to [format %.1f $clock_slew_worst] ps of slew at the typical corner, [llength $clock_slew_over] over $port_clocks::sink_slew_bound ps"
+set clock_slew_swaps 0
+foreach entry [lsort -real -decreasing -index 1 $clock_slew_over] {
+    set pin_name [lindex $entry 0]
+    set sink [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$sink getNet]
+    if {[port_clocks::typ_slew [get_pins $pin_name]] <= $port_clocks::sink_slew_bound} {
+        continue
+    }
+    foreach inst [lrange [port_clocks::clock_path $pin_name] 0 0] {
+        set twin [port_clocks::flavour_step [$inst getMaster] 1]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        set before [port_clocks::net_slew $net]
+        set old [$inst getMaster]
+        $inst swapMaster $twin
+        set after [port_clocks::net_slew $net]
+        if {$after > $before - 0.3} {
+            $inst swapMaster $old
+            continue
+        }
+        puts "eco: clock driver [$inst getName] [$old getName] -> [$twin getName], its sinks [format %.1f $before] to [format %.1f $after] ps at the typical corner"
+        incr clock_slew_swaps
+    }
+}
+lassign [port_clocks::clock_pins_over $port_clocks::sink_slew_bound] clock_slew_worst clock_slew_over
+puts "eco: $clock_slew_swaps clock drivers swapped; clock pins up to [format %.1f $clock_slew_worst] ps at the typical corner, [llength $clock_slew_over] over $port_clocks::sink_slew_bound ps"
+
+# ----------------------------------------------------------------------------
 # Port registers by flavour
 # ----------------------------------------------------------------------------
 
@@ -104,7 +145,6 @@ puts "eco: $swapped slew drivers swapped to SLVT"
 # lies between the two) first take flavour swaps on their clock path. Those
 # still over the bound move to another net of their tree below, which needs
 # the router again.
-source $::env(PORT_CLOCKS_TCL)
 set port_cells [port_clocks::port_cells]
 set port_bound 50.0
 # The swaps aim at port_bound; the database leaves without the router when
@@ -316,13 +356,8 @@ set slew_left [llength $slew_pins]
 lassign [port_clocks::report core_clk $port_cells $port_accept] port_worst port_left
 set setup_left [expr {[worst_slack -max] < $setup_target}]
 set hold_left [expr {[worst_slack -min] < $hold_target}]
-set clock_pins_slow 0
-foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $port_clocks::sink_slew_bound} {
-        incr clock_pins_slow
-    }
-}
-puts "eco: $clock_pins_slow clock pins over $port_clocks::sink_slew_bound ps at the slow corner"
+lassign [port_clocks::clock_pins_over $port_clocks::sink_slew_bound] clock_slew_worst clock_slew_over
+puts "eco: after swaps, clock pins up to [format %.1f $clock_slew_worst] ps at the typical corner, [llength $clock_slew_over] over $port_clocks::sink_slew_bound ps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: after swaps $slew_left slew pins over $slew_bound ps (output ports over it: [expr {[llength $slew_ports] ? $slew_ports : "none"}]), port registers up to [format %.1f $port_worst] ps with $port_left over $port_accept ps, setup [expr {$setup_left ? "open" : "met"}], hold [expr {$hold_left ? "open" : "met"}]"
@@ -354,21 +389,17 @@ global_route -start_incremental
 # macro (34 fF on one leaf of the shift clock), which can break the clock slew
 # and port skew limits. Such a sequential sink (flop or clock gate) moves to
 # the nearest leaf of the same clock whose straight path to it crosses no
-# macro, but only when its clock pin is over clock_slew_bound at the slow
-# corner. Sign-off holds clock pins to 60 ps at the typical corner, which
-# the ECO does not load. The tree's BUFx12 has 1.46 times the typical
-# output slew at the slow corner (Liberty tables, 46 to 92 fF), and
-# sign-off passed clock-pin slew on c2's routed database before its ECO
-# with clock gates at up to 86.5 ps at the slow corner (run so_c2_pre).
+# macro, but only when its clock pin is over port_clocks::sink_slew_bound
+# at the typical corner, at which sign-off holds clock pins to 60 ps.
 # A move changes the arrivals of every register below a moved clock gate:
 # on c2, 14 moves of sinks at 17 to 82 ps took hold from +0.5 to -16.4 ps,
 # the repair added 379 hold buffers, and the route of the 807 nets that lost
 # their wires stopped twice with DRT-1231.
-set clock_slew_bound 87.0
+set clock_slew_bound $port_clocks::sink_slew_bound
 set clock_slews {}
 foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
     if {[get_property $pin direction] eq "input"} {
-        dict set clock_slews [get_full_name $pin] [get_property $pin slew_max]
+        dict set clock_slews [get_full_name $pin] [port_clocks::typ_slew $pin]
     }
 }
 set macro_boxes {}

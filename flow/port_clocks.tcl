@@ -343,14 +343,80 @@ proc port_clocks::clock_path {pin_name} {
     return $path
 }
 
-# Sign-off holds clock pins to 60 ps at the typical corner, which the flow
-# does not load. The slow corner's output slew of BUFx12 is 1.41 (SLVT) to
-# 1.53 (RVT) times the typical one in the Liberty tables, so 82 ps at the
-# slow corner keeps 2 ps inside 60 ps for every flavour.
-set port_clocks::sink_slew_bound 82.0
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. The
+# sessions that call the procedures below load that corner as typ
+# (flow/config.mk, GUARD_CORNERS in the Makefile), and sink_slew_bound is
+# the guard's bound there: 58 ps on the extracted parasitics of the ECO. The
+# hook after global routing sets a lower bound for the global route's
+# estimates. No bound at the slow corner stands in for it: the BUFx12's
+# output slew there is 1.41 to 1.53 times the typical one, but a long wire
+# adds nearly the same slew at both corners.
+set port_clocks::sink_slew_bound 58.0
+set port_clocks::typ_scenes {}
+
+# Scenes of the typical corner. A session without it stops with an error, so
+# that no guard passes without reading the slew.
+proc port_clocks::typ_scenes {} {
+    variable typ_scenes
+    if {![llength $typ_scenes]} {
+        if {[catch {sta::find_scenes typ} found] || ![llength $found]} {
+            error "port_clocks: the typical corner (typ) is not loaded, so the clock-pin slew cannot be checked"
+        }
+        set typ_scenes $found
+    }
+    return $typ_scenes
+}
+
+# Slew in ps at a pin of the timer, at the typical corner, the larger of the
+# rising and the falling edge.
+proc port_clocks::typ_slew {pin} {
+    set scenes [typ_scenes]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
+        }
+    }
+    return $worst
+}
+
+# The timer's pin of a database pin.
+proc port_clocks::sta_pin {iterm} {
+    return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# Largest typical-corner slew over the sink pins of a database net.
+proc port_clocks::net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set worst [expr {max($worst, [typ_slew [sta_pin $iterm]])}]
+        }
+    }
+    return $worst
+}
+
+# {worst pins}: the largest typical-corner slew over the clock pins of the
+# design's registers, clock gates and macros, and {pin ps} for each pin over
+# bound.
+proc port_clocks::clock_pins_over {bound} {
+    set worst 0.0
+    set over {}
+    foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [typ_slew $pin]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $bound} {
+            lappend over [list [get_full_name $pin] $slew]
+        }
+    }
+    return [list $worst $over]
+}
 
 # Clock sink pins below a clock cell, through the buffers, inverters and
-# clock gates of its tree, whose slew is over bound.
+# clock gates of its tree, whose slew at the typical corner is over bound.
 proc port_clocks::slow_sinks {inst bound} {
     set slow {}
     set cells [list $inst]
@@ -366,10 +432,9 @@ proc port_clocks::slow_sinks {inst bound} {
                 }
                 set master [[$load getInst] getMaster]
                 if {[$master isSequential] || [$master isBlock]} {
-                    set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-                    set pin [get_pins -quiet [string map {\\ {}} $name]]
-                    if {[llength $pin] && [get_property $pin slew_max] > $bound} {
-                        lappend slow $name
+                    set pin [sta_pin $load]
+                    if {[typ_slew $pin] > $bound} {
+                        lappend slow [get_full_name $pin]
                     }
                 } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
                     lappend cells [$load getInst]

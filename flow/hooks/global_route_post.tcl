@@ -17,6 +17,14 @@
 
 set block [ord::get_db_block]
 
+namespace eval route_clocks {
+    # Sign-off holds clock pins to 60 ps of slew at the typical corner, which
+    # this session loads (GUARD_CORNERS in the Makefile). The hook keeps them
+    # 5 ps inside that on the global route's estimates, for the change to the
+    # extracted wires; no run has yet measured that change for clock slew.
+    variable slew_bound 55.0
+}
+
 # The stock global route and its guides are kept, so that a change of what
 # follows can be tried on them without routing again.
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_stock.odb
@@ -148,24 +156,37 @@ proc route_clocks::refresh {} {
 # less than 2 ps goes back to its former net and stays there; a register may
 # move again while it is over the bound. Returns the number of moves kept.
 proc route_clocks::rehang {block clock cells bound reach share model rounds} {
+    variable slew_bound
     set units [$block getDbUnitsPerMicron]
     set tree_nets [port_clocks::tree_nets $block]
     set taken {}
     set last {}
     set locked {}
+    set closed {}
     set kept 0
+    set slew_undone 0
     global_route -start_incremental
     for {set round 1} {$round <= $rounds + 1} {incr round} {
         if {$round > 1} {
             refresh
         }
         lassign [measure $clock $cells] found means
+        # Moves onto a net that now has a sink over the slew bound go back,
+        # and that net takes no more; the registers may move elsewhere.
+        set closing [slow_targets $last]
         # Moves of the last round that did not gain go back.
         set undone 0
         dict for {cell move} $last {
             lassign $move iterm old new before
             set after [lindex [dict get $found $cell] 1]
-            if {$after > $before - 2.0} {
+            if {[dict exists $closing [$new getName]]} {
+                $iterm disconnect
+                $iterm connect $old
+                dict incr taken [$new getName] -1
+                dict set closed [$new getName] 1
+                incr undone
+                incr slew_undone
+            } elseif {$after > $before - 2.0} {
                 $iterm disconnect
                 $iterm connect $old
                 dict incr taken [$new getName] -1
@@ -186,6 +207,7 @@ proc route_clocks::rehang {block clock cells bound reach share model rounds} {
         set worst 0.0
         set over 0
         set driver_times {}
+        set room {}
         set moved 0
         dict for {cell entry} $found {
             lassign $entry clock_name off corners
@@ -205,11 +227,18 @@ proc route_clocks::rehang {block clock cells bound reach share model rounds} {
             set best_off [expr {$off - 10.0}]
             foreach candidate $tree_nets {
                 lassign $candidate other other_top other_x other_y driver
-                if {$other_top ne $top || $other eq $net} {
+                if {$other_top ne $top || $other eq $net || [dict exists $closed [$other getName]]} {
                     continue
                 }
                 set distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $units}]
                 if {$distance > $reach || ([dict exists $taken [$other getName]] && [dict get $taken [$other getName]] >= $share)} {
+                    continue
+                }
+                # A net within 2 ps of the slew bound has no room for a sink.
+                if {![dict exists $room [$other getName]]} {
+                    dict set room [$other getName] [expr {[port_clocks::net_slew $other] <= $slew_bound - 2.0}]
+                }
+                if {![dict get $room [$other getName]]} {
                     continue
                 }
                 if {![dict exists $driver_times $driver]} {
@@ -233,7 +262,7 @@ proc route_clocks::rehang {block clock cells bound reach share model rounds} {
                 incr moved
             }
         }
-        puts "route_clocks: round $round, port registers of $clock up to [format %.1f $worst] ps from the mean, $over over $bound ps, $undone moves taken back, $moved moved"
+        puts "route_clocks: round $round, port registers of $clock up to [format %.1f $worst] ps from the mean, $over over $bound ps, $undone moves taken back ([dict size $closing] nets over the slew bound), $moved moved"
         if {!$moved && !$undone} {
             break
         }
@@ -241,10 +270,16 @@ proc route_clocks::rehang {block clock cells bound reach share model rounds} {
     # The last round's moves are measured after this route.
     refresh
     lassign [measure $clock $cells] found means
+    set closing [slow_targets $last]
     set undone 0
     dict for {cell move} $last {
         lassign $move iterm old new before
-        if {[lindex [dict get $found $cell] 1] > $before - 2.0} {
+        if {[dict exists $closing [$new getName]]} {
+            $iterm disconnect
+            $iterm connect $old
+            incr undone
+            incr slew_undone
+        } elseif {[lindex [dict get $found $cell] 1] > $before - 2.0} {
             $iterm disconnect
             $iterm connect $old
             incr undone
@@ -255,8 +290,28 @@ proc route_clocks::rehang {block clock cells bound reach share model rounds} {
     remove_dangling $block
     global_route -end_incremental
     estimate_parasitics -global_routing
-    puts "route_clocks: $kept moves kept, $undone taken back after the last round"
+    puts "route_clocks: $kept moves kept, $undone taken back after the last round, $slew_undone taken back in all for the slew bound"
     return $kept
+}
+
+# Names of the nets that took a move in {cell {iterm old new before}} and now
+# have a sink over the slew bound at the typical corner.
+proc route_clocks::slow_targets {moves} {
+    variable slew_bound
+    set checked {}
+    set slow {}
+    dict for {cell move} $moves {
+        set net [lindex $move 2]
+        set name [$net getName]
+        if {[dict exists $checked $name]} {
+            continue
+        }
+        dict set checked $name 1
+        if {[port_clocks::net_slew $net] > $slew_bound} {
+            dict set slow $name 1
+        }
+    }
+    return $slow
 }
 
 # A clock gate whose sinks are all early or late leaves its port registers no
@@ -334,6 +389,9 @@ proc route_clocks::shift_gates {block clock cells bound reach share model} {
             if {$distance > $reach || ([dict exists $taken [$other getName]] && [dict get $taken [$other getName]] >= $share)} {
                 continue
             }
+            if {[port_clocks::net_slew $other] > $::route_clocks::slew_bound - 2.0} {
+                continue
+            }
             set times [port_clocks::pin_arrival $other_driver $clock]
             if {![dict size $times]} {
                 continue
@@ -369,7 +427,12 @@ proc route_clocks::shift_gates {block clock cells bound reach share model} {
             set after [expr {max($after, [lindex [dict get $found $cell] 1])}]
         }
         set name [[$pin getInst] getName]
-        if {$after > $before - 2.0} {
+        set slew [port_clocks::net_slew [$pin getNet]]
+        if {$slew > $::route_clocks::slew_bound} {
+            $pin disconnect
+            $pin connect $old
+            puts "route_clocks: gate $name taken back, its new net [format %.1f $slew] ps of slew at the typical corner"
+        } elseif {$after > $before - 2.0} {
             $pin disconnect
             $pin connect $old
             puts "route_clocks: gate $name taken back, its [llength $group] port registers [format %.1f $after] ps against [format %.1f $before]"
@@ -432,6 +495,127 @@ proc route_clocks::remove_dangling {block} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# Each clock net with a sink over the slew bound at the typical corner hands
+# its sinks over the bound, farthest from its driver first, to the nearest
+# net of the same tree (below the same clock gate or the clock port) whose
+# driver lies within reach um of the sink and whose sinks are 3 ps or more
+# inside the bound, each net taking at most share of them in a round. A port
+# register goes only where the wire model keeps it within port_bound ps of
+# the mean, or no farther than it is. After the incremental global route, a
+# move onto a net that is then over the bound goes back and that net takes no
+# more. Returns {moved left worst}: moves kept, sinks still over the bound and
+# the largest clock-pin slew.
+proc route_clocks::relieve {block clock cells port_bound reach share model rounds} {
+    variable slew_bound
+    set units [$block getDbUnitsPerMicron]
+    set ports {}
+    foreach cell $cells {
+        dict set ports $cell 1
+    }
+    set closed {}
+    set kept 0
+    global_route -start_incremental
+    for {set round 1} {$round <= $rounds} {incr round} {
+        lassign [port_clocks::clock_pins_over $slew_bound] worst over
+        if {![llength $over]} {
+            break
+        }
+        lassign [measure $clock $cells] found means
+        set tree_nets [port_clocks::tree_nets $block]
+        set room {}
+        set taken {}
+        set moves {}
+        foreach entry [lsort -real -decreasing -index 1 $over] {
+            lassign $entry pin_name slew
+            set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+            set net [$iterm getNet]
+            set inst [$iterm getInst]
+            if {$net eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set top [port_clocks::tree_top $net]
+            lassign [$iterm getAvgXY] ok x y
+            set cell [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
+            set best ""
+            set best_distance $reach
+            foreach candidate $tree_nets {
+                lassign $candidate other other_top other_x other_y driver
+                if {$other_top ne $top || $other eq $net || [dict exists $closed [$other getName]]} {
+                    continue
+                }
+                set distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $units}]
+                if {$distance >= $best_distance || ([dict exists $taken [$other getName]] && [dict get $taken [$other getName]] >= $share)} {
+                    continue
+                }
+                if {![dict exists $room [$other getName]]} {
+                    dict set room [$other getName] [expr {[port_clocks::net_slew $other] <= $slew_bound - 3.0}]
+                }
+                if {![dict get $room [$other getName]]} {
+                    continue
+                }
+                if {[dict exists $ports $cell] && [dict exists $found $cell]} {
+                    set times [port_clocks::pin_arrival $driver $clock]
+                    if {![dict size $times]} {
+                        continue
+                    }
+                    set estimate [port_clocks::offset [through_wire $times $model $distance] $means]
+                    if {$estimate > max($port_bound, [lindex [dict get $found $cell] 1])} {
+                        continue
+                    }
+                }
+                set best $other
+                set best_distance $distance
+            }
+            if {$best eq ""} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            dict incr taken [$best getName]
+            lappend moves [list $iterm $net $best]
+        }
+        puts "route_clocks: slew round $round, [llength $over] clock pins over $slew_bound ps at the typical corner, worst [format %.1f $worst] ps, [llength $moves] moved"
+        if {![llength $moves]} {
+            break
+        }
+        refresh
+        set closing {}
+        foreach move $moves {
+            set name [[lindex $move 2] getName]
+            if {![dict exists $closing $name]} {
+                dict set closing $name [expr {[port_clocks::net_slew [lindex $move 2]] > $slew_bound}]
+            }
+        }
+        set undone 0
+        foreach move $moves {
+            lassign $move iterm old new
+            if {[dict get $closing [$new getName]]} {
+                $iterm disconnect
+                $iterm connect $old
+                dict set closed [$new getName] 1
+                incr undone
+            } else {
+                incr kept
+            }
+        }
+        if {$undone} {
+            refresh
+        }
+        if {[remove_dangling $block]} {
+            refresh
+        }
+        puts "route_clocks: slew round $round, $undone moves taken back"
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    lassign [port_clocks::clock_pins_over $slew_bound] worst over
+    return [list $kept [llength $over] $worst]
+}
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 
@@ -442,7 +626,10 @@ source $::env(BRANIEWO_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source $::env(PORT_CLOCKS_TCL)
+set ::port_clocks::sink_slew_bound $::route_clocks::slew_bound
 
+lassign [port_clocks::clock_pins_over $::route_clocks::slew_bound] slew_worst slew_over
+puts "global_route_post: before the moves, clock pins up to [format %.1f $slew_worst] ps of slew at the typical corner, [llength $slew_over] over $::route_clocks::slew_bound ps"
 set port_cells [port_clocks::port_cells]
 lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
 puts "global_route_post: before the moves, port registers up to [format %.1f $port_worst] ps from the mean, $port_over over 30.0 ps"
@@ -478,6 +665,14 @@ lassign [port_clocks::swap_paths core_clk $port_cells 40.0 {
 lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
 puts "global_route_post: $path_swaps clock path cells swapped, port registers up to [format %.1f $port_worst] ps from the mean, $port_over over 30.0 ps"
 
+# The tree and the moves above can leave clock pins over the slew bound,
+# where a leaf's sinks stretch far from its driver. Sinks over the bound
+# move to nearer nets of their tree, port registers only within 30 ps of
+# the mean.
+lassign [route_clocks::relieve $block core_clk $port_cells 30.0 30 4 $wire_model 3] slew_moves slew_left slew_worst
+lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
+puts "global_route_post: $slew_moves clock sinks moved for slew; clock pins up to [format %.1f $slew_worst] ps at the typical corner, $slew_left over $::route_clocks::slew_bound ps; port registers up to [format %.1f $port_worst] ps from the mean, $port_over over 30.0 ps"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -502,6 +697,8 @@ estimate_parasitics -global_routing
 check_placement -verbose
 lassign [port_clocks::report core_clk $port_cells 30.0] port_worst port_over
 puts "global_route_post: after repair, port registers up to [format %.1f $port_worst] ps from the mean, $port_over over 30.0 ps"
+lassign [port_clocks::clock_pins_over $::route_clocks::slew_bound] slew_worst slew_over
+puts "global_route_post: after repair, clock pins up to [format %.1f $slew_worst] ps of slew at the typical corner, [llength $slew_over] over $::route_clocks::slew_bound ps"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
