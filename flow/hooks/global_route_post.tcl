@@ -154,7 +154,10 @@ proc route_clocks::refresh {} {
 # Rounds of moves of port registers over bound ps from the mean, each
 # measured after the incremental global route. A register whose move gained
 # less than 2 ps goes back to its former net and stays there; a register may
-# move again while it is over the bound. Returns the number of moves kept.
+# move again while it is over the bound. No register moves to a net whose
+# sinks are within 2 ps of the slew bound at the typical corner, and the
+# round's moves onto a net that then has a sink over it go back, that net
+# taking no more. Returns the number of moves kept.
 proc route_clocks::rehang {block clock cells bound reach share model rounds} {
     variable slew_bound
     set units [$block getDbUnitsPerMicron]
@@ -318,8 +321,10 @@ proc route_clocks::slow_targets {moves} {
 # better net below it. Its clock pin then moves to the net of its own parent
 # tree within reach um that brings every port register below it nearest to
 # the mean, if by the wire model the worst of them gains 10 ps, each net
-# taking at most share gates. After the incremental global route, a move
-# whose port registers gained less than 2 ps goes back. Returns the number
+# taking at most share gates and none within 2 ps of the slew bound at the
+# typical corner. After the incremental global route, a move whose port
+# registers gained less than 2 ps, or whose new net then has a sink over the
+# slew bound, goes back. Returns the number
 # of moves kept. The same move of leaf buffers (their input pin, 4 to a net)
 # was tried on the base's global route (run b2) and left the port registers
 # at up to 56.3 ps from the mean, 193 over 30 ps, against 47.2 ps and 149
