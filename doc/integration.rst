@@ -46,8 +46,11 @@ Revision     ``COND``    State
                          60 ps (runs/c8e2_signoff.txt)
 ============ =========== ==================================================
 
-Both databases were built in clones of this repository and not yet by one
-clean ``make signoff``.
+Both databases were built in clones of this repository by the flow of
+commit 721af99, and not yet by one clean ``make signoff``. The flow has
+since read the clock-pin slew at the typical corner in the hook after
+global routing and in the ECO rounds; its runs b8 and c9 have reached
+global routing only (runs/r8_clock_slew_guard.rst).
 
 The databases of the earlier RTL passed sign-off and are not delivered:
 b6e2 (base, RTL of commit af4b4ec) and c7e2 (``cond``, RTL of commit

@@ -1362,6 +1362,8 @@ coverage and mutant checks of ``signoff/braniewo_cmd_cond.toml``. The RTL
 of commit cbc8d6e was laid out in the base's outline in run c8 and taken
 through two ECO rounds (c8e2). A full sign-off run on c8e2 passes every
 group but clocks, whose clock-pin slew at the typical corner is over its
-limit on 87 pins (``runs/c8e2_signoff.txt``). The RTL of commit 2432c50
+limit on 87 pins (``runs/c8e2_signoff.txt``); run c9 lays it out again
+with the flow that guards that slew at the typical corner, and has reached
+global routing (``runs/r8_clock_slew_guard.rst``). The RTL of commit 2432c50
 passed a full sign-off run on c7e2 (``runs/c7e2_signoff.txt``), and the RTL
 before the repairs of commit af4b4ec on c2e2 (``runs/c2e2_signoff.txt``).

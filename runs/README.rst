@@ -199,6 +199,11 @@ c8e2   cbc8d6e   second ECO     +8.69      0         +1.99     not read   0 (DRT
        (ECO      round, signoff (signoff)  (signoff) (signoff)            drc PASS
        scripts)  FAIL (clock
                  slew at TT)
+b8     cbc8d6e   5_1 grt (7     +25.22     0         -3.92     0          not routed not read     not read
+       (base)    threads,       (flow,               (flow,
+                 typical        grt)                 grt)
+                 corner in
+                 the hook)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
@@ -213,7 +218,7 @@ rebuilt from synthesis with the hook after global routing), ``r3_eco_and_swaps.r
 global route with clock-path swaps, b3 and b4), ``r4_c2_signoff.rst`` (c2e2's full ECO route and sign-off, b4's
 route), ``r5_repaired_rtl.rst`` (b5, and b6, c6 and their ECOs from the repaired RTL),
 ``r6_packed_cond_registers.rst`` (b6e2, and c7 and its ECOs from the RTL with packed conditioning registers),
-``r7_stall_detector_hyperprior.rst`` (b7, c8 and their ECOs from the RTL with the stuck condition of the hyperprior queues). P6 to P9 run on the outline fixed at RTL
+``r7_stall_detector_hyperprior.rst`` (b7, c8 and their ECOs from the RTL with the stuck condition of the hyperprior queues), ``r8_clock_slew_guard.rst`` (b8 and c9, both revisions again with the clock-slew guards at the typical corner). b8 and c9 used the RTL of cbc8d6e with the flow of c68af71. P6 to P9 run on the outline fixed at RTL
 freeze (core 366.498 x 227.880 um). P9r placed the P7 floorplan again only
 to show the macro-gap check failing. The final drop's RTL is recorded in
 ``d1_final_drop_rtl.rst``.

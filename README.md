@@ -30,7 +30,12 @@ every group but clocks: 87 clock pins read up to 84.1 ps of slew at the
 typical corner against 60 ps (SIGNOFF FAIL braniewo_cmd-cond,
 runs/c8e2_signoff.txt), and the miss stands in `signoff/pending`.
 Neither was built by one clean `make signoff`, so the block is not signed
-off. The databases of the earlier RTL (b6e2 and c7e2, and before them P10s
+off. Both were built by the flow of commit 721af99. The flow has since
+read the clock-pin slew at the typical corner, where sign-off bounds it, in
+the hook after global routing and in the ECO rounds; with it, both
+revisions were laid out again up to global routing (runs b8 and c9,
+runs/r8_clock_slew_guard.rst), and neither has yet been routed through the
+ECO rounds and signed off. The databases of the earlier RTL (b6e2 and c7e2, and before them P10s
 and c2e2) passed sign-off and are not delivered.
 
 ![Run b7e2, the base's delivered database: standard-cell density in blue, macros in grey](runs/b7e2_final.png)
@@ -71,8 +76,14 @@ Macro figures rest on the typical-only fakeram views and are estimates.
   corner on 87 clock pins, against 60 ps. The worst pins hang on one leaf
   net of the west edge, whose BUFx12 drives 23 port registers spread over
   50 um of height after the port-register moves of the hook after global
-  routing. The ECO's clock guard reads only the slow corner's 82 ps bound,
-  so it did not see the miss. The row stands in `signoff/pending`.
+  routing. The flow that built it guarded clock slew only at the slow
+  corner (82 ps), so it did not see the miss. The row stands in
+  `signoff/pending` until a database of the current flow passes.
+- The global route's estimates read clock-pin slew far above sign-off's
+  extracted figures: up to 213.4 ps at the typical corner on fakeram clock
+  pins of b8, where b7e2, clocked the same way, passed 60 ps. The hook's
+  bound of 55 ps is judged on those estimates, and the gap has not been
+  measured on one database (runs/r8_clock_slew_guard.rst).
 - The clock-pin slew of b7e2 passes by 0.1 ps (59.9 ps at the typical
   corner).
 - Neither revision has yet been built by one clean `make signoff`, which
@@ -84,7 +95,8 @@ Macro figures rest on the typical-only fakeram views and are estimates.
   threads throughout may not repeat them exactly.
 - The slower clock-cell swaps that made the base's old database b4e fail
   the clock-pin slew check are taken back when they leave more clock sinks
-  over 82 ps at the slow corner. No ECO round has yet taken one back.
+  over 58 ps at the typical corner. No ECO round of the current flow has
+  run yet.
 - The ECO rounds count every port budget from the reference pin that
   sign-off names at the fast corner, so the setup of port paths at the slow
   corner, which sign-off counts from another pin, is judged by sign-off
@@ -129,16 +141,22 @@ not measure:
 Skew at the port registers is judged by the command itself (check `clocks`),
 so no own script repeats it. Each own script was seen to fail on a bad input
 (runs/README.rst). Other targets: `make model`, `make bench`, `make place`,
-`make cts`, `make grt` (up to global routing), `make route`, `make finish`,
+`make cts`, `make grt` (up to global routing; its session loads the
+typical corner as well, and its hook keeps clock pins within 55 ps of slew
+there: moves of port registers and clock gates that leave a net's sinks over
+it go back, and sinks over it move to nearer nets of their tree),
+`make route`, `make finish`,
 `make eco` (port budgets counted from the reference pin that sign-off names
 at the fast corner alone, `flow/eco_sdc.tcl`, then flavour swaps on the
-routed database, which keep every cell's place and wires: clock-path cells of port registers more than 50 ps from
+routed database, which keep every cell's place and wires, with the typical
+corner loaded: drivers of clock pins over 58 ps of slew at the typical
+corner, clock-path cells of port registers more than 50 ps from
 the mean clock arrival, drivers over the slew bound, the worst setup path's
 drivers, and launch and capture cells of hold paths, where a slower clock
-cell that leaves more clock sinks over 82 ps at the slow corner is taken
+cell that leaves more clock sinks over 58 ps at the typical corner is taken
 back; only when swaps leave a
-miss, clock sinks beyond a macro whose clock slew is over 87 ps at the
-slow corner and port registers moved to other tree nets, output buffers
+miss, clock sinks beyond a macro whose clock slew is over 58 ps at the
+typical corner and port registers moved to other tree nets, output buffers
 sized up, and buffering, after which the whole design is routed again
 from the repair's guides, or with `ECO_ROUTE=incremental` first the
 router's incremental route; in the ORFS variant `eco`), `make eco2` (the
