@@ -55,10 +55,11 @@ Runs
 
 b8 and c9 ran in clones at commit c68af71, up to global routing side by
 side at 7 threads each. Synthesis, floorplan and placement took 36 minutes
-each, the tree 16 minutes (b8). The global-route stage took 1 h 57 min on
-b8: the stock global route 640 s, the stock repair_design 983 s and
-repair_timing 1,891 s with three corners loaded, and the hook 2,679 s, of
-which its repair_timing took 1,146 s. The hook printed:
+each, the tree 16 minutes (b8) and 21 minutes (c9). The global-route stage
+took 1 h 57 min on b8: the stock global route 640 s, the stock
+repair_design 983 s and repair_timing 1,891 s with three corners loaded,
+and the hook 2,679 s, of which its repair_timing took 1,146 s. On c9 it took
+2 h 32 min, the hook 3,277 s. The hook printed:
 
 =========================================== ================== ==================
 Hook after global routing                   b8 (base)          c9 (final drop)
@@ -72,20 +73,19 @@ Clock sinks moved for slew                   39                 34 (3 taken back
 Clock pins over 55 ps, typical, after        33, worst 213.4 ps 18, worst 207.1 ps
 Port registers from the mean, after          33.6 ps, 16 over   36.6 ps, 8 over
                                              30 ps              30 ps
-Setup and hold after the hook's repair       +25.22 ps,         see below
-                                             -3.92 ps
+Setup and hold after the hook's repair       +25.22 ps,         +20.37 ps,
+                                             -3.92 ps           +2.15 ps
 =========================================== ================== ==================
 
-The worst pins that remain over 55 ps are the fakeram clock pins, which the
-tree hook clocks from tree nets up to 100 um away and which the hook after
-global routing does not move. On the global route's estimates they read up
-to 213.4 ps (b8) and 207.1 ps (c9); b7e2, built the same way, passed
-sign-off's bound of 60 ps on extracted wires, so these estimates lie far
-above the extracted figures, and the bound of 55 ps is judged on numbers
-that are pessimistic for long clock wires. On a separate session on b8's
-stock global route with placement parasitics, ``u_skew.u_input.entry0[36]``
-read 75.9 ps at the typical corner; the same register read 59.9 ps in
-sign-off on b7e2.
+The hook leaves macro and clock-gate pins in place. In a separate session
+on b8's stock global route (``5_1_grt_stock.odb``) with placement
+parasitics, the worst clock pins at the typical corner were fakeram clock
+pins, up to 219.2 ps (``u_core.u_lb.u_lb0.u_mem/clk``), which the tree hook
+clocks from tree nets up to 100 um away, and ``u_skew.u_input.entry0[36]``
+read 75.9 ps; on b7e2, built the same way, sign-off read at most 59.9 ps,
+at that same register. The estimates before routing therefore lie well
+above the extracted figures for long clock wires, and the hook's bound of
+55 ps is judged on numbers that are pessimistic there.
 
 Still open
 ==========
