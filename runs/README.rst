@@ -204,6 +204,11 @@ b8     cbc8d6e   5_1 grt (7     +25.22     0         -3.92     0          not ro
                  typical        grt)                 grt)
                  corner in
                  the hook)
+c9     cbc8d6e   5_1 grt (7     +20.37     0         +2.15     0          not routed not read     not read
+       (cond)    threads,       (flow,               (flow,
+                 typical        grt)                 grt)
+                 corner in
+                 the hook)
 ====== ========= ============== ========== ========= ========= ========== ========== ============ =================
 
 P1 and P2 used working copies of the RTL between the commits shown, the
