@@ -411,6 +411,9 @@ f59e3dc   lock, design, bench, mutants,  PASS on both; mutants 27 of 30 and 20 o
                                          20 (base), 26 of 30 and 20 of 20 (final
                                          drop), lines 100% each, branches 99.7% and
                                          99.5%
+3662116   .ci/run in a clean clone       exit 0 in 57 min beside b8's detailed route and
+                                         c9's global route; bench 16 of 16, coverage and
+                                         mutants PASS on both revisions, early PASS
 ========= ============================== =================================================
 
 Own Checks on Bad Inputs
