@@ -61,21 +61,21 @@ repair_design 983 s and repair_timing 1,891 s with three corners loaded,
 and the hook 2,679 s, of which its repair_timing took 1,146 s. On c9 it took
 2 h 32 min, the hook 3,277 s. The hook printed:
 
-=========================================== ================== ==================
-Hook after global routing                   b8 (base)          c9 (final drop)
-=========================================== ================== ==================
-Clock pins over 55 ps, typical, before       73, worst 213.4 ps 57, worst 207.1 ps
-Port registers from the mean, before         49.5 ps, 37 over   92.5 ps, 231 over
-                                             30 ps              30 ps
-Port-register moves kept                     29                 57
-Moves taken back for the slew bound          7 (1 net)          40 (5 nets)
-Clock sinks moved for slew                   39                 34 (3 taken back)
-Clock pins over 55 ps, typical, after        33, worst 213.4 ps 18, worst 207.1 ps
-Port registers from the mean, after          33.6 ps, 16 over   36.6 ps, 8 over
-                                             30 ps              30 ps
-Setup and hold after the hook's repair       +25.22 ps,         +20.37 ps,
-                                             -3.92 ps           +2.15 ps
-=========================================== ================== ==================
+======================================== =================== ===================
+Hook after global routing                b8 (base)           c9 (final drop)
+======================================== =================== ===================
+Clock pins over 55 ps, typical, before   73, worst 213.4 ps  57, worst 207.1 ps
+Port registers from the mean, before     49.5 ps, 37 over    92.5 ps, 231 over
+                                         30 ps               30 ps
+Port-register moves kept                 29                  57
+Moves taken back for the slew bound      7 (1 net)           40 (5 nets)
+Clock sinks moved for slew               39                  34 (3 taken back)
+Clock pins over 55 ps, typical, after    33, worst 213.4 ps  18, worst 207.1 ps
+Port registers from the mean, after      33.6 ps, 16 over    36.6 ps, 8 over
+                                         30 ps               30 ps
+Setup and hold after the hook's repair   +25.22 ps,          +20.37 ps,
+                                         -3.92 ps            +2.15 ps
+======================================== =================== ===================
 
 The hook leaves macro and clock-gate pins in place. In a separate session
 on b8's stock global route (``5_1_grt_stock.odb``) with placement
