@@ -87,6 +87,10 @@ at that same register. The estimates before routing therefore lie well
 above the extracted figures for long clock wires, and the hook's bound of
 55 ps is judged on numbers that are pessimistic there.
 
+b8's detailed route then started at 12 threads: 42,938 violations after
+the first pass and 5,766 after the first optimization pass. It was stopped
+in the second optimization pass, at the end of the session.
+
 Still open
 ==========
 
