@@ -87,8 +87,9 @@ Macro figures rest on the typical-only fakeram views and are estimates.
 - The clock-pin slew of b7e2 passes by 0.1 ps (59.9 ps at the typical
   corner).
 - Neither revision has yet been built by one clean `make signoff`, which
-  now includes the second ECO round (`make eco2`). One revision takes about
-  4 to 7 hours here, and the detailed router of the final drop needs up to
+  now includes the second ECO round (`make eco2`). One revision took about
+  4 to 7 hours here before the global route loaded the typical corner,
+  whose stage then took 1 h 57 min (b8) and 2 h 32 min (c9), and the detailed router of the final drop needs up to
   48.8 GB, so the two revisions route one after the other
   (doc/design_review.rst, C3). b7 and c8 ran up to global routing at 7
   threads side by side and routed at the Makefile's 12, so a rebuild at 12
